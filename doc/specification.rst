@@ -1,0 +1,583 @@
+=============================
+Capture aligner specification
+=============================
+
+The capture aligner sits in the surround-view camera hub between the camera
+receive controller, on its west edge, and the ISP, on its east edge. It takes
+eight AXI4-Stream camera streams of two RAW12 pixels a beat, keeps the recent
+lines of each camera in a line bank of its own, and sends rows of all eight
+cameras to the ISP as camera-interleaved 16-beat bursts on one 36-bit stream.
+It reads the exposure-start timestamp from each frame's embedded-data line,
+keeps the first 32 words of that line for software, and trims eight FSYNC
+triggers so that all cameras expose on a common schedule in the vehicle time
+base. Software sees the block through an AXI4-Lite slave.
+
+The block is implemented flat, as one level (``capture_aligner``), in ASAP7 at
+the SS corner (0.63 V, 100 C). It has about 50,000 placed standard cells and ten
+SRAM macros. What is seen at the ports and registers is specified in the
+*Capture aligner interface*. Chip integration is covered by the *Capture
+aligner integration notes*.
+
+Line timing
+===========
+
+A line is 1,920 active pixels of 2,200 pixel clocks in both modes. Each PLL
+clock is five times the sensor pixel clock, so a line time is 11,000 core_clk
+cycles in both modes, of which 9,600 carry active pixels and 1,400 are
+horizontal blanking.
+
+=============================  =====================  =====================
+Item                           Mode A                 Mode B
+=============================  =====================  =====================
+Sensor                         1920 x 1536, 60 fps    1920 x 1080, 60 fps
+Lines per frame (total)        1,600                  1,125
+Vertical blanking              64 lines               45 lines
+Pixel clock                    211.2 MHz              148.5 MHz
+core_clk                       1.056 GHz (0.947 ns)   742.5 MHz (1.347 ns)
+Line time                      10.42 us               14.81 us
+=============================  =====================  =====================
+
+An ingress line is 960 beats, so a camera delivers one beat every 10 core_clk
+cycles and one stored word every 15 cycles on average during the active part
+of a line (0.067 words a cycle). A stored line is 640 words of three pixels.
+An egress row is 640 words of each enabled camera, 5,120 beats with all eight
+enabled, sent at one beat a cycle. The merger therefore reads each camera at
+0.125 words a cycle, nearly twice the rate at which the camera writes.
+
+Units
+=====
+
+=================  ===============================  ======  =================  ==========================================================
+Unit               Instance                         Copies  Clock              Function
+=================  ===============================  ======  =================  ==========================================================
+Ingress FIFO       ``g_cam[c].u_ingress_fifo``      8       rx_clk, core_clk   Dual-clock FIFO of 26-bit entries {TLAST, TUSER, TDATA},
+                                                                               Gray pointers, 2-flop synchronizers
+Frame parser       ``g_cam[c].u_frame_parser``      8       core_clk (gated)   Embedded line, timestamp, line length and frame height
+Line packer        ``g_cam[c].u_line_packer``       8       core_clk (gated)   Three beats into two 39-bit words, ring write, write guard
+Line bank          ``g_cam[c].u_line_bank``         8       core_clk (gated)   One ``fakeram7_2048x39`` with a clock gate enabled by
+                                                                               accesses
+Camera clock gate  ``g_cam[c].u_clock_gate``        8       core_clk           Gates the parser and packer
+Row merger         ``u_row_merger``                 1       core_clk           Row release, line delay, row timeout, burst schedule, read
+                                                                               issue, 8:1 select, parity check, egress registers
+Embedded store     ``u_embedded_store``             1       core_clk           Two ``fakeram_256x64`` banks (``u_bank0``, ``u_bank1``),
+                                                                               each with a clock gate, round-robin write port
+Register file      ``u_axi_regs``                   1       axi_clk            AXI4-Lite slave, registers, event counters, interrupt
+Time base bridge   ``u_ts_bridge``                  1       core, axi, ts_clk  Timestamp, setting and status handshakes
+Genlock servo      ``u_genlock_servo``              1       ts_clk             Frame schedule and the shared proportional-integral update
+Trigger generator  ``g_trig[c].u_trigger_gen``      8       ts_clk             Trigger time and FSYNC pulse
+Clock and reset    ``u_clock_reset``                1       all                Clock switch, root test muxes, divider, reset
+                                                                               synchronizers, forwarded clocks
+=================  ===============================  ======  =================  ==========================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers ``sram_2048x39``, ``sram_256x64``, ``clock_gate``, ``clock_mux``,
+``sync_bits`` and ``reset_sync``, and kit cells are instantiated only inside
+them. Clock cells use LVT.
+
+Each camera's parser and packer run on a gated core_clk. The gate is enabled
+by the camera's enable bit, by the core reset, and by the camera's flush, so a
+disabled camera still resets and flushes. Each FIFO's read side and its
+synchronizers run on the ungated core_clk. While a camera is disabled, its FIFO
+read side pops and discards all entries.
+
+The ingress FIFO depth is the package parameter ``ca_pkg::FIFO_DEPTH``, 16 in
+the first synthesis and allowed from 8 to 32. The README gives the depth that
+the trial synthesis chose and the resulting cell and flop counts.
+
+Row release and line delay
+==========================
+
+Rows are aligned within each output frame. Row r carries line r - d(c) of
+camera c, where d(c) is the camera's line delay of 0 to 2 lines, and a blank
+line where that line does not exist. Row r is released once each enabled
+camera that is still present holds its line for row r. A camera that holds a
+row up for longer than the row timeout becomes absent for the rest of the
+output frame and sends blank lines from then on. The full rules are in the
+*Capture aligner interface*, section ISP egress.
+
+Each packer writes its bank as a ring. The merger reports to each packer the
+oldest linear position R that it still needs, and the packer writes position W
+only if W < R + 2048. A stall backs up into the FIFO and then lowers
+``cam_tready``. Before the first word of a new frame the packer also waits
+until the merger has released the camera's previous frame, so a bank never
+holds lines of two frames. The vertical blanking (64 lines in mode A, 45 in
+mode B) is far longer than this wait in normal operation.
+
+Arrival window
+--------------
+
+Let camera c start each line D cycles before the latest camera s. Row r is
+released when camera s completes its line r - d(s). Until then camera c may
+write through linear position 640(r - d(c)) + 2047, which covers its lines
+r - d(c) to r - d(c) + 2 and 128 words of the next line. Those 128 words take
+128 x 15 = 1,920 cycles to arrive. Camera c does not stall while
+
+  D <= (2 + d(s) - d(c)) x 11,000 + 1,400 + 1,920
+
+Camera c's first burst of a row can start up to 112 cycles after the row's
+first beat (seven bursts ahead of it), which with the pipeline costs about
+120 cycles. The window is therefore:
+
+=======================  ======================  ==========  ==========
+d(c) - d(s)              Lead without a stall    Mode A      Mode B
+=======================  ======================  ==========  ==========
+2                        about 3,200 cycles      3.0 us      4.3 us
+1                        about 14,200 cycles     13.4 us     19.1 us
+0                        about 25,200 cycles     23.9 us     33.9 us
+=======================  ======================  ==========  ==========
+
+The worst case, delay 2 on a leading camera, is the horizontal blanking plus the
+128 spare words of the ring, 0.29 of a line. With equal delays the margin is
+two lines more. Once a row is released, the merger reads the camera nearly
+twice as fast as it writes, so the first word of the row is the tight point.
+
+The row timeout bounds the window from the other side. It starts once one
+present camera that owes a line for the row holds that line or has ended its
+frame, so the embedded line and line 0 of a new frame do not count against it.
+The default ``ROW_TIMEOUT`` of 22,000 cycles (two line times) lets a camera lag
+the first by two lines. A camera that has stopped is then declared absent
+before the leading cameras fill their rings, so they do not stall. Software
+that sets larger schedule offset differences raises ``ROW_TIMEOUT``.
+
+The servo aligns exposure start. Cameras with unequal exposure times start
+reading out at different times, so software sets each camera's schedule offset
+(``SCHED_OFFSET[c]``) to bring line arrival within this window. Beyond the
+window the leading camera's packer stalls for the excess, its FIFO fills
+(``FIFO_DEPTH`` beats), and its ``cam_tready`` falls until the lagging camera
+catches up. No data is lost while the receive controller holds its stream.
+
+Egress pipeline
+===============
+
+``isp_tready`` is registered flow control. The merger issues a bank read, or a
+blank beat, only in a cycle in which its registered copy of ``isp_tready`` is
+1. The table follows one beat from its issue in cycle 0.
+
+=====  =============================================================  ========================================
+Cycle  Work in the cycle, registered at its end                       Place
+=====  =============================================================  ========================================
+0      TREADY register output, burst schedule, read issue to          east edge, south band, control pins at
+       ``ce_in`` and ``addr_in`` (the one-cycle path)                 the bottom of each bank
+1      SRAM read, output registered at the channel bottom             bank channel
+2      read data to the merger, bus register                          south band
+3      8:1 select and parity check, select register                   south band
+4      select register to the output register                         east edge
+5      beat on ``isp_*``, taken by the ISP at the end of the cycle    port
+=====  =============================================================  ========================================
+
+When the ISP lowers ``isp_tready``, the low value reaches the issue logic one
+cycle later through the TREADY register, and five registers follow the issue
+(SRAM, read register, bus register, select register, output register). At most
+1 + 5 = 6 beats can therefore still transfer, against the 8 that the ISP's skid
+buffer holds. Parity errors are counted and the data go out unchanged.
+
+A bank read wins its cycle over the packer's write, which waits. A write never
+reaches the slot of a word that the merger still needs, because the write guard
+(W < R + 2048) stops it one ring short.
+
+Row time
+--------
+
+With ``isp_tready`` held high, a row of eight cameras is 5,120 beats at one beat
+a cycle, since the read issue is never blocked by a write. The next row follows
+without a gap once it is released. Release detection and the pipeline fill add
+about 10 cycles, so a row takes about 5,130 cycles (4.86 us in mode A, 6.91 us
+in mode B). This is under half of the 11,000-cycle line time, with 370 cycles to
+spare. The testbench prints ``FIGURE row_cycles N`` for the slowest full row with
+``isp_tready`` held high, counted from its first to its last beat inclusive. The
+goal is at most 5,499.
+
+Memories
+========
+
+=================  ==================  =============  =====  =============================================  ============
+Instance           Macro               Size (um)      Count  Use                                            Power for IR
+=================  ==================  =============  =====  =============================================  ============
+line banks         fakeram7_2048x39    20.33 x 166.6  8      ring of 2,048 words, three lines and 128       3.0 mW each
+                                                             spare words
+store banks        fakeram_256x64      16.72 x 42.0   2      8 cameras x 32 words, one bank per frame       1.0 mW each
+                                                             parity
+=================  ==================  =============  =====  =============================================  ============
+
+Both macros have a typical view only, with a 218 ps clock-to-output and 50 ps
+setup and hold. Sign-off derates them by 10%, and figures that rest on them are
+estimates. Their Liberty charges 1.345 pJ on each clock edge, so each macro
+has a clock gate enabled only by its accesses. A free-running store
+bank would draw about 3 mW, three times its budget. All signal pins are on the
+left edge on M4 (``rd_out`` at the bottom, then ``wd_in``, ``addr_in``, and
+``we_in``, ``ce_in`` and ``clk`` at the top), and each macro blocks M1 to M4.
+
+The simulation models of both macros are the project's own, because the kit's
+model ORs a written word into the old one. On a clock edge with ``ce_in`` high,
+a write replaces the word and a read sets ``rd_out`` to the stored word.
+``rd_out`` keeps its value during a write and while ``ce_in`` is low. A package
+in the testbench can flip one stored bit of a chosen word in a chosen line bank
+instance, so the parity check is tested.
+
+Line bank slots
+---------------
+
+A stored word is {parity[2:0], pixel 2, pixel 1, pixel 0}. Bits 11:0 hold the
+earliest pixel, and bit 36 + i is the even parity of pixel i. Three beats (six
+pixels) make two words. Within a frame, word w of active line n is at linear
+position 640n + w and bank address (640n + w) mod 2048. Linear positions
+restart at 0 with each frame, because the packer's hold keeps one frame in a
+bank at a time.
+
+Store slots
+-----------
+
+Store bank p holds words 0 to 31 of the embedded line of each frame whose
+``FRAME_CNT[c]``, counted with that frame, has parity p. Camera c's word k is at
+address 32c + k. Each camera
+has a two-word buffer, and a round-robin port writes one word a cycle. At the
+sensor rate a camera completes a 64-bit word every 27 cycles (2.67 beats), so
+the port is busy less than a third of the time, and a camera whose buffer is
+full waits. An AXI read of the store takes a cycle without a write and waits at
+most 9 core_clk cycles (the eight buffered writes, then the read).
+
+Clocks
+======
+
+=========================  ======================  =========================  =========================  =========================
+Clock                      Source                  func_a                     func_b                     shift
+=========================  ======================  =========================  =========================  =========================
+pll_a                      port, southwest corner  0.947 ns, feeds core_clk   0.947 ns, switch only      0.947 ns, switch only
+pll_b                      port, southwest corner  1.347 ns, switch only      1.347 ns, feeds core_clk   1.347 ns, switch only
+core_clk, isp_clk          root test mux output    0.947 ns                   1.347 ns                   replaced by scan_clk
+axi_clk, axi_clk_out       axi test mux output     1.894 ns                   2.694 ns                   replaced by scan_clk
+rx_clk                     port, west              4.0 ns                     4.0 ns                     replaced by scan_clk
+ts_clk                     port, north             8.0 ns                     8.0 ns                     replaced by scan_clk
+scan_clk                   port, southwest corner  not defined                not defined                10.0 ns
+=========================  ======================  =========================  =========================  =========================
+
+Setup uncertainty is 3% of each clock's period (28.5 ps for pll_a and core_clk
+in mode A, 40.5 ps in mode B) and hold uncertainty is 8 ps. Each mode is timed
+at SS with 5% OCV and at FF for hold. Modes A and B differ only in the PLL clock
+that the switch passes, so both are signed off on one layout. The PLL clocks
+stay defined in all modes for the switch's flops.
+
+core_clk is the output of the root test mux, which passes ``scan_clk`` when
+``test_mode`` is 1 and otherwise the OR of the two gated PLL clocks. Each PLL
+clock has its own ICG, and the ICG latch follows its enable only while its
+clock is low, so a gate never cuts a phase short. The divider flop toggles on
+each core_clk rising edge, and its output passes the axi test mux to become
+axi_clk. axi_clk is created at that mux output. rx_clk and ts_clk each pass a
+test mux as well. ``isp_clk`` and ``axi_clk_out`` are forwarded through a buffer
+from leaves of their trees near their ports, so each neighbor's clock stops and
+restarts with the switch and no beat is taken twice. core_clk and axi_clk are
+synchronous, and all paths between them are timed. No multicycle path and no
+false path inside a clock is planned.
+
+The 473 ps phase limit is only 0.48 ps below pll_a's half period. The ICG, the
+OR and the root test mux use LVT cells sized so that their rise and fall delays
+cancel, and the phase is measured at the root test mux output. A phase below
+473 ps is a listed miss with its figure.
+
+Clock switch
+------------
+
+The mode bit is ``CTRL.mode`` in the register file, cleared asynchronously to 0
+(mode A) by the core reset. A switch from A to B runs as follows, and a switch
+from B to A is the mirror image.
+
+#. Software writes ``CTRL.mode`` = 1. ``STATUS.switching`` reads 1 until the
+   switch completes.
+#. Each side synchronizes the mode bit with two flops on its own PLL clock.
+#. Side A, which no longer wants its clock, clears its gate enable at the
+   first core_clk rising edge after which the divider output is low. The last
+   high phase is complete, and core_clk and axi_clk stop low.
+#. Side B sees side A's enable off through a 2-flop synchronizer on pll_b.
+#. Side B, which wants its clock and sees the other enable off, sets its gate
+   enable. Its ICG passes the next full high phase of pll_b, and core_clk and
+   axi_clk restart. The divider continues from low, so axi_clk's first phase is
+   also full.
+#. ``STATUS.mode_now`` changes to B and ``STATUS.switching`` returns to 0.
+
+A switch takes about 7 ns, about three cycles of each PLL clock, and core_clk
+stops for 3 to 5 ns. The limit is 16 pll_b cycles (21.5 ns). A write to
+``CTRL.mode`` during a switch is taken after the switch in progress has
+completed, as a further switch if the bit then differs from the mode reached.
+A gate is never turned on while the other is on.
+
+In each functional mode the constraints create core_clk as a generated clock at
+the root test mux output with the active PLL as its master, and set case
+analysis on the inactive side's gate enable.
+
+Resets
+======
+
+All three resets are active low and asserted asynchronously. All functional
+flops use a synchronous reset from its domain's reset synchronizer, except
+those seen at a port or in another domain while their own domain is in reset.
+Those are cleared asynchronously: ``cam_tready``, ``isp_tvalid`` and the egress
+output valid, the AXI ready and valid outputs, ``axi_irq``, ``fsync``, the mode
+bit, the request and acknowledge toggle flops of each handshake, and the Gray
+pointers of each FIFO with their synchronizers.
+
+Each end of a handshake takes the far end's reset through a synchronizer. An
+end's effective reset is its own reset or the far end's synchronized reset, so
+the near end stays in reset until the far end is out and no transfer is taken
+during either end's reset. In ``test_mode`` a mux inside ``reset_sync`` replaces
+each synchronizer's output with its reset port, and the resets are held high
+during shift.
+
+=============  ==========================  ======================================  ========================================
+Reset          Domains                     Minimum low time                        Reason for the minimum
+=============  ==========================  ======================================  ========================================
+``rst_n``      core, axi, clock switch     32 pll_b cycles (43.1 ns), with pll_a   The sequence below needs about 10
+                                           and pll_b running                       pll_b cycles, and the rest is margin
+``rx_rst_n``   rx                          8 rx_clk cycles (32 ns)                 Two synchronizer stages at each FIFO
+                                                                                   end, with margin for a core_clk stop
+                                                                                   during a switch
+``ts_rst_n``   ts                          8 ts_clk cycles (64 ns)                 Synchronizers at the axi and core ends
+                                                                                   of the ts handshakes
+=============  ==========================  ======================================  ========================================
+
+Core reset sequence
+-------------------
+
+``rst_n`` must not make a short clock pulse on ``isp_clk`` or ``axi_clk_out``,
+so it stops the clocks before it clears anything.
+
+#. ``rst_n`` falls. Its assertion is synchronized into the pll_a and pll_b
+   domains with two flops each, so no gate enable changes near a PLL edge.
+#. Each side turns its gate off at a core_clk edge after which the divider
+   output is low. A side that is already off stays off, so a switch in progress
+   is abandoned. core_clk and axi_clk stop low.
+#. Once both gates are seen off in the PLL domains, the internal core and axi
+   reset is asserted. It clears the asynchronously cleared flops, including
+   the mode bit, while the clocks are stopped.
+#. ``rst_n`` rises. The PLL-domain synchronizers release, and side A turns its
+   gate on (mode A).
+#. The core and axi reset synchronizers release 4 core_clk cycles after core_clk
+   runs, so each synchronously reset flop sees at least two running core_clk
+   edges in reset.
+
+A reset of one domain alone
+---------------------------
+
+``rst_n`` alone
+  The ts domain keeps running on its current settings and stays armed. It sees
+  the core and axi reset through synchronizers, and the pending handshakes at
+  both ends are cleared without a phantom timestamp or setting. After release
+  the register file sends all servo and trigger settings again, at their reset
+  values. All FIFOs flush, and the parsers wait for a start of frame.
+
+``rx_rst_n`` alone
+  Each FIFO clears both sides, with the core side taking the reset through a
+  synchronizer. Each parser drops its line in progress and waits for the next
+  start of frame. The merger treats the camera's open frame as ended short, so
+  the lines already stored are sent and the missing ones are blank.
+
+``ts_rst_n`` alone
+  The schedule, the servo state and the trigger generators are cleared, the
+  servo is disarmed and ``fsync`` stays low. The register file sees the reset
+  through a synchronizer, clears its copies of ``TRIM``, ``SERVO_ERR`` and the
+  armed bit, raises the ``ts_lost`` interrupt, and after release sends all
+  servo and trigger settings again. Software must arm the servo again with a
+  future start time.
+
+Crossings
+=========
+
+=========================  ===================================================  ===========================================
+From, to                   Signals                                              Scheme
+=========================  ===================================================  ===========================================
+rx_clk to core_clk         FIFO words and pointers, one FIFO per camera         Gray pointers, 2-flop synchronizers, words
+                                                                                read only behind the synchronized pointer
+core_clk to ts_clk         timestamps, 64 bits, one handshake per camera        toggle handshake, data qualified by it
+axi_clk to ts_clk          servo and trigger settings, arm and disarm, in       toggle handshake, data qualified by it
+                           order of writing
+ts_clk to axi_clk          ``TRIM``, ``SERVO_ERR``, armed, and the              toggle handshake, data qualified by it
+                           ``start_late`` and ``ts_lost`` events
+axi_clk to pll_a, pll_b    mode bit                                             2-flop synchronizer in each switch side
+pll_a to pll_b and back    gate enables                                         2-flop synchronizer in each switch side
+``rst_n`` to pll_a, pll_b  reset assertion                                      2-flop synchronizer, assertion taken
+                                                                                synchronously
+every reset                its own domain and the far ends of its handshakes    ``reset_sync``, asynchronous assertion,
+                                                                                synchronous release
+=========================  ===================================================  ===========================================
+
+core_clk and axi_clk come from one root and are not a crossing. Settings that
+the core uses (enables, frame height, line delays, row timeout) are read in the
+core domain directly.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The eight line banks cover 8 x 20.33 x 166.6 = 27,096 um2 and the two store
+banks 2 x 16.72 x 42.0 = 1,404 um2, about 28,500 um2 of macros. With about
+8,000 um2 of standard cells the design has 36,500 um2 to place. At the 54%
+starting utilization the core needs 36,500 / 0.54 = 67,600 um2, and at the
+required 1.4 to 1 aspect ratio, wider east-west, that is about 308 x 220 um.
+The trial synthesis fixes the outline, which becomes a limit at RTL freeze.
+
+Bank array
+----------
+
+The line banks form an array in the northeast corner, flush with the north and
+east core edges. They stand in four pairs. The two banks of a pair face each
+other across a 14 um channel, the west one mirrored so that its pins face
+east, and the pairs stand back to back. The array is 4 x (2 x 20.33 + 14) =
+218.6 um wide and 166.6 um tall. All banks are flipped top to bottom, so
+``clk``, ``ce_in``, ``we_in`` and ``addr_in`` lie within 26 um of the bottom of
+each channel, next to the south band, and ``rd_out`` lies in the top 68 um.
+Each channel's bank interfaces, the read registers included, sit at the channel
+bottom, and the read data run down the channel to them.
+
+South band and west region
+--------------------------
+
+The south band below the array is 220 - 166.6 = 53.4 um tall. It holds the
+clock root and the clock switch at the southwest corner, the clock trunk, the
+read issue logic, and the row merger at the southeast next to the egress pins.
+
+The west region is 308 - 218.6 = 89.4 um wide. It holds the eight ingress
+lanes in camera order from north to south, with each FIFO's rx side at the west
+pins. Its north part holds the register file, the time base bridge, the genlock
+servo, the trigger generators and the two store banks, next to the north pins.
+
+Pins
+----
+
+=====================================  ===========================================================================
+Edge                                   Pins
+=====================================  ===========================================================================
+West                                   ``cam_*``, ``rx_clk``, ``rx_rst_n``, cameras in order from north to south
+East, south of the array               ``isp_clk`` and ``isp_*``
+North, west of the array               ``axi_*``, ``axi_irq``, ``axi_clk_out``, ``ts_clk``, ``ts_rst_n``,
+                                       ``ts_time``, ``fsync``
+South, at the west corner              ``pll_a``, ``pll_b``, ``scan_clk`` at the corner, then ``rst_n``,
+                                       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====================================  ===========================================================================
+
+Clock tree
+----------
+
+Insertion delay from the corner pins must stay within 350 ps for core_clk and
+420 ps for axi_clk, with at most 80 ps of skew in each domain and in both modes,
+because the ISP captures the egress without retiming. A tree with a central tap
+cannot meet 350 ps from a corner root in RVT (its floor is about 365 ps), so the
+clock cells are LVT and core_clk has no central tap. The trunk runs east along
+the south band on upper metal with a double-width rule, feeds each channel's
+bank interfaces and the merger from below, and branches north through the west
+region. The farthest sink is then about 345 um of wire from the root. The axi
+tree is balanced to the core tree's arrival, because core_clk and axi_clk paths
+are timed together. The SRAM clock pins join the register tree after the tree
+is built.
+
+Power grid and routing
+----------------------
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+===========  =====================================================================
+Layers       Use
+===========  =====================================================================
+M1, M2       standard cell rails
+M5           straps, which also cross and connect the macros' M4 supply pins
+M6, M7       straps
+M8, M9       main straps, with the block's supply pins on M9
+===========  =====================================================================
+
+The grid is sized for a static drop of at most 3% per rail, 18.9 mV at 0.63 V,
+with 3.0 mW for each line bank and 1.0 mW for each store bank added to their
+Liberty power.
+
+Cells and scan
+--------------
+
+Cells use RVT and LVT. SLVT is allowed only where timing needs it, and at most
+25% of cells. All flops are on 16 scan chains, balanced within 5% of
+their mean length, except the clock switch's flops, which run on the PLL clocks
+directly and not through a root test mux. With about 11,000 flops a chain is about 690 flops.
+The trial synthesis count sets the actual length. Chains are stitched by
+location and order, and cross from one clock tree to another only through a
+lockup latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread,
+and stitching connects them.
+
+Budgets
+=======
+
+===================================  ======================================  ==========================
+Item                                 Plan                                    Limit
+===================================  ======================================  ==========================
+Placed cells                         about 50,000                            set by FIFO depth, 8 to 32
+Flops                                about 11,000, about 690 per chain       16 chains within 5%
+Outline                              308 x 220 um                            54% starting utilization
+Egress row                           5,120 beats, about 5,130 cycles         under 5,500 cycles
+TREADY low to last beat              6 beats                                 8 beats
+core_clk insertion                   260 ps (LVT)                            350 ps
+axi_clk insertion                    330 ps                                  420 ps
+Skew per domain                      50 ps                                   80 ps
+Clock switch                         about 7 ns                              16 pll_b cycles (21.5 ns)
+Phase at the root                    473.48 ps less the cells' distortion    473 ps
+Camera lead absorbed at delay 2      about 3,200 cycles                      no stall
+Static IR drop                       2%                                      3% per rail
+SLVT share                           under 15%                               25%
+===================================  ======================================  ==========================
+
+Verification
+============
+
+The specification and a reference model come first. The top-level testbench is
+self-checking and is written from this specification and the *Capture aligner
+interface*, independently of the RTL. It checks the egress against the model
+beat by beat, and the registers, FSYNC and the servo's arithmetic against the
+model. It never overrides a parameter, and sign-off runs it on the RTL and on
+the netlists.
+
+==============================  ===============================================================================
+Run                             What it exercises
+==============================  ===============================================================================
+``workload_a``                  Sustained traffic in mode A at real line timing with ``isp_tready`` high. Prints
+                                ``FIGURE row_cycles N`` and gives the activity for power.
+``workload_b``                  The same in mode B after a switch to B. Prints ``FIGURE row_cycles N``.
+``backpressure`` (seed 1)       Random ``isp_tready`` against a skid buffer model that fails on a ninth beat,
+                                with mixed line delays.
+``delays_window``               Unequal schedule offsets inside the arrival window (lines aligned, no stall) and
+                                beyond it (the stall stated above), and delay 2 with a camera offset near the
+                                window.
+``frame_errors``                Dropped TUSER, short and long lines, short and long frames, TUSER in mid-line.
+``enables``                     Reset with a camera disabled, then enabled in mid-traffic. A disabled camera
+                                that streams keeps ``cam_tready`` high and leaves nothing stale.
+``reset_each``                  Each reset alone in mid-traffic, then timestamps, trims, FSYNC, and the first
+                                AXI access and first beat after each reset.
+``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
+                                including during a transfer between clocks.
+``reset_mode_b``                A reset in mode B, a mode switch requested during a switch, a reset during a
+                                switch.
+``servo``                       Servo and FSYNC against the model over many frames with a short period, the
+                                fractional schedule, an arm with a past start, and ``ts_rst_n`` late in
+                                operation.
+``store_parity``                Embedded store read over AXI4-Lite, counters, interrupts, and parity errors
+                                injected through the SRAM model.
+``lost_frame``                  Camera 0 loses one start of frame, a camera that stops, and a frame height that
+                                is not a multiple of 16 with a lagging camera.
+==============================  ===============================================================================
+
+Sign-off checks the testbench on RTL and netlists, with coverage and mutants,
+and the layout. The project's own checks cover the rest.
+
+==============================================  ===============================================================
+Check                                           Design and runs
+==============================================  ===============================================================
+Switching testbench                             An ISP model clocked by ``isp_clk`` checks each beat across 20
+                                                switches under traffic, and core_clk's phases and each switch's
+                                                time are measured. RTL and final netlist.
+Phase script                                    Rising and falling arrivals at the root test mux output on the
+                                                final timing, all corners.
+Four-state reset simulation                     No control output is unknown after reset.
+Scan shift simulation                           A pattern through every chain on the final netlist.
+Insertion delay and skew script                 core_clk and axi_clk in both modes at all corners, final layout.
+Scan balance script                             16 chains within 5% of their mean, in CI.
+Floorplan and scan target script                Utilization, keep-outs, pin sides, macro orientation, chains and
+                                                routing layers on the placed design, in CI.
+==============================================  ===============================================================
+
+The block is flat, so no timing across a hierarchy is needed. The results are
+in the README and in the run records.
