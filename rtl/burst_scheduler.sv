@@ -1,0 +1,149 @@
+module burst_scheduler (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+
+  input  logic             isp_tready,
+  input  logic [7:0]       cameras,
+  input  logic             frame_start,
+  input  logic             slot_valid,
+  input  logic [7:0]       slot_stored,
+  output logic             slot_take,
+  output logic             row_active,
+  output logic [7:0]       row_stored,
+  output logic             round_done,
+
+  input  logic [7:0]       address_clear,
+  output logic [7:0]       rd_en,
+  output logic [7:0][10:0] rd_addr,
+
+  output logic             issue_valid,
+  output logic [2:0]       issue_camera,
+  output logic             issue_blank,
+  output logic             issue_last,
+  output logic             issue_user
+);
+
+  logic             tready_q;
+  logic [7:0]       camera_q;
+  logic [3:0]       beat;
+  logic [5:0]       round;
+  logic             first_row;
+  logic             user_pending;
+  logic [7:0][10:0] address;
+
+  logic             issue;
+  logic [7:0]       above;
+  logic [7:0]       later;
+  logic [7:0]       next_camera;
+  logic [7:0]       first_camera;
+  logic             burst_end;
+  logic             round_end;
+  logic             row_end;
+
+  // tready register at the east edge
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= isp_tready;
+    end
+  end
+
+  assign issue = tready_q & row_active;
+
+  // next enabled camera in ascending order
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      above[c] = (camera_q & ((8'd1 << c) - 8'd1)) != 8'd0;
+    end
+  end
+
+  assign later        = cameras & above;
+  assign next_camera  = later & ~(later - 8'd1);
+  assign first_camera = cameras & ~(cameras - 8'd1);
+
+  assign burst_end  = beat == 4'd15;
+  assign round_end  = burst_end & (later == 8'd0);
+  assign row_end    = round_end & (round == 6'd39);
+  assign round_done = issue & round_end;
+  assign slot_take  = slot_valid & (!row_active | (issue & row_end));
+
+  // burst position
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      row_active   <= 1'b0;
+      row_stored   <= '0;
+      camera_q     <= '0;
+      beat         <= '0;
+      round        <= '0;
+      first_row    <= 1'b0;
+      user_pending <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        user_pending <= 1'b1;
+      end
+
+      if (slot_take) begin
+        row_active   <= 1'b1;
+        row_stored   <= slot_stored;
+        camera_q     <= first_camera;
+        beat         <= '0;
+        round        <= '0;
+        first_row    <= user_pending;
+        user_pending <= 1'b0;
+      end else if (issue) begin
+        beat <= beat + 4'd1;
+        if (burst_end) begin
+          camera_q <= round_end ? first_camera : next_camera;
+          if (round_end) begin
+            round <= round + 6'd1;
+          end
+          if (row_end) begin
+            row_active <= 1'b0;
+            first_row  <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // read issue, one gate from the tready register
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      rd_en[c] = issue & camera_q[c] & row_stored[c];
+    end
+  end
+
+  // word address of each camera's next read
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      address <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (address_clear[c]) begin
+          address[c] <= '0;
+        end else if (rd_en[c]) begin
+          address[c] <= address[c] + 11'd1;
+        end
+      end
+    end
+  end
+
+  assign rd_addr = address;
+
+  // beat description for the egress pipeline
+  always_comb begin
+    issue_camera = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (camera_q[c]) begin
+        issue_camera = issue_camera | 3'(c);
+      end
+    end
+  end
+
+  assign issue_valid = issue;
+  assign issue_blank = (camera_q & row_stored) == 8'd0;
+  assign issue_last  = burst_end & (round == 6'd39);
+  assign issue_user  = first_row & (round == 6'd0) & (beat == 4'd0);
+
+endmodule

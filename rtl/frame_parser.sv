@@ -1,0 +1,345 @@
+module frame_parser (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        clear,
+  input  logic        abort,
+  input  logic [10:0] cfg_frame_height,
+
+  input  logic        in_valid,
+  input  logic [23:0] in_data,
+  input  logic        in_user,
+  input  logic        in_last,
+  output logic        in_ready,
+
+  output logic        px_valid,
+  output logic [23:0] px_data,
+  output logic        px_first,
+  output logic        px_last,
+  output logic        px_end,
+  input  logic        px_ready,
+
+  output logic        st_valid,
+  output logic [63:0] st_word,
+  output logic [4:0]  st_index,
+  output logic        st_bank,
+  output logic        st_last,
+  input  logic        st_ready,
+
+  output logic        ts_valid,
+  output logic [63:0] ts_value,
+
+  output logic        ev_len_err,
+  output logic        ev_height_err,
+  output logic        ev_frame_start
+);
+
+  localparam logic [2:0] WAIT_SOF  = 3'd0;
+  localparam logic [2:0] EMBEDDED  = 3'd1;
+  localparam logic [2:0] FILL      = 3'd2;
+  localparam logic [2:0] ACTIVE    = 3'd3;
+  localparam logic [2:0] PAD       = 3'd4;
+  localparam logic [2:0] CUT       = 3'd5;
+  localparam logic [2:0] DROP      = 3'd6;
+  localparam logic [2:0] FRAME_END = 3'd7;
+
+  localparam logic [9:0] LAST_BEAT = 10'd959;
+
+  logic [2:0]  state;
+  logic [2:0]  after_end;
+  logic        fill_to_wait;
+  logic        pad_sof;
+  logic        cut_drop;
+  logic        has_lines;
+  logic        parity;
+  logic [9:0]  beat;
+  logic [10:0] line;
+  logic [10:0] height_last;
+
+  // embedded line bit stream, acc_bytes bytes pending in acc
+  logic [63:0] acc;
+  logic [2:0]  acc_bytes;
+  logic [4:0]  word_index;
+  logic        embedded_done;
+
+  logic        px_free;
+  logic        st_free;
+  logic        take;
+  logic        word_full;
+  logic [87:0] merged;
+  logic        line_end_beat;
+  logic        last_line;
+  logic        line_finished;
+  logic        timestamp_word;
+  logic        line_cut;
+  logic        line_sof;
+
+  assign px_free       = !px_valid | px_ready;
+  assign st_free       = !st_valid | st_ready;
+  assign word_full     = acc_bytes >= 3'd5;
+  assign merged        = {24'd0, acc} | ({64'd0, in_data} << {acc_bytes, 3'b000});
+  assign line_end_beat = beat == LAST_BEAT;
+  assign last_line     = line == height_last;
+
+  always_comb begin
+    case (state)
+      WAIT_SOF: in_ready = 1'b1;
+      DROP:     in_ready = 1'b1;
+      CUT:      in_ready = !in_user;
+      EMBEDDED: in_ready = !in_user && (embedded_done || !word_full || st_free);
+      ACTIVE:   in_ready = !in_user && px_free;
+      default:  in_ready = 1'b0;
+    endcase
+    if (abort) begin
+      in_ready = 1'b0;
+    end
+  end
+
+  assign take = in_valid & in_ready;
+
+  assign timestamp_word = !clear & (state == EMBEDDED) & take & !embedded_done & word_full & (word_index == 5'd0);
+
+  assign line_finished = line_end_beat & ((state == ACTIVE & take) | (state == PAD & px_free));
+  assign line_cut      = state == ACTIVE & !in_last;
+  assign line_sof      = state == PAD & pad_sof;
+
+  // frame parity and timestamp are kept across a flush, as the frame count is
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      parity   <= 1'b0;
+      ts_value <= '0;
+    end else begin
+      if (take && in_user && (state == WAIT_SOF || state == DROP)) begin
+        parity <= !parity;
+      end
+      if (timestamp_word) begin
+        ts_value <= merged[63:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      state          <= WAIT_SOF;
+      after_end      <= WAIT_SOF;
+      fill_to_wait   <= 1'b0;
+      pad_sof        <= 1'b0;
+      cut_drop       <= 1'b0;
+      has_lines      <= 1'b0;
+      beat           <= '0;
+      line           <= '0;
+      height_last    <= '0;
+      acc            <= '0;
+      acc_bytes      <= '0;
+      word_index     <= '0;
+      embedded_done  <= 1'b0;
+      px_valid       <= 1'b0;
+      px_first       <= 1'b0;
+      px_last        <= 1'b0;
+      px_end         <= 1'b0;
+      st_valid       <= 1'b0;
+      st_last        <= 1'b0;
+      ts_valid       <= 1'b0;
+      ev_len_err     <= 1'b0;
+      ev_height_err  <= 1'b0;
+      ev_frame_start <= 1'b0;
+    end else begin
+      ts_valid       <= 1'b0;
+      ev_len_err     <= 1'b0;
+      ev_height_err  <= 1'b0;
+      ev_frame_start <= 1'b0;
+      if (px_ready) begin
+        px_valid <= 1'b0;
+      end
+      if (st_ready) begin
+        st_valid <= 1'b0;
+      end
+
+      if (abort) begin
+        // receive reset: drop the line in progress and end the frame
+        after_end <= WAIT_SOF;
+        if (state == FRAME_END) begin
+          if (px_free) begin
+            px_valid  <= 1'b1;
+            px_first  <= 1'b0;
+            px_last   <= 1'b0;
+            px_end    <= 1'b1;
+            has_lines <= 1'b0;
+            state     <= WAIT_SOF;
+          end
+        end else if (has_lines) begin
+          state <= FRAME_END;
+        end else begin
+          state <= WAIT_SOF;
+        end
+      end else begin
+        case (state)
+          WAIT_SOF, DROP: begin
+            if (take && in_user) begin
+              ev_frame_start <= 1'b1;
+              height_last    <= cfg_frame_height == 11'd0 ? 11'd0 : cfg_frame_height - 11'd1;
+              line           <= '0;
+              beat           <= '0;
+              has_lines      <= 1'b0;
+              acc            <= {40'd0, in_data};
+              acc_bytes      <= 3'd3;
+              word_index     <= '0;
+              embedded_done  <= 1'b0;
+              if (in_last) begin
+                state        <= FILL;
+                fill_to_wait <= 1'b0;
+                ev_len_err   <= 1'b1;
+              end else begin
+                state <= EMBEDDED;
+              end
+            end else if (take && in_last && state == DROP) begin
+              ev_height_err <= 1'b1;
+            end
+          end
+
+          CUT: begin
+            if (in_valid && in_user) begin
+              state     <= cut_drop ? WAIT_SOF : FRAME_END;
+              after_end <= WAIT_SOF;
+            end else if (take && in_last) begin
+              state <= cut_drop ? DROP : ACTIVE;
+            end
+          end
+
+          EMBEDDED: begin
+            if (in_valid && in_user) begin
+              if (embedded_done) begin
+                state <= WAIT_SOF;
+              end else begin
+                state        <= FILL;
+                fill_to_wait <= 1'b1;
+                ev_len_err   <= 1'b1;
+              end
+            end else if (take) begin
+              if (!embedded_done) begin
+                if (word_full) begin
+                  st_valid   <= 1'b1;
+                  st_word    <= merged[63:0];
+                  st_index   <= word_index;
+                  st_bank    <= parity;
+                  st_last    <= word_index == 5'd31;
+                  acc        <= {40'd0, merged[87:64]};
+                  acc_bytes  <= acc_bytes - 3'd5;
+                  word_index <= word_index + 5'd1;
+                  if (word_index == 5'd0) begin
+                    ts_valid <= 1'b1;
+                  end
+                  if (word_index == 5'd31) begin
+                    embedded_done <= 1'b1;
+                  end
+                end else begin
+                  acc       <= merged[63:0];
+                  acc_bytes <= acc_bytes + 3'd3;
+                end
+              end
+              if (in_last) begin
+                if (embedded_done || (word_full && word_index == 5'd31)) begin
+                  state <= ACTIVE;
+                end else begin
+                  state        <= FILL;
+                  fill_to_wait <= 1'b0;
+                  ev_len_err   <= 1'b1;
+                end
+              end
+            end
+          end
+
+          // words of a short embedded line, the partial one then zeros
+          FILL: begin
+            if (st_free) begin
+              st_valid   <= 1'b1;
+              st_word    <= acc;
+              st_index   <= word_index;
+              st_bank    <= parity;
+              st_last    <= word_index == 5'd31;
+              acc        <= '0;
+              acc_bytes  <= '0;
+              word_index <= word_index + 5'd1;
+              if (word_index == 5'd31) begin
+                embedded_done <= 1'b1;
+                state         <= fill_to_wait ? WAIT_SOF : ACTIVE;
+              end
+            end
+          end
+
+          ACTIVE: begin
+            if (in_valid && in_user) begin
+              if (beat != 10'd0) begin
+                state      <= PAD;
+                pad_sof    <= 1'b1;
+                ev_len_err <= 1'b1;
+              end else begin
+                state     <= has_lines ? FRAME_END : WAIT_SOF;
+                after_end <= WAIT_SOF;
+              end
+            end else if (take) begin
+              px_valid  <= 1'b1;
+              px_data   <= in_data;
+              px_first  <= line == 11'd0 && beat == 10'd0;
+              px_last   <= line_end_beat;
+              px_end    <= 1'b0;
+              has_lines <= 1'b1;
+              if (line_end_beat) begin
+                ev_len_err <= !in_last;
+              end else begin
+                beat <= beat + 10'd1;
+                if (in_last) begin
+                  state      <= PAD;
+                  pad_sof    <= 1'b0;
+                  ev_len_err <= 1'b1;
+                end
+              end
+            end
+          end
+
+          PAD: begin
+            if (px_free) begin
+              px_valid <= 1'b1;
+              px_data  <= '0;
+              px_first <= 1'b0;
+              px_last  <= line_end_beat;
+              px_end   <= 1'b0;
+              if (!line_end_beat) begin
+                beat <= beat + 10'd1;
+              end
+            end
+          end
+
+          default: begin
+            if (px_free) begin
+              px_valid  <= 1'b1;
+              px_first  <= 1'b0;
+              px_last   <= 1'b0;
+              px_end    <= 1'b1;
+              has_lines <= 1'b0;
+              state     <= after_end;
+            end
+          end
+        endcase
+
+        // next step after the last beat of an active line
+        if (line_finished) begin
+          beat <= '0;
+          if (line_sof) begin
+            state     <= FRAME_END;
+            after_end <= WAIT_SOF;
+          end else if (last_line) begin
+            state     <= FRAME_END;
+            after_end <= line_cut ? CUT : DROP;
+            cut_drop  <= 1'b1;
+          end else begin
+            line     <= line + 11'd1;
+            state    <= line_cut ? CUT : ACTIVE;
+            cut_drop <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+
+endmodule

@@ -1,0 +1,152 @@
+module ingress_fifo #(
+  parameter int DEPTH = 16
+) (
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+
+  input  logic [23:0] cam_tdata,
+  input  logic        cam_tvalid,
+  input  logic        cam_tuser,
+  input  logic        cam_tlast,
+  output logic        cam_tready,
+
+  input  logic        discard,
+  output logic        out_valid,
+  output logic [23:0] out_data,
+  output logic        out_user,
+  output logic        out_last,
+  input  logic        out_ready,
+  output logic        read_rst_n
+);
+
+  function automatic int address_width(int entries);
+    int width;
+    width = 1;
+    while ((1 << width) < entries) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  localparam int AW = address_width(DEPTH);
+
+  logic [25:0]   mem [DEPTH];
+
+  logic          write_rst_n;
+  logic          read_alive;
+  logic [AW:0]   write_bin;
+  logic [AW:0]   write_bin_next;
+  logic [AW:0]   write_gray;
+  logic [AW:0]   write_gray_next;
+  logic [AW:0]   read_gray_rx;
+  logic          full_next;
+  logic          push;
+
+  logic [AW:0]   read_bin;
+  logic [AW:0]   read_bin_next;
+  logic [AW:0]   read_gray;
+  logic [AW:0]   write_gray_core;
+  logic          empty;
+  logic          consume;
+  logic          pop;
+
+  // either reset clears both sides, each side releasing on its own clock
+  reset_sync u_write_reset (
+    .clk       (rx_clk),
+    .arst_n    (rx_rst_n & core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (write_rst_n)
+  );
+
+  reset_sync u_read_reset (
+    .clk       (core_clk),
+    .arst_n    (rx_rst_n & core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (read_rst_n)
+  );
+
+  sync_bits u_read_alive (
+    .clk   (rx_clk),
+    .rst_n (write_rst_n),
+    .d     (read_rst_n),
+    .q     (read_alive)
+  );
+
+  // write side
+  assign push            = cam_tvalid & cam_tready;
+  assign write_bin_next  = write_bin + (AW+1)'(push);
+  assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
+  assign full_next       = write_gray_next == {~read_gray_rx[AW:AW-1], read_gray_rx[AW-2:0]};
+
+  always_ff @(posedge rx_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+      cam_tready <= 1'b0;
+    end else begin
+      write_bin  <= write_bin_next;
+      write_gray <= write_gray_next;
+      cam_tready <= !full_next & read_alive;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (push) begin
+      mem[write_bin[AW-1:0]] <= {cam_tlast, cam_tuser, cam_tdata};
+    end
+  end
+
+  sync_bits #(
+    .WIDTH (AW + 1)
+  ) u_read_sync (
+    .clk   (rx_clk),
+    .rst_n (write_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_rx)
+  );
+
+  // read side, on the ungated clock so that a disabled camera still drains
+  sync_bits #(
+    .WIDTH (AW + 1)
+  ) u_write_sync (
+    .clk   (core_clk),
+    .rst_n (read_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_core)
+  );
+
+  assign empty         = read_gray == write_gray_core;
+  assign consume       = out_valid & (out_ready | discard);
+  assign pop           = !empty & (!out_valid | consume);
+  assign read_bin_next = read_bin + (AW+1)'(pop);
+
+  always_ff @(posedge core_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_bin  <= '0;
+      read_gray <= '0;
+    end else begin
+      read_bin  <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!read_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (pop) begin
+      out_valid <= 1'b1;
+    end else if (consume) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      {out_last, out_user, out_data} <= mem[read_bin[AW-1:0]];
+    end
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+module row_merger (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+
+  input  logic             cfg_run,
+  input  logic [7:0]       cfg_cam_en,
+  input  logic [15:0]      cfg_line_delay,
+  input  logic [23:0]      cfg_row_timeout,
+
+  input  logic [7:0][10:0] lines_stored,
+  input  logic [7:0]       frame_open,
+  input  logic [7:0]       frame_ended,
+  output logic [7:0]       release_frame,
+  output logic [7:0]       guard_off,
+  output logic [7:0][20:0] need_pos,
+
+  output logic [7:0]       rd_en,
+  output logic [7:0][10:0] rd_addr,
+  input  logic [7:0][38:0] rd_data,
+
+  input  logic             isp_tready,
+  output logic [35:0]      isp_tdata,
+  output logic             isp_tvalid,
+  output logic             isp_tlast,
+  output logic             isp_tuser,
+  output logic [2:0]       isp_tdest,
+
+  output logic [7:0]       ev_par_err,
+  output logic [7:0]       ev_timeout,
+  output logic             merger_busy
+);
+
+  // camera's frame as seen by the merger
+  localparam logic [1:0] FREE  = 2'd0;
+  localparam logic [1:0] USED  = 2'd1;
+  localparam logic [1:0] DRAIN = 2'd2;
+
+  // cycles for a state change to reach the registered row checks
+  localparam logic [1:0] SETTLE = 2'd3;
+
+  logic [7:0][10:0] lines_q;
+  logic [7:0]       open_q;
+  logic [7:0]       ended_q;
+
+  logic             busy;
+  logic [7:0]       cameras;
+  logic [7:0][1:0]  state;
+  logic [7:0]       absent;
+  logic [7:0][1:0]  blind;
+  logic [7:0][1:0]  delay_left;
+  logic [7:0][10:0] line_index;
+  logic [7:0][20:0] read_pos;
+  logic [1:0]       settle;
+  logic [23:0]      timer;
+  logic             expired;
+  logic             slot_valid;
+  logic [7:0]       slot_stored;
+
+  logic [7:0]       line_ahead;
+  logic [7:0]       camera_ready;
+  logic [7:0]       camera_stored;
+  logic             row_ready;
+  logic             frame_done;
+
+  logic [7:0][1:0]  delay_cfg;
+  logic [7:0]       fresh;
+  logic             start;
+  logic [7:0]       claim;
+  logic [7:0]       drain_begin;
+  logic [7:0]       drain_end;
+  logic [7:0]       timed_out;
+  logic [7:0]       in_flight;
+  logic [7:0]       hand_back;
+  logic             checks_valid;
+  logic             end_frame;
+  logic             release_row;
+  logic             timer_fire;
+  logic [7:0]       owing;
+  logic             timer_hold;
+
+  logic             slot_take;
+  logic             row_active;
+  logic [7:0]       row_stored;
+  logic             round_done;
+  logic             issue_valid;
+  logic [2:0]       issue_camera;
+  logic             issue_blank;
+  logic             issue_last;
+  logic             issue_user;
+
+  // camera status, registered on arrival
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lines_q <= '0;
+      open_q  <= '0;
+      ended_q <= '0;
+    end else begin
+      lines_q <= lines_stored;
+      open_q  <= frame_open;
+      ended_q <= frame_ended;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      delay_cfg[c] = cfg_line_delay[2*c +: 2] == 2'd3 ? 2'd2 : cfg_line_delay[2*c +: 2];
+    end
+  end
+
+  // frame events of each camera
+  assign checks_valid = busy & (settle == 2'd0);
+  assign end_frame    = checks_valid & frame_done & !slot_valid & !row_active;
+  assign release_row  = checks_valid & !frame_done & !slot_valid & row_ready;
+  assign timer_fire   = checks_valid & !frame_done & !slot_valid & !row_ready & expired;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      fresh[c]     = state[c] == FREE && open_q[c] && blind[c] == 2'd0;
+      timed_out[c] = timer_fire & cameras[c] & !absent[c] & !camera_ready[c];
+      in_flight[c] = (row_active & row_stored[c]) | (slot_valid & slot_stored[c]);
+      hand_back[c] = end_frame & (state[c] == USED);
+      drain_end[c] = state[c] == DRAIN && blind[c] == 2'd0 && !in_flight[c] && (ended_q[c] || !open_q[c]);
+    end
+  end
+
+  // cameras that owe a real line for the row, and whether any of them has it
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      owing[c] = cameras[c] & !absent[c] & (delay_left[c] == 2'd0);
+    end
+  end
+
+  assign timer_hold = (camera_ready & owing) == 8'd0;
+
+  assign start = !busy & cfg_run & ((cfg_cam_en & fresh) != 8'd0);
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      if (start) begin
+        claim[c] = fresh[c] & cfg_cam_en[c];
+      end else begin
+        claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c];
+      end
+      drain_begin[c] = fresh[c] & !claim[c];
+    end
+  end
+
+  // output frame and row release
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      busy        <= 1'b0;
+      cameras     <= '0;
+      delay_left  <= '0;
+      line_index  <= '0;
+      absent      <= '0;
+      settle      <= '0;
+      timer       <= '0;
+      expired     <= 1'b0;
+      slot_valid  <= 1'b0;
+      slot_stored <= '0;
+      ev_timeout  <= '0;
+    end else begin
+      ev_timeout <= timed_out;
+
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+      if (start || release_row || timer_fire || claim != 8'd0) begin
+        settle <= SETTLE;
+      end
+
+      if (slot_take) begin
+        slot_valid <= 1'b0;
+      end
+
+      // the timeout starts once one camera holds its line for the next row, so
+      // the embedded line and line 0 of a new frame do not count against it
+      if (!busy || slot_take || timer_hold) begin
+        timer   <= cfg_row_timeout;
+        expired <= cfg_row_timeout == 24'd0;
+      end else if (!slot_valid && !expired) begin
+        timer   <= timer - 24'd1;
+        expired <= timer == 24'd1;
+      end
+
+      // settings are taken while idle, so the frame start only sets busy
+      if (!busy) begin
+        busy       <= start;
+        cameras    <= cfg_cam_en;
+        delay_left <= delay_cfg;
+        line_index <= '0;
+        absent     <= '0;
+      end else if (end_frame) begin
+        busy <= 1'b0;
+      end else if (release_row) begin
+        slot_valid  <= 1'b1;
+        slot_stored <= camera_stored;
+        for (int c = 0; c < 8; c++) begin
+          if (delay_left[c] != 2'd0) begin
+            delay_left[c] <= delay_left[c] - 2'd1;
+          end else begin
+            line_index[c] <= line_index[c] + 11'd1;
+          end
+        end
+      end else if (timer_fire) begin
+        absent <= absent | timed_out;
+      end
+    end
+  end
+
+  // frame hand-back to the line banks
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      state         <= '0;
+      blind         <= '0;
+      release_frame <= '0;
+      guard_off     <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        release_frame[c] <= 1'b0;
+        if (blind[c] != 2'd0) begin
+          blind[c] <= blind[c] - 2'd1;
+        end
+
+        if (claim[c]) begin
+          state[c] <= USED;
+        end else if (drain_begin[c] || (timed_out[c] && state[c] == USED)) begin
+          state[c] <= DRAIN;
+        end else if (drain_end[c]) begin
+          state[c]         <= FREE;
+          blind[c]         <= SETTLE;
+          release_frame[c] <= ended_q[c] & open_q[c];
+        end else if (hand_back[c]) begin
+          state[c]         <= FREE;
+          blind[c]         <= SETTLE;
+          release_frame[c] <= 1'b1;
+        end
+
+        // positions already issued are no longer needed
+        guard_off[c] <= state[c] == DRAIN && !drain_end[c] && !in_flight[c];
+      end
+    end
+  end
+
+  // oldest position still needed, zero for a free camera
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pos <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (drain_end[c] || hand_back[c]) begin
+          read_pos[c] <= '0;
+        end else if (round_done && row_stored[c]) begin
+          read_pos[c] <= read_pos[c] + 21'd16;
+        end
+      end
+    end
+  end
+
+  assign need_pos    = read_pos;
+  assign merger_busy = busy;
+
+  // row checks, registered; a change of state waits SETTLE cycles for them
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      line_ahead    <= '0;
+      camera_ready  <= '0;
+      camera_stored <= '0;
+      row_ready     <= 1'b0;
+      frame_done    <= 1'b0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        line_ahead[c] <= lines_q[c] > line_index[c];
+      end
+      camera_ready  <= ready_next();
+      camera_stored <= stored_next();
+      row_ready     <= ready_next() == 8'hFF;
+      frame_done    <= done_next() == 8'hFF;
+    end
+  end
+
+  function automatic logic [7:0] ready_next();
+    for (int c = 0; c < 8; c++) begin
+      ready_next[c] = !cameras[c] || absent[c] || delay_left[c] != 2'd0
+                      || (state[c] == USED && (line_ahead[c] || ended_q[c]));
+    end
+  endfunction
+
+  function automatic logic [7:0] stored_next();
+    for (int c = 0; c < 8; c++) begin
+      stored_next[c] = cameras[c] && !absent[c] && delay_left[c] == 2'd0
+                       && state[c] == USED && line_ahead[c];
+    end
+  endfunction
+
+  function automatic logic [7:0] done_next();
+    for (int c = 0; c < 8; c++) begin
+      done_next[c] = !cameras[c] || absent[c]
+                     || (state[c] == USED && ended_q[c] && delay_left[c] == 2'd0 && !line_ahead[c]);
+    end
+  endfunction
+
+  burst_scheduler u_burst_scheduler (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .isp_tready    (isp_tready),
+    .cameras       (cameras),
+    .frame_start   (start),
+    .slot_valid    (slot_valid),
+    .slot_stored   (slot_stored),
+    .slot_take     (slot_take),
+    .row_active    (row_active),
+    .row_stored    (row_stored),
+    .round_done    (round_done),
+    .address_clear (claim),
+    .rd_en         (rd_en),
+    .rd_addr       (rd_addr),
+    .issue_valid   (issue_valid),
+    .issue_camera  (issue_camera),
+    .issue_blank   (issue_blank),
+    .issue_last    (issue_last),
+    .issue_user    (issue_user)
+  );
+
+  egress_pipeline u_egress_pipeline (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .issue_valid  (issue_valid),
+    .issue_camera (issue_camera),
+    .issue_blank  (issue_blank),
+    .issue_last   (issue_last),
+    .issue_user   (issue_user),
+    .rd_data      (rd_data),
+    .isp_tdata    (isp_tdata),
+    .isp_tvalid   (isp_tvalid),
+    .isp_tlast    (isp_tlast),
+    .isp_tuser    (isp_tuser),
+    .isp_tdest    (isp_tdest),
+    .ev_par_err   (ev_par_err)
+  );
+
+endmodule
