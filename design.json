@@ -117,9 +117,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func_a.sdc",
-      "constraints/func_b.sdc",
-      "constraints/shift.sdc"
+      "constraints/func_a.sdc"
     ]
   },
   "goal": {

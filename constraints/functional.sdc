@@ -67,10 +67,11 @@ set_output_delay {*}$ts_outside -max 4400 [get_ports fsync*]
 set_output_delay {*}$ts_outside -min 0 [get_ports fsync*]
 
 # scan ports
-# the chains carry no functional data, so the scan ports get a nominal delay against core_clk only to keep every port constrained
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+# the chains carry no functional data, so the scan ports keep the share of the period that they have in shift, against core_clk
+set scan_delay [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $scan_delay [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # resets

@@ -35,9 +35,9 @@ set_output_delay {*}$scan_outside -max 4000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # scan_clk and the plls
-# the switch's own flops stay on the plls in shift, and meet scan_clk flops only at synchronizers.
-# paths both ways are bounded to the pll_a period without clock latency, and have no hold check.
+# mode_target, on scan_clk in shift, reaches the switch's flops only through their synchronizers.
+# the path is bounded to the pll_a period without clock latency, and has no hold check.
+# nothing runs back from the plls to scan_clk, because scan_en holds the state synchronizer's scan muxes
+# on their chain inputs and test_mode gives the core reset mux rst_n in place of core_hold.
 set_max_delay 947 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {pll_a pll_b}]
-set_max_delay 947 -ignore_clock_latency -from [get_clocks {pll_a pll_b}] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {pll_a pll_b}]
-set_false_path -hold -from [get_clocks {pll_a pll_b}] -to [get_clocks scan_clk]

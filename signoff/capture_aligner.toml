@@ -26,6 +26,15 @@ model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram7_2048x39.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# scan ports in the functional modes
+# scan_en holds every flop on its functional input, so scan_in is never captured and scan_out only
+# follows the last flop of its chain. the ports keep the 40% share of the period that they have in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_a", "func_b"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
