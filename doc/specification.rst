@@ -80,9 +80,12 @@ disabled camera still resets and flushes. Each FIFO's read side and its
 synchronizers run on the ungated core_clk. While a camera is disabled, its FIFO
 read side pops and discards all entries.
 
-The ingress FIFO depth is the package parameter ``ca_pkg::FIFO_DEPTH``, 16 in
-the first synthesis and allowed from 8 to 32. The README gives the depth that
-the trial synthesis chose and the resulting cell and flop counts.
+The ingress FIFO depth is the package parameter ``ca_pkg::FIFO_DEPTH``, allowed
+from 8 to 32. The trial synthesis set it to 8, which comes nearest the planned
+cell count. A bank write can wait for one 16-beat read burst of the merger,
+during which at most six beats arrive at the full rx_clk rate (mode B), and the
+bank's two-word write queue and the FIFO's eight entries hold them. The README gives the counts for each
+depth.
 
 Row release and line delay
 ==========================
