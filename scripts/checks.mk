@@ -1,0 +1,96 @@
+# the specification's targets that sign-off doesn't measure, checked on the final layout
+FINAL_DEF ?= $(BUILD)/final.def
+FINAL_SPEF ?= $(wildcard $(BUILD)/final.spef)
+CHECKS := $(BUILD)/checks
+CHECK_MODES := func_a func_b
+CHECK_CORNERS := SS TT FF
+CHECK_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode).$(corner)))
+CHECK_SCRIPTS := scripts/layout_read.tcl scripts/layout_timing.tcl
+
+# limits in ps
+CORE_INSERTION_PS := 350
+AXI_INSERTION_PS := 420
+CLOCK_SKEW_PS := 80
+ROOT_PHASE_PS := 473
+
+# $(1): script, $(2): mode, $(3): corner, $(4): case or nothing; the log ends with the exit status
+define run_check
+	@mkdir -p $(@D)
+	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	  CHECK_SDC=$(CONSTRAINTS_DIR)/$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SPOIL=$(4) \
+	  CHECK_CORE_INSERTION=$(CORE_INSERTION_PS) CHECK_AXI_INSERTION=$(AXI_INSERTION_PS) \
+	  CHECK_SKEW=$(CLOCK_SKEW_PS) CHECK_MIN_PHASE=$(ROOT_PHASE_PS) \
+	  $(call viewer_command,$(1)) > $@.run 2>&1; echo "exit $$?" >> $@.run
+	@mv $@.run $@
+endef
+
+# $(1): logs; prints their items and fails unless every run ended with exit 0
+define check_verdict
+	@grep -h -E '^(PASS|FAIL|note)' $(1) | grep -v -E '^(PASS|FAIL) (all|[0-9]+ of)' || true
+	@failed=$$(for log in $(1); do tail -1 $$log | grep -q '^exit 0$$' || echo $$log; done); \
+	for log in $$failed; do grep -q '^FAIL' $$log || echo "FAIL $$log: the check did not run, $$(grep -h -m1 -i error $$log)"; done; \
+	[ -z "$$failed" ] || { echo "FAIL $$(echo $$failed | wc -w) of $(words $(1)) runs"; exit 1; }
+	@echo "PASS all $(words $(1)) runs"
+endef
+
+# $(1): log, $(2): items that must fail, separated by commas; passes only if the check
+# failed on each of them
+define case_verdict
+	@grep -h -E '^(FAIL|spoiled)' $(1) | grep -v -E '^FAIL [0-9]+ of' || true
+	@! tail -1 $(1) | grep -q '^exit 0$$' || { echo "the check passed a spoiled design"; exit 1; }
+	@echo '$(2)' | tr , '\n' | while read -r item; do \
+	  grep -q "^FAIL $$item" $(1) || { echo "the check missed the spoiled $$item"; exit 1; }; \
+	done
+	@echo "the check failed the spoiled design, as it must"
+endef
+
+.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check
+.PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case
+
+FINAL_CHECK_LOGS := $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log) $(CHECK_RUNS:%=$(CHECKS)/root_phase.%.log) \
+  $(CHECKS)/cell_mix.log
+
+final-checks: $(FINAL_CHECK_LOGS)
+	$(call check_verdict,$^)
+
+final-check-cases: clock-tree-case root-phase-case cell-mix-case
+
+# insertion delay and skew per domain, in both functional modes at every corner
+clock-tree-check: $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log)
+	$(call check_verdict,$^)
+
+$(CHECKS)/clock_tree.%.log: $(FINAL_DEF) scripts/clock_tree_check.tcl $(CHECK_SCRIPTS) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+	$(call run_check,scripts/clock_tree_check.tcl,$(basename $*),$(subst .,,$(suffix $*)))
+
+# high and low phase at the root test mux
+root-phase-check: $(CHECK_RUNS:%=$(CHECKS)/root_phase.%.log)
+	$(call check_verdict,$^)
+
+$(CHECKS)/root_phase.%.log: $(FINAL_DEF) scripts/root_phase_check.tcl $(CHECK_SCRIPTS) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+	$(call run_check,scripts/root_phase_check.tcl,$(basename $*),$(subst .,,$(suffix $*)))
+
+# SLVT share, utilization and scan chains, read at the slow corner
+cell-mix-check: $(CHECKS)/cell_mix.log
+	$(call check_verdict,$^)
+
+$(CHECKS)/cell_mix.log: $(FINAL_DEF) scripts/cell_mix_check.tcl scripts/layout_read.tcl
+	$(call run_check,scripts/cell_mix_check.tcl,func_a,SS)
+
+# each check seen to fail on its spoiled case
+clock-tree-case: $(CHECKS)/cases/clock_tree.log
+	$(call case_verdict,$<,insertion core_clk$(comma)skew core_clk$(comma)insertion axi_clk$(comma)skew axi_clk)
+
+$(CHECKS)/cases/clock_tree.log: $(FINAL_DEF) scripts/clock_tree_check.tcl $(CHECK_SCRIPTS) tests/cases/clock_tree_spoiled.tcl
+	$(call run_check,scripts/clock_tree_check.tcl,func_a,SS,tests/cases/clock_tree_spoiled.tcl)
+
+root-phase-case: $(CHECKS)/cases/root_phase.log
+	$(call case_verdict,$<,root_phase pll_b)
+
+$(CHECKS)/cases/root_phase.log: $(FINAL_DEF) scripts/root_phase_check.tcl $(CHECK_SCRIPTS) tests/cases/root_phase_spoiled.tcl
+	$(call run_check,scripts/root_phase_check.tcl,func_b,SS,tests/cases/root_phase_spoiled.tcl)
+
+cell-mix-case: $(CHECKS)/cases/cell_mix.log
+	$(call case_verdict,$<,slvt_share$(comma)utilization$(comma)scan_chains)
+
+$(CHECKS)/cases/cell_mix.log: $(FINAL_DEF) scripts/cell_mix_check.tcl scripts/layout_read.tcl tests/cases/cell_mix_spoiled.tcl
+	$(call run_check,scripts/cell_mix_check.tcl,func_a,SS,tests/cases/cell_mix_spoiled.tcl)
