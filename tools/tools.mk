@@ -70,3 +70,7 @@ equivalence_command = \
   cd $$(realpath $(BUILD)) && \
   $(EQCHECK) --config equivalence/rtl_synth.yaml && \
   $(EQCHECK) --config equivalence/synth_placed.yaml
+
+# $(1): python script run with the klayout module
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+gds_command = $(KLAYOUT_PYTHON) $(1)
