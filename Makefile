@@ -19,15 +19,17 @@ FLOW_FILES := flow/load.tcl flow/checks.tcl $(SETTINGS)
 STAGE_SETTINGS = $(patsubst %,flow/settings/%.tcl,$(1))
 
 include tools/tools.mk
+include flow/backend.mk
+include scripts/checks.mk
 
-.PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early clean FORCE
+.PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture check
 
 # what a landing runs: the flow through placement with its own checks and cases, the
 # equivalence of its netlist with the rtl, and the early sign-off on its layout
-ci: timing check check-case flow-cases equivalence early
+ci: function timing check check-case flow-cases equivalence early
 
 synth: $(SYNTH)/done
 floorplan: $(FLOORPLAN)/done
@@ -136,6 +138,11 @@ flow-cases: $(SYNTH)/done
 $(EQUIVALENCE)/done: $(PLACE)/done $(SYNTH)/done tools/tools.mk
 	$(call run_stage,equivalence of the placed netlist with the rtl,$(call equivalence_command))
 
+# the specification's function checks on the rtl and its testbench
+FUNCTION_CHECKS := lock,design,bench,mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/function
+
 early: $(PLACE)/done
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/placed.def --out $(BUILD)/early
 
@@ -143,3 +150,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the committed picture in doc/images comes from the last placed design
+doc-picture: $(BUILD)/layout.png
+	@convert $(BUILD)/layout_full.png -resize 900x doc/images/layout_placed.png
+	@echo "picture: doc/images/layout_placed.png"

@@ -66,7 +66,9 @@ set store_left [expr {$array_left - $store_width}]
 set next_top $core_top
 foreach bank $store_banks {
   place_inside_core $bank $store_left [expr {$next_top - $store_height}] R0
-  set next_top [expr {double([[$bank getBBox] yMin]) / $dbu}]
+  # a halo between the two banks, since the lowest pin of the upper bank lies 48 nm above
+  # its edge, where no wire clears the lower bank's obstruction
+  set next_top [expr {double([[$bank getBBox] yMin]) / $dbu - $macro_halo}]
 }
 
 foreach macro [concat $line_banks $store_banks] {

@@ -1,0 +1,174 @@
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+stage_settings floorplan cts
+
+read_db $::env(FLOW_INPUT_DB)
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+read_modes
+define_scenes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# divider
+# The axi mux gets its own lvt inverter from the divider's output, and the far readers of
+# axi_phase go behind a buffer, so that the clock edge does not wait on their wire. The
+# cells that placement put between the divider and the mux then drive nothing and go.
+set mux_input [[$block findInst u_clock_reset.u_axi_mux.u_ao] findITerm B1]
+set stale_net [$mux_input getNet]
+set origin [net_driver $stale_net]
+set inversions 0
+while {[regexp {^(BUF|INV)} [[[$origin getInst] getMaster] getName] -> kind]} {
+  incr inversions [expr {$kind eq "INV"}]
+  set origin [net_driver [[[$origin getInst] findITerm A] getNet]]
+}
+set divider [$origin getInst]
+if {![string match u_clock_reset.divider* [$divider getName]] || $inversions % 2 != 1} {
+  error "the axi mux is not fed by the divider through an odd number of inverters"
+}
+$divider swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$divider getMaster] getName] _L]]
+$mux_input disconnect
+while {$stale_net ne "NULL" && [llength [$stale_net getITerms]] == 1} {
+  set cell [[lindex [$stale_net getITerms] 0] getInst]
+  set next_net [[$cell findITerm A] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $stale_net
+  set stale_net $next_net
+}
+set divider_net [$origin getNet]
+set far_readers {}
+foreach iterm [$divider_net getITerms] {
+  if {![$iterm isOutputSignal] && ![string match u_clock_reset.divider* [[$iterm getInst] getName]]} {
+    lappend far_readers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+if {[llength $far_readers] > 0} {
+  insert_buffer -buffer_cell $divider_buffer -load_pins [get_pins $far_readers] \
+    -buffer_name u_clock_reset.divider_phase_buffer -net_name u_clock_reset.divider_phase
+}
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $divider_inverter] u_clock_reset.divider_clock_inverter]
+set inverted_net [odb::dbNet_create $block u_clock_reset.divider_clock]
+[$inverter findITerm A] connect $divider_net
+[$inverter findITerm Y] connect $inverted_net
+$mux_input connect $inverted_net
+global_connect
+puts "divider: [llength $far_readers] far readers buffered, the axi mux fed by its own inverter"
+
+# clock switch
+# The gates, the or, the root muxes and the divider are packed at the southwest corner
+# with the flops that the pll pins clock, and fixed there once legal.
+set switch_cells {}
+set switch_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $switch_patterns {
+    if {[string match $pattern $name]} {
+      lappend switch_cells $inst
+      break
+    }
+  }
+  if {[$inst findITerm CLK] ne "NULL" && [lsearch -exact {pll_a pll_b} [clock_root $inst]] >= 0 && [lsearch -exact $switch_cells $inst] < 0} {
+    lappend switch_flops $inst
+  }
+}
+set core [$block getCoreArea]
+set corner_x [expr {[$core xMin] + round([lindex $switch_offset 0] * $dbu)}]
+set corner_y [expr {[$core yMin] + round([lindex $switch_offset 1] * $dbu)}]
+foreach inst [concat $switch_cells $switch_flops] {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $corner_x $corner_y
+}
+detailed_placement
+foreach inst $switch_cells {
+  $inst setPlacementStatus FIRM
+  puts [format "switch %-45s %-24s %7.2f %7.2f" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap value [$inst getLocation] {expr {double($value) / $dbu}}]]
+}
+puts "clock switch: [llength $switch_cells] cells fixed, [llength $switch_flops] flops beside them"
+
+# scan enable
+# The enable is held by case analysis in every mode, so its tree is built by asking for the ports under it.
+estimate_parasitics -placement
+repair_design -case_ports
+puts "scan_en: [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]] pins on the port's net"
+
+# clock pins hung on the tree once it is built
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers, so their pins go back on their gates' outputs afterwards. The divider is clocked
+# from the root, so that axi_clk, which starts at its output, arrives with core_clk. The switch
+# flops share their gate's clock pin, so the gate enables see no skew.
+set core_root [[$block findInst u_clock_reset.u_core_mux.u_ao] findITerm Y]
+set late_pins {}
+foreach macro [macro_instances] {
+  set pin [$macro findITerm clk]
+  lappend late_pins $pin [net_driver [$pin getNet]]
+}
+foreach inst $switch_flops {
+  set gate [expr {[clock_root $inst] eq "pll_a" ? "u_clock_reset.u_gate_a.u_icg" : "u_clock_reset.u_gate_b.u_icg"}]
+  lappend late_pins [$inst findITerm CLK] [[$block findInst $gate] findITerm CLK]
+}
+
+lappend late_pins [$divider findITerm CLK] $core_root
+
+foreach {pin reference} $late_pins {
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew -apply_ndr none
+
+foreach {pin reference} $late_pins {
+  $pin connect [$reference getNet]
+}
+puts "hung on the tree: [expr {[llength $late_pins] / 2}] clock pins"
+
+# double width and spacing on the nets that feed only other tree cells
+create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set cells_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set cells_only 0
+    }
+  }
+  if {$loads > 0 && $cells_only && [llength [$net getBTerms]] == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock trunk: $trunk_nets nets with the double rule"
+
+read_modes_after_tree
+estimate_parasitics -placement
+report_scenes tree
+report_clocks tree
+report_flavours tree
+write_stage tree
+
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_scenes cts
+report_clocks cts
+set slvt_share [report_flavours cts]
+if {$slvt_share > $slvt_share_max} {
+  error [format "slvt cells are %.1f%% after repair, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
+}
+write_stage cts

@@ -1,0 +1,88 @@
+# every mode at the slow and the fast corner, for the stages from the clock tree on
+source [file join [file dirname [info script]] load.tcl]
+foreach lib $fast_libs {
+  if {[lsearch -exact $slow_libs $lib] < 0} {
+    read_liberty $lib
+  }
+}
+
+set modes $::env(FLOW_MODES)
+
+proc read_modes {} {
+  foreach mode $::modes {
+    set sdc_file [file join $::env(FLOW_SDC_DIR) $mode.sdc]
+    utl::redirectStringBegin
+    read_sdc -mode $mode $sdc_file
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    set unmatched [regexp -all -line -- {not found\.$|does nothing} $log]
+    if {$unmatched > 0} {
+      error "[file tail $sdc_file]: $unmatched constraint(s) match nothing"
+    }
+  }
+}
+
+# scenes are named MODE_slow and MODE_fast
+proc define_scenes {} {
+  foreach mode $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+}
+
+# Port budgets follow the clock tree once it is built, so every mode is read again then,
+# after its scenes are defined, since the arrivals are taken from them.
+proc read_modes_after_tree {} {
+  set ::clock_tree_built 1
+  read_modes
+  foreach mode $::modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc report_scenes {stage} {
+  set out $::env(FLOW_OUT)
+  set summary [open [file join $out $stage.timing.txt] w]
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      puts $summary [format "%-7s %-12s setup_wns %7.1f ps  setup_tns %9.1f ps  hold_wns %6.1f ps  hold_tns %8.1f ps" \
+        $stage $scene [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+      report_checks -path_delay max -scenes $scene -fields {slew cap input_pins fanout} -digits 1 -group_path_count 3 \
+        -sort_by_slack > [file join $out $stage.$scene.setup.rpt]
+      report_checks -path_delay min -scenes $scene -format summary -group_path_count 20 -sort_by_slack \
+        > [file join $out $stage.$scene.hold.rpt]
+    }
+  }
+  close $summary
+  set file [open [file join $out $stage.timing.txt]]
+  puts [read $file]
+  close $file
+}
+
+proc report_clocks {stage} {
+  set out $::env(FLOW_OUT)
+  foreach mode $::modes {
+    set_mode $mode
+    report_clock_latency > [file join $out $stage.$mode.latency.rpt]
+    report_clock_skew > [file join $out $stage.$mode.skew.rpt]
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc report_flavours {stage} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set line [format "%s: cells %d rvt %d lvt %d slvt %d (%.1f%%)" $stage $total \
+    [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+  puts $line
+  return [expr {double([dict get $counts SL]) / $total}]
+}

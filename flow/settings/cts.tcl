@@ -1,0 +1,23 @@
+# clock switch, packed against the southwest corner next to the pll pins
+set switch_patterns {
+  u_clock_reset.u_gate_a.* u_clock_reset.u_gate_b.* u_clock_reset.u_switch_or.*
+  u_clock_reset.u_core_mux.* u_clock_reset.u_axi_mux.* u_clock_reset.u_core_reset_mux.*
+  u_clock_reset.divider*
+}
+set switch_offset {1.0 0.0}
+
+# clock tree, all lvt
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 55
+set clock_wire_layer M5
+set clock_trunk_layers M4:M7
+
+# repair after the tree, in ps
+set setup_margin 5
+set hold_margin 15
+
+# the divider's own cells toward the axi mux and toward the far readers of axi_phase
+set divider_inverter INVx3_ASAP7_75t_L
+set divider_buffer BUFx4f_ASAP7_75t_R
