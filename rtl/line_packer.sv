@@ -20,12 +20,15 @@ module line_packer (
   // beat of the group of three: 0, 1 or 2
   logic [1:0]  phase;
   logic [23:0] held;
+  logic [1:0]  held_parity;
   logic        held_first;
 
   logic        out_free;
   logic        take;
   logic        emit;
   logic [35:0] pixels;
+  logic [1:0]  in_parity;
+  logic [2:0]  parity;
 
   assign out_free = !out_valid | out_ready;
   assign in_ready = (phase == 2'd0 && !in_end) || out_free;
@@ -34,6 +37,12 @@ module line_packer (
   // six pixels of three beats make two words
   assign pixels = phase == 2'd1 ? {in_data[11:0], held[23:0]}
                                 : {in_data[23:0], held[11:0]};
+
+  // parity is taken per pixel as it arrives, so that the word's parity bits
+  // need only a select after the beat mux, not a 12-input tree behind it
+  assign in_parity = {^in_data[23:12], ^in_data[11:0]};
+  assign parity    = phase == 2'd1 ? {in_parity[0], held_parity}
+                                   : {in_parity, held_parity[0]};
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -55,9 +64,11 @@ module line_packer (
 
   always_ff @(posedge clk) begin
     if (take && !in_end && phase == 2'd0) begin
-      held <= in_data;
+      held        <= in_data;
+      held_parity <= in_parity;
     end else if (take && !in_end && phase == 2'd1) begin
-      held[11:0] <= in_data[23:12];
+      held[11:0]     <= in_data[23:12];
+      held_parity[0] <= in_parity[1];
     end
   end
 
@@ -81,7 +92,7 @@ module line_packer (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      out_word <= {^pixels[35:24], ^pixels[23:12], ^pixels[11:0], pixels};
+      out_word <= {parity, pixels};
     end
   end
 
