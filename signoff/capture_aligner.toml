@@ -41,6 +41,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so scan_in and scan_out are free in the RTL and the synthesized netlist"
 
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitch places a lockup latch wherever a chain passes from one clock tree to another. It holds the previous bit for the second half of its clock's cycle and drives only the next flop's scan input"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the register slave answers OKAY to every read and write, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are word-aligned and the byte offset in address bits 1:0 is ignored, as the interface specifies"
+
 # clock switch
 
 [[crossing]]
@@ -74,12 +91,13 @@ reason = "asynchronous reset inputs, released through reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_cam[*].u_lane.u_ingress_fifo.write_gray", "g_cam[*].u_lane.u_ingress_fifo.read_gray", "g_cam[*].u_lane.u_ingress_fifo.read_bin", "g_cam[*].u_lane.u_ingress_fifo.u_read_reset.stages"]
-reason = "ingress FIFO pointers in Gray code (synthesis shares the top Gray bit with the binary count), and the read side's reset seen by the write side"
+from = ["g_cam[*].u_lane.u_ingress_fifo.write_gray", "g_cam[*].u_lane.u_ingress_fifo.read_gray", "g_cam[*].u_lane.u_ingress_fifo.u_read_reset.stages"]
+reason = "ingress FIFO pointers in Gray code, and the read side's reset seen by the write side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_cam[*].u_lane.u_ingress_fifo.mem"]
+to = ["g_cam[*].u_lane.u_ingress_fifo.out_data", "g_cam[*].u_lane.u_ingress_fifo.out_user", "g_cam[*].u_lane.u_ingress_fifo.out_last"]
 reason = "ingress FIFO words, read only after the synchronized write pointer shows them written"
 
 # handshakes between the core, axi and time base clocks
