@@ -77,9 +77,14 @@
     "files": [
       "tb/models/sram_fault_pkg.sv",
       "model/ca_model_pkg.sv",
+      "tb/ca_tb_pkg.sv",
+      "tb/camera_source.sv",
+      "tb/isp_sink.sv",
       "tb/capture_aligner_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -95,7 +100,8 @@
       "+test=servo",
       "+test=store_parity",
       "+test=lost_frame"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ca_model_pkg.sv",

@@ -12,7 +12,7 @@ package ca_model_pkg;
   localparam int BURST_BEATS = 16;
   localparam int ROW_BEATS = ROUNDS * BURST_BEATS;
 
-  // irq status bits
+  // interrupt bits
   localparam int IRQ_PARITY = 0;
   localparam int IRQ_LEN_ERR = 1;
   localparam int IRQ_HEIGHT_ERR = 2;
@@ -33,30 +33,18 @@ package ca_model_pkg;
 
   // one camera frame as the parser delivers it to the line bank and the store
   class camera_frame;
-    int camera;
     int serial;
-    bit [15:0] frame_count;
-    bit timestamp_valid;
-    bit [63:0] timestamp;
-    bit [63:0] embedded [EMBEDDED_WORDS];
+    realtime opened;
     bit [35:0] words [$];
     int lines;
     bit ended;
     bit [38:0] corruption [int];
 
-    function new(int camera, int serial, bit [15:0] frame_count);
-      this.camera = camera;
+    function new(int serial);
       this.serial = serial;
-      this.frame_count = frame_count;
-      timestamp_valid = 0;
-      timestamp = '0;
+      opened = $realtime;
       lines = 0;
       ended = 0;
-      foreach (embedded[k]) embedded[k] = '0;
-    endfunction
-
-    function bit [35:0] word(int line, int index);
-      return words[line * LINE_WORDS + index];
     endfunction
   endclass
 
@@ -86,7 +74,6 @@ package ca_model_pkg;
     bit [15:0] frame_count;
     bit [63:0] last_timestamp;
     bit [63:0] store [2][EMBEDDED_WORDS];
-    bit [1:0] store_written;
     bit store_bank;
     bit [6:0] irq_events;
     timestamp_event_t timestamp_events [$];
@@ -95,7 +82,6 @@ package ca_model_pkg;
       this.camera = camera;
       serial = 0;
       foreach (store[bank, k]) store[bank][k] = '0;
-      store_written = '0;
       core_reset();
     endfunction
 
@@ -139,7 +125,7 @@ package ca_model_pkg;
       enabled = enable;
     endfunction
 
-    // rx reset: the line in progress is lost and the frame ends short
+    // the rx reset drops the line in progress and ends the frame short
     function void rx_reset();
       if (state == EMBEDDED || state == ACTIVE) current.ended = 1;
       state = WAIT_SOF;
@@ -151,7 +137,7 @@ package ca_model_pkg;
     function void start_frame();
       frame_count = frame_count + 16'd1;
       serial++;
-      current = new(camera, serial, frame_count);
+      current = new(serial);
       frames.push_back(current);
       height = (frame_height == 0) ? 1 : frame_height;
       state = EMBEDDED;
@@ -164,10 +150,8 @@ package ca_model_pkg;
     function void finish_embedded();
       if (beat_count < EMBEDDED_BEATS) count_len_error();
       for (int k = 0; k < EMBEDDED_WORDS; k++) begin
-        current.embedded[k] = embedded_bits[64*k +: 64];
         store[frame_count[0]][k] = embedded_bits[64*k +: 64];
       end
-      store_written[frame_count[0]] = 1;
       store_bank = frame_count[0];
       irq_events[IRQ_STORE_DONE] = 1;
     endfunction
@@ -227,8 +211,6 @@ package ca_model_pkg;
           if (beat_count < EMBEDDED_BEATS) embedded_bits[24*beat_count +: 24] = data;
           beat_count++;
           if (beat_count == 3) begin
-            current.timestamp_valid = 1;
-            current.timestamp = embedded_bits[63:0];
             last_timestamp = embedded_bits[63:0];
             timestamp_events.push_back('{camera, embedded_bits[63:0]});
           end
@@ -275,7 +257,7 @@ package ca_model_pkg;
     endfunction
   endclass
 
-  // row merger: expected egress beats, built lazily from what the parsers have seen
+  // expected egress beats, built lazily from what the parsers have seen
   class egress_model;
     parser_model parsers [NUM_CAMERAS];
     bit [7:0] config_enable;
@@ -299,6 +281,7 @@ package ca_model_pkg;
 
     int output_frames;
     int rows_sent;
+    realtime last_row_time;
     bit [15:0] timeouts [NUM_CAMERAS];
     bit [15:0] parity_errors [NUM_CAMERAS];
     int timeout_events;
@@ -423,7 +406,13 @@ package ca_model_pkg;
       return result;
     endfunction
 
+    // an absent camera that opened a frame before the output frame's last row has it drained
     function void finish_frame();
+      foreach (slots[i]) begin
+        int c = slots[i];
+        if (absent[c] && source[c] == null && parsers[c].frames.size() > 0)
+          if (parsers[c].frames[0].opened < last_row_time) void'(parsers[c].take_frame());
+      end
       in_frame = 0;
       output_frames++;
     endfunction
@@ -497,6 +486,7 @@ package ca_model_pkg;
           if (round_index == ROUNDS) begin
             row_complete = 1;
             row_last = 1;
+            last_row_time = $realtime;
             rows_sent++;
           end
         end
@@ -647,7 +637,7 @@ package ca_model_pkg;
       return trigger[c][95:32];
     endfunction
 
-    // a trigger falls due at ts time now: returns 1 if it fires, 0 if the servo is lost
+    // returns 0 when the trigger due at now is more than a period late, which loses the servo
     function bit fire(int c, bit [63:0] now);
       bit [63:0] due = trigger[c][95:32];
       if (now >= due + {32'd0, period_ns}) begin

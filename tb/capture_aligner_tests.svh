@@ -1,0 +1,1211 @@
+  // runs selected by +test=NAME
+
+  task automatic start_block(input string what);
+    power_up();
+    bench_call(CMD_RESET_VALUES, what, 1);
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+  endtask
+
+  function automatic realtime ts_to_sim(bit [63:0] when);
+    return $realtime + real'(longint'(when - ts_now));
+  endfunction
+
+  // schedule instant k after the last arm, as the block computes it
+  function automatic bit [63:0] instant(bit [63:0] start, int k);
+    bit [95:0] value = {start, 32'd0} + 96'(k) * servo.period();
+    return value[95:32];
+  endfunction
+
+  task automatic enable_irq(input bit [6:0] bits);
+    irq_enable_value = {25'd0, bits};
+    write_reg(REG_IRQ_ENABLE, irq_enable_value);
+  endtask
+
+  // mode switch, with the time from the accepted write to the first edge of the new clock
+  task automatic switch_mode(input bit to_b, input string what);
+    bit [31:0] status;
+    realtime requested;
+    realtime new_period;
+    realtime limit;
+    realtime took;
+    int first_new;
+    new_period = to_b ? 1.347 : pll_a_period;
+    edge_times.delete();
+    record_edges = 1;
+    set_ctrl(ctrl_value[0], to_b, ctrl_value[15:8]);
+    requested = write_accept_time;
+    limit = $realtime + 3000;
+    status = '0;
+    do read_reg(REG_STATUS, status);
+    while ((status[0] != to_b || status[1]) && $realtime < limit);
+    record_edges = 0;
+    if (status[0] != to_b || status[1]) fail($sformatf("%s: STATUS %08h after the switch", what, status));
+    first_new = -1;
+    for (int i = 0; i + 8 < edge_times.size(); i++) begin
+      bit steady = 1;
+      if (edge_times[i] < requested) continue;
+      for (int k = 0; k < 8; k++) begin
+        realtime step = edge_times[i + k + 1] - edge_times[i + k];
+        if (step < new_period - 0.01 || step > new_period + 0.01) steady = 0;
+      end
+      if (steady) begin
+        first_new = i;
+        break;
+      end
+    end
+    if (first_new < 0) begin
+      fail($sformatf("%s: core clock never settled at %0.3f ns", what, new_period));
+    end else begin
+      took = edge_times[first_new] - requested;
+      note($sformatf("%s: switch to mode %s took %0.3f ns from the accepted write", what, to_b ? "B" : "A", took));
+      if (took > 16 * 1.347 + 2 * 2 * 1.347)
+        fail($sformatf("%s: switch took %0.3f ns, more than 16 pll_b cycles after the mode bit", what, took));
+    end
+    core_period = new_period;
+  endtask
+
+  // core clock period after a restart, from recorded edges
+  task automatic check_core_period(input realtime expected, input string what);
+    edge_times.delete();
+    record_edges = 1;
+    #100;
+    record_edges = 0;
+    if (edge_times.size() < 20) fail($sformatf("%s: core clock not running", what));
+    for (int i = 0; i + 1 < edge_times.size(); i++) begin
+      realtime step = edge_times[i + 1] - edge_times[i];
+      if (step < expected - 0.01 || step > expected + 0.01) begin
+        fail($sformatf("%s: core clock period %0.3f ns, expected %0.3f", what, step, expected));
+        break;
+      end
+    end
+  endtask
+
+  // the block must hold every port quiet at the end of a core reset
+  task automatic check_ports_in_reset(input string what);
+    if (cam_tready !== 8'h00) fail($sformatf("%s: cam_tready %02h during reset", what, cam_tready));
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+      fail($sformatf("%s: AXI ready high during reset", what));
+    if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail($sformatf("%s: AXI response valid during reset", what));
+    if (axi_irq !== 1'b0) fail($sformatf("%s: axi_irq high during reset", what));
+    if (isp_tvalid !== 1'b0) fail($sformatf("%s: isp_tvalid high during reset", what));
+    if (isp_clk !== 1'b0 || axi_clk_out !== 1'b0) fail($sformatf("%s: isp_clk or axi_clk_out not stopped low during reset", what));
+  endtask
+
+  // core reset at its minimum length; optionally presents a read that waits through the release
+  task automatic core_reset_pulse(input string what, input bit early_read);
+    bit [31:0] data;
+    int accepted_at;
+    bit accepted;
+    axi_lock();
+    rst_n = 1'b0;
+    in_core_reset = 1;
+    model_core_reset();
+    model_settings_reset();
+    #(RST_MIN - 1.0);
+    check_ports_in_reset(what);
+    #1.0;
+    rst_n = 1'b1;
+    waiting_restart = 1;
+    axi_restart_pending = 1;
+    wait_core_restart();
+    if (early_read) begin
+      // the read is offered from the first falling edge and must be taken by the 8th cycle
+      accepted = 0;
+      accepted_at = 0;
+      @(negedge axi_clk_out);
+      axi_araddr = REG_ID;
+      axi_arvalid = 1'b1;
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        #0.01;
+        if (axi_arready === 1'b1) begin
+          accepted = 1;
+          accepted_at = axi_rises_since_restart + 1;
+        end
+        @(negedge axi_clk_out);
+        if (accepted) break;
+      end
+      axi_arvalid = 1'b0;
+      if (!accepted) fail($sformatf("%s: first read after reset never accepted", what));
+      else if (accepted_at > 8) fail($sformatf("%s: first read accepted at axi_clk_out rising edge %0d after restart, later than the 8th", what, accepted_at));
+      else note($sformatf("%s: first read accepted at axi_clk_out cycle %0d after the core clock restarted", what, accepted_at));
+      axi_rready = 1'b1;
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        #0.01;
+        if (axi_rvalid === 1'b1) begin
+          data = axi_rdata;
+          @(negedge axi_clk_out);
+          break;
+        end
+        @(negedge axi_clk_out);
+      end
+      axi_rready = 1'b0;
+      if (data != ID_VALUE) fail($sformatf("%s: first read after reset returned %08h", what, data));
+    end
+    repeat (4) @(posedge isp_clk);
+    in_core_reset = 0;
+    axi_unlock();
+  endtask
+
+  task automatic rx_reset_pulse(input string what);
+    realtime released;
+    align_to_rx();
+    rx_rst_n = 1'b0;
+    for (int c = 0; c < NUM_CAMERAS; c++) egress.parsers[c].rx_reset();
+    #1;
+    if (cam_tready !== 8'h00) fail($sformatf("%s: cam_tready %02h right after rx_rst_n fell", what, cam_tready));
+    #(RX_RST_MIN - 1.0);
+    if (cam_tready !== 8'h00) fail($sformatf("%s: cam_tready %02h during rx reset", what, cam_tready));
+    rx_rst_n = 1'b1;
+    released = $realtime;
+    while (cam_tready !== 8'hFF && $realtime < released + 200) @(negedge rx_clk);
+    if (cam_tready !== 8'hFF) fail($sformatf("%s: cam_tready %02h 200 ns after rx reset", what, cam_tready));
+    else note($sformatf("%s: cam_tready back %0.1f ns after rx_rst_n rose", what, $realtime - released));
+  endtask
+
+  // the register file is not reset by the time base reset, so a read goes through while it is low
+  task automatic ts_reset_pulse(input string what);
+    realtime asserted;
+    bit [31:0] data;
+    align_to_rx();
+    ts_rst_n = 1'b0;
+    asserted = $realtime;
+    servo.ts_reset();
+    clear_fsync_expectations();
+    irq_model[IRQ_TS_LOST] = 1;
+    read_reg(REG_ID, data);
+    if (data != ID_VALUE || $realtime > asserted + TS_RST_MIN - 8)
+      fail($sformatf("%s: AXI read during ts reset returned %08h after %0.1f ns", what, data, $realtime - asserted));
+    #(asserted + TS_RST_MIN - $realtime);
+    ts_rst_n = 1'b1;
+  endtask
+
+  // all three resets at once, each at its minimum length
+  task automatic all_reset_pulse(input string what);
+    axi_lock();
+    align_to_rx();
+    rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    in_core_reset = 1;
+    model_core_reset();
+    model_settings_reset();
+    for (int c = 0; c < NUM_CAMERAS; c++) egress.parsers[c].rx_reset();
+    servo.ts_reset();
+    clear_fsync_expectations();
+    #(RX_RST_MIN);
+    rx_rst_n = 1'b1;
+    #(RST_MIN - RX_RST_MIN);
+    rst_n = 1'b1;
+    waiting_restart = 1;
+    axi_restart_pending = 1;
+    fork
+      begin
+        #(TS_RST_MIN - RST_MIN);
+        ts_rst_n = 1'b1;
+      end
+    join_none
+    wait_core_restart();
+    axi_unlock();
+  endtask
+
+  // open-loop frames on every camera in mask, starting at a time base instant
+  task automatic queue_frame_at(input bit [7:0] mask, input bit [63:0] when, input int lines, input realtime line_gap,
+                                input int embedded_beats, input longint error_range);
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      if (mask[c]) begin
+        bit [63:0] stamp = when + 64'(longint'(servo.offset[c]) + longint'(random_range(-int'(error_range), int'(error_range))));
+        frame_spec spec = queue_frame(c, ts_to_sim(when) + random_range(0, 40), line_gap, lines, stamp);
+        spec.embedded_beats = embedded_beats;
+      end
+    end
+  endtask
+
+  task automatic standard_servo_setup(input bit [31:0] period, input int offset_base, input int offset_step);
+    set_period(period, random32());
+    set_gains(16'(random_range(16'h2000, 16'h6000)), 16'(random_range(16'h0400, 16'h1000)), 31'(random_range(300, 3000)));
+    set_fsync_width(16'(random_range(4, 60)));
+    for (int c = 0; c < NUM_CAMERAS; c++) set_offset(c, offset_base + offset_step * c);
+  endtask
+
+  // servo settings kept across a core reset, which sends the reset values to the time base side
+  typedef struct {
+    bit [31:0] period_ns;
+    bit [31:0] period_frac;
+    bit [15:0] kp;
+    bit [15:0] ki;
+    bit [30:0] trim_limit;
+    bit [15:0] fsync_width;
+    int offset [NUM_CAMERAS];
+  } servo_settings_t;
+
+  function automatic servo_settings_t save_settings();
+    servo_settings_t saved;
+    saved.period_ns = servo.period_ns;
+    saved.period_frac = servo.period_frac;
+    saved.kp = servo.kp;
+    saved.ki = servo.ki;
+    saved.trim_limit = servo.trim_limit;
+    saved.fsync_width = servo.fsync_width;
+    foreach (saved.offset[c]) saved.offset[c] = servo.offset[c];
+    return saved;
+  endfunction
+
+  task automatic restore_settings(input servo_settings_t saved);
+    set_period(saved.period_ns, saved.period_frac);
+    set_gains(saved.kp, saved.ki, saved.trim_limit);
+    set_fsync_width(saved.fsync_width);
+    for (int c = 0; c < NUM_CAMERAS; c++) set_offset(c, saved.offset[c]);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_workload(input bit mode_b);
+    realtime skew [NUM_CAMERAS];
+    realtime first;
+    int frames = mode_b ? 2 : 3;
+    run_limit = mode_b ? 600000 : 450000;
+    start_block("after power-up");
+    if (mode_b) bench_call(CMD_SWITCH_MODE, "workload_b", 1);
+    enable_irq(7'h10);
+    set_frame_height(3);
+    set_line_delay(16'h0000);
+    set_ctrl(1, mode_b, 8'hFF);
+    foreach (skew[c]) skew[c] = random_range(0, 300);
+    first = $realtime + 500;
+    queue_frames(8'hFF, frames, first, 5 * line_time(), line_time(), 3, skew);
+    wait_sources_idle(20 * line_time(), "workload");
+    wait_frames_out(frames, 5 * line_time(), "workload");
+    check_drained("workload");
+    bench_call(CMD_COUNTERS, "workload");
+    bench_call(CMD_TIMESTAMPS, "workload");
+    bench_call(CMD_STORE, "workload", random_range(0, 7));
+    bench_call(CMD_IRQ, "workload");
+    bench_call(CMD_IRQ_LINE, "workload");
+    expect_reg(REG_STATUS, {31'd0, mode_b}, "workload: STATUS", 32'h7);
+    report_figure();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_backpressure();
+    int delay_of [NUM_CAMERAS];
+    bit [15:0] delays;
+    realtime skew [NUM_CAMERAS];
+    run_limit = 500000;
+    start_block("after power-up");
+    for (int c = 0; c < NUM_CAMERAS; c++) delay_of[c] = c % 4;
+    for (int c = NUM_CAMERAS - 1; c > 0; c--) begin
+      int other = random_range(0, c);
+      int value = delay_of[c];
+      delay_of[c] = delay_of[other];
+      delay_of[other] = value;
+    end
+    delays = '0;
+    for (int c = 0; c < NUM_CAMERAS; c++) delays[2*c +: 2] = 2'(delay_of[c]);
+    note($sformatf("line delays %04h", delays));
+    ready_random = 1;
+    ready_high_min = 1;
+    ready_high_max = random_range(4, 30);
+    ready_low_min = 1;
+    ready_low_max = random_range(4, 24);
+    axi_random = 1;
+    set_frame_height(4);
+    set_line_delay(delays);
+    set_ctrl(1, 0, 8'hFF);
+    foreach (skew[c]) skew[c] = random_range(0, 2000);
+    queue_frames(8'hFF, 2, $realtime + 500, 0, 0, 4, skew);
+    #20000;
+    expect_reg(REG_STATUS, 32'h4, "backpressure: STATUS.merger_busy", 32'h4);
+    wait_sources_idle(400000, "backpressure");
+    wait_frames_out(2, 100000, "backpressure");
+    check_drained("backpressure");
+    ready_random = 0;
+    bench_call(CMD_COUNTERS, "backpressure");
+    bench_call(CMD_TIMESTAMPS, "backpressure");
+    bench_call(CMD_IRQ, "backpressure");
+    expect_reg(REG_STATUS, 32'h0, "backpressure: STATUS.merger_busy", 32'h4);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // one frame of every camera, triggered by FSYNC, with exposure times that differ per camera
+  task automatic window_part(input string what, input bit [15:0] delays, input int lead_cycles [NUM_CAMERAS],
+                             input bit [7:0] stall_expected);
+    bit [63:0] start;
+    realtime give_up;
+    int frames_before;
+    set_line_delay(delays);
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      exposure[c] = 200 + 450 * c;
+      stamp_bias[c] = 0;
+      set_offset(c, 3000 - int'(exposure[c]) - int'(lead_cycles[c] * core_period));
+    end
+    closed_lines = 4;
+    closed_line_time = line_time();
+    closed_embedded_beats = LINE_BEATS;
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) fsync_pulses[c] = 0;
+    start = ts_now + 64'd9500;
+    arm_servo(start);
+    closed_loop = 8'hFF;
+    tready_fell = '0;
+    tready_watch = 8'hFF;
+    give_up = $realtime + 200000;
+    while ($realtime < give_up) begin
+      bit all_fired = 1;
+      for (int c = 0; c < NUM_CAMERAS; c++) if (fsync_pulses[c] == 0) all_fired = 0;
+      if (all_fired) break;
+      #200;
+    end
+    for (int c = 0; c < NUM_CAMERAS; c++) if (fsync_pulses[c] == 0) fail($sformatf("%s: no FSYNC on camera %0d", what, c));
+    closed_loop = '0;
+    wait_sources_idle(8 * line_time(), what);
+    tready_watch = '0;
+    disarm_servo();
+    wait_frames_out(frames_before + 1, 3 * line_time(), what);
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      if (stall_expected[c] && !tready_fell[c]) fail($sformatf("%s: camera %0d was expected to stall and never did", what, c));
+      if (!stall_expected[c] && tready_fell[c]) fail($sformatf("%s: cam_tready[%0d] fell inside the arrival window", what, c));
+    end
+    note($sformatf("%s: cam_tready fell on %02h", what, tready_fell));
+  endtask
+
+  task automatic test_delays_window();
+    int lead [NUM_CAMERAS];
+    run_limit = 700000;
+    start_block("after power-up");
+    set_period(32'(int'(6 * line_time())), random32());
+    set_fsync_width(16'd50);
+    set_frame_height(4);
+    set_ctrl(1, 0, 8'hFF);
+
+    // mixed delays with small leads, and camera 2 at delay 2 leading by 2,800 cycles of the 3,200 allowed
+    foreach (lead[c]) lead[c] = random_range(0, 300);
+    lead[2] = 2800;
+    window_part("delays_window inside, delays mixed", 16'b00_11_10_01_00_10_01_00, lead, 8'h00);
+
+    // every camera once at delay 3 (acting as 2) and 9,000 cycles ahead: it stalls, and no line is lost
+    foreach (lead[c]) lead[c] = (c < 4) ? 9000 : 0;
+    window_part("delays_window cameras 0 to 3 beyond the window", 16'b00_00_00_00_11_11_11_11, lead, 8'h0F);
+    foreach (lead[c]) lead[c] = (c < 4) ? 0 : 9000;
+    window_part("delays_window cameras 4 to 7 beyond the window", 16'b11_11_11_11_00_00_00_00, lead, 8'hF0);
+
+    check_drained("delays_window");
+    bench_call(CMD_COUNTERS, "delays_window");
+    bench_call(CMD_TIMESTAMPS, "delays_window");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_frame_errors();
+    realtime period;
+    realtime first;
+    frame_spec spec;
+    run_limit = 500000;
+    start_block("after power-up");
+    enable_irq(7'h0E);
+    set_frame_height(3);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'h01;
+
+    // lines back to back, frames every 26 us; a row timeout of 15,000 cycles (14.2 us) is longer than a
+    // short frame's wait for the next start of frame. Frame 3 comes 42 us after frame 2, once camera 0's
+    // absence and the rows after it are over, so its frame 3 is not drained.
+    set_row_timeout(15000);
+    period = 26000;
+    first = $realtime + 500;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = queue_frame(c, first + ((k < 3) ? k * period : 2 * period + 42000) + random_range(0, 200), 0, 3,
+                           ts_now + 64'(k * 1000000 + c));
+        if (k == 1) begin
+          case (c)
+            0: spec.line_beats[1] = 700;
+            1: spec.line_beats[0] = 1000;
+            2: spec.embedded_beats = 48;
+            3: spec.embedded_beats = 2;
+            4: begin
+              spec.active_lines = 4;
+              spec.line_beats.push_back(LINE_BEATS);
+            end
+            5: begin
+              spec.active_lines = 2;
+              void'(spec.line_beats.pop_back());
+            end
+            6: begin
+              spec.stop_line = 2;
+              spec.stop_beat = 500;
+            end
+            default: ;
+          endcase
+        end
+        if (k == 2 && c == 0) spec.drop_tuser = 1;
+        if (k == 2 && c == 7) spec.line_beats[2] = 1;
+      end
+    end
+
+    // frame 1 errors, checked before frame 2 starts
+    wait_ns(first + period + 20700 - $realtime);
+    bench_call(CMD_COUNTERS, "frame_errors frame 1");
+    bench_call(CMD_STORE, "frame_errors frame 1", 2);
+    bench_call(CMD_IRQ, "frame_errors frame 1");
+    bench_call(CMD_IRQ_LINE, "frame_errors frame 1");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+
+    wait_ns(first + 2 * period + 24500 - $realtime);
+    bench_call(CMD_COUNTERS, "frame_errors frame 2");
+    bench_call(CMD_TIMESTAMPS, "frame_errors frame 2");
+
+    wait_sources_idle(4 * period, "frame_errors");
+    wait_frames_out(4, 3 * period, "frame_errors");
+    check_drained("frame_errors");
+    bench_call(CMD_COUNTERS, "frame_errors");
+    bench_call(CMD_TIMESTAMPS, "frame_errors");
+    bench_call(CMD_IRQ, "frame_errors");
+    if (egress.timeouts[0] != 1) fail($sformatf("frame_errors: camera 0 timed out %0d times, expected once", egress.timeouts[0]));
+
+    // camera 5 alone sends frames of one beat, an embedded line that is also its last beat, until
+    // its LEN_ERR passes 2,047; such frames have no rows, so no beat leaves the block
+    set_ctrl(1, 0, 8'h20);
+    for (int k = 0; k < 2050; k++) begin
+      frame_spec single = queue_frame(5, $realtime, 0, 0, 64'(k));
+      single.embedded_beats = 1;
+    end
+    wait_sources_idle(200000, "frame_errors single-beat frames");
+    #2000;
+    egress.parsers[5].frames.delete();
+    bench_call(CMD_COUNTERS, "frame_errors single-beat frames");
+    expect_reg(REG_STATUS, 32'h0, "frame_errors: STATUS.merger_busy after single-beat frames", 32'h4);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_enables();
+    realtime skew [NUM_CAMERAS];
+    realtime frame_length;
+    realtime first;
+    run_limit = 400000;
+    start_block("after power-up");
+    set_frame_height(2);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hDE);
+    foreach (skew[c]) skew[c] = random_range(0, 100);
+    frame_length = 3 * LINE_BEATS * 4.0;
+    first = $realtime + 500;
+    queue_frames(8'hFF, 4, first, 2.5 * frame_length, 0, 2, skew);
+    tready_fell = '0;
+    tready_watch = 8'h21;
+
+    // rx reset in line 1 of frame 0 while cameras 0 and 5 are disabled and streaming
+    wait_ns(first + 0.83 * frame_length - $realtime);
+    bench_call(CMD_RX_RESET, "enables rx reset");
+
+    // cameras 0 and 5 enabled in line 0 of frame 1, after that output frame has started in the block
+    wait_ns(first + 2.5 * frame_length + 0.5 * frame_length - $realtime);
+    tready_watch = '0;
+    write_reg(REG_CTRL, 32'h0000FF01);
+    ctrl_value = 32'h0000FF01;
+    egress.set_enable_deferred(8'hFF, 1);
+
+    // camera 2 disabled between frames 2 and 3
+    wait_ns(first + 3 * 2.5 * frame_length - 2000 - $realtime);
+    if (!egress.frame_settled()) fail("enables: output frame 2 still running before frame 3");
+    tready_fell = '0;
+    tready_watch = 8'h04;
+    set_ctrl(1, 0, 8'hFB);
+
+    wait_sources_idle(4 * frame_length, "enables");
+    wait_frames_out(4, 4 * frame_length, "enables");
+    if (tready_fell != 0) fail($sformatf("enables: cam_tready of a disabled camera fell (%02h)", tready_fell));
+    tready_watch = '0;
+    check_drained("enables");
+    bench_call(CMD_COUNTERS, "enables");
+    bench_call(CMD_TIMESTAMPS, "enables");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // frames on a fixed grid after the schedule, timestamps with random servo errors
+  task automatic open_loop_frames(input bit [63:0] start, input int first_frame, input int count, input int lines,
+                                  input longint error_range);
+    for (int k = first_frame; k < first_frame + count; k++)
+      queue_frame_at(8'hFF, instant(start, k) + 64'd2800, lines, 0, EMBEDDED_BEATS, error_range);
+  endtask
+
+  task automatic test_reset_each();
+    bit [63:0] start;
+    servo_settings_t saved;
+    run_limit = 500000;
+    start_block("after power-up");
+    standard_servo_setup(32'd20000, 15000, 0);
+    set_gains(16'h4000, 16'h0800, 31'd20000);
+    set_frame_height(2);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    start = ts_now + 64'd10000;
+    arm_servo(start);
+    open_loop_frames(start, 0, 3, 2, 2000);
+    wait_ts(instant(start, 1) + 64'd12000);
+    bench_call(CMD_SERVO_STATUS, "reset_each before rst_n");
+    bench_call(CMD_TIMESTAMPS, "reset_each before rst_n");
+
+    // core reset in the middle of line 1 of frame 2; the time base side keeps its arming
+    wait_ts(instant(start, 2) + 64'd8900);
+    saved = save_settings();
+    bench_call(CMD_CORE_RESET, "reset_each rst_n", 1);
+    for (int c = 0; c < NUM_CAMERAS; c++) servo.status_known[c] = 0;
+    bench_call(CMD_RESET_VALUES, "reset_each after rst_n", 2);
+    restore_settings(saved);
+    set_frame_height(2);
+    set_ctrl(1, 0, 8'hFF);
+    open_loop_frames(start, 3, 2, 2, 2000);
+    wait_ts(instant(start, 3) + 64'd12000);
+    bench_call(CMD_SERVO_STATUS, "reset_each after rst_n");
+    bench_call(CMD_TIMESTAMPS, "reset_each after rst_n");
+
+    // rx reset in the middle of line 1 of frame 4
+    wait_ts(instant(start, 4) + 64'd8900);
+    bench_call(CMD_RX_RESET, "reset_each rx_rst_n");
+    open_loop_frames(start, 5, 1, 2, 2000);
+    wait_ts(instant(start, 5) + 64'd8000);
+    bench_call(CMD_SERVO_STATUS, "reset_each after rx_rst_n");
+    bench_call(CMD_TIMESTAMPS, "reset_each after rx_rst_n");
+    bench_call(CMD_COUNTERS, "reset_each after rx_rst_n");
+
+    // time base reset late in operation, between a frame's timestamps and its triggers;
+    // a setting written in the first cycle after it
+    wait_ts(instant(start, 5) + 64'd9500);
+    bench_call(CMD_TS_RESET, "reset_each ts_rst_n");
+    write_reg(REG_PERIOD_NS, servo.period_ns + 32'd1000);
+    servo.period_ns = servo.period_ns + 32'd1000;
+    #2000;
+    if (fsync !== 8'h00) fail("reset_each: FSYNC high after ts_rst_n");
+    bench_call(CMD_IRQ, "reset_each after ts_rst_n");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    bench_call(CMD_SERVO_STATUS, "reset_each after ts_rst_n");
+    wait_sources_idle(100000, "reset_each");
+    start = ts_now + 64'd10000;
+    arm_servo(start);
+    open_loop_frames(start, 0, 2, 2, 3000);
+    wait_ts(instant(start, 1) + 64'd12000);
+    bench_call(CMD_SERVO_STATUS, "reset_each after re-arm");
+    wait_sources_idle(100000, "reset_each");
+    disarm_servo();
+    wait_egress_settled(30000);
+    check_drained("reset_each");
+    bench_call(CMD_TIMESTAMPS, "reset_each end");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_reset_all();
+    bit [63:0] start;
+    bit [63:0] when;
+    int category;
+    int normal_write_latency;
+    run_limit = 900000;
+    start_block("after power-up");
+    write_reg(REG_LINE_DELAY, 32'h0);
+    normal_write_latency = write_latency;
+    note($sformatf("a write is accepted %0d axi_clk_out edges after it is presented", normal_write_latency));
+    for (int event_index = 0; event_index < 4; event_index++) begin
+      string what = $sformatf("reset_all event %0d", event_index);
+      standard_servo_setup(32'd20000, 10000, 0);
+      set_frame_height(2);
+      set_line_delay(16'h0000);
+      set_ctrl(1, 0, 8'hFF);
+      start = ts_now + 64'd8000;
+      arm_servo(start);
+      open_loop_frames(start, 0, 2, 2, 3000);
+      wait_ts(instant(start, 0) + 64'd12000);
+      bench_call(CMD_SERVO_STATUS, {what, " before"});
+
+      // the reset lands in frame 1, in a spot chosen by category
+      category = event_index % 4;
+      case (category)
+        0: when = instant(start, 1) + 64'd3200 + 64'(random_range(0, 7000));
+        1: when = instant(start, 1) + 64'd2812 + 64'(random_range(0, 40) * 8);
+        2: when = instant(start, 1) + 64'd12000;
+        default: when = instant(start, 1) + 64'(random_range(0, 19000));
+      endcase
+      if (category == 2) begin
+        wait_ts(when);
+        set_fsync_width(16'(random_range(4, 60)));
+        #(random_range(0, 200));
+      end else begin
+        wait_ts(when);
+      end
+      note($sformatf("%s: category %0d at ts %0d", what, category, ts_now));
+      bench_call(CMD_ALL_RESET, what);
+
+      // first access exactly at the 8th axi_clk_out cycle after the restart
+      write_reg_at_edge(REG_FRAME_HEIGHT, 32'd2, 8);
+      if (write_present_rises != 7 || write_latency != normal_write_latency)
+        fail($sformatf("%s: write presented for the 8th axi_clk_out edge was accepted at edge %0d, %0d edges later than in normal operation",
+                       what, write_accept_rises, write_latency - normal_write_latency));
+      egress.set_frame_height(2);
+      in_core_reset = 0;
+      expect_reg(REG_FRAME_HEIGHT, 32'd2, {what, ": first write"});
+      write_reg(REG_FRAME_HEIGHT, 32'd1536);
+      bench_call(CMD_RESET_VALUES, {what, " after"}, 1);
+      bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+      if (fsync !== 8'h00) fail({what, ": FSYNC high after reset"});
+      wait_sources_idle(100000, what);
+      #3000;
+    end
+    standard_servo_setup(32'd20000, 10000, 0);
+    set_frame_height(2);
+    set_ctrl(1, 0, 8'hFF);
+    start = ts_now + 64'd8000;
+    arm_servo(start);
+    open_loop_frames(start, 0, 2, 2, 3000);
+    wait_ts(instant(start, 1) + 64'd12000);
+    bench_call(CMD_SERVO_STATUS, "reset_all final");
+    wait_sources_idle(100000, "reset_all");
+    disarm_servo();
+    wait_egress_settled(30000);
+    check_drained("reset_all");
+    bench_call(CMD_COUNTERS, "reset_all");
+    bench_call(CMD_TIMESTAMPS, "reset_all");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic fast_frame(input string what, input bit mode_b);
+    realtime skew [NUM_CAMERAS];
+    int frames_before = frames_out();
+    foreach (skew[c]) skew[c] = random_range(0, 200);
+    set_frame_height(2);
+    set_ctrl(1, mode_b, 8'hFF);
+    queue_frames(8'hFF, 1, $realtime + 300, 0, 0, 2, skew);
+    wait_sources_idle(50000, what);
+    wait_frames_out(frames_before + 1, 30000, what);
+  endtask
+
+  task automatic test_reset_mode_b();
+    int frames_before;
+    run_limit = 600000;
+
+    // short scan-mode spell under reset before the functional power-up
+    rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    #50;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #100;
+    scan_en = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    #50;
+
+    start_block("after power-up");
+    bench_call(CMD_SWITCH_MODE, "reset_mode_b first switch", 1);
+    fast_frame("reset_mode_b traffic in B", 1);
+    bench_call(CMD_COUNTERS, "reset_mode_b in B");
+
+    // reset taken in mode B, in the middle of traffic
+    set_frame_height(2);
+    queue_frames(8'hFF, 1, $realtime + 300, 0, 0, 2, '{default: 0});
+    #6000;
+    bench_call(CMD_CORE_RESET, "reset_mode_b rst_n in B", 1);
+    core_period = pll_a_period;
+    bench_call(CMD_CORE_PERIOD, "reset_mode_b after rst_n in B", 0);
+    expect_reg(REG_STATUS, 32'h0, "reset_mode_b: STATUS after rst_n in B", 32'h3);
+    bench_call(CMD_RESET_VALUES, "reset_mode_b after rst_n in B", 0);
+    wait_sources_idle(50000, "reset_mode_b");
+    fast_frame("reset_mode_b traffic in A", 0);
+
+    // two switches in the middle of a row: the ISP on isp_clk takes every beat once
+    frames_before = frames_out();
+    queue_frames(8'hFF, 1, $realtime + 300, 0, 0, 2, '{default: 0});
+    #9000;
+    if (!egress.in_frame || egress.row_complete) fail("reset_mode_b: no row in progress for the switch under traffic");
+    bench_call(CMD_SWITCH_MODE, "reset_mode_b switch to B under traffic", 1);
+    #1500;
+    bench_call(CMD_SWITCH_MODE, "reset_mode_b switch to A under traffic", 0);
+    wait_sources_idle(50000, "reset_mode_b switches under traffic");
+    wait_frames_out(frames_before + 1, 30000, "reset_mode_b switches under traffic");
+
+    // a request while a switch is under way
+    set_ctrl(1, 1, 8'hFF);
+    set_ctrl(1, 0, 8'hFF);
+    #3000;
+    expect_reg(REG_STATUS, 32'h0, "reset_mode_b: STATUS after A-B-A requests", 32'h3);
+    bench_call(CMD_CORE_PERIOD, "reset_mode_b after A-B-A requests", 0);
+    bench_call(CMD_SWITCH_MODE, "reset_mode_b second switch", 1);
+    set_ctrl(1, 0, 8'hFF);
+    set_ctrl(1, 1, 8'hFF);
+    #3000;
+    expect_reg(REG_STATUS, 32'h1, "reset_mode_b: STATUS after B-A-B requests", 32'h3);
+    bench_call(CMD_CORE_PERIOD, "reset_mode_b after B-A-B requests", 1);
+    core_period = 1.347;
+    fast_frame("reset_mode_b traffic after the requests", 1);
+
+    // resets during a switch, both ways
+    set_ctrl(0, 0, 8'h00);
+    bench_call(CMD_CORE_RESET, "reset_mode_b rst_n in a B-A switch", 0);
+    core_period = pll_a_period;
+    bench_call(CMD_CORE_PERIOD, "reset_mode_b after rst_n in a B-A switch", 0);
+    set_ctrl(0, 1, 8'h00);
+    bench_call(CMD_CORE_RESET, "reset_mode_b rst_n in an A-B switch", 0);
+    bench_call(CMD_CORE_PERIOD, "reset_mode_b after rst_n in an A-B switch", 0);
+    bench_call(CMD_RESET_VALUES, "reset_mode_b after rst_n in a switch", 0);
+    fast_frame("reset_mode_b traffic at the end", 0);
+    check_drained("reset_mode_b");
+    bench_call(CMD_COUNTERS, "reset_mode_b");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_servo();
+    bit [63:0] start;
+    bit [31:0] data;
+    int frames;
+    run_limit = 1200000;
+    start_block("after power-up");
+
+    // closed loop: every camera exposes on its FSYNC and reports a biased timestamp
+    // a fraction of all ones makes the schedule carry at every period but the first
+    standard_servo_setup(32'd15000, 2500, 250);
+    set_period(32'd15000, 32'hFFFFFFFF);
+    set_gains(servo.kp, servo.ki, 31'd200);
+    set_frame_height(0);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      exposure[c] = 300 + 50 * c;
+      stamp_bias[c] = random_range(-1000, 1000);
+    end
+
+    // errors past half a period wrap once, errors past 32 bits saturate, and most trims hit the limit
+    stamp_bias[1] = 9000;
+    stamp_bias[2] = -9000;
+    stamp_bias[5] = 64'sd5000000000;
+    stamp_bias[6] = -64'sd5000000000;
+    closed_lines = 1;
+    closed_line_time = 0;
+    closed_embedded_beats = EMBEDDED_BEATS;
+    start = ts_now + 64'd10000;
+    arm_servo(start);
+    closed_loop = 8'hFF;
+    frames = 8;
+    for (int k = 0; k < frames; k++) begin
+      wait_ts(instant(start, k) + 64'd9000);
+      bench_call(CMD_SERVO_STATUS, $sformatf("servo frame %0d", k));
+    end
+    closed_loop = '0;
+    wait_sources_idle(60000, "servo");
+    wait_frames_out(frames, 30000, "servo");
+    check_drained("servo");
+    bench_call(CMD_TIMESTAMPS, "servo");
+    bench_call(CMD_COUNTERS, "servo");
+
+    // schedule fraction over many short periods, cameras off
+    set_ctrl(0, 0, 8'h00);
+    disarm_servo();
+    set_period(32'd1000, random32() | 32'h80000000);
+    set_fsync_width(16'd0);
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      set_offset(c, 37 * c);
+      fsync_pulses[c] = 0;
+    end
+    start = ts_now + 64'd3000;
+    arm_servo(start);
+    wait_ts(instant(start, 48));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (fsync_pulses[c] < 48) fail($sformatf("servo: only %0d pulses on camera %0d", fsync_pulses[c], c));
+    bench_call(CMD_SERVO_STATUS, "servo short periods");
+
+    // the time base steps ahead by several periods: no catch-up pulses, the servo is lost
+    wait_ts(ts_now + 64'd500);
+    ts_step = 64'd5000;
+    #200;
+    if (servo.armed) fail("bench: servo model still armed after the step");
+    bench_call(CMD_IRQ, "servo after a time step");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    expect_reg(REG_STATUS, 32'h0, "servo: STATUS.armed after a time step", 32'h8);
+    #2000;
+
+    // a start in the past is refused
+    arm_servo(ts_now - 64'd100);
+    #2000;
+    bench_call(CMD_IRQ, "servo after a late start");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    expect_reg(REG_STATUS, 32'h0, "servo: STATUS.armed after a late start", 32'h8);
+
+    // arm and disarm in one write leaves the servo disarmed
+    write_reg(REG_START_LO, ts_now[31:0] + 32'd3000);
+    write_reg(REG_START_HI, ts_now[63:32]);
+    write_reg(REG_SERVO_CTRL, 32'd3);
+    #3000;
+    expect_reg(REG_STATUS, 32'h0, "servo: STATUS.armed after arm and disarm together", 32'h8);
+
+    // a trigger offset more than a period in the past loses the servo at once
+    set_offset(3, -5000);
+    arm_servo(ts_now + 64'd2000);
+    #4000;
+    bench_call(CMD_IRQ, "servo after an offset in the past");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    set_offset(3, 111);
+
+    // time base reset late in operation, then a new arm on the settings the register file resent
+    start = ts_now + 64'd3000;
+    arm_servo(start);
+    wait_ts(instant(start, 10) + 64'd500);
+    bench_call(CMD_TS_RESET, "servo ts_rst_n");
+    #3000;
+    bench_call(CMD_IRQ, "servo after ts_rst_n");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    bench_call(CMD_SERVO_STATUS, "servo after ts_rst_n");
+    start = ts_now + 64'd3000;
+    arm_servo(start);
+    wait_ts(instant(start, 10) + 64'd500);
+    bench_call(CMD_SERVO_STATUS, "servo after re-arm");
+    disarm_servo();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  typedef struct {
+    bit [12:0] address;
+    bit [31:0] mask;
+    bit [31:0] reset;
+  } field_t;
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] value;
+    field_t fields [$];
+    fields.push_back('{REG_FRAME_HEIGHT, 32'h000007FF, 32'd1536});
+    fields.push_back('{REG_LINE_DELAY, 32'h0000FFFF, 32'h0});
+    fields.push_back('{REG_ROW_TIMEOUT, 32'h00FFFFFF, 32'd22000});
+    fields.push_back('{REG_IRQ_ENABLE, 32'h0000007F, 32'h0});
+    fields.push_back('{REG_PERIOD_NS, 32'hFFFFFFFF, 32'd16666666});
+    fields.push_back('{REG_PERIOD_FRAC, 32'hFFFFFFFF, 32'hAAAAAAAB});
+    fields.push_back('{REG_KP, 32'h0000FFFF, 32'h4000});
+    fields.push_back('{REG_KI, 32'h0000FFFF, 32'h0800});
+    fields.push_back('{REG_TRIM_LIMIT, 32'h7FFFFFFF, 32'd100000});
+    fields.push_back('{REG_FSYNC_WIDTH, 32'h0000FFFF, 32'd100});
+    fields.push_back('{REG_START_LO, 32'hFFFFFFFF, 32'h0});
+    fields.push_back('{REG_START_HI, 32'hFFFFFFFF, 32'h0});
+    for (int c = 0; c < NUM_CAMERAS; c++) fields.push_back('{offset_reg(c), 32'hFFFFFFFF, 32'h0});
+
+    // read and write fields with their masks, and a write with no strobe
+    foreach (fields[i]) begin
+      value = random32();
+      write_reg(fields[i].address, value);
+      expect_reg(fields[i].address, value & fields[i].mask, $sformatf("registers: %03h after write", fields[i].address));
+      write_reg(fields[i].address, ~value, 4'h0);
+      expect_reg(fields[i].address, value & fields[i].mask, $sformatf("registers: %03h after a write without strobes", fields[i].address));
+      write_reg(fields[i].address, fields[i].reset);
+    end
+    write_reg(REG_CTRL, 32'hFFFFFFFD);
+    expect_reg(REG_CTRL, 32'h0000FF01, "registers: CTRL mask");
+    write_reg(REG_CTRL, 32'h0);
+
+    // read-only and write-only registers ignore writes
+    write_reg(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, "registers: ID after write");
+    write_reg(REG_STORE_STATUS, 32'hFF);
+    expect_reg(REG_STORE_STATUS, 32'h0, "registers: STORE_STATUS after write");
+    write_reg(ts_lo_reg(3), 32'h12345678);
+    expect_reg(ts_lo_reg(3), 32'h0, "registers: TS_LO after write");
+    write_reg(trim_reg(4), 32'h12345678);
+    expect_reg(trim_reg(4), 32'h0, "registers: TRIM after write");
+    write_reg(REG_SERVO_CTRL, 32'h0);
+    expect_reg(REG_SERVO_CTRL, 32'h0, "registers: SERVO_CTRL reads 0");
+    write_reg(13'h0FF0, 32'hFFFFFFFF);
+    expect_reg(13'h0FF0, 32'h0, "registers: unmapped address");
+    write_reg(REG_STORE, 32'hFFFFFFFF);
+    check_reset_values("registers after the write tests", 1);
+  endtask
+
+  // one camera alone sends a frame with a short line, a line past the frame height and one flipped
+  // bank bit, so each interrupt bit and counter is seen set by that camera only
+  task automatic flip_last_word();
+    int unsigned count = sram_fault_pkg::flip_count;
+    realtime skew [NUM_CAMERAS];
+    realtime give_up;
+    int frames_before = frames_out();
+    foreach (skew[k]) skew[k] = (k == 0) ? 0.0 : 2000.0 + random_range(0, 100);
+    sram_fault_pkg::flip_scope = "";
+    sram_fault_pkg::flip_address = 1279;
+    sram_fault_pkg::flip_bit = 35;
+    sram_fault_pkg::flip_armed = 1;
+    queue_frames(8'hFF, 1, $realtime + 500, 0, 0, 2, skew);
+    give_up = $realtime + 50000;
+    while (sram_fault_pkg::flip_count == count && $realtime < give_up) #10;
+    if (sram_fault_pkg::flip_count == count) begin
+      fail("store_parity: no line bank wrote address 1279");
+      sram_fault_pkg::flip_armed = 0;
+    end else begin
+      egress.parsers[0].current.corruption[1279] = 39'd1 << 35;
+    end
+    wait_sources_idle(100000, "store_parity frame 1");
+    wait_frames_out(frames_before + 1, 30000, "store_parity frame 1");
+  endtask
+
+  task automatic single_camera_frame(input int c);
+    string what = $sformatf("store_parity camera %0d alone", c);
+    int unsigned count = sram_fault_pkg::flip_count;
+    int address = 10 + c;
+    int bit_index = (c % 2 == 0) ? 4 * c + 1 : 36 + c % 3;
+    int frames_before = frames_out();
+    realtime give_up;
+    frame_spec spec;
+    set_ctrl(1, 0, 8'(1 << c));
+    sram_fault_pkg::flip_scope = "";
+    sram_fault_pkg::flip_address = address;
+    sram_fault_pkg::flip_bit = bit_index;
+    sram_fault_pkg::flip_armed = 1;
+    spec = queue_frame(c, $realtime + 300, 0, 2, ts_now + 64'(c));
+    spec.embedded_beats = EMBEDDED_BEATS;
+    spec.line_beats[0] = 100;
+    give_up = $realtime + 20000;
+    while (sram_fault_pkg::flip_count == count && $realtime < give_up) #10;
+    if (sram_fault_pkg::flip_count == count) begin
+      fail($sformatf("%s: the line bank never wrote address %0d", what, address));
+      sram_fault_pkg::flip_armed = 0;
+    end else begin
+      egress.parsers[c].current.corruption[address] = 39'd1 << bit_index;
+    end
+    wait_sources_idle(20000, what);
+    wait_frames_out(frames_before + 1, 20000, what);
+    bench_call(CMD_IRQ, what);
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    bench_call(CMD_COUNTERS, what);
+  endtask
+
+  task automatic test_store_parity();
+    realtime skew [NUM_CAMERAS];
+    realtime first;
+    bit [31:0] low;
+    bit [31:0] high;
+    run_limit = 400000;
+    start_block("after power-up");
+    axi_random = 1;
+    bench_call(CMD_REGISTERS, "");
+
+    enable_irq(7'h11);
+    set_frame_height(2);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    foreach (skew[c]) skew[c] = random_range(0, 100);
+    first = $realtime + 500;
+    queue_frames(8'hFF, 1, first, 0, 0, 2, skew);
+    wait_sources_idle(50000, "store_parity frame 0");
+    wait_frames_out(1, 30000, "store_parity frame 0");
+    for (int c = 0; c < NUM_CAMERAS; c++) bench_call(CMD_STORE, "store_parity frame 0", c);
+    bench_call(CMD_IRQ, "store_parity frame 0");
+    bench_call(CMD_IRQ_LINE, "store_parity store_done");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h10);
+    bench_call(CMD_IRQ_LINE, "store_parity after clear");
+
+    // timestamp high half is latched by the low half
+    read_reg(ts_hi_reg(2), high);
+    if (high != 0) fail("store_parity: TS_HI before any TS_LO read is not 0");
+    read_reg(ts_lo_reg(2), low);
+    read_reg(ts_hi_reg(2), high);
+    if ({high, low} != egress.parsers[2].last_timestamp) fail("store_parity: TS_LO/TS_HI pair");
+
+    // frame 1 with the last data bit of a line's last word flipped in camera 0
+    flip_last_word();
+    for (int c = 0; c < NUM_CAMERAS; c++) bench_call(CMD_STORE, "store_parity frame 1", c);
+    bench_call(CMD_IRQ, "store_parity frame 1");
+    bench_call(CMD_IRQ_LINE, "store_parity parity");
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    set_frame_height(1);
+    for (int c = 0; c < NUM_CAMERAS; c++) single_camera_frame(c);
+    check_drained("store_parity");
+    bench_call(CMD_COUNTERS, "store_parity");
+    bench_call(CMD_CLEAR_COUNTERS, "");
+    bench_call(CMD_COUNTERS, "store_parity after clear");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task automatic test_lost_frame();
+    realtime lt;
+    realtime period;
+    realtime first;
+    frame_spec spec;
+    run_limit = 600000;
+    start_block("after power-up");
+    set_frame_height(2);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    lt = line_time();
+
+    // camera 0 loses the start of frame 1, and camera 5 stops after line 0 of it and comes back at frame 2;
+    // lines back to back and frames every 32 us, so both time out and the rows after them leave before
+    // the next start of frame
+    set_row_timeout(10000);
+    egress.allow_timeout = 8'h21;
+    period = 32000;
+    first = $realtime + 500;
+    for (int k = 0; k < 3; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = queue_frame(c, first + k * period + random_range(0, 200), 0, 2, ts_now + 64'(k));
+        if (k == 1 && c == 0) spec.drop_tuser = 1;
+        if (k == 1 && c == 5) begin
+          spec.stop_line = 1;
+          spec.stop_beat = 0;
+        end
+      end
+    wait_sources_idle(4 * period, "lost_frame start of frame");
+    wait_frames_out(3, 2 * period, "lost_frame start of frame");
+    bench_call(CMD_COUNTERS, "lost_frame start of frame");
+    if (egress.timeouts[0] != 1) fail("lost_frame: camera 0 did not time out in frame 1");
+    if (egress.timeouts[5] != 1) fail("lost_frame: camera 5 did not time out in frame 1");
+
+    // camera 3 pauses for 20 us after line 0 of a 6-line frame: it is made absent, and the lines it
+    // sends afterwards are drained without a stall; a 2-line frame follows once it has caught up
+    egress.allow_timeout = 8'h08;
+    set_frame_height(6);
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      spec = queue_frame(c, first + random_range(0, 100), 0, 6, ts_now + 64'(c));
+      if (c == 3) begin
+        spec.pause_line = 1;
+        spec.pause = 20000;
+      end
+    end
+    wait_ns(first + 50000 - $realtime);
+    wait_sources_idle(20000, "lost_frame drained camera");
+    set_frame_height(2);
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(queue_frame(c, $realtime + 500 + random_range(0, 100), 0, 2, ts_now + 64'(c)));
+    wait_sources_idle(50000, "lost_frame drained camera");
+    wait_frames_out(5, 30000, "lost_frame drained camera");
+    bench_call(CMD_COUNTERS, "lost_frame drained camera");
+    if (egress.timeouts[3] != 1) fail("lost_frame: camera 3 did not time out");
+
+    // a frame height of 4 lines, camera 6 two lines late, no blanking between frames
+    egress.allow_timeout = 8'h00;
+    set_row_timeout(60000);
+    set_frame_height(4);
+    period = 5 * lt;
+    first = $realtime + 500;
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++)
+        void'(queue_frame(c, first + k * period + ((c == 6) ? 2.1 * lt : 0.0) + random_range(0, 200), lt, 4, ts_now + 64'(k)));
+    wait_sources_idle(4 * period, "lost_frame lagging camera");
+    wait_frames_out(7, 2 * period, "lost_frame lagging camera");
+    check_drained("lost_frame");
+    bench_call(CMD_COUNTERS, "lost_frame");
+    bench_call(CMD_TIMESTAMPS, "lost_frame");
+  endtask
+
+  // one process per run keeps each compiled body small
+  initial begin
+    #1;
+    if (test_name == "workload_a") begin
+      test_workload(0);
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "workload_b") begin
+      test_workload(1);
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "delays_window") begin
+      test_delays_window();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "frame_errors") begin
+      test_frame_errors();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "enables") begin
+      test_enables();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "reset_each") begin
+      test_reset_each();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "reset_mode_b") begin
+      test_reset_mode_b();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "servo") begin
+      test_servo();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "store_parity") begin
+      test_store_parity();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "lost_frame") begin
+      test_lost_frame();
+      test_finished = 1;
+      -> test_done_event;
+    end
+  end
+
+  function automatic bit known_test(string name);
+    return name == "workload_a" ||
+           name == "workload_b" ||
+           name == "backpressure" ||
+           name == "delays_window" ||
+           name == "frame_errors" ||
+           name == "enables" ||
+           name == "reset_each" ||
+           name == "reset_all" ||
+           name == "reset_mode_b" ||
+           name == "servo" ||
+           name == "store_parity" ||
+           name == "lost_frame";
+  endfunction
