@@ -15,7 +15,10 @@ store write rate and the switch time close as planned.
 
 Each finding names the testbench run or flow run that covers it. The testbench
 runs are those of the *Capture aligner specification*, section Verification.
-The result column holds the outcome of the covering run once it has been made.
+The result column gives the outcome of the covering run: the testbench runs
+under sign-off at commit 953d3ff, the switching, scan and reset simulations of
+commit 3b643eb, and the own checks on the first routed layout (run record
+runs/first_full_pass.rst).
 
 Findings on the plan
 ====================
@@ -35,86 +38,86 @@ Findings on the plan
      - high
      - core_clk is forwarded on ``isp_clk`` on the east edge, the ISP is specified as clocked by it, and the egress is timed against it.
      - Switching testbench with an ISP model clocked by ``isp_clk``, every beat checked across 20 switches, on the RTL and the final netlist
-     - to be run
+     - Passes: 140 switches on the RTL and 100 on the placed netlist, no beat lost or repeated; ``workload_b`` passes
    * - 2
      - The 473 ps phase limit is 0.48 ps under pll_a's half period. At SS the ICG's rise and fall delays differ by about 8 ps, so every mode A cycle at the root shows about 466 to 468 ps, with or without a switch.
      - high
      - The gate, the OR and the root test mux use LVT cells sized so that their rise and fall delays cancel, and the phase is measured at the root test mux output. A phase below 473 ps is a listed miss with its figure.
      - Switching testbench on the RTL and the final netlist, and the phase script on the final timing at every corner
-     - to be run
+     - Open: the phase script gives 458.25 ps from pll_a at SS on the first routed layout (466.05 at TT, 468.41 at FF); the zero-delay switching simulation gives 473.5 ps
    * - 3
      - A camera that loses one TUSER merges two frames. Its frame never ends, row 0 of the next frame is never released, the other seven packers stall at line 3, and their ``cam_tready`` stay low for about a frame, or the block deadlocks.
      - high
      - The ``FRAME_HEIGHT`` register. A camera's frame ends at its next start of frame or after ``FRAME_HEIGHT`` lines, and further lines are dropped until the next start of frame and counted.
      - ``frame_errors`` (dropped TUSER, short and long frames)
-     - to be run
+     - Passes
    * - 4
      - A disabled camera's clock gate blocks its synchronous reset and FIFO flush. After ``rx_rst_n`` the read pointer keeps its old value, and on enable 11 stale beats are read as new data. The four-state simulation shows unknown values.
      - high
      - The camera's gate is also enabled by the domain's reset and by the camera's flush. FIFO read sides and their synchronizers run on the ungated clock.
      - ``enables`` (reset with a camera disabled, then enabled in mid-traffic) and the four-state reset simulation
-     - to be run
+     - Passes; the four-state reset simulation passes on the RTL and the placed netlist
    * - 5
      - A reset of one end of a toggle handshake makes a phantom transfer. After ``rst_n`` alone the cleared request toggle looks like a new timestamp, and the servo saturates that camera's trim. After ``ts_rst_n`` the ts side runs on cleared settings while the registers still show the old ones.
      - high
      - A reset of either end resets both ends through synchronizers. The register file sends all servo and trigger settings again after a reset.
      - ``reset_each`` (each reset alone in mid-traffic, then timestamps, trims and FSYNC)
-     - to be run
+     - Passes
    * - 6
      - The reset synchronizers are on the scan chains and fire their clears during shift, so the asynchronously cleared flops lose their chain bits.
      - high
      - In test mode a mux replaces each reset synchronizer's output with its reset port, and the resets are held high in shift.
      - Scan shift simulation through every chain on the final netlist
-     - to be run
+     - Passes on the placed netlist (16 chains of 847 and 848); the final netlist is to be run
    * - 7
      - core_clk insertion cannot meet 350 ps from a corner root with a central tap in RVT (its floor is about 365 ps), and the egress output budget fails first, above about 339 ps.
      - high
      - LVT clock cells and no central tap. The trunk runs east along the south band, feeds each channel from below, and branches north through the west region. The banks are flipped so that their clock and control pins face the south band, and the bank interfaces sit at the channel bottoms.
      - Insertion delay and skew script in both modes at every corner on the final layout
-     - to be run
+     - Open: 364 ps insertion and 125 ps skew for core_clk at SS on the first routed layout; axi_clk 321 ps and 15 ps
    * - 8
      - The servo aligns exposure start, so cameras with unequal exposure times (0.2 ms against 4.0 ms, for example) deliver lines milliseconds apart, far beyond the line banks, and lose data every frame.
      - high
      - A per-camera schedule offset (``SCHED_OFFSET``), set by software, and an arrival window stated in the specification.
      - ``delays_window`` (unequal offsets inside and beyond the window)
-     - to be run
+     - Passes
    * - 9
      - The mode bit had a synchronous reset, but core_clk and axi_clk stop during ``rst_n``, so on release the switch reads a stale mode (B, or unknown at power-up) and makes a spurious switch.
      - high
      - The mode bit, the port handshakes and the handshake flops of each crossing are cleared asynchronously by their reset.
      - ``reset_mode_b`` and the four-state reset simulation
-     - to be run
+     - Passes
    * - 10
      - With a line delay of 2 the only slack was the horizontal blanking. A camera that leads by 1,650 cycles (0.15 line) stalls for about 340 cycles and drops ``cam_tready``.
      - medium
      - Each bank is a 2,048-word ring with line n at word 640n mod 2048, which raises the margin to about 3,200 cycles. The specification states the window.
      - ``delays_window`` (delay 2 with a camera offset near the window)
-     - to be run
+     - Passes
    * - 11
      - A schedule advanced by a whole number of nanoseconds drifts 20 ns a second from a 60 Hz grid, 0.7 ms over ten hours.
      - medium
      - The schedule and the frame period carry a 32-bit fraction.
      - ``servo`` (the schedule against the model over many frames)
-     - to be run
+     - Passes
    * - 12
      - The 1.0 mW budget of a store bank holds only if its clock is gated. Its Liberty charges 1.345 pJ an edge, so a free-running clock draws about 3 mW.
      - medium
      - Each store bank and each line bank has a clock gate enabled by its accesses.
      - Sign-off power and IR runs with the activity of ``workload_a``
-     - to be run
+     - To be run: the first full sign-off could not build the testbench, so power and IR were not judged
    * - 13
      - The plan gave 750 flops a chain, which does not match its own 11,000 flops (688 a chain).
      - low
      - The chain length comes from the trial synthesis count, with 16 chains within 5% of their mean.
      - Scan balance script in CI
-     - to be run
+     - Passes: 16 chains of 847 and 848 flops, 0.1% from their mean
 
 Findings on the refined design
 ==============================
 
-The refinements that followed (frame height, row release, frame boundaries,
-resets, triggers and enables) were reviewed in the same way. Each of the five
-cases below held against the plan and was fixed as stated.
+A second reading of the plan and the requirements found the five cases below,
+in the frame boundaries, the resets, the triggers and the enables. Each held
+against the plan and was fixed as stated.
 
 .. list-table::
    :header-rows: 1
@@ -131,28 +134,28 @@ cases below held against the plan and was fixed as stated.
      - high
      - The row timeout. A camera that holds a row up for ``ROW_TIMEOUT`` cycles becomes absent for the rest of the output frame and sends blank lines. A camera that never opened a frame is simply absent, and one whose frame was open is drained until its frame ends.
      - ``lost_frame``
-     - to be run
+     - Passes
    * - S2
      - In mode B, when the frame height is not a multiple of 16, a new frame overwrites lines of the previous frame that the merger has not yet read.
      - high
      - Before the first word of a new frame the packer waits until the merger has released the camera's previous frame, so a bank holds lines of one frame at a time.
      - ``lost_frame`` (frame height not a multiple of 16 with a lagging camera)
-     - to be run
+     - Passes
    * - S3
      - Asserting ``rst_n`` can send short clock pulses to the ISP and the AXI4-Lite master.
      - high
      - The assertion of ``rst_n`` is synchronized into the PLL domains, each gate stops only with the divider output low, and the asynchronous clears are applied after both clocks have stopped.
      - ``reset_mode_b`` and ``reset_all``
-     - to be run
+     - Passes; the testbench checks that both forwarded clocks stop low with no phase under 472.5 ps
    * - S4
      - After ``ts_rst_n`` late in operation, the triggers would restart from a schedule instant long past and send a burst of catch-up pulses.
      - medium
      - The servo is disarmed by ``ts_rst_n``, an arm with a start time in the past is rejected, and a trigger more than a period late disarms the servo instead of firing.
      - ``servo`` (arm with a past start, ``ts_rst_n`` late in operation)
-     - to be run
+     - Passes
    * - S5
      - A disabled camera's FIFO keeps an old start of frame and delivers it when the camera is enabled.
      - medium
      - While a camera is disabled, its FIFO's ungated read side discards every entry, and the camera's parser and packer are flushed on enable.
      - ``enables``
-     - to be run
+     - Passes

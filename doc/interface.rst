@@ -197,18 +197,21 @@ row r, an enabled camera that is present supplies:
 
 The row timeout counts ``ROW_TIMEOUT`` core_clk cycles while row r is the next
 row to send, from the first cycle in which a present camera with l >= 0 holds
-its line l or has ended its frame. When
-it expires, each enabled camera that still holds the row up becomes absent for
+its line l or has ended its frame. When it expires, each enabled camera that still holds the row up becomes absent for
 the rest of the output frame. Its ``TIMEOUT_CNT[c]`` increments and the
 ``timeout`` interrupt bit is set. An absent camera sends blank lines. If its
 frame was open, the frame's remaining lines are discarded as they arrive until
 it ends.
 
 Let N_c be the number of lines in camera c's frame. The output frame ends once
-each enabled camera is absent or has ended its frame, and all rows up to the
-largest N_c + d(c) - 1 among the cameras that are not absent have been sent.
-Each camera's frame is then released, and an absent camera's open frame is
-released when it ends. ``STATUS.merger_busy`` is 1 while an output frame is in
+each enabled camera is absent or has ended its frame, and the last row, the
+largest N_c + d(c) - 1 among the cameras that are not absent, has started to
+leave. Each camera's frame is then released, and an absent camera's open frame
+is drained and released when it ends. A frame that an absent camera opens
+before the output frame ends is drained too, so a camera that loses one start
+of frame can lose the next frame as well if that frame starts before the
+output frame ends. The vertical blanking (64 lines in mode A, 45 in mode B)
+keeps this from happening in normal operation. ``STATUS.merger_busy`` is 1 while an output frame is in
 progress.
 
 Row order
@@ -415,9 +418,10 @@ phantom timestamp or setting reaches the ts side.
 
 After release, ``isp_clk`` and ``axi_clk_out`` restart in mode A and all
 registers hold their reset values. From the eighth rising edge of ``axi_clk_out``
-after it restarts, the AXI4-Lite slave is out of reset, and an access presented
-at that edge is accepted as in normal operation. An earlier access waits with
-the ready outputs low and is accepted then. ``cam_tready`` rises once both
+after it restarts at the latest, the AXI4-Lite slave is out of reset, and an
+access presented at that edge is accepted as in normal operation. An earlier
+access waits with the ready outputs low and is accepted once the slave is out
+of reset, which can be as early as the fourth edge. ``cam_tready`` rises once both
 sides of the FIFO are out of reset, and the first accepted beat is handled as
 any other. ``isp_tvalid`` stays low until the first output frame, which needs
 ``CTRL.run`` to be written as 1. The ts side stays armed. It runs on its
@@ -482,5 +486,9 @@ Concurrent requests
      - The merger uses the new values from the next output frame. The ingress follows ``cam_en`` at once, so a camera disabled during an output frame stops and times out as absent.
    * - A servo update of camera c in the ts_clk cycle of its trigger
      - Order free. T_c advances with the old or the new trim.
+   * - A read of ``TRIM[c]``, ``SERVO_ERR[c]`` or ``STATUS.armed`` after ``rst_n`` alone, before the ts side reports again
+     - Not specified. The ts side keeps its state, and the registers show it again from its next report of that camera. Software reads them after an update.
+   * - A read of ``SERVO_ERR[c]`` after an arm, before camera c's first update
+     - Not specified. It holds a value from before the arm.
    * - Settings written while the ts side is in reset, or while the register file resends them
      - The settings are sent again after release, and later writes follow in order of writing.
