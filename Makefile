@@ -21,8 +21,9 @@ STAGE_SETTINGS = $(patsubst %,flow/settings/%.tcl,$(1))
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include tools/sim.mk
 
-.PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function clean FORCE
+.PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture check
@@ -142,6 +143,15 @@ $(EQUIVALENCE)/done: $(PLACE)/done $(SYNTH)/done tools/tools.mk
 FUNCTION_CHECKS := lock,design,bench,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/function
+
+# the whole sign-off on the final layout, then the own checks and simulations; every
+# part runs, and the target fails if any of them failed
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) final-checks final-check-cases || status=1; \
+	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
+	exit $$status
 
 early: $(PLACE)/done
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/placed.def --out $(BUILD)/early
