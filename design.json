@@ -4,7 +4,8 @@
     "rtl/ca_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/clock_or.sv",
+    "rtl/clock_nor.sv",
+    "rtl/clock_root_mux.sv",
     "rtl/clock_buffer.sv",
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",

@@ -261,7 +261,8 @@ that the switch passes, so both are signed off on one layout. The PLL clocks
 stay defined in all modes for the switch's flops.
 
 core_clk is the output of the root test mux, which passes ``scan_clk`` when
-``test_mode`` is 1 and otherwise the OR of the two gated PLL clocks. Each PLL
+``test_mode`` is 1 and otherwise the OR of the two gated PLL clocks, built as a
+NOR3 followed by a NOR2 as described below. Each PLL
 clock has its own ICG, and the ICG latch follows its enable only while its
 clock is low, so a gate never cuts a phase short. The divider flop toggles on
 each core_clk rising edge, and its output passes the axi test mux to become
@@ -272,10 +273,18 @@ restarts with the switch and no beat is taken twice. core_clk and axi_clk are
 synchronous, and all paths between them are timed. No multicycle path and no
 false path inside a clock is planned.
 
-The 473 ps phase limit is only 0.48 ps below pll_a's half period. The ICG, the
-OR and the root test mux use LVT cells sized so that their rise and fall delays
-cancel, and the phase is measured at the root test mux output. A phase below
-473 ps is a listed miss with its figure.
+The 473 ps phase limit is only 0.48 ps below pll_a's half period. The ICGs,
+the OR and the root test mux are LVT cells, and the phase is measured at the
+root test mux output. The OR is a NOR3 (its third input holds it low in test
+mode) and the root test mux a NOR2, so the two are inverting stages in a pair
+and the rise and fall difference of one takes away from that of the other. NOR
+cells are used because their arcs do not depend on the state of another input,
+where an AO22's default arc, the slowest of its states, sets the late fall. On
+the placed design with its clock tree this raised the shortest pll_a phase at
+SS from 459.6 to 471.3 ps. The timer takes a pin's low capacitance for early
+arrivals and its high capacitance for late ones, which leaves about 3 ps
+between them at SS, so no sizing of these cells alone reaches 473 ps at every
+corner. A phase below 473 ps is a listed miss with its figure.
 
 Clock switch
 ------------

@@ -51,7 +51,7 @@ module clock_reset (
   logic stopped_b;
   logic gated_a;
   logic gated_b;
-  logic switched_clk;
+  logic switched_clk_n;
   logic [1:0] enables_seen;
   logic settled;
 
@@ -162,14 +162,17 @@ module clock_reset (
     .gated_clk   (gated_b)
   );
 
-  clock_or u_switch_or (
-    .clk0    (gated_a),
-    .clk1    (gated_b),
-    .clk_out (switched_clk)
+  // the or and the root mux are inverting stages in pairs, so that the rise and fall
+  // differences of one stage take away from the next instead of adding to them.
+  clock_nor u_switch_or (
+    .clk0      (gated_a),
+    .clk1      (gated_b),
+    .hold      (test_mode),
+    .clk_out_n (switched_clk_n)
   );
 
-  clock_mux u_core_mux (
-    .clk0    (switched_clk),
+  clock_root_mux u_core_mux (
+    .clk0_n  (switched_clk_n),
     .clk1    (scan_clk),
     .select  (test_mode),
     .clk_out (core_clk)
