@@ -94,6 +94,64 @@ estimate_parasitics -placement
 repair_design -case_ports
 puts "scan_en: [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]] pins on the port's net"
 
+# The trees of the enable and of test_mode are constant in every mode, so timing repair
+# sees only slack there and sized their cells down to HB1xp67 and INVxp67 to make room for
+# hold cells, which broke the slew limit at sign-off. Their cells are kept as built.
+proc keep_tree {net} {
+  set kept 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr kept [expr {1 + [keep_tree [[$inst findITerm Y] getNet]]}]
+    }
+  }
+  return $kept
+}
+foreach port $constant_ports {
+  puts "$port: [keep_tree [[$block findBTerm $port] getNet]] cells of its tree kept"
+}
+
+# port buffers
+# buffer_ports leaves out the inputs under case analysis (test_mode, scan_en and the resets
+# in shift), so every input whose net still reaches a cell other than a buffer gets one here.
+buffer_ports -buffer_cell $port_buffer
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $unbuffered_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location $location -buffer_name port_buffer
+    incr port_buffers
+  }
+}
+# the repairs would otherwise size some of them into inverters or take them out
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $unbuffered_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr port_cells
+    }
+  }
+}
+detailed_placement
+puts "port buffers: $port_buffers inputs buffered beside buffer_ports, $port_cells buffers kept"
+
 # clock pins hung on the tree once it is built
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
 # registers, so their pins go back on their gates' outputs afterwards. The divider is clocked
@@ -123,6 +181,24 @@ foreach {pin reference} $late_pins {
   $pin connect [$reference getNet]
 }
 puts "hung on the tree: [expr {[llength $late_pins] / 2}] clock pins"
+
+# bank clock gates
+# Each bank gate was balanced as a leaf of the tree, so its SRAM was clocked a gate delay
+# after the registers. The gate moves up to the net that feeds its leaf buffer, and is sized
+# for the SRAM's clock pin, so that the SRAM is clocked with the registers.
+foreach macro [macro_instances] {
+  set gate [[net_driver [[$macro findITerm clk] getNet]] getInst]
+  set gate_clock [$gate findITerm CLK]
+  set leaf [[net_driver [$gate_clock getNet]] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    error "the clock gate of [$macro getName] is not fed by a buffer of the tree"
+  }
+  set upper_net [[$leaf findITerm A] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $upper_net
+  $gate swapMaster [[ord::get_db] findMaster $bank_gate_master]
+  puts "bank gate [$gate getName]: moved from [$leaf getName] to [$upper_net getName]"
+}
 
 # double width and spacing on the nets that feed only other tree cells
 create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]

@@ -20,6 +20,38 @@ write_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# hold buffers far from their loads break the slew limit once wired, so the limits are
+# repaired again behind hold, with a margin for extraction
+repair_design -slew_margin $slew_margin
+
+# input ports
+# Sign-off picks the reference register of a port budget at each corner alone, where this
+# session picks one for all, and read port hold 13 ps worse than here. The endpoints of the
+# inputs are therefore held to a wider margin, by a hold cell in front of each short one
+# that has setup slack to give.
+for {set round 0} {$round < $port_hold_rounds} {incr round} {
+  set short {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $unbuffered_ports} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold ne "" && $setup ne "" && $hold < $port_hold_margin && $setup > $port_setup_kept} {
+        dict set short [get_full_name $pin] $pin
+      }
+    }
+  }
+  puts "input port endpoints under $port_hold_margin ps of hold: [dict size $short]"
+  if {[dict size $short] == 0} {
+    break
+  }
+  dict for {name pin} $short {
+    insert_buffer -load_pins $pin -buffer_cell $port_hold_cell -buffer_name port_hold
+  }
+  estimate_parasitics -global_routing
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -30,6 +62,7 @@ estimate_parasitics -global_routing
 report_scenes repaired
 report_clocks repaired
 report_flavours repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out repaired.limits.rpt]
 write_stage global_repaired
 
 puts "antenna faults on global routes: [check_antennas -report_file [file join $out antenna_global.rpt]]"

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] scan.tcl]
 
-# the cell behind a pin, through the scan mux and placement's buffers
+# the cell behind a pin, through the scan mux, placement's buffers and inverters
 proc data_source {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
@@ -14,7 +14,7 @@ proc data_source {iterm} {
     set source [$driver getInst]
     if {[odb::dbStringProperty_find $source scan_flop] ne "NULL"} {
       set iterm [$source findITerm B1]
-    } elseif {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
       set iterm [$source findITerm A]
     } else {
       return $source
@@ -64,23 +64,48 @@ foreach inst [$block getInsts] {
 }
 
 # The cells of each clock tree are taken in bands across the die, alternately east and
-# west, and the whole order is cut into chains of equal length.
-set order [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $cells]]]
+# west, and the trees in the order of scan_tree_order. Each chain is a share of the other
+# trees' cells followed by a share of the last tree's, so that every chain ends on a
+# core_clk flop, the clock that scan_out is timed against in the functional modes. The
+# order also keeps each step between trees to a pair of clocks that the functional modes
+# time together or bound, since the scan inputs of the flops are timed there too.
+set ranked {}
+foreach cell $cells {
+  set rank [lsearch -exact $scan_tree_order [lindex $cell 0]]
+  if {$rank < 0} {
+    error "scan cell [[lindex $cell 3] getName] is clocked from [lindex $cell 0], which scan_tree_order lacks"
+  }
+  lappend ranked [linsert $cell end $rank]
+}
+set order [lsort -integer -index 5 [lsort -index 1 -integer [lsort -index 2 -integer $ranked]]]
+set scan_tail_root [lindex $scan_tree_order end]
+set tail_cells [lsearch -all -inline -exact -index 0 $order $scan_tail_root]
+set head_cells [lsearch -all -inline -not -exact -index 0 $order $scan_tail_root]
+if {[llength $tail_cells] < $scan_chain_count} {
+  error "[llength $tail_cells] scan cells on $scan_tail_root, fewer than the $scan_chain_count chains"
+}
 
 set total [llength $order]
 set chain_length [expr {$total / $scan_chain_count}]
 set longer [expr {$total % $scan_chain_count}]
-set start 0
+set tail_length [expr {[llength $tail_cells] / $scan_chain_count}]
+set tail_longer [expr {[llength $tail_cells] % $scan_chain_count}]
+set head_start 0
+set tail_start 0
 set lockups 0
 set chains_file [open [file join $::env(FLOW_OUT) scan_chains.txt] w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set length [expr {$chain_length + ($chain < $longer)}]
-  set members [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
+  set tail [expr {$tail_length + ($chain < $tail_longer)}]
+  set head [expr {$length - $tail}]
+  set members [concat [lrange $head_cells $head_start [expr {$head_start + $head - 1}]] \
+    [lrange $tail_cells $tail_start [expr {$tail_start + $tail - 1}]]]
+  incr head_start $head
+  incr tail_start $tail
 
   set last [expr {$length - 1}]
   set swap $last
-  while {$swap > 0 && [first_stage [lindex $members $swap 3]]} {
+  while {$swap > 0 && ([lindex $members $swap 0] ne $scan_tail_root || [first_stage [lindex $members $swap 3]])} {
     incr swap -1
   }
   if {$swap != $last} {

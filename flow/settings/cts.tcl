@@ -14,6 +14,16 @@ set clock_max_slew 55
 set clock_wire_layer M5
 set clock_trunk_layers M4:M7
 
+# the bank clock gates, sized for the SRAM clock pin of 25 fF
+set bank_gate_master ICGx8DC_ASAP7_75t_L
+
+# ports without a buffer of their own: the clocks, which the tree drives or starts from
+set unbuffered_ports {pll_a pll_b scan_clk rx_clk ts_clk isp_clk axi_clk_out}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# inputs held by case analysis in every mode
+set constant_ports {scan_en test_mode}
+
 # repair after the tree, in ps
 set setup_margin 5
 set hold_margin 15

@@ -1,8 +1,17 @@
 # global route capacity kept back on every signal layer, as the kit's own flow does
 set route_adjustment 0.25
 
-# repair on global routes, in ps
+# repair on global routes, in ps, and the share of each slew limit kept in hand
+# Hold at the fast corner lost 16 to 19 ps from global routes to the extracted layout, so
+# it is repaired to 30 ps here.
 set setup_margin 5
-set hold_margin 12
+set hold_margin 30
+set slew_margin 20
+
+# input ports: hold margin on global routes, and the setup slack a hold cell may take, in ps
+set port_hold_margin 45
+set port_setup_kept 100
+set port_hold_cell HB2xp67_ASAP7_75t_R
+set port_hold_rounds 3
 
 set route_end_iteration 64
