@@ -17,8 +17,8 @@ Each finding names the testbench run or flow run that covers it. The testbench
 runs are those of the *Capture aligner specification*, section Verification.
 The result column gives the outcome of the covering run: the testbench runs
 under sign-off at commit 953d3ff, the switching, scan and reset simulations of
-commit 3b643eb, and the own checks on the first routed layout (run record
-runs/first_full_pass.rst).
+commit 3b643eb, and the own checks on the routed layouts (run records
+runs/first_full_pass.rst, runs/second_pass.rst and runs/root_phase.rst).
 
 Findings on the plan
 ====================
@@ -44,7 +44,7 @@ Findings on the plan
      - high
      - The gate, the OR and the root test mux use LVT cells sized so that their rise and fall delays cancel, and the phase is measured at the root test mux output. A phase below 473 ps is a listed miss with its figure.
      - Switching testbench on the RTL and the final netlist, and the phase script on the final timing at every corner
-     - Open: the phase script gives 458.25 ps from pll_a at SS on the first routed layout (466.05 at TT, 468.41 at FF); the zero-delay switching simulation gives 473.5 ps
+     - Open: the phase script gives 471.3 ps from pll_a at SS with the NOR pair at the clock-tree stage (458.25 ps on the first routed layout); the zero-delay switching simulation gives 473.5 ps
    * - 3
      - A camera that loses one TUSER merges two frames. Its frame never ends, row 0 of the next frame is never released, the other seven packers stall at line 3, and their ``cam_tready`` stay low for about a frame, or the block deadlocks.
      - high
@@ -74,7 +74,7 @@ Findings on the plan
      - high
      - LVT clock cells and no central tap. The trunk runs east along the south band, feeds each channel from below, and branches north through the west region. The banks are flipped so that their clock and control pins face the south band, and the bank interfaces sit at the channel bottoms.
      - Insertion delay and skew script in both modes at every corner on the final layout
-     - Open: 364 ps insertion and 125 ps skew for core_clk at SS on the first routed layout; axi_clk 321 ps and 15 ps
+     - Passes on back-end runs 7 and 9: core_clk 287.3 ps insertion and 49.4 ps skew at SS, axi_clk 317.4 ps and 17.8 ps (364 ps and 125 ps on the first routed layout, before the bank gates moved up the tree)
    * - 8
      - The servo aligns exposure start, so cameras with unequal exposure times (0.2 ms against 4.0 ms, for example) deliver lines milliseconds apart, far beyond the line banks, and lose data every frame.
      - high
@@ -104,7 +104,7 @@ Findings on the plan
      - medium
      - Each store bank and each line bank has a clock gate enabled by its accesses.
      - Sign-off power and IR runs with the activity of ``workload_a``
-     - To be run: the first full sign-off could not build the testbench, so power and IR were not judged
+     - Passes on back-end run 7: 46.6 mW with the workload's activity, static drop 2.61% on VDD and 2.67% on VSS (the first full sign-off could not build the testbench and judged neither)
    * - 13
      - The plan gave 750 flops a chain, which does not match its own 11,000 flops (688 a chain).
      - low

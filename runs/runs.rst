@@ -19,6 +19,8 @@ back end run 1       tree        -416.1 ps   n/a        +5.7 ps      n/a       n
 back end run 2       tree        +11.6 ps    0          +14.5 ps     n/a       n/a    76,126     first_full_pass
 back end run 3       routed      n/a         n/a        n/a          0         1      79,282     first_full_pass
 back end run 5       GDS         +31 ps      0          -6 ps        0         98     79,751     first_full_pass
+back end run 7       GDS         +12.2 ps    0          +18.0 ps     0         n/a    89,868     second_pass
+back end run 9       GDS         +17.8 ps    0          -15.2 ps     0         n/a    89,930     second_pass
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. The
@@ -26,4 +28,5 @@ packer parity row is the placed run after the packer took each pixel's
 parity as the beat arrives (commit d118f10). Its worst func_a path is the
 scan_out[9] port path; the worst functional path has +19.4 ps. The DRC column
 of the routed runs counts router markers for run 3 and sign-off DRC markers
-for run 5.
+for run 5. Runs 7 and 9 give the flow's extracted setup; their hold column is
+the flow's for run 7 and sign-off's (isp_tready in shift at FF) for run 9.

@@ -36,21 +36,21 @@ detailed placement with ideal clocks, 5% OCV and the SDC's uncertainty
 | Placed cells | about 50,000 | 64,822 (FIFO depth 8) | `make place`, commit d118f10; [runs/fifo_depth.rst](runs/fifo_depth.rst) |
 | Placed setup, func_a (trial goal) | WNS no worse than -47 ps | -1.9 ps (scan_out[9] port path); +19.4 ps on functional paths | `make timing`, commit d118f10 |
 | Placed setup, func_b and shift | met | +226.1 ps and +668.5 ps | `make timing`, commit d118f10 |
-| Routed setup, every mode and corner | met | met; worst +31 ps (func_a, SS) | first full sign-off, [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| Routed hold, every mode and corner | met | -6 ps at one endpoint (shift, FF) | first full sign-off |
-| core_clk insertion from pll_a | at most 350 ps | 363.8 ps at SS | `make final-checks` on the first routed layout |
-| axi_clk insertion | at most 420 ps | 321.4 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 124.5 ps, axi_clk 15.4 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 458.25 ps from pll_a at SS (cells' rise and fall); 473.5 ps in the zero-delay switching simulation | `make final-checks`; switching simulation, commit 3b643eb |
+| Routed setup, every mode and corner | met | met; worst +17.8 ps (func_a, SS, flow on extracted wires) | back-end run 9, [runs/second_pass.rst](runs/second_pass.rst) |
+| Routed hold, every mode and corner | met | -15.2 ps at isp_tready (shift, FF); every hold item met on run 7 | sign-off slack on runs 9 and 7, [runs/second_pass.rst](runs/second_pass.rst) |
+| core_clk insertion from pll_a | at most 350 ps | 287.3 ps at SS, 211.8 at TT, 168.6 at FF | `make final-checks` on back-end runs 7 and 9 |
+| axi_clk insertion | at most 420 ps | 317.4 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 49.4 ps, axi_clk 17.8 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 471.3 ps from pll_a at SS with the NOR pair (458.25 before it); 473.5 ps in the zero-delay switching simulation | [runs/root_phase.rst](runs/root_phase.rst), clock-tree stage; switching simulation, commit 3b643eb |
 | Clock switch completion | within 16 pll_b cycles | 9.8 cycles (140 switches on the RTL, 100 on the placed netlist) | switching simulation, commit 3b643eb |
 | Outline and utilization | about 1.4:1, 54% at start | 307.4 x 219.5 um, 54% at the floorplan, 56.4% placed, 57.1% routed | `make check`; first full sign-off |
-| SLVT share | at most 25% | 2.0% placed, 2.3% routed | synthesis; `make final-checks` |
-| Scan chains | 16, within 5% | 16 chains of 847 and 848 flops (0.1%) | `make check` |
+| SLVT share | at most 25% | 2.0% placed, 1.4% routed | synthesis; back-end run 9 |
+| Scan chains | 16, within 5% | 16 chains of 848 and 849 cells (0.1%), each ending on a core_clk flop | `make check`; back-end run 9 |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | first full sign-off |
-| Static IR drop | at most 3% per rail | not judged yet | |
+| Static IR drop | at most 3% per rail | 2.61% (VDD) and 2.67% (VSS) at 46.6 mW, with the locked macro power | sign-off ir on back-end run 7 (RTL before commit b461584) |
 | Line and branch coverage | at least 90% | 98.95% and 97.75% | sign-off coverage, commit 953d3ff tree |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, commit 953d3ff tree |
-| DRC and LVS | no error beyond a stock block's | LVS passes; 98 M4.S.2 markers from the SRAM pin shapes in the merged GDS | first full sign-off |
+| DRC and LVS | no error beyond a stock block's | LVS passes; 98 M4.S.2 markers on the first layout from SRAM pin shapes that the merge kept; not yet rerun on the changed merge | first full sign-off |
 
 ## Status
 
@@ -59,26 +59,30 @@ testbench, constraints and the flow through placement) is complete, and CI holds
 The first full pass to a routed database and GDS has been run once; its misses are
 listed in `signoff/pending` and in the table above. RTL freeze has not been declared.
 
-Open items, each with its figure:
+Open items, each with its figure; `signoff/pending` lists those of the sign-off and
+the own checks:
 
-- core_clk insertion (363.8 ps against 350) and skew (124.5 ps against 80) at SS:
-  the ten SRAM clock pins sit behind their bank clock gates and arrive last.
-- The phase left at the root test mux from pll_a (458.25 ps at SS against 473): the
-  switch gate, OR and root mux are non-inverting cells whose rise and fall
-  asymmetries add, as design review finding 2 predicted.
-- One hold miss of 6 ps at an input port in shift at FF, 32 slew misses at hold
-  buffers in front of a store bank, and 89 ports without a buffer, on the first
-  routed layout.
-- 98 DRC markers from the SRAM pin shapes that the GDS merge kept; the merge has
-  been changed and the decks not yet run again.
-- Power and IR drop were not judged: the first full sign-off ran before the
-  testbench's file list was in design.json.
+- The phase left at the root test mux from pll_a: 471.3 ps at SS against 473 with
+  the NOR pair of commit b461584, measured at the clock-tree stage (458.25 ps on the
+  routed layouts before it). See [runs/root_phase.rst](runs/root_phase.rst).
+- A hold miss of 15.2 ps at FF in shift at `isp_tready`, and 11 slew misses (0.378 ns
+  against 0.32) on the scan enable's tree, on back-end run 9.
+- DRC: the 98 markers of the first layout came from SRAM pin shapes that the GDS
+  merge kept; the merge now leaves those cells empty, but no DRC run has ended on a
+  changed GDS yet.
+- The whole sign-off has not run on the current commit. The first one (run 5) and a
+  second on run 7 ran on the RTL before the NOR pair, and the second had not ended
+  at landing; power and IR passed there (2.67% worst rail drop).
 - The planned double-width rule of the clock trunk is not in the layout: the router
   writes such wires at least width without the extra spacing on this kit.
-- Four mutants survive that no traffic within the specification reaches: a
-  store-buffer end flag that needs a FIFO backlog during the embedded line, the
-  store's write arbitration order, a test mux input that acts in test mode only,
-  and an unreset pointer synchronizer stage.
+- The placed layout has about 90,000 cells after the tree and hold repair (12,000
+  hold buffers), against the plan's 50,000.
+- Mutants that survive: a store-buffer end flag that needs a FIFO backlog during the
+  embedded line, the store's write arbitration order, a test mux input that acts in
+  test mode only, an unreset pointer synchronizer stage, a counter bit that needs
+  16,384 errors, and control mutants in the store's round-robin pointer, the
+  servo's idle test, the packer's clear and the AXI read handshake. No better test
+  has been written for them yet.
 - The south band east of the bank array is nearly empty after placement, where the
   plan put the row merger; the merger sits at the bank channel bottoms instead.
 
