@@ -812,6 +812,43 @@ module capture_aligner_tb;
       fail($sformatf("%s: a store read took %0d axi_clk_out cycles, a register read %0d", what, slowest, register_cycles));
   endtask
 
+  // every camera's last complete embedded line, for reads while other cameras stream
+  task automatic check_store_banks(input string what);
+    bit [31:0] status;
+    bit [7:0] expected;
+    for (int c = 0; c < NUM_CAMERAS; c++) expected[c] = egress.parsers[c].store_bank;
+    read_reg(REG_STORE_STATUS, status);
+    if (status != {24'd0, expected})
+      fail($sformatf("%s: STORE_STATUS %08h, expected %02h", what, status, expected));
+  endtask
+
+  // reads of the bank that no camera writes in this frame, for as long as the argument says, against the
+  // embedded lines of the frames before
+  task automatic check_store_under_load(input string what, input realtime length);
+    realtime stop_at = $realtime + length;
+    bit [31:0] status;
+    bit [31:0] data;
+    int register_cycles;
+    int reads = 0;
+    read_reg(REG_STORE_STATUS, status);
+    register_cycles = read_cycles;
+    while ($realtime < stop_at) begin
+      int c = reads % NUM_CAMERAS;
+      int k = (reads / NUM_CAMERAS) % EMBEDDED_WORDS;
+      bit bank = !egress.parsers[c].frame_count[0];
+      bit [63:0] expected = egress.parsers[c].store[bank][k];
+      bit high = reads[8];
+      read_reg(REG_STORE | {1'b0, bank, 8'(32 * c + k), high, 2'b00}, data);
+      if (data != (high ? expected[63:32] : expected[31:0]))
+        fail($sformatf("%s: store bank %0d camera %0d word %0d half %0d reads %08h, expected %08h", what, bank, c, k, high, data,
+                       high ? expected[63:32] : expected[31:0]));
+      if (read_cycles > register_cycles + 5 && !axi_random)
+        fail($sformatf("%s: a store read took %0d axi_clk_out cycles, a register read %0d", what, read_cycles, register_cycles));
+      reads++;
+    end
+    note($sformatf("%s: %0d store reads while the cameras wrote the other bank", what, reads));
+  endtask
+
   // every register at its reset value
   task automatic check_reset_values(input string what, input bit after_ts_reset = 0, input bit servo_reset = 1);
     bit [31:0] data;
@@ -991,6 +1028,8 @@ module capture_aligner_tb;
     CMD_TIMESTAMPS,
     CMD_SERVO_STATUS,
     CMD_STORE,
+    CMD_STORE_BANKS,
+    CMD_STORE_LOAD,
     CMD_IRQ,
     CMD_IRQ_LINE,
     CMD_CLEAR_IRQ,
@@ -1037,6 +1076,8 @@ module capture_aligner_tb;
         CMD_TIMESTAMPS: check_timestamps(command.what);
         CMD_SERVO_STATUS: check_servo_status(command.what);
         CMD_STORE: check_store(command.argument, command.what);
+        CMD_STORE_BANKS: check_store_banks(command.what);
+        CMD_STORE_LOAD: check_store_under_load(command.what, command.argument);
         CMD_IRQ: check_irq(command.what);
         CMD_IRQ_LINE: check_irq_line(command.what);
         CMD_CLEAR_IRQ: clear_irq(7'(command.argument));

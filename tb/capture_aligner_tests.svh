@@ -673,10 +673,34 @@
     queue_frames(8'hFF, 1, $realtime + 300, 0, 0, 2, skew);
     wait_sources_idle(50000, what);
     wait_frames_out(frames_before + 1, 30000, what);
+    bench_call(CMD_STORE_BANKS, what);
+  endtask
+
+  // with the clocks on a stopped scan_clk, a reset reaches the ports through the synchronizer bypass alone
+  task automatic test_mode_resets();
+    clock_check = 0;
+    fsync_check = 0;
+    test_mode = 1'b1;
+    #20;
+    if (cam_tready !== 8'hFF) fail($sformatf("reset_mode_b: cam_tready %02h before the test mode resets", cam_tready));
+    rx_rst_n = 1'b0;
+    #2;
+    if (cam_tready !== 8'h00) fail($sformatf("reset_mode_b: cam_tready %02h with rx_rst_n low in test mode", cam_tready));
+    #10;
+    rx_rst_n = 1'b1;
+    #10;
+    in_core_reset = 1;
+    rst_n = 1'b0;
+    #2;
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+      fail("reset_mode_b: AXI ready high with rst_n low in test mode");
+    if (isp_tvalid !== 1'b0) fail("reset_mode_b: isp_tvalid high with rst_n low in test mode");
+    #10;
   endtask
 
   task automatic test_reset_mode_b();
     int frames_before;
+    realtime reset_due;
     run_limit = 600000;
 
     // short scan-mode spell under reset before the functional power-up
@@ -699,8 +723,14 @@
 
     // reset taken in mode B, in the middle of traffic
     set_frame_height(2);
+    // cameras in step write the store together, and reads of it wait their turn among the writes
     queue_frames(8'hFF, 1, $realtime + 300, 0, 0, 2, '{default: 0});
-    #6000;
+    reset_due = $realtime + 6000;
+    #400;
+    bench_call(CMD_STORE_LOAD, "reset_mode_b embedded lines in B", 3700);
+    wait_ns(reset_due - 1000 - $realtime);
+    bench_call(CMD_STORE_BANKS, "reset_mode_b embedded lines in B");
+    wait_ns(reset_due - $realtime);
     bench_call(CMD_CORE_RESET, "reset_mode_b rst_n in B", 1);
     core_period = pll_a_period;
     bench_call(CMD_CORE_PERIOD, "reset_mode_b after rst_n in B", 0);
@@ -747,6 +777,7 @@
     fast_frame("reset_mode_b traffic at the end", 0);
     check_drained("reset_mode_b");
     bench_call(CMD_COUNTERS, "reset_mode_b");
+    test_mode_resets();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -945,6 +976,7 @@
     int frames_before = frames_out();
     realtime give_up;
     frame_spec spec;
+    bit [31:0] status;
     set_ctrl(1, 0, 8'(1 << c));
     sram_fault_pkg::flip_scope = "";
     sram_fault_pkg::flip_address = address;
@@ -953,6 +985,11 @@
     spec = queue_frame(c, $realtime + 300, 0, 2, ts_now + 64'(c));
     spec.embedded_beats = EMBEDDED_BEATS;
     spec.line_beats[0] = 100;
+
+    // halfway through the embedded line no camera has completed one since the last clear
+    wait_ns(spec.start + 150 - $realtime);
+    read_reg(REG_IRQ_STATUS, status);
+    if (status[IRQ_STORE_DONE]) fail($sformatf("%s: store_done set before the embedded line was complete", what));
     give_up = $realtime + 20000;
     while (sram_fault_pkg::flip_count == count && $realtime < give_up) #10;
     if (sram_fault_pkg::flip_count == count) begin
@@ -971,6 +1008,7 @@
   task automatic test_store_parity();
     realtime skew [NUM_CAMERAS];
     realtime first;
+    int frames_before;
     bit [31:0] low;
     bit [31:0] high;
     run_limit = 400000;
@@ -1008,6 +1046,18 @@
     bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
     set_frame_height(1);
     for (int c = 0; c < NUM_CAMERAS; c++) single_camera_frame(c);
+
+    // cameras 1 and 4 in step share the store port while camera 0's last word was its line's last
+    set_ctrl(1, 0, 8'h12);
+    frames_before = frames_out();
+    first = $realtime + 300;
+    queue_frames(8'h12, 1, first, 0, 0, 1, '{default: 0});
+    wait_ns(first + 150 - $realtime);
+    read_reg(REG_IRQ_STATUS, low);
+    if (low[IRQ_STORE_DONE]) fail("store_parity cameras 1 and 4: store_done set before an embedded line was complete");
+    wait_sources_idle(20000, "store_parity cameras 1 and 4");
+    wait_frames_out(frames_before + 1, 20000, "store_parity cameras 1 and 4");
+    bench_call(CMD_STORE_BANKS, "store_parity cameras 1 and 4");
     check_drained("store_parity");
     bench_call(CMD_COUNTERS, "store_parity");
     bench_call(CMD_CLEAR_COUNTERS, "");
