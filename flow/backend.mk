@@ -33,7 +33,7 @@ $(ROUTE)/done: $(ROUTE)/inputs.sha
 	  $(BACKEND_ENV) FLOW_OUT=$(ROUTE) FLOW_INPUT_DB=$(CTS)/cts.odb $(call layout_command,flow/route.tcl))
 
 $(FINISH)/inputs.sha: $(ROUTE)/done FORCE
-	$(call hash_inputs,$(ROUTE)/routed.odb $(BACKEND_FILES) $(call STAGE_SETTINGS,finish) flow/finish.tcl,$(MODES) $(THREADS))
+	$(call hash_inputs,$(ROUTE)/routed.odb $(BACKEND_FILES) $(call STAGE_SETTINGS,cts finish) flow/finish.tcl,$(MODES) $(THREADS))
 
 $(FINISH)/done: $(FINISH)/inputs.sha
 	$(call run_stage,fill$(comma) final database and timing,\

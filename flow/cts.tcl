@@ -88,29 +88,19 @@ foreach inst $switch_cells {
 }
 puts "clock switch: [llength $switch_cells] cells fixed, [llength $switch_flops] flops beside them"
 
-# scan enable
-# The enable is held by case analysis in every mode, so its tree is built by asking for the ports under it.
+# scan enable and test mode
+# Both are held by case analysis in every mode, so their trees are built with it lifted,
+# and the constraints are read again before the clock tree.
+release_constant_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+read_modes
 puts "scan_en: [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]] pins on the port's net"
 
-# The trees of the enable and of test_mode are constant in every mode, so timing repair
-# sees only slack there and sized their cells down to HB1xp67 and INVxp67 to make room for
-# hold cells, which broke the slew limit at sign-off. Their cells are kept as built.
-proc keep_tree {net} {
-  set kept 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      incr kept [expr {1 + [keep_tree [[$inst findITerm Y] getNet]]}]
-    }
-  }
-  return $kept
-}
-foreach port $constant_ports {
-  puts "$port: [keep_tree [[$block findBTerm $port] getNet]] cells of its tree kept"
-}
+# Timing repair sees only slack on these constant trees, and sized their cells down to
+# HB1xp67 and INVxp67 to make room for hold cells, which broke the slew limit at sign-off.
+# Their cells are kept until the slew repair on global routes.
+puts "constant trees: [keep_constant_trees 1] cells kept"
 
 # port buffers
 # buffer_ports leaves out the inputs under case analysis (test_mode, scan_en and the resets

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] modes.tcl]
-stage_settings finish
+stage_settings cts finish
 
 read_db $::env(FLOW_INPUT_DB)
 set_wire_values
@@ -25,3 +25,7 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_scenes final
 report_clocks final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out final.limits.rpt]
+
+# the trees of the constant inputs, which case analysis hides from the report above
+release_constant_ports
+report_check_types -max_slew -max_capacitance -violators > [file join $out final.constant_trees.limits.rpt]

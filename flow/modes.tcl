@@ -86,3 +86,36 @@ proc report_flavours {stage} {
   puts $line
   return [expr {double([dict get $counts SL]) / $total}]
 }
+
+# The inputs that case analysis holds in every mode (constant_ports) get no transition from
+# the timer, so slew repair never sees their trees. Their case analysis is lifted while their
+# trees are built or repaired, and read_modes_after_tree puts it back.
+proc release_constant_ports {} {
+  foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $::constant_ports]
+  }
+  set_mode [lindex $::modes 0]
+}
+
+# marks or clears dont_touch on the buffers and inverters of the tree below a net
+proc keep_tree {net keep} {
+  set cells 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst isDoNotTouch] != $keep} {
+      $inst setDoNotTouch $keep
+      incr cells [expr {1 + [keep_tree [[$inst findITerm Y] getNet] $keep]}]
+    }
+  }
+  return $cells
+}
+
+proc keep_constant_trees {keep} {
+  set block [ord::get_db_block]
+  set cells 0
+  foreach port $::constant_ports {
+    incr cells [keep_tree [[$block findBTerm $port] getNet] $keep]
+  }
+  return $cells
+}
