@@ -140,15 +140,17 @@ $(EQUIVALENCE)/done: $(PLACE)/done $(SYNTH)/done tools/tools.mk
 	$(call run_stage,equivalence of the placed netlist with the rtl,$(call equivalence_command))
 
 # the specification's function checks on the rtl and its testbench
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/function
 
 # the whole sign-off on the final layout, then the own checks and simulations; every
-# part runs, and the target fails if any of them failed
+# part runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-checks final-check-cases || status=1; \
 	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
 	exit $$status
