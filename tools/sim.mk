@@ -26,7 +26,8 @@ RESET_BENCH := tests/switch/reset_x_tb.sv
 # The RTL's kit cells get models written from their Liberty functions. The netlist uses
 # the kit's own cell models, which exist for RVT only, so the LVT and SLVT names are made
 # from them by renaming, with the shared primitives written once. Their specify blocks are
-# off. Tap, fill and decap cells get the empty modules that the kit keeps for them.
+# off. Tap, fill and decap cells get the empty modules that the kit keeps for them, in every
+# flavour.
 SIM_RTL_CELLS := $(SIM_OUT)/rtl_cells.v
 SIM_NETLIST_CELLS := $(SIM_OUT)/kit_cells.v
 SIM_RTL := $(SIM_MACRO_MODELS) $(SIM_RTL_CELLS) $(SIM_DESIGN_FILES)
@@ -47,7 +48,9 @@ $(SIM_NETLIST_CELLS):
 	        | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g"; \
 	    done; \
 	  done; \
-	  cat $(SIM_KIT_MODELS)/empty.v; } > $@
+	  for flavour in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(SIM_KIT_MODELS)/empty.v; \
+	  done; } > $@
 
 # A run passes only when the simulator exits 0 and the run's last line says PASS.
 # $(1): log name, $(2): top, $(3): files, $(4): options and plusargs, $(5): word of the last line
