@@ -12,8 +12,10 @@ synth_command = $(GATESYN) $(CURDIR)/tools/synth.tcl $(SETTINGS) $(abspath $(1))
 # the cell count, area and slack of the estimate
 synth_summary = grep -E 'FLOW-04[02]' $(1) || true
 
-# $(1): flow script; FLOW_* variables come from the recipe
-layout_command = $(LAYPNR) -exit $(1)
+# $(1): flow script; FLOW_* variables come from the recipe, and the tool's own commands
+# come from the hooks
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout_command = FLOW_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) $(LAYPNR) -exit $(1)
 
 viewer_command = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(1)
 
