@@ -15,7 +15,7 @@ EQUIVALENCE := $(BUILD)/equivalence
 
 comma := ,
 SLOW_LIBS := $(shell echo 'source $(SETTINGS); puts $$slow_libs' | tclsh)
-FLOW_FILES := flow/load.tcl flow/checks.tcl $(SETTINGS)
+FLOW_FILES = flow/load.tcl flow/checks.tcl $(SETTINGS) $(LAYOUT_HOOKS)
 STAGE_SETTINGS = $(patsubst %,flow/settings/%.tcl,$(1))
 
 include tools/tools.mk

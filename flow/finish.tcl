@@ -21,7 +21,7 @@ report_flavours final
 write_stage final
 write_verilog [file join $out final.v]
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 report_scenes final
 report_clocks final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out final.limits.rpt]

@@ -30,3 +30,4 @@ proc write_stage {name} {
 }
 
 source [file join [file dirname [info script]] checks.tcl]
+source $::env(FLOW_HOOKS)

@@ -112,7 +112,7 @@ check_placement
 
 detailed_route -output_drc [file join $out route_drc.rpt] -droute_end_iter $route_end_iteration
 # markers that the route leaves beside macro pins are mended on the routed design
-set violations [finish_route]
+set violations [mend_route_markers]
 puts "router violations after the route: $violations"
 if {$violations > 0} {
   error "$violations router violations remain"
