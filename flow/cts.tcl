@@ -80,6 +80,9 @@ foreach inst [concat $switch_cells $switch_flops] {
   $inst setPlacementStatus PLACED
   $inst setLocation $corner_x $corner_y
 }
+foreach gate {u_clock_reset.u_gate_a.u_icg u_clock_reset.u_gate_b.u_icg} {
+  [$block findInst $gate] swapMaster [[ord::get_db] findMaster $switch_gate_master]
+}
 detailed_placement
 foreach inst $switch_cells {
   $inst setPlacementStatus FIRM
@@ -171,6 +174,20 @@ foreach {pin reference} $late_pins {
   $pin connect [$reference getNet]
 }
 puts "hung on the tree: [expr {[llength $late_pins] / 2}] clock pins"
+
+# pll root buffers
+# The buffer on each pll pin drives its switch gate, and its rise and fall delays count into
+# the phase at the root test mux, so its master is set and kept.
+foreach gate {u_clock_reset.u_gate_a.u_icg u_clock_reset.u_gate_b.u_icg} {
+  set driver [net_driver [[[$block findInst $gate] findITerm CLK] getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock of $gate is not driven by a buffer of the tree"
+  }
+  set root [$driver getInst]
+  $root swapMaster [[ord::get_db] findMaster $pll_root_buffer]
+  $root setDoNotTouch 1
+  puts "pll root buffer [$root getName]: $pll_root_buffer"
+}
 
 # bank clock gates
 # Each bank gate was balanced as a leaf of the tree, so its SRAM was clocked a gate delay

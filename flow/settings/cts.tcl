@@ -6,7 +6,12 @@ set switch_patterns {
 }
 set switch_offset {1.0 0.0}
 
-# clock tree, all lvt
+# The switch gates and the buffers on the pll pins are slvt, to centre the phase at the
+# root test mux at the three corners (phase record, switch cells).
+set switch_gate_master ICGx2_ASAP7_75t_SL
+set pll_root_buffer BUFx16f_ASAP7_75t_SL
+
+# clock tree, lvt
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 40
