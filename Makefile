@@ -164,6 +164,13 @@ clean:
 FORCE:
 
 # the committed picture in doc/images comes from the last placed design
-doc-picture: $(BUILD)/layout.png
+$(BUILD)/final_layout.png: $(BUILD)/final.def flow/picture.tcl
+	@FLOW_SETTINGS=$(SETTINGS) FLOW_DEF=$(BUILD)/final.def FLOW_PICTURE=$(BUILD)/final_layout_full.png \
+	  $(call viewer_command,flow/picture.tcl) > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
+	@convert $(BUILD)/final_layout_full.png -resize 1200x $@ 2>/dev/null || cp $(BUILD)/final_layout_full.png $@
+	@echo "picture: $@"
+
+doc-picture: $(BUILD)/layout.png $(BUILD)/final_layout.png
 	@convert $(BUILD)/layout_full.png -resize 900x doc/images/layout_placed.png
-	@echo "picture: doc/images/layout_placed.png"
+	@convert $(BUILD)/final_layout_full.png -resize 900x doc/images/layout_final.png
+	@echo "pictures: doc/images/layout_placed.png doc/images/layout_final.png"

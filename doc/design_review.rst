@@ -16,9 +16,10 @@ store write rate and the switch time close as planned.
 Each finding names the testbench run or flow run that covers it. The testbench
 runs are those of the *Capture aligner specification*, section Verification.
 The result column gives the outcome of the covering run: the testbench runs
-under sign-off at commit 953d3ff, the switching, scan and reset simulations of
-commit 3b643eb, and the own checks on the routed layouts (run records
-runs/first_full_pass.rst, runs/second_pass.rst and runs/root_phase.rst).
+under the whole sign-off on back-end run 12 (commit 38c2e77), the switching, scan
+and reset simulations on the RTL and the final netlist of that layout, and the own
+checks on it. The run records *First full pass to a routed database*, *Second
+back-end pass* and *Third back-end pass* give the history.
 
 Findings on the plan
 ====================
@@ -38,13 +39,13 @@ Findings on the plan
      - high
      - core_clk is forwarded on ``isp_clk`` on the east edge, the ISP is specified as clocked by it, and the egress is timed against it.
      - Switching testbench with an ISP model clocked by ``isp_clk``, every beat checked across 20 switches, on the RTL and the final netlist
-     - Passes: 140 switches on the RTL and 100 on the placed netlist, no beat lost or repeated; ``workload_b`` passes
+     - Passes: 140 switches on the RTL and 100 on the final netlist, no beat lost or repeated; ``workload_b`` passes
    * - 2
      - The 473 ps phase limit is 0.48 ps under pll_a's half period. At SS the ICG's rise and fall delays differ by about 8 ps, so every mode A cycle at the root shows about 466 to 468 ps, with or without a switch.
      - high
      - The gate, the OR and the root test mux use LVT cells sized so that their rise and fall delays cancel, and the phase is measured at the root test mux output. A phase below 473 ps is a listed miss with its figure.
      - Switching testbench on the RTL and the final netlist, and the phase script on the final timing at every corner
-     - Open: the phase script gives 471.3 ps from pll_a at SS with the NOR pair at the clock-tree stage (458.25 ps on the first routed layout); the zero-delay switching simulation gives 473.5 ps
+     - Passes with 0.19 ps of margin: the phase script gives 473.19 ps from pll_a at SS, 473.35 at TT and 473.41 at FF on the final layout, after the NOR3's pin order, SLVT pll root buffers and an ECO on the switch gate and root mux (458.25 ps on the first routed layout); the zero-delay switching simulation gives 473.5 ps
    * - 3
      - A camera that loses one TUSER merges two frames. Its frame never ends, row 0 of the next frame is never released, the other seven packers stall at line 3, and their ``cam_tready`` stay low for about a frame, or the block deadlocks.
      - high
@@ -68,13 +69,13 @@ Findings on the plan
      - high
      - In test mode a mux replaces each reset synchronizer's output with its reset port, and the resets are held high in shift.
      - Scan shift simulation through every chain on the final netlist
-     - Passes on the placed netlist (16 chains of 847 and 848); the final netlist is to be run
+     - Passes on the final netlist: all 16 chains of 848 and 849 flops shift a pattern intact
    * - 7
      - core_clk insertion cannot meet 350 ps from a corner root with a central tap in RVT (its floor is about 365 ps), and the egress output budget fails first, above about 339 ps.
      - high
      - LVT clock cells and no central tap. The trunk runs east along the south band, feeds each channel from below, and branches north through the west region. The banks are flipped so that their clock and control pins face the south band, and the bank interfaces sit at the channel bottoms.
      - Insertion delay and skew script in both modes at every corner on the final layout
-     - Passes on back-end runs 7 and 9: core_clk 287.3 ps insertion and 49.4 ps skew at SS, axi_clk 317.4 ps and 17.8 ps (364 ps and 125 ps on the first routed layout, before the bank gates moved up the tree)
+     - Passes on the final layout: core_clk 275.1 ps insertion and 62.9 ps skew at SS, axi_clk 300.8 ps and 22.4 ps (364 ps and 125 ps on the first routed layout, before the bank gates moved up the tree)
    * - 8
      - The servo aligns exposure start, so cameras with unequal exposure times (0.2 ms against 4.0 ms, for example) deliver lines milliseconds apart, far beyond the line banks, and lose data every frame.
      - high
@@ -104,13 +105,13 @@ Findings on the plan
      - medium
      - Each store bank and each line bank has a clock gate enabled by its accesses.
      - Sign-off power and IR runs with the activity of ``workload_a``
-     - Passes on back-end run 7: 46.6 mW with the workload's activity, static drop 2.61% on VDD and 2.67% on VSS (the first full sign-off could not build the testbench and judged neither)
+     - Passes on the final layout: 46.65 mW with the workload's activity, static drop 2.26% on VDD and 2.42% on VSS
    * - 13
      - The plan gave 750 flops a chain, which does not match its own 11,000 flops (688 a chain).
      - low
      - The chain length comes from the trial synthesis count, with 16 chains within 5% of their mean.
      - Scan balance script in CI
-     - Passes: 16 chains of 847 and 848 flops, 0.1% from their mean
+     - Passes: 16 chains of 848 and 849 flops, 0.1% from their mean
 
 Findings on the refined design
 ==============================

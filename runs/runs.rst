@@ -15,18 +15,28 @@ depth 8              placed      +38.5 ps    0          +16.0 ps     n/a       n
 depth 32             placed      -31.5 ps    -100.3 ps  +22.5 ps     n/a       n/a    81,298     fifo_depth
 store banks apart    placed      -49.0 ps    -94.9 ps   +17.7 ps     n/a       n/a    65,190     first_full_pass
 packer parity        placed      -1.9 ps     -1.9 ps    +14.8 ps     n/a       n/a    64,822     this table
+rtl freeze           placed      -44.1 ps    -82.1 ps   +17.4 ps     n/a       n/a    65,020     this table
 back end run 1       tree        -416.1 ps   n/a        +5.7 ps      n/a       n/a    74,437     first_full_pass
 back end run 2       tree        +11.6 ps    0          +14.5 ps     n/a       n/a    76,126     first_full_pass
 back end run 3       routed      n/a         n/a        n/a          0         1      79,282     first_full_pass
 back end run 5       GDS         +31 ps      0          -6 ps        0         98     79,751     first_full_pass
 back end run 7       GDS         +12.2 ps    0          +18.0 ps     0         n/a    89,868     second_pass
 back end run 9       GDS         +17.8 ps    0          -15.2 ps     0         n/a    89,930     second_pass
+back end run 10      GDS         +22.0 ps    0          +15.9 ps     0         n/a    89,340     third_pass
+back end run 11      GDS         +31.3 ps    0          +1.3 ps      0         n/a    88,606     third_pass
+back end run 12      GDS (ECO)   +31.3 ps    0          +1.3 ps      0         0      88,606     third_pass
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. The
 packer parity row is the placed run after the packer took each pixel's
 parity as the beat arrives (commit d118f10). Its worst func_a path is the
-scan_out[9] port path; the worst functional path has +19.4 ps. The DRC column
+scan_out[9] port path; the worst functional path has +19.4 ps. The rtl freeze row
+is the placed run of commit 20f7f48 (``make timing`` in the CI check of commit
+c5d082d). Its three failing endpoints are two scan_out port paths (-44.1 and
+-37.2 ps) and a line bank's write position (-0.8 ps); all meet once the clocks are
+built and the wires routed (run 12). The DRC column
 of the routed runs counts router markers for run 3 and sign-off DRC markers
 for run 5. Runs 7 and 9 give the flow's extracted setup; their hold column is
 the flow's for run 7 and sign-off's (isp_tready in shift at FF) for run 9.
+Runs 10 to 12 give sign-off's setup and hold; their cells count taps, as the
+earlier back-end rows do, and run 12's DRC column counts the markers that sign-off judges.

@@ -19,7 +19,7 @@ set top [expr {[$core yMin] + 2 * [$core dy] / 3}]
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $top]
 
 # the first chain that starts on a scan flop cut after that flop, which then drives its
-# scan output
+# scan output; buffers and hold cells on the way are passed
 proc chain_input {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set next NULL
@@ -28,7 +28,7 @@ proc chain_input {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm Y] getNet]
       }
     }
