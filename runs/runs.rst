@@ -4,30 +4,33 @@ Runs
 Slow-corner (SS) figures with 5% OCV; hold at the fast corner (FF) where the
 stage has a clock tree. Placed runs use ideal clocks. Each row names its record.
 
-===================  ==========  ==========  =========  ===========  ========  =====  =========  ==================
-Run                  Stage       WNS func_a  TNS        Hold WNS     Overflow  DRC    Cells      Record
-===================  ==========  ==========  =========  ===========  ========  =====  =========  ==================
-depth 16, FA/HA      placed      -15.2 ps    -15.2 ps   +16.6 ps     0.099     n/a    60,779 s   adder_cells
-depth 16             placed      -0.4 ps     -0.4 ps    +17.2 ps     0.099     n/a    70,420     adder_cells
-density 0.45         placed      -55.9 ps    n/a        n/a          n/a       n/a    60,779 s   placement_density
-density 0.35         placed      -35.9 ps    n/a        n/a          n/a       n/a    60,779 s   placement_density
-depth 8              placed      +38.5 ps    0          +16.0 ps     n/a       n/a    65,190     fifo_depth
-depth 32             placed      -31.5 ps    -100.3 ps  +22.5 ps     n/a       n/a    81,298     fifo_depth
-store banks apart    placed      -49.0 ps    -94.9 ps   +17.7 ps     n/a       n/a    65,190     first_full_pass
-packer parity        placed      -1.9 ps     -1.9 ps    +14.8 ps     n/a       n/a    64,822     this table
-rtl freeze           placed      -44.1 ps    -82.1 ps   +17.4 ps     n/a       n/a    65,020     this table
-back end run 1       tree        -416.1 ps   n/a        +5.7 ps      n/a       n/a    74,437     first_full_pass
-back end run 2       tree        +11.6 ps    0          +14.5 ps     n/a       n/a    76,126     first_full_pass
-back end run 3       routed      n/a         n/a        n/a          0         1      79,282     first_full_pass
-back end run 5       GDS         +31 ps      0          -6 ps        0         98     79,751     first_full_pass
-back end run 7       GDS         +12.2 ps    0          +18.0 ps     0         n/a    89,868     second_pass
-back end run 9       GDS         +17.8 ps    0          -15.2 ps     0         n/a    89,930     second_pass
-back end run 10      GDS         +22.0 ps    0          +15.9 ps     0         n/a    89,340     third_pass
-back end run 11      GDS         +31.3 ps    0          +1.3 ps      0         n/a    88,606     third_pass
-back end run 12      GDS (ECO)   +31.3 ps    0          +1.3 ps      0         0      88,606     third_pass
-===================  ==========  ==========  =========  ===========  ========  =====  =========  ==================
+===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
+Run                  Stage       WNS func_a  TNS        Hold WNS     Overflow  DRC    Cells      Area um2    Record
+===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
+depth 16, FA/HA      placed      -15.2 ps    -15.2 ps   +16.6 ps     0.099     n/a    60,779 s   n/a         adder_cells
+depth 16             placed      -0.4 ps     -0.4 ps    +17.2 ps     0.099     n/a    70,420     n/a         adder_cells
+density 0.45         placed      -55.9 ps    n/a        n/a          n/a       n/a    60,779 s   n/a         placement_density
+density 0.35         placed      -35.9 ps    n/a        n/a          n/a       n/a    60,779 s   n/a         placement_density
+depth 8              placed      +38.5 ps    0          +16.0 ps     n/a       n/a    65,190     n/a         fifo_depth
+depth 32             placed      -31.5 ps    -100.3 ps  +22.5 ps     n/a       n/a    81,298     n/a         fifo_depth
+store banks apart    placed      -49.0 ps    -94.9 ps   +17.7 ps     n/a       n/a    65,190     n/a         first_full_pass
+packer parity        placed      -1.9 ps     -1.9 ps    +14.8 ps     n/a       n/a    64,822     n/a         this table
+rtl freeze           placed      -44.1 ps    -82.1 ps   +17.4 ps     n/a       n/a    65,020     38,080      this table
+back end run 1       tree        -416.1 ps   n/a        +5.7 ps      n/a       n/a    74,437     n/a         first_full_pass
+back end run 2       tree        +11.6 ps    0          +14.5 ps     n/a       n/a    76,126     n/a         first_full_pass
+back end run 3       routed      n/a         n/a        n/a          0         1      79,282     n/a         first_full_pass
+back end run 5       GDS         +31 ps      0          -6 ps        0         98     79,751     n/a         first_full_pass
+back end run 7       GDS         +12.2 ps    0          +18.0 ps     0         n/a    89,868     n/a         second_pass
+back end run 9       GDS         +17.8 ps    0          -15.2 ps     0         n/a    89,930     n/a         second_pass
+back end run 10      GDS         +22.0 ps    0          +15.9 ps     0         n/a    89,340     39,159      third_pass
+back end run 11      GDS         +31.3 ps    0          +1.3 ps      0         n/a    88,606     n/a         third_pass
+back end run 12      GDS (ECO)   +31.3 ps    0          +1.3 ps      0         0      88,606     39,112      third_pass
+===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
-Cells are placed cells without taps, or synthesized cells where marked s. The
+Cells are placed cells without taps, or synthesized cells where marked s. Area is
+the design area that the layout tool reports (``report_design_area``) after detailed
+placement for the rtl freeze row and on the final database for runs 10 and 12;
+earlier runs did not keep it. The
 packer parity row is the placed run after the packer took each pixel's
 parity as the beat arrives (commit d118f10). Its worst func_a path is the
 scan_out[9] port path; the worst functional path has +19.4 ps. The rtl freeze row
