@@ -145,9 +145,9 @@ sign-off.
 | tb/ | top-level testbench and the project's own SRAM models (tb/models) |
 | tests/ | switching, scan shift and four-state simulations (tests/switch), and the spoiled inputs that the own checks must fail on (tests/cases) |
 | constraints/ | the SDC of each mode, arranged by clock and interface |
-| flow/ | Tcl flow library, one script per stage, settings per stage |
+| flow/ | Tcl flow library, one script per stage (floorplan, place, cts, route, eco, finish), settings per stage |
 | scripts/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| tools/ | tool command lines, synthesis script and tool notes |
+| tools/ | tool command lines, synthesis script, layout hooks and tool notes |
 | doc/ | specification, interface, design review and integration notes |
-| runs/ | runs table and run records |
+| runs/ | runs table, run records and the recorded sign-off figures (signoff.csv) |
