@@ -146,5 +146,20 @@ the simulations on the RTL and the final netlist. The spoiled case of the cell m
 check did not run: its script could not follow the chain through the hold cells
 that the final layout has on the scan path, and stopped with a Tcl error, which the
 case's verdict counted as a miss. The script now passes hold cells, and
-``make final-check-cases`` then failed all three spoiled designs as it must. The
-whole target was not run again after that fix.
+``make final-check-cases`` then failed all three spoiled designs as it must.
+
+A second ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`` on the code of commit
+614acdf found every stage up to date and passed in every part in about 70 minutes:
+
+::
+
+    SIGNOFF PASS capture_aligner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS all 13 runs
+    the check failed the spoiled design, as it must          (three times)
+    7 runs, 140 switches: shortest high phase 473.5 ps, shortest low phase 473.5 ps, longest switch 13.186 ns (9.79 pll_b cycles)
+    5 runs, 100 switches: shortest high phase 473.5 ps, shortest low phase 473.5 ps, longest switch 13.186 ns (9.79 pll_b cycles)
+    scan_shift: pass
+    reset_x_rtl: pass
+    reset_x_netlist: pass
+
+Its record check compared the figures with ``runs/signoff.csv`` and passed.

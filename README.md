@@ -27,8 +27,9 @@ registers are in [doc/interface.rst](doc/interface.rst), the design review table
 ## Targets and results
 
 Figures name the run that made them. "Sign-off" figures come from the whole
-`make signoff` on back-end run 12 (the layout of commit 38c2e77, rebuilt from a clean
-build folder); the own checks ran on the same layout. Figures that rest on the SRAMs' typical-only view are estimates.
+`make signoff` on back-end run 12 (the layout of commit 38c2e77, every stage rebuilt
+from synthesis); the own checks ran on the same layout. Figures that rest on the SRAMs'
+typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -54,13 +55,16 @@ build folder); the own checks ran on the same layout. Figures that rest on the S
 
 ## Status
 
-The block is signed off: the whole `make signoff SIGNOFF_FLAGS="-j 8 --record"` on
+The block is signed off. The whole `make signoff SIGNOFF_FLAGS="-j 8 --record"` on
 back-end run 12 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge), and the project's own checks, their
-spoiled cases and the simulations on the final netlist passed in the same target.
-`signoff/pending` is empty. The run's figures are in [runs/signoff.csv](runs/signoff.csv),
-written by the sign-off's `--record`, which the next whole run compares against. Excerpts of its report are in
-[runs/third_pass.rst](runs/third_pass.rst).
+levels, faults and record had nothing to judge) and wrote
+[runs/signoff.csv](runs/signoff.csv). In that target the cell mix check's spoiled case
+could not spoil the final layout (its script stopped at the hold cells on the scan
+path); the script was mended. A second whole `make signoff` on the code of commit
+614acdf then passed in every part: SIGNOFF PASS with 29 checks (record within 2% of
+the recorded figures), the own checks of the final layout and their spoiled cases,
+and the simulations on the RTL and the final netlist. `signoff/pending` is empty.
+Excerpts of the report are in [runs/third_pass.rst](runs/third_pass.rst).
 
 RTL freeze is declared at commit 20f7f48. Synthesis of that commit gives 60,308 cells,
 13,594 of them registers, and 36,140.2 um2 of cell area, which keeps the 307.4 x 219.5 um
@@ -69,10 +73,6 @@ needs a reason from a report, a review or a failing test.
 
 Open items and weaknesses:
 
-- The spoiled case of the cell mix check failed to spoil in that `make signoff`: its
-  script could not follow the scan chain through the hold cells of the final layout.
-  The script was mended and `make final-check-cases` passed, but the whole target has
-  not been run again since.
 - The phase at the root test mux has 0.19 ps of margin at SS. It rests on an ECO that
   sizes the pll_a switch gate (ICGx1 LVT) and the root mux's NOR2 (SLVT) on the routed
   layout, and any change to the switch's wires can move it by that much; the phase
