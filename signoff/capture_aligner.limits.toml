@@ -143,3 +143,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_max_row_cycles"
 max = 5499
+
+# outline, fixed at RTL freeze: 36,140 um2 of synthesized cell and macro area at 54% starting
+# utilization, about 1.4:1, with the core margin; the die measured 69,765 um2
+[[goal]]
+figure = "die_area_um2"
+max = 70000
