@@ -32,27 +32,120 @@ It forwards two clocks from leaves of its trees:
 
 Both stop low, after a full high phase, and restart with full phases.
 
-Port budgets
-============
+Pins and budgets
+================
 
-Each budget is the delay outside the block, against the clock of the port, in
-the mode given. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each
-output drives 4 fF.
+The die is 311.688 x 223.830 um. Every signal pin is a rectangle 0.024 um wide
+that reaches 0.084 um into the die from its edge, on M4 on the west and east
+edges and on M5 on the north and south edges. The supply pins are not edge pins
+(see Placement and power).
 
-=================  ======================  =========================  =========================
-Ports              Clock                   Input delay (A / B)        Output delay (A / B)
-=================  ======================  =========================  =========================
-``cam_*``          rx_clk                  1.8 ns                     1.8 ns
-``isp_*``          isp_clk                 379 / 539 ps               426 / 606 ps
-``axi_*``          axi_clk_out             947 / 1,347 ps             947 / 1,347 ps
-``ts_time``        ts_clk                  3.2 ns
-``fsync``          ts_clk                                             4.4 ns
-scan ports         scan_clk (shift)        4.0 ns                     4.0 ns
-=================  ======================  =========================  =========================
+The pin tables in ``doc/pins`` hold one CSV file per edge (``west.csv``,
+``east.csv``, ``north.csv``, ``south.csv``). Each row gives a port, its
+direction, its layer, the offset of its centre from the south end of the die
+(west and east edges) or from its west end (north and south edges), and the
+pitch to the previous pin, in um. The receive controller and the ISP must place
+their pins to match these tables. ``make pin-tables`` wrote them with
+``scripts/pin_table.tcl`` from the final layout of back-end run 12. The pin
+check of ``make final-checks`` fails a layout in which a port is missing or not
+listed, or in which a pin has another edge, layer or direction than its row or
+lies more than 1 nm from its offset.
+
+Each budget is the delay outside the block against the clock of the port, taken
+at the clock's mean arrival at the block's registers. Minimum delays are 0.
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. In
+scan shift every data port has 4.0 ns both ways against ``scan_clk``.
+
+West edge, receive controller
+-----------------------------
+
+The camera ports are timed on ``rx_clk``, with the same budgets in modes A and B.
+
+===================================================================  ========  ===========  ============
+Ports                                                                Clock     Input delay  Output delay
+===================================================================  ========  ===========  ============
+``cam_tdata``, ``cam_tvalid``, ``cam_tuser``, ``cam_tlast``          rx_clk    1.8 ns
+``cam_tready``                                                       rx_clk                 1.8 ns
+===================================================================  ========  ===========  ============
+
+The edge carries 226 pins. The cameras are placed in order from north to south,
+and ``rx_rst_n`` and ``rx_clk`` lie between cameras 4 and 3. The 28 pins of
+camera c run from south to north as ``cam_tdata[24c+23]`` down to
+``cam_tdata[24c]``, then ``cam_tready[c]``, ``cam_tlast[c]``, ``cam_tuser[c]``
+and ``cam_tvalid[c]``. The pitch is 0.960 um, except that the steps up to
+``cam_tdata[157]``, ``cam_tdata[101]`` and ``cam_tdata[48]`` are 0.912 um, where
+the pins keep to the M4 tracks.
+
+==============================  =====  ==================  ==================
+Pins, south to north            Count  First offset (um)   Last offset (um)
+==============================  =====  ==================  ==================
+camera 7                        28     3.996               29.916
+camera 6                        28     30.876              56.748
+camera 5                        28     57.708              83.628
+camera 4                        28     84.588              110.460
+``rx_rst_n``, ``rx_clk``        2      111.420             112.380
+camera 3                        28     113.340             139.260
+camera 2                        28     140.220             166.092
+camera 1                        28     167.052             192.972
+camera 0                        28     193.932             219.852
+==============================  =====  ==================  ==================
+
+East edge, ISP
+--------------
+
+The ISP ports are timed on ``isp_clk``, and the ISP must be clocked by it.
+
+==========================================================================  ============  ========  ========
+Ports                                                                       Budget        Mode A    Mode B
+==========================================================================  ============  ========  ========
+``isp_tready``                                                              input delay   379 ps    539 ps
+``isp_tdata``, ``isp_tvalid``, ``isp_tlast``, ``isp_tuser``, ``isp_tdest``  output delay  426 ps    606 ps
+==========================================================================  ============  ========  ========
 
 The ISP must accept a beat at every ``isp_clk`` edge at which ``isp_tvalid`` is
 high, and its skid buffer must hold at least 8 beats after it lowers
 ``isp_tready``. The block sends at most 6.
+
+The edge carries 44 pins south of the bank array, starting at its south end,
+with ``isp_clk`` in the middle of the data. The pitch is 1.152 um, except that
+the steps up to ``isp_tdata[1]``, ``[7]``, ``[14]``, ``[20]``, ``[26]`` and
+``[33]`` are 1.104 um.
+
+==============================================  =====  ==================  ==================
+Pins, south to north                            Count  First offset (um)   Last offset (um)
+==============================================  =====  ==================  ==================
+``isp_tready``                                  1      3.996               3.996
+``isp_tvalid``, ``isp_tlast``, ``isp_tuser``    3      5.148               7.452
+``isp_tdata[0]`` to ``isp_tdata[18]``           19     8.604               29.196
+``isp_clk``                                     1      30.348              30.348
+``isp_tdata[19]`` to ``isp_tdata[35]``          17     31.500              49.788
+``isp_tdest[0]`` to ``isp_tdest[2]``            3      50.940              53.244
+==============================================  =====  ==================  ==================
+
+North and south edges
+---------------------
+
+The north edge carries 184 pins west of the bank array, from 3.996 to 86.892 um
+at a pitch of 0.432 or 0.480 um. From the west end they are ``ts_clk``,
+``ts_rst_n``, ``ts_time[0]`` to ``ts_time[63]``, ``fsync[0]`` to ``fsync[7]``,
+``axi_clk_out``, ``axi_irq``, and the AXI4-Lite channels in the order AW, W, B,
+AR, R, each with its ports in name order. The south edge carries 38 pins at its
+west end, from 3.996 to 39.516 um at a pitch of 0.960 um: ``pll_a``, ``pll_b``,
+``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``.
+
+=========================  ============  =========================  =========================
+Ports                      Clock         Input delay (A / B)        Output delay (A / B)
+=========================  ============  =========================  =========================
+``axi_*``                  axi_clk_out   947 / 1,347 ps             947 / 1,347 ps
+``ts_time``                ts_clk        3.2 ns
+``fsync``                  ts_clk                                   4.4 ns
+``scan_in``, ``scan_out``  core_clk      378.8 / 538.8 ps           378.8 / 538.8 ps
+=========================  ============  =========================  =========================
+
+The resets are asynchronous and are taken only through synchronizers, so they
+have no budget. ``test_mode`` and ``scan_en`` are held at 0 in the functional
+modes.
 
 Resets
 ======
@@ -72,13 +165,10 @@ and the three resets must be held high.
 Placement and power
 ===================
 
-The block is about 308 x 220 um. The camera ports are on the west edge, the
-ISP ports on the east edge south of the bank array, the AXI4-Lite, time base
-and FSYNC ports on the north edge west of the array, and ``pll_a``, ``pll_b``
-and ``scan_clk`` on the south edge at the southwest corner, followed by the
-other south pins. Signals use M1 to M7. M8 and M9 carry power, and the supply
-pins (VDD, VSS) are on M9. The block holds its own static IR drop to 3% per rail
-from those pins. The chip's drop up to the pins adds to it.
+The core is 307.4 x 219.5 um inside the die. Signals use M1 to M7. M8 and M9
+carry power, and the supply pins (VDD, VSS) are on M9. The block holds its own
+static IR drop to 3% per rail from those pins. The chip's drop up to the pins
+adds to it.
 
 Hand-off
 ========
@@ -90,5 +180,7 @@ The Makefile builds these views from a clean checkout, as the README describes:
 * the routed gate netlist and its SPEF,
 * the constraints of the three modes (``func_a``, ``func_b``, ``shift``),
 * the routed database,
-* the switching simulation,
-* the pin orders for the receive controller and the ISP.
+* the switching simulation.
+
+The pin tables are committed with the design rather than built, and every final
+layout is checked against them.

@@ -13,6 +13,11 @@ AXI_INSERTION_PS := 420
 CLOCK_SKEW_PS := 80
 ROOT_PHASE_PS := 473
 
+# the pin tables that the neighbours place their pins by, and the offset tolerance in nm
+PIN_TABLES := doc/pins
+PIN_EDGES := west east north south
+PIN_TOLERANCE_NM := 1
+
 # $(1): script, $(2): mode, $(3): corner, $(4): case or nothing; the log ends with the exit status
 define run_check
 	@mkdir -p $(@D)
@@ -20,6 +25,7 @@ define run_check
 	  CHECK_SDC=$(CONSTRAINTS_DIR)/$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SPOIL=$(4) \
 	  CHECK_CORE_INSERTION=$(CORE_INSERTION_PS) CHECK_AXI_INSERTION=$(AXI_INSERTION_PS) \
 	  CHECK_SKEW=$(CLOCK_SKEW_PS) CHECK_MIN_PHASE=$(ROOT_PHASE_PS) \
+	  CHECK_PIN_TABLES=$(PIN_TABLES) CHECK_PIN_TOLERANCE=$(PIN_TOLERANCE_NM) \
 	  $(call viewer_command,$(1)) > $@.run 2>&1; echo "exit $$?" >> $@.run
 	@mv $@.run $@
 endef
@@ -44,16 +50,16 @@ define case_verdict
 	@echo "the check failed the spoiled design, as it must"
 endef
 
-.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check
-.PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case
+.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check pin-tables
+.PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case pin-case
 
 FINAL_CHECK_LOGS := $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log) $(CHECK_RUNS:%=$(CHECKS)/root_phase.%.log) \
-  $(CHECKS)/cell_mix.log
+  $(CHECKS)/cell_mix.log $(CHECKS)/pins.log
 
 final-checks: $(FINAL_CHECK_LOGS)
 	$(call check_verdict,$^)
 
-final-check-cases: clock-tree-case root-phase-case cell-mix-case
+final-check-cases: clock-tree-case root-phase-case cell-mix-case pin-case
 
 # insertion delay and skew per domain, in both functional modes at every corner
 clock-tree-check: $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log)
@@ -76,6 +82,20 @@ cell-mix-check: $(CHECKS)/cell_mix.log
 $(CHECKS)/cell_mix.log: $(FINAL_DEF) scripts/cell_mix_check.tcl scripts/layout_read.tcl
 	$(call run_check,scripts/cell_mix_check.tcl,func_a,SS)
 
+# every signal pin on its edge, layer and offset of the pin tables
+pin-check: $(CHECKS)/pins.log
+	$(call check_verdict,$^)
+
+$(CHECKS)/pins.log: $(FINAL_DEF) scripts/pin_check.tcl $(PIN_EDGES:%=$(PIN_TABLES)/%.csv)
+	$(call run_check,scripts/pin_check.tcl,func_a,SS)
+
+# the pin tables rewritten from the final layout, only when the pins are meant to move
+pin-tables: $(FINAL_DEF) scripts/pin_table.tcl
+	@mkdir -p $(CHECKS)
+	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(FINAL_DEF) CHECK_PIN_TABLES=$(PIN_TABLES) \
+	  $(call viewer_command,scripts/pin_table.tcl) > $(CHECKS)/pin_table.log 2>&1 || { tail -5 $(CHECKS)/pin_table.log; exit 1; }
+	@grep -E '^$(PIN_TABLES)/' $(CHECKS)/pin_table.log
+
 # each check seen to fail on its spoiled case
 clock-tree-case: $(CHECKS)/cases/clock_tree.log
 	$(call case_verdict,$<,insertion core_clk$(comma)skew core_clk$(comma)insertion axi_clk$(comma)skew axi_clk)
@@ -94,3 +114,9 @@ cell-mix-case: $(CHECKS)/cases/cell_mix.log
 
 $(CHECKS)/cases/cell_mix.log: $(FINAL_DEF) scripts/cell_mix_check.tcl scripts/layout_read.tcl tests/cases/cell_mix_spoiled.tcl
 	$(call run_check,scripts/cell_mix_check.tcl,func_a,SS,tests/cases/cell_mix_spoiled.tcl)
+
+pin-case: $(CHECKS)/cases/pins.log
+	$(call case_verdict,$<,west$(comma)east$(comma)north$(comma)south$(comma)ports)
+
+$(CHECKS)/cases/pins.log: $(FINAL_DEF) scripts/pin_check.tcl $(PIN_EDGES:%=$(PIN_TABLES)/%.csv) tests/cases/pin_spoiled.tcl
+	$(call run_check,scripts/pin_check.tcl,func_a,SS,tests/cases/pin_spoiled.tcl)
