@@ -66,10 +66,33 @@ sim_must_fail = $(POPPY) sim $(SIM_OPTIONS) --top $(2) $(4) $(3) > $(SIM_OUT)/$(
        && echo "$(1): failed as it must, on \"$$(grep -m1 '$(5)' $(SIM_OUT)/$(1).log)\"" \
        || { echo "$(1): failed, but not on $(5), see $(SIM_OUT)/$(1).log"; exit 1; }; }
 
-.PHONY: sim-checks sim-switch sim-switch-rtl sim-switch-netlist sim-switch-cases sim-scan sim-scan-case \
+.PHONY: sim-checks sim-edge sim-switch sim-switch-rtl sim-switch-netlist sim-switch-cases sim-scan sim-scan-case \
   sim-reset sim-reset-rtl sim-reset-netlist sim-reset-case
 
-sim-checks: sim-switch sim-scan sim-reset sim-switch-cases sim-scan-case sim-reset-case
+sim-checks: sim-edge sim-switch sim-scan sim-reset sim-switch-cases sim-scan-case sim-reset-case
+
+# Every run of the main testbench again on the RTL, with the shared-edge check bound into the
+# register file. The sign-off runs the testbench without it, because its bench may not reach inside
+# the design.
+EDGE_CHECK := tb/core_axi_edge_check.sv
+BENCH_FILES := $(filter-out $(SIM_MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+sim-edge: $(SIM_RTL_CELLS)
+	@rm -f $(SIM_OUT)/edge_*.log
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=edge_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	  $(POPPY) sim $(SIM_OPTIONS) --top capture_aligner_tb -Itb -Imodel $(SIM_RTL) $(BENCH_FILES) $(EDGE_CHECK) \
+	    $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $(SIM_OUT)/$$name.log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -1 $(SIM_OUT)/$$name.log | grep -q '^BENCH PASS$$'; then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL, see $(SIM_OUT)/$$name.log"; grep -m3 'BENCH FAIL' $(SIM_OUT)/$$name.log | sed 's/^/  /'; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Clock switching: 20 switches under traffic for each seed, from an unknown start, and
 # more from random start states of the block. A random start runs at the simulator's plain
