@@ -160,3 +160,41 @@ against the plan and was fixed as stated.
      - While a camera is disabled, its FIFO's ungated read side discards every entry, and the camera's parser and packer are flushed on enable.
      - ``enables``
      - Passes
+
+Cases settled after the RTL freeze
+==================================
+
+The three cases below were settled after the RTL freeze, on the RTL of commit
+20f7f48. Each outcome is written in the specification or in the *Capture aligner
+interface*, section Concurrent requests, and in the reference model, and a directed
+run covers it. The results come from the sign-off's testbench runs on that RTL and
+from the shared-edge check of the specification, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - A core_clk register that an axi_clk register reads changes at a rising edge that core_clk and axi_clk share. Zero-delay simulation gives the axi_clk register the new value and the built tree the old one, and the equivalence check cannot tell them apart.
+     - medium
+     - The rule and the seven registers are in the specification, section Transfers from core_clk to axi_clk. The RTL is not changed yet. A copy that loads the seven registers only at the edges before which the divider is high passes every run.
+     - Shared-edge check (``core_axi_edge_check`` in every testbench run)
+     - Fails in all 12 runs, each of the seven registers in at least one. Without a competing store write, ``store_rd_done`` rises four core_clk cycles after the request, always at a shared edge, so such a store read takes one axi_clk cycle more on silicon than in simulation
+   * - C2
+     - A camera timestamp reaches the servo in the ts_clk cycle in which a re-arm is accepted. Its error is taken against the old schedule and applied after the integrators clear.
+     - low
+     - None in the RTL. Its behaviour is kept as the specified outcome and the model's ``arm_with_stamp``: the update counts as the camera's first one of the new arming.
+     - ``servo`` (16 re-arms, each one axi_clk cycle later against the timestamp)
+     - Passes: 4 of the 16 steps meet the arm in one ts_clk cycle. The servo's surviving camera-register mutant, applied by hand, fails it
+   * - C3
+     - A camera is enabled again while the merger sends its stored lines of the output frame in progress. The re-enable clears the line bank's frame state at once, so the camera's next row waits for the row timeout and goes out blank. If the camera's next frame has stored enough lines by then, the row carries a line of that frame without any mark, and the release at the end of the output frame drops that frame, whose rows in the next output frame go out blank after a row timeout.
+     - medium
+     - The outcome is written in the interface: the frame ends short, as at ``rx_rst_n``, and the bank keeps it until the merger releases it. The RTL is not changed yet.
+     - ``enables`` (camera 3 disabled and enabled in row 1, with its next frame at once)
+     - Fails: camera 3's row 2 carries line 2 of its next frame, and the run stops at its tenth error. With the error limit lifted, that frame's rows in the next output frame go out blank after a row timeout

@@ -484,8 +484,12 @@ Concurrent requests
      - Order free for that row. Later rows use the new value.
    * - A write of ``LINE_DELAY`` or ``CTRL.cam_en`` during an output frame
      - The merger uses the new values from the next output frame. The ingress follows ``cam_en`` at once, so a camera disabled during an output frame stops and times out as absent.
+   * - ``CTRL.cam_en[c]`` changes from 0 to 1 while the merger still sends lines that camera c has stored for the output frame in progress
+     - Camera c's open frame ends short at the re-enable, as at ``rx_rst_n``. Its rows in that output frame carry the lines already stored and blank lines after them, with every row's beat count and ``isp_tdest`` order as usual and no timeout. The line bank keeps the frame until the merger releases it at the end of the output frame. The parser and packer are cleared at once and wait for a start of frame, and a frame that starts before the release waits in the packer and goes out in a later output frame.
    * - A servo update of camera c in the ts_clk cycle of its trigger
      - Order free. T_c advances with the old or the new trim.
+   * - A timestamp of camera c reaches the servo in the ts_clk cycle in which an arm is accepted
+     - If the servo was armed, the error is taken against S, ``SCHED_OFFSET[c]`` and ``PERIOD_NS`` as they were before the arm. The update is then applied after the arm has cleared the integrators and trims, as camera c's first update of the new arming, and ``SERVO_ERR[c]`` and ``TRIM[c]`` show it. If the servo was disarmed, the timestamp is ignored. A timestamp that reaches the servo in an earlier cycle is cleared by the arm, also while its update is in progress, and one in a later cycle is taken against the new schedule.
    * - A read of ``TRIM[c]``, ``SERVO_ERR[c]`` or ``STATUS.armed`` after ``rst_n`` alone, before the ts side reports again
      - Not specified. The ts side keeps its state, and the registers show it again from its next report of that camera. Software reads them after an update.
    * - A read of ``SERVO_ERR[c]`` after an arm, before camera c's first update

@@ -286,6 +286,39 @@ arrivals and its high capacitance for late ones, which leaves about 3 ps
 between them at SS, so no sizing of these cells alone reaches 473 ps at every
 corner. A phase below 473 ps is a listed miss with its figure.
 
+Transfers from core_clk to axi_clk
+----------------------------------
+
+axi_clk is the divider flop's output, so in a zero-delay simulation an axi_clk
+register takes, at a rising edge that it shares with core_clk, the value that a
+core_clk register gets at that edge. The built tree, balanced to the core tree,
+makes it take the value from before the edge. A transfer that depends on that
+edge can pass simulation and fail on silicon, and the equivalence check cannot see
+it. The core_clk registers that axi_clk registers read must therefore hold their
+value across every core_clk rising edge at which axi_clk rises (the divider is low
+before such an edge), outside the axi reset. They can be loaded at the other core_clk
+edges, before which the divider is high.
+
+==================================  ===============================================
+core_clk register                   axi_clk registers that read it
+==================================  ===============================================
+``u_axi_regs.core_read_word``       ``axi_rdata``
+``u_axi_regs.core_read_high``       ``ts_high`` (the ``TS_HI[c]`` copies)
+``u_axi_regs.core_irq_copy``        ``axi_irq``, ``axi_read_word``
+``u_axi_regs.core_merger_busy``     ``axi_read_word``
+``u_axi_regs.core_store_bank``      ``axi_read_word``
+``u_embedded_store.store_rd_done``  ``read_state``, ``store_rd_req``,
+                                    ``axi_rvalid``, ``axi_rdata``
+``u_embedded_store.store_rd_data``  ``axi_rdata``
+==================================  ===============================================
+
+The list is the fan-in of every axi_clk register of the elaborated RTL that is
+clocked by core_clk. Nothing in ``u_clock_reset`` or ``u_ts_bridge`` is on it, because
+their axi_clk registers read only axi_clk, ts_clk and PLL-domain registers. The
+testbench check ``core_axi_edge_check`` (``tb/core_axi_edge_check.sv``) is bound into
+the register file, compares each of the seven registers before and after every such
+edge in every testbench run, and fails the run at the first change of each.
+
 Clock switch
 ------------
 
@@ -556,7 +589,9 @@ Run                             What it exercises
                                 window.
 ``frame_errors``                Dropped TUSER, short and long lines, short and long frames, TUSER in mid-line.
 ``enables``                     Reset with a camera disabled, then enabled in mid-traffic. A disabled camera
-                                that streams keeps ``cam_tready`` high and leaves nothing stale.
+                                that streams keeps ``cam_tready`` high and leaves nothing stale. A camera
+                                disabled and enabled again while the merger sends its stored lines, with its
+                                next frame at once.
 ``reset_each``                  Each reset alone in mid-traffic, then timestamps, trims, FSYNC, and the first
                                 AXI access and first beat after each reset.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
@@ -565,7 +600,8 @@ Run                             What it exercises
                                 switch.
 ``servo``                       Servo and FSYNC against the model over many frames with a short period, the
                                 fractional schedule, an arm with a past start, and ``ts_rst_n`` late in
-                                operation.
+                                operation. A re-arm moved against a camera timestamp by one axi_clk cycle a
+                                step, so that some steps bring both into one ts_clk cycle.
 ``store_parity``                Embedded store read over AXI4-Lite, counters, interrupts, and parity errors
                                 injected through the SRAM model.
 ``lost_frame``                  Camera 0 loses one start of frame, a camera that stops, and a frame height that
@@ -578,6 +614,9 @@ and the layout. The project's own checks cover the rest.
 ==============================================  ===============================================================
 Check                                           Design and runs
 ==============================================  ===============================================================
+Shared-edge check                               Every testbench run again on the RTL, with
+                                                ``core_axi_edge_check`` bound into the register file, which
+                                                the sign-off's testbench may not do.
 Switching testbench                             An ISP model clocked by ``isp_clk`` checks each beat across 20
                                                 switches under traffic, and core_clk's phases and each switch's
                                                 time are measured. RTL and final netlist.

@@ -114,6 +114,7 @@ package ca_model_pkg;
       irq_events[IRQ_HEIGHT_ERR] = 1;
     endfunction
 
+    // a re-enable ends the open frame short, as an rx reset does, so its stored lines are still sent
     function void set_enable(bit enable);
       if (enable != enabled) begin
         if (current != null && !current.ended) current.ended = 1;
@@ -559,6 +560,22 @@ package ca_model_pkg;
       end
     endfunction
 
+    function void copy(servo_model other);
+      period_ns = other.period_ns;
+      period_frac = other.period_frac;
+      kp = other.kp;
+      ki = other.ki;
+      trim_limit = other.trim_limit;
+      fsync_width = other.fsync_width;
+      offset = other.offset;
+      armed = other.armed;
+      schedule = other.schedule;
+      trigger = other.trigger;
+      integral = other.integral;
+      trim = other.trim;
+      error = other.error;
+    endfunction
+
     function bit [95:0] period();
       return {32'd0, period_ns, period_frac};
     endfunction
@@ -613,11 +630,10 @@ package ca_model_pkg;
       return value;
     endfunction
 
-    function void update(int c, bit [63:0] stamp, bit [63:0] now);
+    function longint error_of(int c, bit [63:0] stamp, bit [63:0] now);
       longint e;
       longint p;
       longint half;
-      if (!armed) return;
       advance(now);
       e = longint'(stamp - {{32{offset[c][31]}}, offset[c]} - schedule[95:32]);
       p = longint'(period_ns);
@@ -626,11 +642,33 @@ package ca_model_pkg;
       else if (e < -half) e = e + p;
       if (e > 64'sh7FFFFFFF) e = 64'sh7FFFFFFF;
       if (e < -64'sh80000000) e = -64'sh80000000;
+      return e;
+    endfunction
+
+    function void apply_error(int c, longint e);
       error[c] = e;
       integral[c] = limit(integral[c] + ((longint'(ki) * e) >>> 16));
       trim[c] = limit(((longint'(kp) * e) >>> 16) + integral[c]);
       updates[c]++;
       status_known[c] = 1;
+    endfunction
+
+    function void update(int c, bit [63:0] stamp, bit [63:0] now);
+      if (!armed) return;
+      apply_error(c, error_of(c, stamp, now));
+    endfunction
+
+    // A timestamp that reaches the servo in the ts_clk cycle of an accepted arm is measured against
+    // the schedule before the arm and applied after the arm has cleared the integrators. While
+    // disarmed it is ignored.
+    function bit arm_with_stamp(int c, bit [63:0] stamp, bit [63:0] start, bit [63:0] now);
+      bit was_armed = armed;
+      longint e = 0;
+      if (start <= now) return arm(start, now);
+      if (was_armed) e = error_of(c, stamp, now);
+      void'(arm(start, now));
+      if (was_armed) apply_error(c, e);
+      return 1;
     endfunction
 
     function bit [63:0] next_trigger(int c);

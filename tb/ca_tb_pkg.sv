@@ -123,13 +123,21 @@ package ca_tb_pkg;
   int full_rows_measured = 0;
   longint isp_beats = 0;
 
-  // camera timestamps with the ts time at which they reached the ingress
+  // camera timestamps with the ts time and the simulation time at which they reached the ingress
   typedef struct {
     int camera;
     bit [63:0] value;
     bit [63:0] seen_at;
+    realtime taken;
   } stamp_t;
   stamp_t stamps [$];
+
+  // set while a test hands the timestamps to the servo model itself
+  bit hold_stamps = 0;
+
+  // core_clk registers read by the register file that changed at a shared core_clk and axi_clk edge
+  longint shared_edge_changes [string];
+  realtime shared_edge_first [string];
 
   function automatic void init_models();
     for (int c = 0; c < NUM_CAMERAS; c++) begin
@@ -142,7 +150,7 @@ package ca_tb_pkg;
     parser.push(data, user, last, ts_now);
     while (parser.timestamp_events.size() > 0) begin
       timestamp_event_t event_value = parser.timestamp_events.pop_front();
-      stamps.push_back('{event_value.camera, event_value.value, ts_now});
+      stamps.push_back('{event_value.camera, event_value.value, ts_now, $realtime});
     end
   endfunction
 

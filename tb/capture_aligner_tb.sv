@@ -399,7 +399,7 @@ module capture_aligner_tb;
     end
 
     // camera timestamps reach the servo
-    while (stamps.size() > 0) begin
+    while (stamps.size() > 0 && !hold_stamps) begin
       stamp_t stamp = stamps.pop_front();
       if (servo.armed && ts_rst_n) begin
         if (servo.schedule_at(stamp.seen_at) != servo.schedule_at(stamp.seen_at + 64'd2000))
@@ -1137,6 +1137,8 @@ module capture_aligner_tb;
       note($sformatf("%0d isp beats, %0d output frames, %0d FSYNC pulses (latency %0d), %0d servo updates since the last arm, at most %0d beats after TREADY fell",
                      isp_beats, egress.output_frames + (egress.in_frame ? 1 : 0), pulses, fsync_latency, updates, max_skid_beats));
     end
+    foreach (shared_edge_changes[name])
+      note($sformatf("%s changed at %0d shared core_clk and axi_clk edges, the first at %0.3f ns", name, shared_edge_changes[name], shared_edge_first[name]));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

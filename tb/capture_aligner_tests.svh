@@ -476,6 +476,41 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Camera 3 is disabled and enabled again while the merger sends row 1 of an output frame whose
+  // three lines camera 3 has all stored, and starts its next frame at once. Camera 6 lags by a line
+  // and a half, so rows 1 and 2 wait for it. Camera 3's rows 1 and 2 must carry its stored lines, and
+  // its next frame must go out in the next output frame with the other cameras' next frames.
+  task automatic reenable_in_row();
+    localparam int CAMERA = 3;
+    realtime line_length = LINE_BEATS * 4.0;
+    realtime skew [NUM_CAMERAS];
+    realtime first;
+    realtime give_up;
+    int frames_before = frames_out();
+    int started_before = egress.output_frames;
+    set_frame_height(3);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    foreach (skew[c]) skew[c] = (c == 6) ? 1.5 * line_length : random_range(0, 100);
+    first = $realtime + 500;
+    queue_frames(8'hFF, 1, first, 0, 0, 3, skew);
+    give_up = $realtime + 40000;
+    while (!(egress.output_frames > started_before && egress.row == 1 && egress.round_index >= 2) && $realtime < give_up) #20;
+    if (!(egress.output_frames > started_before && egress.row == 1 && !egress.row_complete))
+      fail("enables re-enable: row 1 of the output frame is not in progress");
+    note($sformatf("enables re-enable: camera %0d disabled and enabled in row %0d round %0d, %0d of its lines stored",
+                   CAMERA, egress.row, egress.round_index, egress.source[CAMERA].lines));
+    set_ctrl(1, 0, 8'hFF & ~(8'd1 << CAMERA));
+    set_ctrl(1, 0, 8'hFF);
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      void'(queue_frame(c, (c == CAMERA) ? $realtime + 100 : first + 7 * line_length + random_range(0, 100), 0, 3, ts_now + 64'(c)));
+    wait_sources_idle(80000, "enables re-enable");
+    wait_frames_out(frames_before + 2, 60000, "enables re-enable");
+    check_drained("enables re-enable");
+    bench_call(CMD_COUNTERS, "enables re-enable");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   task automatic test_enables();
     realtime skew [NUM_CAMERAS];
     realtime frame_length;
@@ -517,6 +552,7 @@
     check_drained("enables");
     bench_call(CMD_COUNTERS, "enables");
     bench_call(CMD_TIMESTAMPS, "enables");
+    reenable_in_row();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -781,6 +817,114 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // A timestamp that reaches the servo in the ts_clk cycle of a re-arm. The arm's write moves one
+  // axi_clk cycle a step against the timestamp's beat, from well before it to well after it, so
+  // that some steps bring both into one ts_clk cycle. Each step is told apart by SERVO_ERR and TRIM:
+  // the timestamp taken after the arm (against the new schedule), in its cycle (against the old
+  // schedule, applied after the clear), or before it (cleared by the arm).
+  task automatic servo_rearm_sweep();
+    localparam int CAMERA = 4;
+    localparam int STEPS = 16;
+    localparam realtime FIRST_LEAD = -12.0;
+    bit [63:0] old_start;
+    bit [63:0] new_start;
+    string outcomes = "";
+    int same_cycle = 0;
+    realtime step_time = 2 * core_period;
+    set_ctrl(0, 0, 8'(1 << CAMERA));
+    set_period(32'd1000000, 32'd0);
+    set_gains(16'h4000, 16'h0800, 31'd100000);
+    set_fsync_width(16'd4);
+    for (int c = 0; c < NUM_CAMERAS; c++) set_offset(c, 0);
+    old_start = ts_now + 64'd2000;
+    arm_servo(old_start);
+    wait_ts(old_start + 64'd100);
+    hold_stamps = 1;
+    for (int step = 0; step < STEPS; step++) begin
+      bit [63:0] stamp;
+      bit [63:0] arm_seen;
+      bit [31:0] trim_read;
+      bit [31:0] error_read;
+      longint same_error;
+      longint same_trim;
+      longint after_error;
+      longint after_trim;
+      realtime beat_due;
+      stamp_t taken;
+      frame_spec spec;
+      string what = $sformatf("servo re-arm step %0d", step);
+
+      new_start = ts_now + 64'd2500;
+      write_reg(REG_START_LO, new_start[31:0]);
+      write_reg(REG_START_HI, new_start[63:32]);
+
+      // the third beat of the embedded line, which completes the timestamp, is taken 8 ns after the first
+      stamp = old_start + 64'(20000 + 37 * step);
+      @(negedge rx_clk);
+      spec = queue_frame(CAMERA, $realtime + 100.5, 0, 0, stamp);
+      spec.embedded_beats = EMBEDDED_BEATS;
+      beat_due = $realtime + 104.0 + 8.0;
+      wait_ns(beat_due + FIRST_LEAD + step * step_time - $realtime);
+      write_reg(REG_SERVO_CTRL, 32'd1);
+      arm_seen = ts_now;
+      while (stamps.size() == 0 && $realtime < beat_due + 100) #1;
+      if (stamps.size() == 0) begin
+        fail($sformatf("%s: no timestamp from camera %0d", what, CAMERA));
+        break;
+      end
+      taken = stamps.pop_front();
+      if (taken.taken < beat_due - 1.0 || taken.taken > beat_due + 1.0) fail($sformatf("%s: timestamp beat taken at %0.3f ns, not %0.3f", what, taken.taken, beat_due));
+
+      // values of the two outcomes with an update, on copies of the servo model
+      begin
+        servo_model same = new();
+        servo_model after = new();
+        same.copy(servo);
+        after.copy(servo);
+        void'(same.arm_with_stamp(CAMERA, stamp, new_start, arm_seen));
+        void'(after.arm(new_start, arm_seen));
+        after.update(CAMERA, stamp, arm_seen);
+        same_error = same.error[CAMERA];
+        same_trim = same.trim[CAMERA];
+        after_error = after.error[CAMERA];
+        after_trim = after.trim[CAMERA];
+      end
+
+      #600;
+      read_reg(trim_reg(CAMERA), trim_read);
+      read_reg(servo_err_reg(CAMERA), error_read);
+      clear_fsync_expectations();
+      if (error_read == 32'(same_error) && trim_read == 32'(same_trim)) begin
+        outcomes = {outcomes, "s"};
+        same_cycle++;
+        void'(servo.arm_with_stamp(CAMERA, stamp, new_start, arm_seen));
+      end else if (error_read == 32'(after_error) && trim_read == 32'(after_trim)) begin
+        outcomes = {outcomes, "a"};
+        void'(servo.arm(new_start, arm_seen));
+        servo.update(CAMERA, stamp, arm_seen);
+      end else if (trim_read == 32'd0) begin
+        outcomes = {outcomes, "b"};
+        void'(servo.arm(new_start, arm_seen));
+      end else begin
+        outcomes = {outcomes, "?"};
+        fail($sformatf("%s: TRIM[%0d] %0d and SERVO_ERR[%0d] %0d fit no outcome (in the arm's cycle %0d and %0d, after it %0d and %0d, before it trim 0)",
+                       what, CAMERA, int'(trim_read), CAMERA, int'(error_read), same_trim, same_error, after_trim, after_error));
+        void'(servo.arm(new_start, arm_seen));
+      end
+      wait_ts(new_start + 64'd100);
+      old_start = new_start;
+    end
+    hold_stamps = 0;
+    note($sformatf("servo re-arm: outcome of each step, the arm moving later (a after, s same cycle, b before): %s", outcomes));
+    if (outcomes.len() == STEPS && (outcomes[0] != "a" || outcomes[STEPS - 1] != "b"))
+      fail($sformatf("servo re-arm: the steps did not run from a timestamp after the arm to one before it (%s)", outcomes));
+    if (same_cycle == 0) fail("servo re-arm: no step applied the timestamp of the arm's ts_clk cycle against the old schedule");
+    egress.parsers[CAMERA].frames.delete();
+    set_ctrl(0, 0, 8'h00);
+    disarm_servo();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   task automatic test_servo();
     bit [63:0] start;
     bit [31:0] data;
@@ -886,6 +1030,7 @@
     wait_ts(instant(start, 10) + 64'd500);
     bench_call(CMD_SERVO_STATUS, "servo after re-arm");
     disarm_servo();
+    servo_rearm_sweep();
   endtask
 
   //--------------------------------------------------------------------------------------------
