@@ -556,9 +556,6 @@ module axi_regs
       camera_frame      <= '0;
       health_height_err <= '0;
       health_timeout    <= '0;
-      core_merger_busy  <= 1'b0;
-      core_store_bank   <= '0;
-      core_irq_copy     <= '0;
     end else begin
       camera_ts         <= ts_value[read_camera_index];
       camera_len_err    <= len_err_count[read_camera_index];
@@ -566,9 +563,20 @@ module axi_regs
       camera_frame      <= frame_count[read_camera_index];
       health_height_err <= height_err_count[read_health_index];
       health_timeout    <= timeout_count[read_health_index];
-      core_merger_busy  <= merger_busy;
-      core_store_bank   <= store_bank;
-      core_irq_copy     <= irq_core;
+    end
+  end
+
+  // Registers that axi_clk reads load only at core_clk edges where axi_clk falls. At a shared
+  // rising edge the simulation and the built clock tree would give the axi side different values.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_merger_busy <= 1'b0;
+      core_store_bank  <= '0;
+      core_irq_copy    <= '0;
+    end else if (axi_phase) begin
+      core_merger_busy <= merger_busy;
+      core_store_bank  <= store_bank;
+      core_irq_copy    <= irq_core;
     end
   end
 
@@ -577,7 +585,7 @@ module axi_regs
     if (!core_rst_n) begin
       core_read_word <= '0;
       core_read_high <= '0;
-    end else begin
+    end else if (axi_phase) begin
       core_read_word <= '0;
       core_read_high <= camera_ts[63:32];
       if (read_camera) begin

@@ -167,9 +167,12 @@ module camera_lane #(
   assign ev_height_err  = parser_height_err & run;
   assign ev_frame_start = parser_frame_start & run;
 
+  // On enable the bank keeps its frame, and the end of frame that the packer sends in the flush
+  // ends it short. The merger still sends its stored lines and releases it as usual.
   line_packer u_line_packer (
     .clk       (camera_clk),
-    .clear     (clear),
+    .clear     (!core_rst_n),
+    .close     (flush),
     .in_valid  (px_valid),
     .in_data   (px_data),
     .in_first  (px_first),
@@ -187,7 +190,6 @@ module camera_lane #(
   line_bank u_line_bank (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .clear         (clear),
     .scan_en       (scan_en),
     .wr_valid      (packer_valid & run),
     .wr_word       (packer_word),

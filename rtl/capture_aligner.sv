@@ -249,6 +249,7 @@ module capture_aligner
   embedded_store u_embedded_store (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .axi_phase     (axi_phase),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .st_valid      (st_valid),

@@ -1,6 +1,7 @@
 module embedded_store (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             axi_phase,
   input  logic             test_mode,
   input  logic             scan_en,
 
@@ -45,6 +46,8 @@ module embedded_store (
   logic             port_last;
   logic             read_capture;
   logic             read_capture_bank;
+  logic             read_held;
+  logic             read_take;
 
   logic [1:0]       access;
   logic [1:0]       bank_clk;
@@ -176,10 +179,14 @@ module embedded_store (
       read_busy         <= 1'b0;
       read_capture      <= 1'b0;
       read_capture_bank <= 1'b0;
+      read_held         <= 1'b0;
       store_rd_done     <= 1'b0;
     end else begin
-      read_capture      <= port_valid & !port_write;
-      read_capture_bank <= port_bank;
+      read_capture <= port_valid & !port_write;
+      read_held    <= (read_capture | read_held) & !axi_phase;
+      if (port_valid && !port_write) begin
+        read_capture_bank <= port_bank;
+      end
 
       if (store_rd_req && !read_waiting && !read_busy && !store_rd_done) begin
         read_waiting <= 1'b1;
@@ -188,18 +195,23 @@ module embedded_store (
         read_waiting <= 1'b0;
         read_busy    <= 1'b1;
       end
-      if (read_capture) begin
+      if (read_take) begin
         read_busy     <= 1'b0;
         store_rd_done <= 1'b1;
       end
-      if (!store_rd_req) begin
+      if (!store_rd_req && axi_phase) begin
         store_rd_done <= 1'b0;
       end
     end
   end
 
+  // The done and its data load only at core_clk edges where axi_clk falls, because at a shared
+  // rising edge the simulation and the built clock tree would give the axi side different values.
+  // A word due at a shared edge is taken a cycle later, as rd_out keeps its value through writes.
+  assign read_take = (read_capture | read_held) & axi_phase;
+
   always_ff @(posedge core_clk) begin
-    if (read_capture) begin
+    if (read_take) begin
       store_rd_data <= bank_rdata[read_capture_bank];
     end
   end

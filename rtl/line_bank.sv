@@ -1,7 +1,6 @@
 module line_bank (
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        clear,
   input  logic        scan_en,
 
   input  logic        wr_valid,
@@ -62,7 +61,7 @@ module line_bank (
   assign access    = rd_en | write_ok;
 
   always_ff @(posedge core_clk) begin
-    if (clear) begin
+    if (!core_rst_n) begin
       queue_valid <= '0;
     end else begin
       if (pop) begin
@@ -125,7 +124,7 @@ module line_bank (
 
   // frame state and linear write position
   always_ff @(posedge core_clk) begin
-    if (clear) begin
+    if (!core_rst_n) begin
       write_pos    <= '0;
       lines_stored <= '0;
       frame_open   <= 1'b0;

@@ -1,6 +1,7 @@
 module line_packer (
   input  logic        clk,
   input  logic        clear,
+  input  logic        close,
 
   input  logic        in_valid,
   input  logic [23:0] in_data,
@@ -45,7 +46,7 @@ module line_packer (
                                    : {in_parity, held_parity[0]};
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear || close) begin
       phase      <= '0;
       held_first <= 1'b0;
     end else if (take) begin
@@ -80,6 +81,12 @@ module line_packer (
       out_first <= 1'b0;
       out_last  <= 1'b0;
       out_end   <= 1'b0;
+    end else if (close) begin
+      // the word waiting here is dropped, and an end of frame takes its place
+      out_valid <= 1'b1;
+      out_first <= 1'b0;
+      out_last  <= 1'b0;
+      out_end   <= 1'b1;
     end else if (emit) begin
       out_valid <= 1'b1;
       out_first <= !in_end && phase == 2'd1 && held_first;
