@@ -207,6 +207,93 @@ foreach macro [macro_instances] {
   puts "bank gate [$gate getName]: moved from [$leaf getName] to [$upper_net getName]"
 }
 
+# scan clock into the smaller trees
+# In shift every tree starts at scan_clk, and at FF the receive, time base and axi trees were
+# clocked 70 to 95 ps before the core_clk tree, so each path from them into a core_clk register
+# needed hold cells in shift alone (hold record). A chain of buffers on the scan_clk input of
+# each of their test muxes brings their mean arrival to the core_clk tree's. The functional
+# clocks don't pass through it.
+read_modes_after_tree
+estimate_parasitics -placement
+set_mode shift
+set tree_arrivals {}
+dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] shift_fast] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict lappend tree_arrivals [clock_root $inst] $time
+  }
+}
+set tree_means [dict map {root times} $tree_arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+
+proc fast_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene shift_fast -digits 3 [get_pins $pin]}
+  if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no scan_clk arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# the port behind a pin, through buffers and inverters
+proc port_behind {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set port [input_port_of $net]
+    if {$port ne ""} {
+      return $port
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return ""
+}
+
+set core_mean [dict get $tree_means u_clock_reset.u_core_mux.u_ao]
+foreach mux $shift_delayed_muxes {
+  set input ""
+  foreach iterm [[$block findInst $mux] getITerms] {
+    if {[$iterm isInputSignal] && [port_behind $iterm] eq "scan_clk"} {
+      set input $mux/[[$iterm getMTerm] getName]
+    }
+  }
+  if {$input eq ""} {
+    error "scan_clk does not reach $mux"
+  }
+  set gap [expr {$core_mean - [dict get $tree_means $mux]}]
+  if {$gap < $shift_delay_min_gap} {
+    puts [format "scan_clk into %s: no cells, %.1f ps before the core_clk tree at FF" $mux $gap]
+    continue
+  }
+  set start [fast_arrival $mux/Y]
+  set added 0.0
+  set cells 0
+  set location [[$block findInst $mux] getLocation]
+  while {$cells < $shift_delay_max_cells} {
+    set step [expr {$cells == 0 ? 0.0 : $added / $cells}]
+    if {$cells > 0 && $added + $step / 2 > $gap} {
+      break
+    }
+    insert_buffer -load_pins [get_pins $input] -buffer_cell $shift_delay_cell -buffer_name shift_delay \
+      -net_name shift_delay -location [lmap value $location {expr {double($value) / $dbu}}]
+    incr cells
+    estimate_parasitics -placement
+    set added [expr {[fast_arrival $mux/Y] - $start}]
+  }
+  puts [format "scan_clk into %s: %d cells, %.1f ps of %.1f ps at FF" $mux $cells $added $gap]
+}
+foreach inst [$block getInsts] {
+  if {[string match shift_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set_mode [lindex $modes 0]
+detailed_placement
+
 # double width and spacing on the nets that feed only other tree cells
 create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
 set trunk_nets 0

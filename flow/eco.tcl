@@ -4,11 +4,60 @@ stage_settings cts route finish eco
 read_db $::env(FLOW_INPUT_DB)
 set block [ord::get_db_block]
 set out $::env(FLOW_OUT)
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+read_modes
+define_scenes
+read_modes_after_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the pins and masters on each net, to find the nets that the repair below changes
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[[$iterm getInst] getMaster] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# hold on the extracted layout
+# Hold is repaired on global routes with a margin that covers most of the change to the
+# extracted layout (hold record, census of run 12). The endpoints that the detailed route
+# took below the margin here are repaired on the extracted wires, with only the new cells
+# placed and the nets that they split routed again.
+extract_for_timing $extraction_rules
+report_scenes routed
+set nets_before [net_pins $block]
+remove_fillers
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+global_route -start_incremental
+repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+puts "eco: [hold_input_ports $eco_port_hold_margin $port_hold_rounds {}] port hold cells"
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+set rerouted {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set rerouted $name [$block findNet $name]
+  }
+}
+puts "eco: [dict size $rerouted] nets changed by the hold repair"
 
 # master swaps on the routed layout
 # A master of another size must be no wider and keep the row height, so that the cell stays
 # legal where it stands; the wires of its nets are then routed again.
-set rerouted {}
 foreach {name master_name} $eco_masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -41,18 +90,17 @@ foreach {name master_name} $eco_masters {
 }
 puts "eco: [expr {[llength $eco_masters] / 2}] masters swapped, [dict size $rerouted] nets to route again"
 
-if {[dict size $rerouted] > 0} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -start_incremental
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  global_route -end_incremental
-  filler_placement $filler_masters
-  global_connect
+}
+global_route -end_incremental
+filler_placement $filler_masters
+global_connect
+
+if {[dict size $rerouted] > 0} {
   detailed_route -output_drc [file join $out eco_drc.rpt] -droute_end_iter $route_end_iteration
   set violations [mend_route_markers]
   puts "router violations after the eco: $violations"

@@ -6,7 +6,7 @@ link_design $design_top
 set_wire_values
 read_constraints $::env(FLOW_SDC)
 
-# outline from the synthesized area
+# synthesized area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -47,11 +47,15 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilization}]]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $core_utilization_max} {
+  error [format "the netlist fills %.1f%% of the fixed core, over %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $core_utilization_max}]]
+}
 
 # the line bank array and the south band must fit the outline
 set bank_master [[ord::get_db] findMaster $line_bank_master]

@@ -119,3 +119,68 @@ proc keep_constant_trees {keep} {
   }
   return $cells
 }
+
+# Sign-off takes the reference register of a port budget at each corner alone, the one
+# nearest that corner's mean arrival, where the flow takes one register for both corners.
+# In shift the registers fall in two groups (the core_clk tree and the rest) with the mean
+# between them, so sign-off's pick can fall on either side of it: on back-end run 9 it stood
+# 50 ps before the flow's at the fast corner. Each mode's input endpoints are therefore held
+# to the margin against the latest register at or before the fast corner's mean, by a hold
+# cell in front of each short one that has setup slack to give.
+proc hold_input_ports {margin rounds {estimate {estimate_parasitics -global_routing}}} {
+  set offsets {}
+  foreach mode $::modes {
+    set_mode $mode
+    set scene ${mode}_fast
+    set offset 0.0
+    foreach clock [dict get $::port_budget_clocks $mode] {
+      set arrivals [dict get [::clock_arrival::sinks $clock] $scene]
+      set mean [::clock_arrival::mean $arrivals]
+      set before ""
+      dict for {pin time} $arrivals {
+        if {$time <= $mean && ($before eq "" || $time > [dict get $arrivals $before])} {
+          set before $pin
+        }
+      }
+      set chosen [lindex [at_mean_arrival $clock] 3]
+      set gap [expr {[dict get $arrivals $chosen] - [dict get $arrivals $before]}]
+      puts [format "%s %s: mean %.1f ps at the fast corner, reference %s at %+.1f ps from %s" $mode $clock \
+        $mean [get_full_name $chosen] $gap [get_full_name $before]]
+      set offset [expr {max($offset, $gap)}]
+    }
+    dict set offsets $mode $offset
+  }
+  set_mode [lindex $::modes 0]
+
+  set budget_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $::unbuffered_ports} {
+      lappend budget_inputs $port
+    }
+  }
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    dict for {mode offset} $offsets {
+      set paths [find_timing_paths -path_delay min -scenes ${mode}_fast -from $budget_inputs \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$margin + $offset}]]
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup > $::port_setup_kept} {
+          dict set short [get_full_name $pin] $pin
+        }
+      }
+    }
+    puts "input port endpoints under $margin ps of hold: [dict size $short]"
+    if {[dict size $short] == 0} {
+      break
+    }
+    dict for {name pin} $short {
+      insert_buffer -load_pins $pin -buffer_cell $::port_hold_cell -buffer_name port_hold -net_name port_hold
+      incr inserted
+    }
+    eval $estimate
+  }
+  return $inserted
+}

@@ -19,6 +19,12 @@ set clock_max_slew 55
 set clock_wire_layer M5
 set clock_trunk_layers M4:M7
 
+# the test muxes whose scan_clk input is delayed to the core_clk tree's mean arrival in shift
+set shift_delayed_muxes {u_clock_reset.u_rx_mux.u_ao u_clock_reset.u_ts_mux.u_ao u_clock_reset.u_axi_mux.u_ao}
+set shift_delay_cell BUFx2_ASAP7_75t_R
+set shift_delay_max_cells 24
+set shift_delay_min_gap 10.0
+
 # the bank clock gates, sized for the SRAM clock pin of 25 fF
 set bank_gate_master ICGx8DC_ASAP7_75t_L
 
@@ -30,8 +36,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set constant_ports {scan_en test_mode}
 
 # repair after the tree, in ps
+# Hold is only repaired where it is missed here, since the placement's wire estimate is
+# replaced by global routes before the hold margin is applied.
 set setup_margin 5
-set hold_margin 15
+set hold_margin 0
 
 # the divider's own cells toward the axi mux and toward the far readers of axi_phase
 set divider_inverter INVx3_ASAP7_75t_L

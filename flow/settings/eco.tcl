@@ -1,3 +1,9 @@
+# hold on the extracted layout, in ps
+# Sign-off's hold slack at FF read 2 to 4 ps below the flow's extracted figure on run 12
+# (SRAM data and address inputs).
+set eco_hold_margin 8
+set eco_port_hold_margin 8
+
 # Masters swapped on the routed layout, instance and master. The pll_a switch gate and the root
 # mux's output stage are sized to centre the phase at the root test mux on the routed wires
 # (phase record, routed layout).

@@ -1,6 +1,10 @@
-# outline
+# outline: the targets, and the core in rows and sites as fixed at RTL freeze from 36,140 um2
+# of synthesized cell and macro area, which a later netlist may fill to core_utilization_max
 set core_utilization 0.54
 set core_aspect 1.4
+set core_rows 813
+set core_sites 5692
+set core_utilization_max 0.56
 set core_margin 2.16
 set south_band_min 50.0
 set west_region_min 80.0

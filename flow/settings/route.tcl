@@ -2,15 +2,17 @@
 set route_adjustment 0.25
 
 # repair on global routes, in ps, and the share of each slew limit kept in hand
-# Hold at the fast corner lost 16 to 19 ps from global routes to the extracted layout, so
-# it is repaired to 30 ps here.
+# From global routes to the extracted layout of run 12, the hold slack of the repaired
+# endpoints moved by a mean of -4 to +4 ps in every class, with 5% of them losing more than
+# 3 ps (scan, functional) to 15 ps (SRAM inputs). The margin covers the common case, and
+# the endpoints that lose more are repaired on the extracted layout in the eco stage.
 set setup_margin 5
-set hold_margin 30
+set hold_margin 10
 set slew_margin 20
 
 # input ports: hold margin on global routes against sign-off's reference register, and the
 # setup slack a hold cell may take, in ps
-set port_hold_margin 40
+set port_hold_margin 15
 set port_setup_kept 100
 set port_hold_cell HB2xp67_ASAP7_75t_R
 set port_hold_rounds 6
