@@ -122,19 +122,22 @@ check-case: $(PLACE)/done
 # the flow must stop on each of these spoiled inputs, with its own message
 FLOW_CASES := flow_unmatched:match.nothing flow_open_output:unconstrained.endpoint \
   flow_macro_overlap:illegal.macro flow_open_supply:unconnected.supply
-flow-cases: $(SYNTH)/done
-	@for entry in $(FLOW_CASES); do \
-	  name=$${entry%%:*}; expected=$${entry#*:}; out=$(BUILD)/cases/$$name; mkdir -p $$out; \
-	  sdc=$(MAIN_SDC); spoil=; \
-	  if [ -f tests/cases/$$name.sdc ]; then \
-	    sdc=$$out/case.sdc; { echo "source $(abspath $(MAIN_SDC))"; cat tests/cases/$$name.sdc; } > $$sdc; \
-	  else spoil=$(CURDIR)/tests/cases/$$name.tcl; fi; \
-	  FLOW_SETTINGS=$(SETTINGS) FLOW_THREADS=$(THREADS) FLOW_OUT=$$out FLOW_NETLIST=$(SYNTH)/$(DESIGN_TOP).v \
-	    FLOW_SDC=$$sdc FLOW_CASE=$$spoil $(call layout_command,flow/floorplan.tcl) > $$out/floorplan.log 2>&1 \
-	    && { echo "$$name: the flow went on"; exit 1; }; \
-	  grep -q "$$expected" $$out/floorplan.log || { echo "$$name: stopped, but not on $$expected"; tail -5 $$out/floorplan.log; exit 1; }; \
-	  echo "$$name: stopped on \"$$(grep -m1 "$$expected" $$out/floorplan.log | sed 's/^.*, [0-9]* //')\""; \
-	done
+FLOW_CASE_TARGETS := $(foreach entry,$(FLOW_CASES),flow-case-$(firstword $(subst :, ,$(entry))))
+.PHONY: $(FLOW_CASE_TARGETS)
+
+flow-cases: $(FLOW_CASE_TARGETS)
+
+$(FLOW_CASE_TARGETS): flow-case-%: $(SYNTH)/done
+	@name=$*; expected=$(lastword $(subst :, ,$(filter $*:%,$(FLOW_CASES)))); out=$(BUILD)/cases/$$name; mkdir -p $$out; \
+	sdc=$(MAIN_SDC); spoil=; \
+	if [ -f tests/cases/$$name.sdc ]; then \
+	  sdc=$$out/case.sdc; { echo "source $(abspath $(MAIN_SDC))"; cat tests/cases/$$name.sdc; } > $$sdc; \
+	else spoil=$(CURDIR)/tests/cases/$$name.tcl; fi; \
+	FLOW_SETTINGS=$(SETTINGS) FLOW_THREADS=$(THREADS) FLOW_OUT=$$out FLOW_NETLIST=$(SYNTH)/$(DESIGN_TOP).v \
+	  FLOW_SDC=$$sdc FLOW_CASE=$$spoil $(call layout_command,flow/floorplan.tcl) > $$out/floorplan.log 2>&1 \
+	  && { echo "$$name: the flow went on"; exit 1; }; \
+	grep -q "$$expected" $$out/floorplan.log || { echo "$$name: stopped, but not on $$expected"; tail -5 $$out/floorplan.log; exit 1; }; \
+	echo "$$name: stopped on \"$$(grep -m1 "$$expected" $$out/floorplan.log | sed 's/^.*, [0-9]* //')\""
 
 $(EQUIVALENCE)/done: $(PLACE)/done $(SYNTH)/done tools/tools.mk
 	$(call run_stage,equivalence of the placed netlist with the rtl,$(call equivalence_command))
@@ -142,7 +145,7 @@ $(EQUIVALENCE)/done: $(PLACE)/done $(SYNTH)/done tools/tools.mk
 # the specification's function checks on the rtl and its testbench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/function
 
 # the whole sign-off on the final layout, then the own checks and simulations; every
 # part runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--record renews
