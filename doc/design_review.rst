@@ -167,8 +167,10 @@ Cases settled after the RTL freeze
 The three cases below were settled after the RTL freeze, on the RTL of commit
 20f7f48. Each outcome is written in the specification or in the *Capture aligner
 interface*, section Concurrent requests, and in the reference model, and a directed
-run covers it. The results come from the sign-off's testbench runs on that RTL and
-from the shared-edge check of the specification, section Verification.
+run covers it. C1 and C3 needed an RTL change after the freeze, made in commit
+afd823c. Their results come from the sign-off's testbench runs and the shared-edge
+check of the specification, section Verification, on that RTL. The result of C2
+comes from the same runs on the RTL of commit 20f7f48.
 
 .. list-table::
    :header-rows: 1
@@ -183,9 +185,9 @@ from the shared-edge check of the specification, section Verification.
    * - C1
      - A core_clk register that an axi_clk register reads changes at a rising edge that core_clk and axi_clk share. Zero-delay simulation gives the axi_clk register the new value and the built tree the old one, and the equivalence check cannot tell them apart.
      - medium
-     - The rule and the seven registers are in the specification, section Transfers from core_clk to axi_clk. The RTL is not changed yet. A copy that loads the seven registers only at the edges before which the divider is high passes every run.
+     - The rule and the seven registers are in the specification, section Transfers from core_clk to axi_clk. Commit afd823c changes the RTL after the freeze: the five copies in the register file, ``store_rd_done`` and ``store_rd_data`` load only at core_clk edges at which axi_clk falls. A store read whose word would be taken at a shared edge takes it one core_clk cycle later.
      - Shared-edge check (``core_axi_edge_check`` in every testbench run)
-     - Fails in all 12 runs, each of the seven registers in at least one. Without a competing store write, ``store_rd_done`` rises four core_clk cycles after the request, always at a shared edge, so such a store read takes one axi_clk cycle more on silicon than in simulation
+     - Passes in all 12 runs, ``workload_a`` to ``lost_frame``, and the sign-off's 12 testbench runs pass. On the frozen RTL the check fails in ``workload_a``, ``enables`` and ``store_parity`` (the runs tried again), with each of the seven registers in at least one of them
    * - C2
      - A camera timestamp reaches the servo in the ts_clk cycle in which a re-arm is accepted. Its error is taken against the old schedule and applied after the integrators clear.
      - low
@@ -195,6 +197,6 @@ from the shared-edge check of the specification, section Verification.
    * - C3
      - A camera is enabled again while the merger sends its stored lines of the output frame in progress. The re-enable clears the line bank's frame state at once, so the camera's next row waits for the row timeout and goes out blank. If the camera's next frame has stored enough lines by then, the row carries a line of that frame without any mark, and the release at the end of the output frame drops that frame, whose rows in the next output frame go out blank after a row timeout.
      - medium
-     - The outcome is written in the interface: the frame ends short, as at ``rx_rst_n``, and the bank keeps it until the merger releases it. The RTL is not changed yet.
-     - ``enables`` (camera 3 disabled and enabled in row 1, with its next frame at once)
-     - Fails: camera 3's row 2 carries line 2 of its next frame, and the run stops at its tenth error. With the error limit lifted, that frame's rows in the next output frame go out blank after a row timeout
+     - The outcome is written in the interface: the frame ends short, as at ``rx_rst_n``, and the bank keeps it until the merger releases it. Commit afd823c changes the RTL after the freeze: a re-enable no longer clears the line bank. The packer drops the word it holds and sends an end of frame through the bank's write queue, so the merger sends the stored lines and blank rows and releases the frame as usual.
+     - ``enables`` (camera 3 disabled and enabled in row 1 with all three lines stored and its next frame at once, then cameras 1 and 5 with two of three lines stored, camera 1 in its line 2 and camera 5's next frame waiting in the packer)
+     - Passes, in the sign-off's testbench run and in the shared-edge check. Row 2 follows row 1 at once (within 1 ns), blank for cameras 1 and 5, and no camera times out. A copy of the RTL whose packer ignores the re-enable, so that no end of frame is sent, passes the first case and fails the second, with row 2 held 18.7 us for the row timeout. On the frozen RTL the first case fails, as camera 3's row 2 carries other data than its stored line 2

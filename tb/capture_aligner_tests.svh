@@ -510,6 +510,81 @@
     bench_call(CMD_COUNTERS, "enables re-enable");
   endtask
 
+  // Cameras 1 and 5 are disabled and enabled again in row 1 of an output frame while each has stored
+  // lines 0 and 1 of an open three-line frame. Camera 1 is in the middle of its line 2, and camera 5
+  // pauses before its line 2, which then arrives after the enable and is dropped. Both frames end short,
+  // so row 2 must follow row 1 at once, blank for the two cameras, with no row timeout. Camera 5 starts
+  // its next frame as soon as that line is over, before the release, so the frame waits in the packer.
+  task automatic reenable_open_frame();
+    localparam bit [7:0] CAMERAS = 8'h22;
+    realtime line_length = LINE_BEATS * 4.0;
+    realtime skew [NUM_CAMERAS];
+    realtime first;
+    realtime give_up;
+    realtime row_end;
+    realtime release_time;
+    realtime row_gap;
+    int rows_before;
+    frame_spec spec;
+    int frames_before = frames_out();
+    int started_before = egress.output_frames;
+    set_frame_height(3);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'hFF);
+    foreach (skew[c]) skew[c] = random_range(0, 100);
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      spec = queue_frame(c, first + skew[c], 0, 3, ts_now + 64'(c));
+      if (c == 5) begin
+        spec.pause_line = 2;
+        spec.pause = 4500;
+      end
+    end
+
+    // halfway through camera 1's line 2
+    give_up = $realtime + 40000;
+    while (!(egress.output_frames > started_before && egress.row == 1 && egress.parsers[1].state == ACTIVE &&
+             egress.parsers[1].current.lines == 2 && egress.parsers[1].beat_count >= LINE_BEATS / 2) && $realtime < give_up) #20;
+    if (!(egress.output_frames > started_before && egress.row == 1 && !egress.row_complete))
+      fail("enables open frame: row 1 of the output frame is not in progress");
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      if (!CAMERAS[c]) continue;
+      if (egress.source[c] == null || egress.source[c].lines != 2 || egress.source[c].ended)
+        fail($sformatf("enables open frame: camera %0d does not hold an open frame with two lines", c));
+    end
+    if (egress.parsers[5].beat_count != 0) fail("enables open frame: camera 5 has started its line 2");
+    note($sformatf("enables open frame: cameras 1 and 5 disabled and enabled in row %0d round %0d, camera 1 at beat %0d of line 2",
+                   egress.row, egress.round_index, egress.parsers[1].beat_count));
+    rows_before = egress.rows_sent;
+    set_ctrl(1, 0, 8'hFF & ~CAMERAS);
+    set_ctrl(1, 0, 8'hFF);
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      void'(queue_frame(c, (c == 5) ? $realtime : first + 7 * line_length + random_range(0, 100), 0, 3, ts_now + 64'(c)));
+
+    // every other camera has its line 2 stored by the end of row 1, so row 2 follows at once, not after
+    // the row timeout of 22,000 cycles (about 21 us)
+    give_up = $realtime + 4 * line_length;
+    while (egress.rows_sent == rows_before && $realtime < give_up) #1;
+    row_end = egress.last_row_time;
+    while (egress.row == 1 && $realtime < row_end + 40000) #1;
+    row_gap = $realtime - row_end;
+    if (egress.row != 2) fail($sformatf("enables open frame: row %0d follows row 1, expected row 2", egress.row));
+    else if (row_gap > 100) fail($sformatf("enables open frame: row 2 started %0.0f ns after row 1 ended", row_gap));
+    if (egress.row_line[1] >= 0 || egress.row_line[5] >= 0) fail("enables open frame: the model expects a stored line 2 of camera 1 or 5");
+    while (egress.rows_sent < rows_before + 2 && $realtime < row_end + 40000) #1;
+    release_time = egress.last_row_time;
+    note($sformatf("enables open frame: row 2 started at most %0.0f ns after row 1 ended, and ended at %0.0f ns", row_gap, release_time));
+
+    wait_sources_idle(80000, "enables open frame");
+    wait_frames_out(frames_before + 2, 60000, "enables open frame");
+    if (egress.source[5] == null || egress.source[5].opened >= release_time)
+      fail("enables open frame: camera 5's next frame did not start before the release");
+    else
+      note($sformatf("enables open frame: camera 5's next frame started at %0.0f ns", egress.source[5].opened));
+    check_drained("enables open frame");
+    bench_call(CMD_COUNTERS, "enables open frame");
+  endtask
+
   //--------------------------------------------------------------------------------------------
   task automatic test_enables();
     realtime skew [NUM_CAMERAS];
@@ -553,6 +628,7 @@
     bench_call(CMD_COUNTERS, "enables");
     bench_call(CMD_TIMESTAMPS, "enables");
     reenable_in_row();
+    reenable_open_frame();
   endtask
 
   //--------------------------------------------------------------------------------------------
