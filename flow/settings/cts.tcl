@@ -19,12 +19,6 @@ set clock_max_slew 55
 set clock_wire_layer M5
 set clock_trunk_layers M4:M7
 
-# the test muxes whose scan_clk input is delayed to the core_clk tree's mean arrival in shift
-set shift_delayed_muxes {u_clock_reset.u_rx_mux.u_ao u_clock_reset.u_ts_mux.u_ao u_clock_reset.u_axi_mux.u_ao}
-set shift_delay_cell BUFx2_ASAP7_75t_R
-set shift_delay_max_cells 24
-set shift_delay_min_gap 10.0
-
 # the bank clock gates, sized for the SRAM clock pin of 25 fF
 set bank_gate_master ICGx8DC_ASAP7_75t_L
 
