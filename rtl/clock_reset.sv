@@ -31,6 +31,7 @@ module clock_reset (
   logic enable_a;
   logic enable_b;
   logic divider;
+  logic phase_copy_n;
   logic core_hold;
   logic core_arst_n;
   logic run_a;
@@ -195,7 +196,18 @@ module clock_reset (
     end
   end
 
-  assign axi_phase = divider;
+  // The divider is clocked at the root of the tree, so its core_clk readers would take a value
+  // launched one tree insertion early. They read this copy instead, which is clocked at a leaf
+  // and, one edge behind and inverted, equals the divider at every edge.
+  always_ff @(posedge core_clk or negedge core_arst_n) begin
+    if (!core_arst_n) begin
+      phase_copy_n <= 1'b1;
+    end else begin
+      phase_copy_n <= divider;
+    end
+  end
+
+  assign axi_phase = ~phase_copy_n;
 
   clock_mux u_axi_mux (
     .clk0    (divider),
