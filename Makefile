@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
 include tools/sim.mk
+include flow/handoff.mk
 
 .PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -147,14 +148,14 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/function
 
-# the whole sign-off on the final layout, then the own checks and simulations; every
-# part runs, and the target fails if any of them failed (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv)
+# the whole sign-off on the final layout and its hand-off views, then the own checks and
+# simulations; every part runs, and the target fails if any of them failed
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) final-checks final-check-cases || status=1; \
+	$(MAKE) final-checks final-check-cases handoff-checks handoff-cases || status=1; \
 	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
 	exit $$status
 

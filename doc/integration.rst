@@ -173,14 +173,74 @@ adds to it.
 Hand-off
 ========
 
-The Makefile builds these views from a clean checkout, as the README describes:
+``make handoff`` builds the views of the block from the final layout of
+``make final``, from a clean checkout, into ``build/flow/handoff/``, and checks
+them. ``make handoff-commit`` copies the abstract and the timing views into the
+committed folder ``handoff/``, where sign-off compares them with the ones just
+built. The pin tables are committed with the design rather than built, and every
+final layout is checked against them.
 
-* GDS and LEF of the block,
-* Liberty timing views at the slow and fast corners,
-* the routed gate netlist and its SPEF,
-* the constraints of the three modes (``func_a``, ``func_b``, ``shift``),
-* the routed database,
-* the switching simulation.
+=====================================  ==============================================================
+File                                   Contents
+=====================================  ==============================================================
+``capture_aligner.gds``                Merged GDS
+``capture_aligner.lef``                Abstract: the signal pins, M1 to M7 obstructed over the die,
+                                       and the VDD and VSS straps on M8 and M9 as pins
+``capture_aligner.MODE.CORNER.lib``    Timing view of one mode at the SS or FF corner
+``capture_aligner.v``                  Routed gate netlist without taps, decaps and fillers
+``capture_aligner.physical.v``         Routed gate netlist with them
+``capture_aligner.CORNER.spef``        Parasitics extracted from the routed layout
+``capture_aligner.odb``                Routed database
+``constraints/MODE.sdc``               Constraints of each mode as the block is timed after the
+                                       clock tree, beside their sources in ``constraints/source/``
+``switching/``                         Report and logs of the switching simulation on the final
+                                       netlist
+=====================================  ==============================================================
 
-The pin tables are committed with the design rather than built, and every final
-layout is checked against them.
+The kit has one set of extraction rules, so the SPEF files of the two corners are
+equal. The written constraints fix the reference register of each port budget,
+and name the driving cell without its library, so that either corner can read
+them.
+
+Timing views
+------------
+
+Each timing view holds one mode at one corner. It is written from the routed
+layout with its extracted parasitics and from the mode's written constraints
+without their driving cells. Every arc counts from the clock port that its clock
+comes from, which is pll_a or pll_b for core_clk, axi_clk and isp_clk. Clock
+uncertainty is left out. Setup and hold arcs include the block's derates, and
+delay arcs do not, because the top derates them as it derates a cell.
+
+The top must handle three cases itself:
+
+* The AXI4-Lite arcs count from the PLL edge that starts an axi_clk cycle, which
+  is every second edge. Paths between them and the AXI4-Lite master take the
+  axi_clk period.
+* In modes A and B the views have no arc to ``axi_clk_out``. Its latency from the
+  PLL pin is in the block's own timing that the view check writes (the lines that
+  begin with ``forwarded`` in ``build/flow/handoff_work/checks/figures.*.txt``).
+* The views hold the recovery checks of ``rst_n``, ``rx_rst_n`` and ``ts_rst_n``,
+  but not their bound of one pll_a period, which the top must keep.
+
+The line banks (``fakeram7_2048x39``) and the store banks (``fakeram_256x64``) have
+a typical-only Liberty view, which the block reads at every corner with a 10%
+derate, and the block's own sign-off of its paths to and from the banks rests on
+that view. No port arc of the timing views reaches a bank, because every bank pin
+meets registers only, so none of the views' arcs rests on it. The header of each
+view says so, and would name the ports whose arcs reach a bank.
+
+Checks of the views
+-------------------
+
+``make handoff`` runs two checks, and sees each of them fail on a spoiled copy of
+a view (``tests/cases/abstract_spoiled.tcl`` and ``tests/cases/view_spoiled.tcl``).
+
+* The abstract check compares every signal pin of the abstract with the final
+  DEF in direction, layer, edge, offset and shape, the supply pins with the DEF's
+  supply pins and straps on M8 and M9, and the obstructions with the die (M1 to
+  M7 covered, M8 and M9 free).
+* The view check times the block in the layout tool, from the routed database
+  with the corner's SPEF and the mode's written constraints, each port against
+  each clock in turn, and compares every setup, hold, clock-to-output and
+  forwarded clock arc of the view with it. They must agree within 3 ps.

@@ -6,6 +6,15 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# hand-off views, which make handoff writes from the final layout and make handoff-commit copies
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/flow/handoff/*.lib"
+
 [[mode]]
 name = "func_a"
 sdc = ["constraints/func_a.sdc"]

@@ -126,6 +126,11 @@ spoiled cases, and the switching, scan shift and four-state simulations on the R
 the final netlist. `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews
 `runs/signoff.csv`.
 
+`make handoff` writes the views of the block for chip integration from the final layout
+to `build/flow/handoff/` and checks the abstract and the timing views against the layout.
+Then `make handoff-commit` copies the abstract and the timing views to `handoff/`. The
+views are listed in the hand-off section of the integration notes.
+
 ## Tools
 
 The machine's `signoff` command is the project's sign-off and is required. It is
@@ -150,4 +155,5 @@ sign-off.
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | tools/ | tool command lines, synthesis script, layout hooks and tool notes |
 | doc/ | specification, interface, design review and integration notes |
+| handoff/ | the block's abstract and timing views, written by `make handoff` and copied by `make handoff-commit` |
 | runs/ | runs table, run records and the recorded sign-off figures (signoff.csv) |
