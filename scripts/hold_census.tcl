@@ -16,6 +16,12 @@ foreach mode $modes {
   }
 }
 read_modes_after_tree
+set scene_of {}
+foreach mode $modes {
+  if {"fast" in $::env(CENSUS_CORNERS)} {
+    dict set scene_of $mode ${mode}_fast
+  }
+}
 
 switch $::env(CENSUS_PARASITICS) {
   placement {
@@ -144,6 +150,38 @@ proc endpoint_class {endpoint source} {
   }
 }
 
+# a port, a macro pin or a register's data pin, where a hold check ends
+proc is_sequential_pin {endpoint} {
+  if {[string match *dbBTerm* $endpoint]} {
+    return 1
+  }
+  set inst [$endpoint getInst]
+  expr {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"}
+}
+
+# the endpoints of the shortest paths through a cell's output in each mode at FF, for a cell
+# that feeds logic rather than a register
+proc timed_endpoints {inst} {
+  set found {}
+  set pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]
+  foreach mode $::modes {
+    if {![dict exists $::scene_of $mode]} {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay min -scenes [dict get $::scene_of $mode] -through $pin \
+      -group_path_count 1 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      lassign [sta::sta_to_db_pin $end] iterm bterm
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        lappend found $iterm
+      } elseif {$bterm ne "NULL" && $bterm ne ""} {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
 proc endpoint_name {endpoint} {
   if {[string match *dbBTerm* $endpoint]} {
     return [$endpoint getName]
@@ -159,12 +197,18 @@ if {![info exists ::env(CENSUS_CELLS)]} {
     if {![is_hold_cell $inst]} {
       continue
     }
-    if {[catch {set source [source_above [$inst findITerm A]]} message]} {
-      error "[$inst getName]: $message $::errorInfo"
-    }
+    set source [source_above [$inst findITerm A]]
     set classes {}
     set names {}
+    set ends {}
     foreach endpoint [endpoints_below [[$inst findITerm Y] getNet] 0] {
+      if {[is_sequential_pin $endpoint]} {
+        lappend ends $endpoint
+      } else {
+        lappend ends {*}[timed_endpoints $inst]
+      }
+    }
+    foreach endpoint [lsort -unique $ends] {
       set class [endpoint_class $endpoint $source]
       if {[string match *_port $class] || [string match port_hold* [$inst getName]]} {
         set class input_port

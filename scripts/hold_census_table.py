@@ -69,3 +69,27 @@ def main():
 
 if __name__ == "__main__":
     main()
+
+
+def short_modes():
+    """Endpoints of each class that the first stage shows under 10 ps, by the modes they are short in."""
+    cells_path, corner, first = sys.argv[1], sys.argv[2], sys.argv[3].split("=", 1)[1]
+    slack = read_slack(first, corner)
+    counts = collections.defaultdict(collections.Counter)
+    cells = collections.defaultdict(collections.Counter)
+    for name, master, klass, source, endpoints in read_cells(cells_path):
+        kinds = set()
+        for pin in endpoints:
+            values = slack.get(pin, {})
+            shift = values.get("shift", float("inf")) < 10
+            functional = min(values.get("func_a", float("inf")), values.get("func_b", float("inf"))) < 10
+            kinds.add("functional modes" if functional else ("shift only" if shift else "neither"))
+        kind = "functional modes" if "functional modes" in kinds else ("shift only" if "shift only" in kinds else "neither")
+        cells[klass][kind] += 1
+    print("\nhold cells by the modes their endpoints were short in (under 10 ps at the first stage)")
+    for klass, counter in cells.items():
+        print(f"{klass}\t" + "\t".join(f"{kind} {counter[kind]}" for kind in ("functional modes", "shift only", "neither")))
+
+
+if __name__ == "__main__" and len(sys.argv) > 3:
+    short_modes()
