@@ -23,6 +23,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include tools/sim.mk
 include flow/handoff.mk
+include tools/mutant_proofs.mk
 
 .PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function signoff clean FORCE
 .DELETE_ON_ERROR:
