@@ -1097,6 +1097,7 @@ module capture_aligner_tb;
   end
 
   `include "capture_aligner_tests.svh"
+  `include "capture_aligner_mutant_tests.svh"
 
   // run control
   initial begin
@@ -1123,9 +1124,10 @@ module capture_aligner_tb;
       fsync_pulses[c] = 0;
     end
     note($sformatf("test %s, seed %0d, pll_a period %0.3f ns", test_name, seed, pll_a_period));
-    if (!known_test(test_name)) fail($sformatf("unknown test %s", test_name));
+    if (!known_test(test_name) && !directed_test(test_name)) fail($sformatf("unknown test %s", test_name));
     else begin
       while (!test_finished) @(test_done_event);
+      run_follow_ups();
     end
     begin
       int pulses = 0;
