@@ -25,6 +25,9 @@ back end run 9       GDS         +17.8 ps    0          -15.2 ps     0         n
 back end run 10      GDS         +22.0 ps    0          +15.9 ps     0         n/a    89,340     39,159      third_pass
 back end run 11      GDS         +31.3 ps    0          +1.3 ps      0         n/a    88,606     n/a         third_pass
 back end run 12      GDS (ECO)   +31.3 ps    0          +1.3 ps      0         0      88,606     39,112      third_pass
+back end run 13      GDS (ECO)   +25.0 ps    0          +5.3 ps      0         n/a    70,201     38,514      hold_repair
+back end run 15      GDS (ECO)   +4.8 ps     0          -20.6 ps     0         n/a    70,460     38,526      hold_repair
+back end run 17      GDS (ECO)   +24.3 ps    0          +10.7 ps     0         0      69,977     38,503      hold_repair
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -43,3 +46,8 @@ for run 5. Runs 7 and 9 give the flow's extracted setup; their hold column is
 the flow's for run 7 and sign-off's (isp_tready in shift at FF) for run 9.
 Runs 10 to 12 give sign-off's setup and hold; their cells count taps, as the
 earlier back-end rows do, and run 12's DRC column counts the markers that sign-off judges.
+Runs 13 to 17 count logic cells without taps, decaps and fillers. Run 13 gives sign-off's
+setup and hold (``--only timing,power``), run 15 the flow's extracted figures, and run 17
+the whole sign-off's. Run 14 stopped in the tree stage on a script fault, and run 16 was
+stopped after the tree stage, whose hold repair showed the cost of the divider's readers
+(hold_repair).

@@ -12,7 +12,7 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of back-end run 12 (commit 38c2e77, `make doc-picture`,
+The picture is the final layout of back-end run 17 (commit 3ea26b4, `make doc-picture`,
 which renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and
 above, no rails). The eight line banks stand in the northeast as four back-to-back
 pairs, the store banks against the array's west side, the camera lanes in the west
@@ -22,77 +22,99 @@ placed design is in [doc/images/layout_placed.png](doc/images/layout_placed.png)
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the design review table is
 [doc/design_review.rst](doc/design_review.rst), and chip integration is covered by
-[doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/).
+[doc/integration.rst](doc/integration.rst), with the pin tables in [doc/pins](doc/pins)
+and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Figures name the run that made them. "Sign-off" figures come from the whole
-`make signoff` on back-end run 12 (the layout of commit 38c2e77, every stage rebuilt
-from synthesis); the own checks ran on the same layout. Figures that rest on the SRAMs'
-typical-only view are estimates.
+"Sign-off" figures come from the whole `make signoff SIGNOFF_FLAGS="-j 8 --record"` on
+back-end run 17, run from a clean checkout of commit 3ea26b4 with every stage rebuilt
+from synthesis; the own checks and the simulations ran on the same layout. Later
+commits up to the release change the testbench, documents and hand-off views, not the
+layout, which the release run below rebuilt byte for byte. Figures that rest on the
+SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +31.3 ps worst (func_a, SS) | sign-off slack, run 12 |
-| Hold, every mode and corner | met | +1.3 ps worst (shift, FF, `scan_in[2]` to a scan input) | sign-off slack, run 12 |
-| Slew and capacitance | Liberty's limits | met, the scan enable's tree included | sign-off electrical, run 12 |
-| core_clk insertion from pll_a | at most 350 ps | 275.1 ps at SS, 202.0 at TT, 161.2 at FF | `make final-checks`, run 12 |
-| axi_clk insertion | at most 420 ps | 300.8 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 62.9 ps, axi_clk 22.4 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.19 ps from pll_a at SS, 473.35 at TT, 473.41 at FF; 473.5 ps in the switching simulation | `make final-checks`, run 12; switching simulation on the RTL and the final netlist |
-| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (140 switches on the RTL, 100 on the final netlist) | switching simulation, run 12 |
-| Outline and utilization | about 1.4:1, 54% at start | 307.4 x 219.5 um, 54% at the floorplan, 58.0% final | `make final-checks`, run 12 |
-| SLVT share | at most 25% | 1.8% of 80,063 logic cells | same |
+| Setup, every mode and corner | met | +24.3 ps worst (func_a, SS) | sign-off slack, run 17 |
+| Hold, every mode and corner | met | +10.7 ps worst (FF, every mode) | sign-off slack, run 17 |
+| Slew and capacitance | Liberty's limits | met, the scan enable's tree included | sign-off electrical, run 17 |
+| core_clk insertion from pll_a | at most 350 ps | 292.5 ps at SS, 215.5 at TT, 172.3 at FF | `make final-checks`, run 17 |
+| axi_clk insertion | at most 420 ps | 320.0 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 50.6 ps, axi_clk 18.7 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 473.29 ps from pll_a at SS, 473.23 at TT, 473.19 at FF; 473.5 ps in the switching simulation | `make final-checks`, run 17; switching simulation on the RTL and the final netlist |
+| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (140 switches on the RTL, 100 on the final netlist) | switching simulation, run 17 |
+| Outline (goal) | die at most 70,000 um2 | 311.7 x 223.8 um, 69,765 um2 | sign-off goals, run 17 |
+| Outline and utilization | about 1.4:1, 54% at start | core 307.4 x 219.5 um (1.40:1), 54% at the floorplan, 57.1% final | `make final-checks`, run 17 |
+| SLVT share | at most 25% | 2.6% of 69,977 logic cells | same |
 | Scan chains | 16, within 5% | 16 chains of 848 and 849 flops (0.1%), each ending on a core_clk flop; all shift intact on the final netlist | same; scan shift simulation |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations | run 12 |
-| Power | with the workload's activity | 46.65 mW (`workload_a`, func_a, TT) | sign-off power, run 12 |
-| Static IR drop | at most 3% per rail | 2.26% (VDD) and 2.42% (VSS) | sign-off ir, run 12 |
-| DRC and LVS | no error beyond a stock block's | DRC passes (258 rules on 148 of the die's 736 windows; 48,733 markers in 16 rules that stock blocks break too are not judged); LVS passes (0 shorts, 0 of 80,879 nets open) | sign-off drc and lvs, run 12 |
-| Line and branch coverage | at least 90% | 98.95% and 97.76% | sign-off coverage, run 12 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (1 proved equivalent), 16 of 20 (3 equivalent, 2 set aside) | sign-off mutants, run 12 |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations | run 17 |
+| Power | with the workload's activity | 46.42 mW (`workload_a`, func_a, TT) | sign-off power, run 17 |
+| Static IR drop | at most 3% per rail | 2.51% (VDD) and 2.66% (VSS) | sign-off ir, run 17 |
+| DRC and LVS | no error beyond a stock block's | DRC passes (258 rules on 148 of the die's 736 windows; 49,626 markers in 16 rules that stock blocks break too are not judged); LVS passes (0 shorts, 0 of 70,793 nets open) | sign-off drc and lvs, run 17 |
+| Line and branch coverage | at least 90% | 99.10% and 97.95% | sign-off coverage, run 17 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (1 proved equivalent), 17 of 20 (5 equivalent, 1 set aside) | sign-off mutants, run 17 |
+
+Cells at each stage of run 17, taps, decaps and fillers left out:
+
+| Stage | Cells |
+|---|---|
+| Synthesized | 60,576 (13,596 registers) |
+| Placed, scan stitched | 65,165 |
+| Clock tree built | 66,255 |
+| After the tree's repair | 67,642 |
+| After the repair on global routes | 69,480 |
+| Final, after the eco stage | 69,977 (4,130 of them hold cells) |
 
 ## Status
 
-The block is signed off. The whole `make signoff SIGNOFF_FLAGS="-j 8 --record"` on
-back-end run 12 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge) and wrote
-[runs/signoff.csv](runs/signoff.csv). In that target the cell mix check's spoiled case
-could not spoil the final layout (its script stopped at the hold cells on the scan
-path); the script was mended. A second whole `make signoff` on the code of commit
-614acdf then passed in every part: SIGNOFF PASS with 29 checks (record within 2% of
-the recorded figures), the own checks of the final layout and their spoiled cases,
-and the simulations on the RTL and the final netlist. `signoff/pending` is empty.
-Excerpts of the report are in [runs/third_pass.rst](runs/third_pass.rst).
+The block is signed off. The whole `make signoff` on back-end run 17 ended in SIGNOFF
+PASS (28 checks passed, the outline goal among them; frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge) and wrote [runs/signoff.csv](runs/signoff.csv).
+The own checks of the final layout with their spoiled cases and the simulations on the
+RTL and the final netlist passed in the same target. `signoff/pending` is empty.
 
-RTL freeze is declared at commit 20f7f48. Synthesis of that commit gives 60,308 cells,
-13,594 of them registers, and 36,140.2 um2 of cell area, which keeps the 307.4 x 219.5 um
-outline at 54% utilization when the floorplan starts. From that commit on, an RTL change
-needs a reason from a report, a review or a failing test.
+Since the first sign-off (run 12) the flow repairs hold at its causes: a census of the
+hold cells by path class showed two thirds of them on scan hops with 23 to 26 ps of
+slack before repair, added by a blanket 30 ps margin. The margins now follow the
+measured change from global routes to the extracted layout, and the eco stage repairs
+hold again on the extracted layout. Run 17 has 4,130 hold cells against 14,241 and
+69,977 logic cells against 80,063. See [runs/hold_repair.rst](runs/hold_repair.rst).
+
+RTL freeze was declared at commit 20f7f48. Three RTL changes followed, each for a failing
+test: the seven core_clk registers that axi_clk registers read now hold across the
+shared core/axi edges (a bound check in every testbench run, `make -f tools/sim.mk
+sim-edge`), a re-enabled camera's open frame now ends short instead of losing the bank's
+state, and the core_clk readers of the axi phase read a copy of the divider clocked at a
+leaf (design review C1 and C3, and the hold record). The outline is fixed in rows and
+sites at the freeze's size, so that the pins stay where their tables put them.
 
 Open items and weaknesses:
 
-- The phase at the root test mux has 0.19 ps of margin at SS. It rests on an ECO that
-  sizes the pll_a switch gate (ICGx1 LVT) and the root mux's NOR2 (SLVT) on the routed
-  layout, and any change to the switch's wires can move it by that much; the phase
-  check runs on every final layout. See [runs/third_pass.rst](runs/third_pass.rst).
-- Hold at FF has 1.3 ps of margin on one scan input path in shift and 4.5 ps on an
-  SRAM data input in the functional modes. The flow repairs hold to 30 ps on global
-  routes; the scan inputs whose functional-mode setup has less than 100 ps to give
-  get no extra port margin.
+- The phase at the root test mux has 0.19 ps of margin at FF (473.19 ps). It rests on
+  an ECO that sizes the pll_a switch gate (ICGx1 LVT) and the root mux's NOR2 (SLVT) on
+  the routed layout; the phase check runs on every final layout.
+- 1,636 of the 4,130 hold cells serve functional paths that only shift times, between
+  the receive, time base and axi trees and the core_clk tree, which scan_clk reaches 80
+  to 135 ps apart at FF. Aligning the trees in shift broke hold at the scan inputs (run
+  15) and was taken out; a shift-mode exception on the scan flops' D inputs was not taken.
 - The planned double-width rule of the clock trunk is not in the layout: the router
   writes such wires at least width without the extra spacing on this kit.
-- The layout has about 88,600 cells after the tree and hold repair (11,700 hold
-  buffers), against the plan's 50,000.
-- Mutants that survive: a parser end flag that needs a FIFO backlog at two given beats
-  of the embedded line, an unreset pointer synchronizer stage that only scan_clk edges
-  in test mode could show, the servo's camera register when a timestamp meets a re-arm
-  in one ts_clk cycle, the packer's clear writing ring word 0 before a frame opens, a
-  parity counter bit that needs 16,384 errors, and an AXI read register that is loaded
-  in idle cycles too, which looks equivalent at the ports.
+- The layout has about 70,000 logic cells against the plan's 50,000.
+- Mutants that survive sign-off's draw on the present RTL: the AXI read register loaded
+  in idle cycles (looks equivalent at the ports; its proof in `make mutant-proofs` gave
+  no answer within its budget) and the servo's schedule offset loaded while no setting is
+  valid (it reloads the last written offset, so it looks equivalent at the ports; not
+  proved). The parser end flag under a FIFO backlog, the unreset pointer synchronizer
+  stage in test mode and the parity counter's high bit have directed tests since run 17.
 - The south band east of the bank array is nearly empty after placement, where the
   plan put the row merger; the merger sits at the bank channel bottoms instead.
+- The parser keeps its own frame parity, which only a core reset clears: after software
+  clears `FRAME_CNT` following an odd number of frames, the next embedded line goes to
+  the store bank opposite to the one that the interface's parity rule gives. No run
+  covers it.
 
 ## Ingress FIFO depth
 
@@ -107,8 +129,8 @@ was cut or padded to reach a size. See [runs/fifo_depth.rst](runs/fifo_depth.rst
 
     .ci/run
 
-It installs the system packages it needs and runs `make ci`, which does the
-following:
+It installs the system packages it needs and runs `make -j 4 ci`, which does the
+following, the function checks beside the flow:
 
 - `signoff run signoff/capture_aligner.toml --only lock,design,bench,coverage,mutants`
 - synthesis, floorplan and placement with the checks that stop the flow on a
@@ -119,11 +141,11 @@ following:
 - the equivalence of the placed netlist with the RTL, in two chained proofs
 - `signoff run ... --early` on the placed DEF
 
-`make signoff` (outside CI, about an hour on 8 threads) runs the back end to GDS
+`make signoff` (outside CI, about 90 minutes on 8 threads) runs the back end to GDS
 (synthesis, floorplan, placement, clock tree, route, the ECO stage and the final
-database), the whole sign-off, the project's own checks of the final layout with their
-spoiled cases, and the switching, scan shift and four-state simulations on the RTL and
-the final netlist. `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews
+database), builds the hand-off views, runs the whole sign-off, the project's own checks
+of the final layout and of the views with their spoiled cases, and the shared-edge,
+switching, scan shift and four-state simulations on the RTL and the final netlist. `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews
 `runs/signoff.csv`.
 
 `make handoff` writes the views of the block for chip integration from the final layout
