@@ -20,8 +20,12 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "read from [file tail $::env(CHECK_SPEF)]"
 } elseif {$routed} {
+  # the extraction only fills the database, so the timer gets it back through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
+  set spef [file join [file dirname $::env(CHECK_OUT)] [file rootname [file tail $::env(CHECK_OUT)]].spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routed wires"
 } else {
   source [file join $kit_dir setRC.tcl]
