@@ -11,16 +11,18 @@ set switch_offset {1.0 0.0}
 set switch_gate_master ICGx2_ASAP7_75t_SL
 set pll_root_buffer BUFx16f_ASAP7_75t_SL
 
-# clock tree, lvt
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# clock tree, slvt
+# With the extracted wires, an lvt tree put core_clk's sinks 368 to 412 ps after the pll_a pin
+# at SS (run 17), against the specification's 350 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 55
 set clock_wire_layer M5
 set clock_trunk_layers M4:M7
 
 # the bank clock gates, sized for the SRAM clock pin of 25 fF
-set bank_gate_master ICGx8DC_ASAP7_75t_L
+set bank_gate_master ICGx8DC_ASAP7_75t_SL
 
 # ports without a buffer of their own: the clocks, which the tree drives or starts from
 set unbuffered_ports {pll_a pll_b scan_clk rx_clk ts_clk isp_clk axi_clk_out}

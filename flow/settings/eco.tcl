@@ -10,4 +10,5 @@ set eco_port_hold_margin 8
 set eco_masters {
   u_clock_reset.u_gate_a.u_icg   ICGx1_ASAP7_75t_L
   u_clock_reset.u_core_mux.u_ao  NOR2x1_ASAP7_75t_SL
+  clkbuf_0__014038_              BUFx24_ASAP7_75t_L
 }
