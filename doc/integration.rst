@@ -32,13 +32,67 @@ It forwards two clocks from leaves of its trees:
 
 Both stop low, after a full high phase, and restart with full phases.
 
+Forwarded clocks
+----------------
+
+Each forwarded clock leaves its port later than the clock that it follows
+reaches the block's registers, because it is taken from a leaf near the port
+and passes one more buffer. The port budgets count from the mean arrival at the
+registers, so this phase is what a neighbour adds to its own insertion from the
+pin. The table gives the rising edge on the final layout, back-end run 18,
+timed in OpenROAD with the constraints of each mode and the parasitics extracted
+from the routed wires. Each time is counted from the PLL pin that core_clk runs
+on (pll_a in mode A, pll_b in mode B), midway between the early and the late
+arrival, and the mean leaves out the macros, the clock gates and the divider.
+
+====  ======  ===========  ===========  ===========  ==========  ===============  ===============
+Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``  Phase of
+              registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
+              mean                                   mean
+====  ======  ===========  ===========  ===========  ==========  ===============  ===============
+A     SS      300.1 ps     366.8 ps     +66.7 ps     349.7 ps    412.7 ps         +63.0 ps
+A     TT      228.8 ps     280.3 ps     +51.5 ps     258.7 ps    303.5 ps         +44.9 ps
+A     FF      190.3 ps     233.3 ps     +43.0 ps     208.1 ps    242.4 ps         +34.3 ps
+B     SS      294.6 ps     361.3 ps     +66.7 ps     344.2 ps    407.2 ps         +63.0 ps
+B     TT      225.8 ps     277.3 ps     +51.5 ps     255.7 ps    300.5 ps         +44.9 ps
+B     FF      188.6 ps     231.6 ps     +43.0 ps     206.3 ps    240.7 ps         +34.3 ps
+====  ======  ===========  ===========  ===========  ==========  ===============  ===============
+
+The two modes share the tree below the root test mux, so the phases are equal in
+both. The early and the late arrivals at the ports lie within 9% of the figures
+in the table. At the ISP and the AXI4-Lite master the later edge adds to the
+setup margin of paths from the block and takes the same from their hold margin,
+and the other way round for paths into the block. The timing views count every
+arc from the PLL pin (see Timing views), so the top can time these paths in
+full.
+
+The falling edge is delayed more than the rising edge on the way to the ports,
+which stretches the high phase. On run 18 the shortest low phase at SS is
+449.6 ps of ``isp_clk`` in mode A (647.5 ps in mode B) and 932.6 ps of
+``axi_clk_out`` in mode A (1,332.6 ps in mode B). The neighbours' minimum pulse
+widths must allow it.
+
+In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
+every data port is timed against ``scan_clk``. The phase is taken against
+``scan_clk``'s mean arrival at all the block's registers, which is the
+reference of the shift budgets.
+
+======  ===============  ===========  ===========  ===============  ===============
+Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
+        registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
+======  ===============  ===========  ===========  ===============  ===============
+SS      273.8 ps         401.1 ps     +127.4 ps    321.4 ps         +47.7 ps
+TT      207.7 ps         306.4 ps     +98.7 ps     242.1 ps         +34.4 ps
+FF      172.0 ps         254.8 ps     +82.8 ps     198.4 ps         +26.5 ps
+======  ===============  ===========  ===========  ===============  ===============
+
 Pins and budgets
 ================
 
 The die is 311.688 x 223.830 um. Every signal pin is a rectangle 0.024 um wide
 that reaches 0.084 um into the die from its edge, on M4 on the west and east
-edges and on M5 on the north and south edges. The supply pins are not edge pins
-(see Placement and power).
+edges and on M5 on the north and south edges. The supply pins are straps rather
+than edge pins (see Placement and power).
 
 The pin tables in ``doc/pins`` hold one CSV file per edge (``west.csv``,
 ``east.csv``, ``north.csv``, ``south.csv``). Each row gives a port, its
@@ -46,10 +100,11 @@ direction, its layer, the offset of its centre from the south end of the die
 (west and east edges) or from its west end (north and south edges), and the
 pitch to the previous pin, in um. The receive controller and the ISP must place
 their pins to match these tables. ``make pin-tables`` wrote them with
-``scripts/pin_table.tcl`` from the final layout of back-end run 12. The pin
-check of ``make final-checks`` fails a layout in which a port is missing or not
-listed, or in which a pin has another edge, layer or direction than its row or
-lies more than 1 nm from its offset.
+``scripts/pin_table.tcl`` from the layout of back-end run 12. The pin check of
+``make final-checks`` fails a layout in which a port is missing or not listed,
+or in which a pin has another edge, layer or direction than its row or lies more
+than 1 nm from its offset. The pins have not moved since. On the final layout,
+back-end run 18, the pin check passes with all 492 signal ports on their rows.
 
 Each budget is the delay outside the block against the clock of the port, taken
 at the clock's mean arrival at the block's registers. Minimum delays are 0.
@@ -101,10 +156,6 @@ Ports                                                                       Budg
 ``isp_tready``                                                              input delay   379 ps    539 ps
 ``isp_tdata``, ``isp_tvalid``, ``isp_tlast``, ``isp_tuser``, ``isp_tdest``  output delay  426 ps    606 ps
 ==========================================================================  ============  ========  ========
-
-The ISP must accept a beat at every ``isp_clk`` edge at which ``isp_tvalid`` is
-high, and its skid buffer must hold at least 8 beats after it lowers
-``isp_tready``. The block sends at most 6.
 
 The edge carries 44 pins south of the bank array, starting at its south end,
 with ``isp_clk`` in the middle of the data. The pitch is 1.152 um, except that
@@ -159,16 +210,125 @@ Reset            Minimum low time                        Scope
 ===============  ======================================  =============================================
 
 All are active low and may be asserted at any time, alone or together. Each
-is released synchronously inside the block. In scan shift ``test_mode`` is 1
-and the three resets must be held high.
+is released synchronously inside the block. No port accepts a transfer while
+the logic behind it is in reset. In scan shift ``test_mode`` is 1 and the three
+resets must be held high.
+
+``rst_n``
+  The assertion is synchronized into the pll_a and pll_b domains. Each side of
+  the clock switch then turns its gate off at a core_clk edge after which the
+  divider is low, so ``isp_clk`` and ``axi_clk_out`` stop low after a full high
+  phase, and a switch in progress is abandoned. Once both gates are off, the
+  core and axi reset is asserted and clears the mode bit (mode A) with the
+  clocks stopped. ``cam_tready``, ``isp_tvalid``, the AXI4-Lite ready and valid
+  outputs and ``axi_irq`` are low, and ``fsync`` is not affected. On release the
+  pll_a gate turns on, both clocks restart with full phases in mode A, and the
+  core and axi reset synchronizers release 4 core_clk cycles later. The
+  AXI4-Lite slave accepts an access at the eighth rising edge of
+  ``axi_clk_out`` at the latest, the register file sends the servo and trigger
+  settings to the ts side again at their reset values, the FIFOs flush, and
+  ``isp_tvalid`` stays low until software sets ``CTRL.run``. The sequence needs
+  about 10 pll_b cycles, and the minimum length holds only with both PLL clocks
+  running.
+
+``rx_rst_n``
+  ``cam_tready`` falls, and each FIFO clears both sides, the core side through a
+  synchronizer. Each camera's line in progress is dropped and its open frame
+  ends short, so the rows still to be sent carry the stored lines and blank
+  lines after them. On release ``cam_tready`` rises once both sides of a FIFO
+  are out of reset, and each camera waits for its next start of frame. The
+  AXI4-Lite slave, the egress and ``fsync`` are not reset.
+
+``ts_rst_n``
+  ``fsync`` goes low, and the schedule, the servo and the trigger generators
+  are cleared, with the servo disarmed. The register file sees the reset
+  through a synchronizer, clears ``TRIM``, ``SERVO_ERR`` and the armed bit, and
+  sets the ``ts_lost`` interrupt bit. A timestamp in flight is dropped. On
+  release the register file sends all settings again, and ``fsync`` stays low
+  until software arms the servo with a future start time. The AXI4-Lite slave,
+  the ingress and the egress are not reset.
 
 Placement and power
 ===================
 
-The core is 307.4 x 219.5 um inside the die. Signals use M1 to M7. M8 and M9
-carry power, and the supply pins (VDD, VSS) are on M9. The block holds its own
-static IR drop to 3% per rail from those pins. The chip's drop up to the pins
-adds to it.
+The core is 307.4 x 219.5 um inside the die. Signals use M1 to M7, and M8 and
+M9 carry power only. The supply pins are the main straps of the grid. Every M9
+strap runs the full height of the die and is a pin over its whole length, and
+every M8 strap runs its full width and is a pin at its ends on the west and east
+edges. The abstract gives the straps of both layers as pins. The table is read
+from the final DEF of back-end run 18, with centres measured from the west end
+(M9) or the south end (M8) of the die.
+
+=====  =====  ======  ===========  ========  ========  ====================
+Net    Layer  Straps  Direction    Width     Pitch     Centres
+=====  =====  ======  ===========  ========  ========  ====================
+VDD    M9     7       north-south  1.600 um  43.2 um   15.56 to 274.76 um
+VDD    M8     5       east-west    1.600 um  43.2 um   15.56 to 188.36 um
+VSS    M9     7       north-south  1.600 um  43.2 um   12.96 to 272.16 um
+VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
+=====  =====  ======  ===========  ========  ========  ====================
+
+The specification allows a static IR drop of 3% per rail. The drops of the
+chip's grid and of the block's grid add, so the limit is shared between the two
+levels. The block's share is its drop from its supply pins to its cells. On
+back-end run 17 sign-off measured it with ideal supplies at the M9 pin shapes,
+at TT with the activity of ``workload_a`` (46.42 mW).
+
+=====  ===============  ================  ================================
+Rail   Block's drop     Left to the chip  Worst point (a core_clk buffer)
+=====  ===============  ================  ================================
+VDD    2.51% (17.6 mV)  0.49% (3.4 mV)    87.97, 112.05 um
+VSS    2.66% (18.6 mV)  0.34% (2.4 mV)    87.97, 112.32 um
+=====  ===============  ================  ================================
+
+The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
+figures of the third column from its supply to the block's pins, at this power.
+The drop is an estimate, because each macro's power is its Liberty power plus
+the specification's 3.0 mW per line bank and 1.0 mW per store bank.
+
+Neighbours
+==========
+
+Each neighbour's budgets are given under Pins and budgets, and its pin order in
+the pin tables. The list below adds what the block expects of each beyond them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Neighbour
+     - Clock and reset
+     - Expected of it
+   * - Receive controller, west
+     - Drives ``rx_clk`` and ``rx_rst_n``
+     - Holds each camera's beat while ``cam_tready[c]`` is low, as AXI4-Stream
+       requires. Places its pins by ``west.csv``.
+   * - ISP, east
+     - Clocked by ``isp_clk``
+     - Takes a beat at every rising edge of ``isp_clk`` at which ``isp_tvalid``
+       is high, whatever ``isp_tready`` is. Its skid buffer takes at least 8
+       beats at and after the first edge at which ``isp_tready`` is low, of
+       which the block sends at most 6. Expects ``isp_clk`` to stop at a mode
+       switch and while ``rst_n`` is low. Places its pins by ``east.csv``.
+   * - AXI4-Lite master, north
+     - Clocked by ``axi_clk_out``
+     - Expects ``axi_clk_out`` to stop at a mode switch and while ``rst_n`` is
+       low. After ``rst_n`` its first access is accepted at the eighth rising
+       edge of ``axi_clk_out`` at the latest, and an earlier one waits. Takes
+       ``axi_irq`` as a level.
+   * - Time base, north
+     - Drives ``ts_clk`` and ``ts_rst_n``
+     - Gives ``ts_time`` in ns on ``ts_clk``, free running. A step forward by a
+       frame period or more disarms the servo, and software must arm it again.
+   * - PLL, southwest
+     - Drives ``pll_a`` and ``pll_b``
+     - Keeps both clocks running in every functional mode and while ``rst_n``
+       is low, since the switch and the reset sequence run on both.
+   * - Test controller, southwest
+     - Drives ``scan_clk`` in shift
+     - Holds ``test_mode`` and ``scan_en`` at 0 in the functional modes. In
+       shift sets both to 1, holds ``rst_n``, ``rx_rst_n`` and ``ts_rst_n``
+       high, and shifts 16 chains from ``scan_in`` to ``scan_out``.
 
 Hand-off
 ========
@@ -218,8 +378,9 @@ The top must handle three cases itself:
   is every second edge. Paths between them and the AXI4-Lite master take the
   axi_clk period.
 * In modes A and B the views have no arc to ``axi_clk_out``. Its latency from the
-  PLL pin is in the block's own timing that the view check writes (the lines that
-  begin with ``forwarded`` in ``build/flow/handoff_work/checks/figures.*.txt``).
+  PLL pin is given under Forwarded clocks, and the view check writes the layout
+  tool's own figure (the lines that begin with ``forwarded`` in
+  ``build/flow/handoff_work/checks/figures.*.txt``).
 * The views hold the recovery checks of ``rst_n``, ``rx_rst_n`` and ``ts_rst_n``,
   but not their bound of one pll_a period, which the top must keep.
 

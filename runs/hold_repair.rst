@@ -118,6 +118,9 @@ Setup WNS, func_a, SS (ps)                +31.3            +25.0            +24.
 Root phase at SS (ps)                     473.19           473.19           473.29
 ========================================  ===============  ===============  ===============
 
+Run 18, which builds the clock tree from slvt buffers (*Clock insertion with the
+extracted wires*), has 3,176 hold cells among 69,001 logic cells by the same census.
+
 Power, hold and setup are sign-off's: the whole ``make signoff`` for runs 12 and 17, and
 ``signoff run ... --only timing,power`` for run 13. The root phase is the project's
 phase check (``make final-checks``). Run 13 has the RTL of the freeze; run 17 has the RTL
