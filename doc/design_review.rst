@@ -16,10 +16,11 @@ store write rate and the switch time close as planned.
 Each finding names the testbench run or flow run that covers it. The testbench
 runs are those of the *Capture aligner specification*, section Verification.
 The result column gives the outcome of the covering run: the testbench runs
-under the whole sign-off on back-end run 12 (commit 38c2e77), the switching, scan
+under the whole sign-off on back-end run 18 (commit 8d443c1), the switching, scan
 and reset simulations on the RTL and the final netlist of that layout, and the own
 checks on it. The run records *First full pass to a routed database*, *Second
-back-end pass* and *Third back-end pass* give the history.
+back-end pass*, *Third back-end pass*, *Hold repair at its causes* and *Clock
+insertion with the extracted wires* give the history.
 
 Findings on the plan
 ====================
@@ -45,7 +46,7 @@ Findings on the plan
      - high
      - The gate, the OR and the root test mux use LVT cells sized so that their rise and fall delays cancel, and the phase is measured at the root test mux output. A phase below 473 ps is a listed miss with its figure.
      - Switching testbench on the RTL and the final netlist, and the phase script on the final timing at every corner
-     - Passes with 0.19 ps of margin: the phase script gives 473.19 ps from pll_a at SS, 473.35 at TT and 473.41 at FF on the final layout, after the NOR3's pin order, SLVT pll root buffers and an ECO on the switch gate and root mux (458.25 ps on the first routed layout); the zero-delay switching simulation gives 473.5 ps
+     - Misses by 0.04 ps at FF: with the extracted wires the phase script gives 473.12 ps from pll_a at SS, 473.06 at TT and 472.96 at FF on back-end run 18, after the NOR3's pin order, SLVT pll root buffers and an ECO on the switch gate, root mux and tree root buffer (458.25 ps on the first routed layout). Listed in ``signoff/pending``. The zero-delay switching simulation gives 473.5 ps
    * - 3
      - A camera that loses one TUSER merges two frames. Its frame never ends, row 0 of the next frame is never released, the other seven packers stall at line 3, and their ``cam_tready`` stay low for about a frame, or the block deadlocks.
      - high
