@@ -271,14 +271,14 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On
-back-end run 17 sign-off measured it with ideal supplies at the M9 pin shapes,
-at TT with the activity of ``workload_a`` (46.42 mW).
+back-end run 18 sign-off measured it with ideal supplies at the M9 pin shapes,
+at TT with the activity of ``workload_a`` (46.50 mW).
 
 =====  ===============  ================  ================================
 Rail   Block's drop     Left to the chip  Worst point (a core_clk buffer)
 =====  ===============  ================  ================================
-VDD    2.51% (17.6 mV)  0.49% (3.4 mV)    87.97, 112.05 um
-VSS    2.66% (18.6 mV)  0.34% (2.4 mV)    87.97, 112.32 um
+VDD    2.56% (18.0 mV)  0.44% (3.1 mV)    88.18, 110.97 um
+VSS    2.68% (18.7 mV)  0.32% (2.3 mV)    88.18, 111.24 um
 =====  ===============  ================  ================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
