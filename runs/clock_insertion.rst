@@ -41,10 +41,10 @@ and slvt cells are 2.2% of the logic cells.
 =====================================  ===============  ===============
 Figure (with the wires)                Run 17           Run 18
 =====================================  ===============  ===============
-core_clk insertion at SS               367.6 to 411.7   277.3 to 316.5
-core_clk insertion at TT               not measured     212.5 to 247.9
-core_clk insertion at FF               not measured     177.8 to 211.7
-axi_clk insertion at SS                390.0 to 405.7   341.1 to 352.7
+core_clk insertion at SS               367.6 to 411.7   281.8 to 321.0
+core_clk insertion at TT               not measured     215.1 to 250.5
+core_clk insertion at FF               not measured     179.0 to 212.9
+axi_clk insertion at SS                390.0 to 405.7   340.6 to 352.1
 core_clk skew at SS                    44.1             39.1
 Root phase at SS, TT, FF               473.10, -, -     473.12, 473.06, 472.96
 =====================================  ===============  ===============

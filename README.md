@@ -39,8 +39,8 @@ ran on the same layout. Figures that rest on the SRAMs' typical-only view are es
 | Setup, every mode and corner | met | +104.2 ps worst (func_a, SS) | sign-off slack, run 18 |
 | Hold, every mode and corner | met | +8.7 ps worst (shift, FF, `isp_tready` to the burst scheduler) | sign-off slack, run 18 |
 | Slew and capacitance | Liberty's limits | met, the scan enable's tree included | sign-off electrical, run 18 |
-| core_clk insertion from pll_a | at most 350 ps | 316.5 ps at SS, 247.9 at TT, 211.7 at FF | `make final-checks`, run 18 |
-| axi_clk insertion | at most 420 ps | 352.7 ps at SS | same |
+| core_clk insertion from pll_a | at most 350 ps | 321.0 ps at SS, 250.5 at TT, 212.9 at FF | `make final-checks`, run 18 |
+| axi_clk insertion | at most 420 ps | 352.1 ps at SS | same |
 | Clock skew per domain | at most 80 ps | core_clk 39.1 ps, axi_clk 11.5 ps at SS | same |
 | core_clk phase at the root test mux | at least 473 ps | **missed at FF**: 473.12 ps from pll_a at SS, 473.06 at TT, 472.96 at FF; 473.5 ps in the switching simulation | `make final-checks`, run 18; switching simulation on the RTL and the final netlist |
 | Clock switch completion | within 16 pll_b cycles | 9.79 cycles (140 switches on the RTL, 100 on the final netlist) | switching simulation, run 18 |
