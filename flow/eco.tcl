@@ -31,7 +31,6 @@ proc net_pins {block} {
 # placed and the nets that they split routed again.
 extract_for_timing $extraction_rules
 report_scenes routed
-set nets_before [net_pins $block]
 remove_fillers
 set kept {}
 foreach inst [$block getInsts] {
@@ -41,23 +40,12 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
-puts "eco: [hold_input_ports $eco_port_hold_margin $port_hold_rounds {}] port hold cells"
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-set rerouted {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set rerouted $name [$block findNet $name]
-  }
-}
-puts "eco: [dict size $rerouted] nets changed by the hold repair"
 
 # master swaps on the routed layout
-# A master of another size must be no wider and keep the row height, so that the cell stays
-# legal where it stands; the wires of its nets are then routed again.
+# They come ahead of the hold repair, which then times the new masters. A master of the same
+# footprint keeps its place and its wires. One of another width or with other pin shapes is
+# placed again with the hold cells, and the wires of its nets are routed again.
+set swapped_nets {}
 foreach {name master_name} $eco_masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -73,22 +61,56 @@ foreach {name master_name} $eco_masters {
       error "eco: $master_name has no pin [$mterm getName]"
     }
   }
-  if {[$new getHeight] != [$old getHeight] || [$new getWidth] > [$old getWidth]} {
-    error "eco: $master_name does not fit where $name stands"
+  if {[$new getHeight] != [$old getHeight]} {
+    error "eco: $master_name is not one row high"
   }
   set resized [expr {[$new getWidth] != [$old getWidth]}]
-  $inst swapMaster $new
-  if {$resized} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set rerouted [$net getName] $net
+  foreach mterm [$old getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set old_box [$mterm getBBox]
+      set new_box [[$new findMTerm [$mterm getName]] getBBox]
+      foreach side {xMin yMin xMax yMax} {
+        if {[$old_box $side] != [$new_box $side]} {
+          set resized 1
+        }
       }
     }
   }
-  puts "eco: $name [$old getName] -> $master_name[expr {$resized ? ", its nets routed again" : ""}]"
+  set kept_untouched [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $new
+  $inst setDoNotTouch $kept_untouched
+  if {$resized} {
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set swapped_nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: $name [$old getName] -> $master_name[expr {$resized ? ", placed and routed again" : ""}]"
 }
-puts "eco: [expr {[llength $eco_masters] / 2}] masters swapped, [dict size $rerouted] nets to route again"
+
+set nets_before [net_pins $block]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+puts "eco: [hold_input_ports $eco_port_hold_margin $port_hold_rounds {}] port hold cells"
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+set rerouted {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set rerouted $name [$block findNet $name]
+  }
+}
+puts "eco: [dict size $rerouted] nets changed by the hold repair"
+
+dict for {name net} $swapped_nets {
+  dict set rerouted $name $net
+}
+puts "eco: [dict size $rerouted] nets to route again"
 
 dict for {name net} $rerouted {
   set wire [$net getWire]

@@ -4,11 +4,15 @@
 set eco_hold_margin 8
 set eco_port_hold_margin 8
 
-# Masters swapped on the routed layout, instance and master. The pll_a switch gate and the root
-# mux's output stage are sized to centre the phase at the root test mux on the routed wires
-# (phase record, routed layout).
+# Masters swapped on the routed layout, instance and master. The five cells on the pll_a path
+# to the root test mux are chosen so that the phase there stays within 0.5 ps of half the
+# period at SS, TT and FF, in both the early and the late arrivals, on the routed wires. The
+# root mux's small load keeps the spread between early and late low (phase record, routed
+# layout).
 set eco_masters {
-  u_clock_reset.u_gate_a.u_icg   ICGx1_ASAP7_75t_L
-  u_clock_reset.u_core_mux.u_ao  NOR2x1_ASAP7_75t_SL
-  clkbuf_0__014038_              BUFx24_ASAP7_75t_L
+  clkbuf_0_pll_a                  BUFx16f_ASAP7_75t_L
+  u_clock_reset.u_gate_a.u_icg    ICGx1_ASAP7_75t_L
+  u_clock_reset.u_switch_or.u_or  NOR3x1_ASAP7_75t_R
+  u_clock_reset.u_core_mux.u_ao   NOR2xp67_ASAP7_75t_L
+  clkbuf_0__014038_               BUFx10_ASAP7_75t_R
 }
