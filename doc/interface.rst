@@ -331,13 +331,25 @@ Embedded store window
 
 A read in the window returns half of a stored 64-bit word. Address bit 11
 selects the bank, bits 10:3 the word 32c + k (word k of camera c's embedded
-line), and bit 2 the half (0 for bits 31:0, 1 for bits 63:32). Bank p holds
-the embedded lines of the frames whose ``FRAME_CNT[c]``, after its increment at
-that frame's start, has parity p. When a camera's 32 words are all written,
-``STORE_STATUS`` bit c is set to p and the ``store_done`` bit is set. The next
-frame writes the other bank, so software has one frame time to read the bank
-that ``STORE_STATUS`` names. A read waits at most 9 core_clk cycles for a
-cycle without a store write. The store is not cleared by reset.
+line), and bit 2 the half (0 for bits 31:0, 1 for bits 63:32). A read waits
+at most 9 core_clk cycles for a cycle without a store write. The store is not
+cleared by reset.
+
+Each camera's embedded lines alternate between the two banks frame by frame.
+The camera's bank select is cleared by a core reset and toggles at each start
+of frame that ``FRAME_CNT[c]`` counts, and the frame's embedded line goes to the
+bank selected after the toggle. The first frame after a core reset therefore
+writes bank 1, the second bank 0, and so on. A write to ``FRAME_CNT[c]``, an rx
+reset and a change of ``CTRL.cam_en[c]`` leave the bank select as it is. When a
+camera's 32 words are all written, ``STORE_STATUS`` bit c is set to the bank
+that was written and the ``store_done`` bit is set. The next frame writes the
+other bank, so software has one frame time to read the bank that
+``STORE_STATUS`` names.
+
+An embedded line that an rx reset or a disable of the camera cuts short keeps
+the words already written in its bank, and changes neither ``STORE_STATUS`` bit
+c nor ``store_done``. The frame after it writes the bank that ``STORE_STATUS``
+names.
 
 Genlock and FSYNC
 =================
@@ -488,6 +500,8 @@ Concurrent requests
      - Camera c's open frame ends short at the re-enable, as at ``rx_rst_n``. Its rows in that output frame carry the lines already stored and blank lines after them, with every row's beat count and ``isp_tdest`` order as usual and no timeout. The line bank keeps the frame until the merger releases it at the end of the output frame. The parser and packer are cleared at once and wait for a start of frame, and a frame that starts before the release waits in the packer and goes out in a later output frame.
    * - A servo update of camera c in the ts_clk cycle of its trigger
      - Order free. T_c advances with the old or the new trim.
+   * - A timestamp of camera c reaches the servo while a write of ``SCHED_OFFSET[c]`` is on its way to the ts side
+     - Order free. The update uses the old or the new offset. A timestamp that reaches the servo 20 ts_clk cycles or more after the write's response uses the new offset.
    * - A timestamp of camera c reaches the servo in the ts_clk cycle in which an arm is accepted
      - If the servo was armed, the error is taken against S, ``SCHED_OFFSET[c]`` and ``PERIOD_NS`` as they were before the arm. The update is then applied after the arm has cleared the integrators and trims, as camera c's first update of the new arming, and ``SERVO_ERR[c]`` and ``TRIM[c]`` show it. If the servo was disarmed, the timestamp is ignored. A timestamp that reaches the servo in an earlier cycle is cleared by the arm, also while its update is in progress, and one in a later cycle is taken against the new schedule.
    * - A read of ``TRIM[c]``, ``SERVO_ERR[c]`` or ``STATUS.armed`` after ``rst_n`` alone, before the ts side reports again

@@ -230,9 +230,11 @@ bank at a time.
 Store slots
 -----------
 
-Store bank p holds words 0 to 31 of the embedded line of each frame whose
-``FRAME_CNT[c]``, counted with that frame, has parity p. Camera c's word k is at
-address 32c + k. Each camera
+Each parser keeps its own frame parity, which a core reset clears and each
+start of frame that it takes toggles. Store bank p holds words 0 to 31 of the
+embedded line of each frame that leaves the parity at p. The parity is separate
+from ``FRAME_CNT[c]``, so a write to that counter does not move a camera's bank.
+Camera c's word k is at address 32c + k. Each camera
 has a two-word buffer, and a round-robin port writes one word a cycle. At the
 sensor rate a camera completes a 64-bit word every 27 cycles (2.67 beats), so
 the port is busy less than a third of the time, and a camera whose buffer is
@@ -588,22 +590,30 @@ Run                             What it exercises
                                 beyond it (the stall stated above), and delay 2 with a camera offset near the
                                 window.
 ``frame_errors``                Dropped TUSER, short and long lines, short and long frames, TUSER in mid-line.
+                                Then ``store_backlog``: camera 5 pads a short line while its next frame waits
+                                in the FIFO, so the embedded line's beats 1 and 2 come in consecutive cycles.
 ``enables``                     Reset with a camera disabled, then enabled in mid-traffic. A disabled camera
                                 that streams keeps ``cam_tready`` high and leaves nothing stale. A camera
                                 disabled and enabled again while the merger sends its stored lines, with its
-                                next frame at once.
+                                next frame at once, and with its frame still open, which then ends short.
+                                Then ``enable_in_row``: camera 0 disabled and enabled again early in the last
+                                row of an output frame, which still goes out whole with no row timeout.
 ``reset_each``                  Each reset alone in mid-traffic, then timestamps, trims, FSYNC, and the first
                                 AXI access and first beat after each reset.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
                                 including during a transfer between clocks.
 ``reset_mode_b``                A reset in mode B, a mode switch requested during a switch, a reset during a
-                                switch.
+                                switch. Then ``test_mode_fifo``: a core reset that ends in test mode with a
+                                camera's FIFO pointers at 5, under ``scan_clk`` edges.
 ``servo``                       Servo and FSYNC against the model over many frames with a short period, the
                                 fractional schedule, an arm with a past start, and ``ts_rst_n`` late in
                                 operation. A re-arm moved against a camera timestamp by one axi_clk cycle a
                                 step, so that some steps bring both into one ts_clk cycle.
 ``store_parity``                Embedded store read over AXI4-Lite, counters, interrupts, and parity errors
-                                injected through the SRAM model.
+                                injected through the SRAM model. Then ``parity_count``: 16,640 parity errors
+                                on camera 2, past bit 14 of its counter. Then ``store_count_clear``:
+                                ``FRAME_CNT[3]`` cleared, and later an rx reset, at an odd frame parity, each
+                                with the next embedded line read from the bank of the parity.
 ``lost_frame``                  Camera 0 loses one start of frame, a camera that stops, and a frame height that
                                 is not a multiple of 16 with a lagging camera.
 ==============================  ===============================================================================

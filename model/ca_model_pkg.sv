@@ -74,6 +74,7 @@ package ca_model_pkg;
     bit [15:0] frame_count;
     bit [63:0] last_timestamp;
     bit [63:0] store [2][EMBEDDED_WORDS];
+    bit frame_parity;
     bit store_bank;
     bit [6:0] irq_events;
     timestamp_event_t timestamp_events [$];
@@ -99,6 +100,7 @@ package ca_model_pkg;
       height_errors = '0;
       frame_count = '0;
       last_timestamp = '0;
+      frame_parity = 0;
       store_bank = 0;
       irq_events = '0;
       timestamp_events.delete();
@@ -135,8 +137,10 @@ package ca_model_pkg;
       pending_count = 0;
     endfunction
 
+    // the store bank follows the parser's own parity, which a FRAME_CNT write leaves as it is
     function void start_frame();
       frame_count = frame_count + 16'd1;
+      frame_parity = !frame_parity;
       serial++;
       current = new(serial);
       frames.push_back(current);
@@ -151,9 +155,9 @@ package ca_model_pkg;
     function void finish_embedded();
       if (beat_count < EMBEDDED_BEATS) count_len_error();
       for (int k = 0; k < EMBEDDED_WORDS; k++) begin
-        store[frame_count[0]][k] = embedded_bits[64*k +: 64];
+        store[frame_parity][k] = embedded_bits[64*k +: 64];
       end
-      store_bank = frame_count[0];
+      store_bank = frame_parity;
       irq_events[IRQ_STORE_DONE] = 1;
     endfunction
 

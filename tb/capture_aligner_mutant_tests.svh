@@ -4,7 +4,8 @@
     return name == "store_backlog" ||
            name == "parity_count" ||
            name == "enable_in_row" ||
-           name == "test_mode_fifo";
+           name == "test_mode_fifo" ||
+           name == "store_count_clear";
   endfunction
 
   // all resets, models included
@@ -247,12 +248,80 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // FRAME_CNT[3] is cleared while camera 3's frame parity is odd, so the counter's parity and the
+  // parity differ for the next frame. Its embedded line must go to the bank of the parity, and the
+  // line before it must stay whole in the other bank. An rx reset at an odd parity follows.
+  task automatic store_one_frame(input int c, input string what);
+    int frames_before = frames_out();
+    frame_spec spec = queue_frame(c, $realtime + 300, 0, 1, ts_now + 64'(c));
+    spec.embedded_beats = EMBEDDED_BEATS;
+    wait_sources_idle(20000, what);
+    wait_frames_out(frames_before + 1, 20000, what);
+  endtask
+
+  task automatic test_store_count_clear();
+    string what = "store_count_clear";
+    localparam int CAMERA = 3;
+    parser_model parser = egress.parsers[CAMERA];
+    bit other;
+    bit [31:0] low;
+    bit [31:0] high;
+    run_limit = $realtime + 100000;
+    axi_random = 0;
+    set_frame_height(1);
+    set_line_delay(16'h0000);
+    set_ctrl(1, 0, 8'(1 << CAMERA));
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+
+    // one or two frames, to leave the parity odd
+    repeat (parser.frame_parity ? 2 : 1) store_one_frame(CAMERA, what);
+    bench_call(CMD_STORE, {what, " before the clear"}, CAMERA);
+
+    write_reg(frame_cnt_reg(CAMERA), 32'h0);
+    parser.frame_count = '0;
+    bench_call(CMD_COUNTERS, {what, " after the clear"});
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+
+    // next frame with its embedded line
+    store_one_frame(CAMERA, what);
+    check_drained(what);
+    if (parser.frame_count[0] == parser.frame_parity)
+      fail($sformatf("%s: FRAME_CNT[%0d] and the frame parity agree, so the case is not reached", what, CAMERA));
+    bench_call(CMD_STORE_BANKS, what);
+    bench_call(CMD_STORE, what, CAMERA);
+    bench_call(CMD_IRQ, what);
+    bench_call(CMD_COUNTERS, what);
+
+    // the line before the clear, in the other bank
+    other = !parser.store_bank;
+    for (int k = 0; k < EMBEDDED_WORDS; k++) begin
+      bit [12:0] address = REG_STORE | {1'b0, other, 8'(32 * CAMERA + k), 3'b000};
+      read_reg(address, low);
+      read_reg(address | 13'h4, high);
+      if ({high, low} != parser.store[other][k])
+        fail($sformatf("%s: store bank %0d camera %0d word %0d reads %016h, expected %016h", what, other, CAMERA, k, {high, low}, parser.store[other][k]));
+    end
+
+    // rx reset between two frames
+    store_one_frame(CAMERA, what);
+    bench_call(CMD_RX_RESET, {what, " rx reset"});
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    store_one_frame(CAMERA, what);
+    check_drained(what);
+    bench_call(CMD_STORE_BANKS, {what, " after the rx reset"});
+    bench_call(CMD_STORE, {what, " after the rx reset"}, CAMERA);
+    bench_call(CMD_IRQ, {what, " after the rx reset"});
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   task automatic run_directed(input string name);
     case (name)
       "store_backlog": test_store_backlog();
       "parity_count": test_parity_count();
       "enable_in_row": test_enable_in_row();
       "test_mode_fifo": test_fifo_in_test_mode();
+      "store_count_clear": test_store_count_clear();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -261,7 +330,10 @@
   task automatic run_follow_ups();
     case (test_name)
       "frame_errors": run_directed("store_backlog");
-      "store_parity": run_directed("parity_count");
+      "store_parity": begin
+        run_directed("parity_count");
+        run_directed("store_count_clear");
+      end
       "enables": run_directed("enable_in_row");
       "reset_mode_b": run_directed("test_mode_fifo");
       default: ;

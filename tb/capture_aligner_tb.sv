@@ -835,7 +835,7 @@ module capture_aligner_tb;
     while ($realtime < stop_at) begin
       int c = reads % NUM_CAMERAS;
       int k = (reads / NUM_CAMERAS) % EMBEDDED_WORDS;
-      bit bank = !egress.parsers[c].frame_count[0];
+      bit bank = !egress.parsers[c].frame_parity;
       bit [63:0] expected = egress.parsers[c].store[bank][k];
       bit high = reads[8];
       read_reg(REG_STORE | {1'b0, bank, 8'(32 * c + k), high, 2'b00}, data);
