@@ -39,8 +39,8 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout, back-end run 18,
-timed in OpenROAD with the constraints of each mode and the parasitics extracted
+pin. The table gives the rising edge on the final layout, back-end run 19,
+measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
 on (pll_a in mode A, pll_b in mode B), midway between the early and the late
 arrival, and the mean leaves out the macros, the clock gates and the divider.
@@ -50,12 +50,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      300.1 ps     366.8 ps     +66.7 ps     349.7 ps    412.7 ps         +63.0 ps
-A     TT      228.8 ps     280.3 ps     +51.5 ps     258.7 ps    303.5 ps         +44.9 ps
-A     FF      190.3 ps     233.3 ps     +43.0 ps     208.1 ps    242.4 ps         +34.3 ps
-B     SS      294.6 ps     361.3 ps     +66.7 ps     344.2 ps    407.2 ps         +63.0 ps
-B     TT      225.8 ps     277.3 ps     +51.5 ps     255.7 ps    300.5 ps         +44.9 ps
-B     FF      188.6 ps     231.6 ps     +43.0 ps     206.3 ps    240.7 ps         +34.3 ps
+A     SS      323.4 ps     390.1 ps     +66.7 ps     360.6 ps    423.6 ps         +63.0 ps
+A     TT      240.8 ps     292.3 ps     +51.5 ps     264.4 ps    309.3 ps         +44.9 ps
+A     FF      196.2 ps     239.2 ps     +43.0 ps     210.9 ps    245.2 ps         +34.3 ps
+B     SS      314.3 ps     381.0 ps     +66.7 ps     351.5 ps    414.5 ps         +63.0 ps
+B     TT      235.7 ps     287.2 ps     +51.5 ps     259.3 ps    304.2 ps         +44.9 ps
+B     FF      193.4 ps     236.4 ps     +43.0 ps     208.1 ps    242.4 ps         +34.3 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -67,8 +67,8 @@ arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On run 18 the shortest low phase at SS is
-449.6 ps of ``isp_clk`` in mode A (647.5 ps in mode B) and 932.6 ps of
+which stretches the high phase. On run 19 the shortest low phase at SS is
+450.7 ps of ``isp_clk`` in mode A (649.0 ps in mode B) and 932.6 ps of
 ``axi_clk_out`` in mode A (1,332.6 ps in mode B). The neighbours' minimum pulse
 widths must allow it.
 
@@ -81,9 +81,9 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      273.8 ps         401.1 ps     +127.4 ps    321.4 ps         +47.7 ps
-TT      207.7 ps         306.4 ps     +98.7 ps     242.1 ps         +34.4 ps
-FF      172.0 ps         254.8 ps     +82.8 ps     198.4 ps         +26.5 ps
+SS      279.3 ps         414.7 ps     +135.3 ps    320.7 ps         +41.4 ps
+TT      210.1 ps         312.5 ps     +102.4 ps    241.6 ps         +31.5 ps
+FF      172.8 ps         257.2 ps     +84.3 ps     198.1 ps         +25.3 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
 Pins and budgets
@@ -104,7 +104,7 @@ their pins to match these tables. ``make pin-tables`` wrote them with
 ``make final-checks`` fails a layout in which a port is missing or not listed,
 or in which a pin has another edge, layer or direction than its row or lies more
 than 1 nm from its offset. The pins have not moved since. On the final layout,
-back-end run 18, the pin check passes with all 492 signal ports on their rows.
+back-end run 19, the pin check passes with all 492 signal ports on their rows.
 
 Each budget is the delay outside the block against the clock of the port, taken
 at the clock's mean arrival at the block's registers. Minimum delays are 0.

@@ -50,7 +50,7 @@ define case_verdict
 	@echo "the check failed the spoiled design, as it must"
 endef
 
-.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check pin-tables
+.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check pin-tables forwarded-clocks
 .PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case pin-case
 
 FINAL_CHECK_LOGS := $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log) $(CHECK_RUNS:%=$(CHECKS)/root_phase.%.log) \
@@ -95,6 +95,30 @@ pin-tables: $(FINAL_DEF) scripts/pin_table.tcl
 	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(FINAL_DEF) CHECK_PIN_TABLES=$(PIN_TABLES) \
 	  $(call viewer_command,scripts/pin_table.tcl) > $(CHECKS)/pin_table.log 2>&1 || { tail -5 $(CHECKS)/pin_table.log; exit 1; }
 	@grep -E '^$(PIN_TABLES)/' $(CHECKS)/pin_table.log
+
+# forwarded clocks at their ports against the registers' mean arrival, every mode and corner,
+# for the integration notes
+FORWARDED_RUNS := $(foreach mode,func_a func_b shift,$(foreach corner,$(CHECK_CORNERS),$(mode).$(corner)))
+
+forwarded-clocks: $(CHECKS)/forwarded.txt
+	@cat $<
+
+$(CHECKS)/forwarded.txt: $(FORWARDED_RUNS:%=$(CHECKS)/forwarded.%.log)
+	@grep -h -E '^(registers|source|root|port) ' $^ > $@
+
+$(CHECKS)/forwarded.spef: $(FINAL_DEF) scripts/extract_spef.tcl scripts/layout_read.tcl
+	@mkdir -p $(@D)
+	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=TT CHECK_SPEF=$@.run \
+	  $(call viewer_command,scripts/extract_spef.tcl) > $(CHECKS)/forwarded_spef.log 2>&1 \
+	  || { tail -5 $(CHECKS)/forwarded_spef.log; exit 1; }
+	@mv $@.run $@
+
+$(CHECKS)/forwarded.%.log: $(CHECKS)/forwarded.spef scripts/forwarded_clocks.tcl $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$< CHECK_SDC=$(CONSTRAINTS_DIR)/$(basename $*).sdc \
+	  CHECK_MODE=$(basename $*) CHECK_CORNER=$(subst .,,$(suffix $*)) \
+	  $(call viewer_command,scripts/forwarded_clocks.tcl) > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	@! grep -q -E '^Error|\[ERROR' $@.run || { grep -m3 -E '^Error|\[ERROR' $@.run; exit 1; }
+	@mv $@.run $@
 
 # each check seen to fail on its spoiled case
 clock-tree-case: $(CHECKS)/cases/clock_tree.log
