@@ -16,7 +16,7 @@ store write rate and the switch time close as planned.
 Each finding names the testbench run or flow run that covers it. The testbench
 runs are those of the *Capture aligner specification*, section Verification.
 The result column gives the outcome of the covering run: the testbench runs
-under the whole sign-off on back-end run 18 (commit 8d443c1), the switching, scan
+under the whole sign-off on back-end run 19 (commit f52ad1a), the switching, scan
 and reset simulations on the RTL and the final netlist of that layout, and the own
 checks on it. The run records *First full pass to a routed database*, *Second
 back-end pass*, *Third back-end pass*, *Hold repair at its causes* and *Clock
@@ -46,7 +46,7 @@ Findings on the plan
      - high
      - The gate, the OR and the root test mux use LVT cells sized so that their rise and fall delays cancel, and the phase is measured at the root test mux output. A phase below 473 ps is a listed miss with its figure.
      - Switching testbench on the RTL and the final netlist, and the phase script on the final timing at every corner
-     - Misses by 0.04 ps at FF: with the extracted wires the phase script gives 473.12 ps from pll_a at SS, 473.06 at TT and 472.96 at FF on back-end run 18, after the NOR3's pin order, SLVT pll root buffers and an ECO on the switch gate, root mux and tree root buffer (458.25 ps on the first routed layout). Listed in ``signoff/pending``. The zero-delay switching simulation gives 473.5 ps
+     - Met on back-end run 19: with the extracted wires the phase script gives 473.29 ps from pll_a at SS, 473.13 at TT and 473.15 at FF, after the eco stage set the five cells of the pll_a path to masters found by a timer search (an RVT NOR3, an LVT NOR2xp67 root mux and a BUFx10 tree root buffer, which cut the spread between the early and the late arrivals). Run 18 missed by 0.04 ps at FF, and the first routed layout gave 458.25 ps. The zero-delay switching simulation gives 473.5 ps
    * - 3
      - A camera that loses one TUSER merges two frames. Its frame never ends, row 0 of the next frame is never released, the other seven packers stall at line 3, and their ``cam_tready`` stay low for about a frame, or the block deadlocks.
      - high

@@ -1,15 +1,15 @@
 name,figure,value
 capture_aligner,bench_row_cycles,5120
-capture_aligner,cell_area_um2,9668.42
+capture_aligner,cell_area_um2,9672.21
 capture_aligner,core_area_um2,67470.3
 capture_aligner,die_area_um2,69765.1
 capture_aligner,excepted_endpoints,2314
 capture_aligner,exceptions,26
-capture_aligner,hold_slack_ns,0.008665
+capture_aligner,hold_slack_ns,0.011897
 capture_aligner,max_delays_ns,2.294
 capture_aligner,period_ns,0.947
-capture_aligner,power_mw,46.5002
-capture_aligner,setup_slack_ns,0.104214
+capture_aligner,power_mw,46.4902
+capture_aligner,setup_slack_ns,0.080455
 capture_aligner,synth_cells,60576
 capture_aligner,timed_endpoints,83222
-capture_aligner,wire_length_um,506651
+capture_aligner,wire_length_um,506715
