@@ -271,8 +271,8 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On
-back-end run 18 sign-off measured it with ideal supplies at the M9 pin shapes,
-at TT with the activity of ``workload_a`` (46.50 mW).
+back-end run 19 sign-off measured it with ideal supplies at the M9 pin shapes,
+at TT with the activity of ``workload_a`` (46.49 mW).
 
 =====  ===============  ================  ================================
 Rail   Block's drop     Left to the chip  Worst point (a core_clk buffer)
