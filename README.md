@@ -72,18 +72,19 @@ Cells at each stage of run 19, taps, decaps and fillers left out:
 ## Status
 
 The block is signed off in modes func_a, func_b and shift on one layout, and release
-1.0 is commit ed9327c. The sign-off command gave SIGNOFF PASS on run 19 both in the
+1.0 is commit ed9327c. The sign-off command gave SIGNOFF PASS on run 19 in the
 recording run (29 checks passed, the lock, the outline goal and the rebuilt hand-off
-views among them) and with the release bars (30, the record's figures added), and every own check, spoiled case and
-simulation of `make signoff` passed. `signoff/pending` is gone, since nothing is open.
-[runs/signoff.csv](runs/signoff.csv) holds the recorded figures.
+views among them) and with the release bars (30, the record's figures added). Every
+own check, spoiled case and simulation of `make signoff` passed. `signoff/pending` is
+gone, since nothing is open. [runs/signoff.csv](runs/signoff.csv) holds the recorded
+figures.
 
 Run 18 missed the phase at the root test mux by 0.04 ps at FF. The phase failed on the
 spread between the early and the late arrivals, which the timer takes with the smallest
 and the largest pin capacitance of each Liberty range. Most of it came from the root
 NOR2 driving a BUFx24 root buffer. Run 19 is run 18's routed database through the eco
-stage with five masters on the pll_a path found by a timer search (`scripts/root_phase_search.tcl`):
-a NOR2xp67 root mux into a BUFx10 root buffer, an rvt NOR3 and an lvt pll pin buffer.
+stage with five masters on the pll_a path found by a timer search
+(`scripts/root_phase_search.tcl`): a NOR2xp67 root mux into a BUFx10 root buffer, an rvt NOR3 and an lvt pll pin buffer.
 The eco stage now swaps masters before its hold repair and places and routes a master
 of another footprint again. See [runs/clock_insertion.rst](runs/clock_insertion.rst).
 
