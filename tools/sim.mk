@@ -13,9 +13,13 @@ SIM_RANDOM_STARTS ?= 1 2 3
 SIM_NETLIST_RANDOM_STARTS ?= 1
 
 SLOW_LIBS ?= $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
-SIM_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_MACRO_MODELS := tb/models/sram_fault_pkg.sv \
-  $(shell python3 -c 'import json; print(" ".join(f for m in json.load(open("design.json"))["macros"] for f in m["model"]))')
+
+# the design description whose RTL, testbench and models the simulations take
+SIM_DESIGN ?= design.json
+SIM_INCLUDE ?= -Itb -Imodel
+SIM_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_MACRO_MODELS := $(filter %/sram_fault_pkg.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')) \
+  $(shell python3 -c 'import json; print(" ".join(f for m in json.load(open("$(SIM_DESIGN)"))["macros"] for f in m["model"]))')
 SIM_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 SWITCH_BENCH := tests/switch/switch_pkg.sv tests/switch/camera_feed.sv tests/switch/isp_model.sv \
@@ -74,17 +78,17 @@ sim-checks: sim-edge sim-switch sim-scan sim-reset sim-switch-cases sim-scan-cas
 # Every run of the main testbench again on the RTL, with the shared-edge check bound into the
 # register file. The sign-off runs the testbench without it, because its bench may not reach inside
 # the design.
-EDGE_CHECK := tb/core_axi_edge_check.sv
-BENCH_FILES := $(filter-out $(SIM_MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+EDGE_CHECK ?= tb/core_axi_edge_check.sv
+BENCH_FILES := $(filter-out $(SIM_MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))'))
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 sim-edge: $(SIM_RTL_CELLS)
 	@rm -f $(SIM_OUT)/edge_*.log
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=edge_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
-	  $(POPPY) sim $(SIM_OPTIONS) --top capture_aligner_tb -Itb -Imodel $(SIM_RTL) $(BENCH_FILES) $(EDGE_CHECK) \
+	  $(POPPY) sim $(SIM_OPTIONS) --top capture_aligner_tb $(SIM_INCLUDE) $(SIM_RTL) $(BENCH_FILES) $(EDGE_CHECK) \
 	    $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $(SIM_OUT)/$$name.log 2>&1; \
 	  if [ $$? -eq 0 ] && tail -1 $(SIM_OUT)/$$name.log | grep -q '^BENCH PASS$$'; then \
 	    echo "$$name: pass"; \
