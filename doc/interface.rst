@@ -335,21 +335,34 @@ line), and bit 2 the half (0 for bits 31:0, 1 for bits 63:32). A read waits
 at most 9 core_clk cycles for a cycle without a store write. The store is not
 cleared by reset.
 
-Each camera's embedded lines alternate between the two banks frame by frame.
-The camera's bank select is cleared by a core reset and toggles at each start
-of frame that ``FRAME_CNT[c]`` counts, and the frame's embedded line goes to the
-bank selected after the toggle. The first frame after a core reset therefore
-writes bank 1, the second bank 0, and so on. A write to ``FRAME_CNT[c]``, an rx
-reset and a change of ``CTRL.cam_en[c]`` leave the bank select as it is. When a
-camera's 32 words are all written, ``STORE_STATUS`` bit c is set to the bank
-that was written and the ``store_done`` bit is set. The next frame writes the
-other bank, so software has one frame time to read the bank that
-``STORE_STATUS`` names.
+Each camera's embedded line is written to the bank that ``STORE_STATUS`` bit c
+does not name when the line's first word is written to the store. A line is
+complete when its word 31 is written, zero words after a short line included
+(Embedded line and timestamp). ``STORE_STATUS`` bit c is then set to that bank
+and the ``store_done`` bit is set. The bit changes at no other time but a core
+reset, which clears it, so the first complete line after a core reset is in
+bank 1, the next in bank 0, and complete lines go on alternating. A line ended
+by a new start of frame completes, with its zero words, before the new line
+writes its first word.
 
 An embedded line that an rx reset or a disable of the camera cuts short keeps
-the words already written in its bank, and changes neither ``STORE_STATUS`` bit
-c nor ``store_done``. The frame after it writes the bank that ``STORE_STATUS``
-names.
+the words already written in the bank that ``STORE_STATUS`` bit c does not
+name, and changes neither ``STORE_STATUS`` bit c nor ``store_done``. The next
+line writes that same bank again. So after any embedded line, complete or cut
+short, the bank that ``STORE_STATUS`` bit c names holds camera c's last
+complete line. The named bank is next written by the first line that starts
+after another line of camera c has completed. Software that reads the named
+bank before camera c's next start of frame after ``store_done`` therefore
+reads that line, however the lines after it end. With frames one frame period
+apart this is one frame period less the embedded line (86 beats, about 1 us).
+
+- A write to ``FRAME_CNT[c]`` moves no bank.
+- Two or more cut-short lines in a row all write the unnamed bank, and the
+  next complete line completes there.
+- A core reset during an embedded line stops it, clears ``STORE_STATUS``, and
+  leaves the store's contents as they are. Until camera c's next
+  ``store_done`` the bank that ``STORE_STATUS`` bit c names (bank 0) holds no
+  line of this reset.
 
 Genlock and FSYNC
 =================
@@ -482,8 +495,16 @@ Concurrent requests
      - Order free. The read returns the old or the new value.
    * - A read of ``STORE_STATUS``, ``STATUS``, ``TRIM[c]`` or ``SERVO_ERR[c]`` in the cycle of its update
      - Order free. The read returns the old or the new value.
-   * - An AXI read of a store word in the cycle in which the parser's word is written
-     - Order free. The read returns the word as it is at that moment, old or new.
+   * - An AXI read of a store word that camera c is writing
+     - Order free. The read returns the old or the new word. The word is in the bank that ``STORE_STATUS`` bit c does not name, because no write reaches the named bank.
+   * - A read of ``STORE_STATUS`` in the cycle in which camera c's word 31 is written
+     - Order free. The read returns the old bank or the new one, and either holds a complete line. The old bank is written by camera c's next line, which starts one frame period after the line just completed started, or at once if that line was ended early by a new start of frame.
+   * - An rx reset or a disable of camera c during its embedded line, before word 31 is formed
+     - The line is cut short. Its words already written stay in the bank that ``STORE_STATUS`` bit c does not name, and neither ``STORE_STATUS`` nor ``store_done`` changes. The next line writes the same bank.
+   * - An rx reset or a disable of camera c after word 31 of its embedded line is formed and before it is written
+     - Order free. The line completes, with ``STORE_STATUS`` and ``store_done`` as for any complete line, or is cut short. Either way the named bank holds a complete line.
+   * - A write to ``FRAME_CNT[c]`` during camera c's embedded line
+     - The counter is cleared, and the line goes on in its bank.
    * - The packer's write and the merger's read of one line bank in one cycle
      - The read takes the cycle and the write waits. The write guard keeps them on different slots, so the read returns the word of the line stored there.
    * - A write of ``CTRL.mode`` during a switch

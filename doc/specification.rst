@@ -13,8 +13,8 @@ triggers so that all cameras expose on a common schedule in the vehicle time
 base. Software sees the block through an AXI4-Lite slave.
 
 The block is implemented flat, as one level (``capture_aligner``), in ASAP7 at
-the SS corner (0.63 V, 100 C). It has about 50,000 placed standard cells and ten
-SRAM macros. What is seen at the ports and registers is specified in the
+the SS corner (0.63 V, 100 C). It has about 65,000 placed standard cells, 69,000
+logic cells once the clock trees and repairs are in, and ten SRAM macros. What is seen at the ports and registers is specified in the
 *Capture aligner interface*. Chip integration is covered by the *Capture
 aligner integration notes*.
 
@@ -198,8 +198,8 @@ Instance           Macro               Size (um)      Count  Use                
 =================  ==================  =============  =====  =============================================  ============
 line banks         fakeram7_2048x39    20.33 x 166.6  8      ring of 2,048 words, three lines and 128       3.0 mW each
                                                              spare words
-store banks        fakeram_256x64      16.72 x 42.0   2      8 cameras x 32 words, one bank per frame       1.0 mW each
-                                                             parity
+store banks        fakeram_256x64      16.72 x 42.0   2      8 cameras x 32 words, the two banks            1.0 mW each
+                                                             alternating with each complete embedded line
 =================  ==================  =============  =====  =============================================  ============
 
 Both macros have a typical view only, with a 218 ps clock-to-output and 50 ps
@@ -230,15 +230,21 @@ bank at a time.
 Store slots
 -----------
 
-Each parser keeps its own frame parity, which a core reset clears and each
-start of frame that it takes toggles. Store bank p holds words 0 to 31 of the
-embedded line of each frame that leaves the parity at p. The parity is separate
-from ``FRAME_CNT[c]``, so a write to that counter does not move a camera's bank.
-Camera c's word k is at address 32c + k. Each camera
-has a two-word buffer, and a round-robin port writes one word a cycle. At the
-sensor rate a camera completes a 64-bit word every 27 cycles (2.67 beats), so
-the port is busy less than a third of the time, and a camera whose buffer is
-full waits. An AXI read of the store takes a cycle without a write and waits at
+Camera c's embedded line goes to the bank that its ``STORE_STATUS`` bit does not
+name, and the bit is set to that bank when the line's word 31 is written. The
+bit changes only then and at a core reset, so each word takes its bank from the
+store's own copy of the bit as it wins the port, and all words of a line go to
+one bank. A line cut short by an rx reset or a disable never writes word 31 and
+leaves the named bank as it is. ``FRAME_CNT[c]`` plays no part. The bit is
+updated at the edge that writes word 31, and a camera's next word wins the port
+two cycles after its last one at the earliest, so the next line's first word
+already sees the new bit.
+
+Camera c's word k is at address 32c + k in both banks. Each camera has a
+one-word buffer in the store, behind the parser's output register, and a
+round-robin port writes one word a cycle. At the sensor rate a camera completes
+a 64-bit word every 27 cycles (2.67 beats), so the port is busy less than a
+third of the time, and a camera whose buffer is full waits. An AXI read of the store takes a cycle without a write and waits at
 most 9 core_clk cycles (the eight buffered writes, then the read).
 
 Clocks
@@ -553,7 +559,7 @@ Budgets
 ===================================  ======================================  ==========================
 Item                                 Plan                                    Limit
 ===================================  ======================================  ==========================
-Placed cells                         about 50,000                            set by FIFO depth, 8 to 32
+Placed cells                         65,165 placed, 69,069 at the end        set by FIFO depth, 8 to 32
 Flops                                about 11,000, about 690 per chain       16 chains within 5%
 Outline                              308 x 220 um                            54% starting utilization
 Egress row                           5,120 beats, about 5,130 cycles         under 5,500 cycles
@@ -567,6 +573,14 @@ Camera lead absorbed at delay 2      about 3,200 cycles                      no 
 Static IR drop                       2%                                      3% per rail
 SLVT share                           under 15%                               25%
 ===================================  ======================================  ==========================
+
+The first plan gave about 50,000 placed cells. With the FIFO depth at 8, back-end
+run 19 (release 1.0) placed 65,165 cells and ended with 69,069 logic cells, taps,
+fill and decaps left out. Two choices account for most of the difference. Registers
+are kept one to one with the RTL, 13,578 of them against the 11,000 planned, so that
+sign-off and the scan swap find them by name. The kit's full and half adder cells are
+barred because their carry chains missed func_a, so adders and comparators are built
+from simple gates (the *Full and half adder cells barred in synthesis* run record).
 
 Verification
 ============
