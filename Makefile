@@ -24,15 +24,17 @@ include scripts/checks.mk
 include tools/sim.mk
 include flow/handoff.mk
 include tools/mutant_proofs.mk
+include eco/eco.mk
 
 .PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture check
 
-# what a landing runs: the flow through placement with its own checks and cases, the
-# equivalence of its netlist with the rtl, and the early sign-off on its layout
-ci: function timing check check-case flow-cases equivalence early
+# what a landing runs: the function checks of release 1.0 and of the patched copy, the flow
+# through placement with its own checks and cases, the equivalence of its netlist with the
+# rtl, and the early sign-off on its layout
+ci: function eco-function timing check check-case flow-cases equivalence early
 
 synth: $(SYNTH)/done
 floorplan: $(FLOORPLAN)/done
@@ -149,15 +151,16 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/function
 
-# the whole sign-off on the final layout and its hand-off views, then the own checks and
-# simulations; every part runs, and the target fails if any of them failed
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the whole sign-off of the design that ships, release 1.1: release 1.0's layout, the ECO on
+# it and the ECO's hand-off views, then the sign-off command, the own checks and the
+# simulations on the ECO layout; every part runs, and the target fails if any of them failed
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). make signoff-1.0 signs off release 1.0.
 SIGNOFF_FLAGS ?=
-signoff: final handoff-views
+signoff: eco eco-handoff-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) final-checks final-check-cases handoff-checks handoff-cases || status=1; \
-	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-sims || status=1; \
 	exit $$status
 
 early: $(PLACE)/done
