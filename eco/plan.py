@@ -70,7 +70,7 @@ def read_verilog(path):
     return instances, ports
 
 
-def expand_pins(master_pins, master, pin, nets):
+def expand_pins(pin, nets):
     """(pin bit name, net) pairs: a bus pin's bits are given high first"""
     if len(nets) == 1:
         return [(pin, nets[0])]
@@ -120,12 +120,6 @@ class Netlist:
             del self.driver[net]
         self.loads[net].discard((cell, pin))
 
-    def remove_cell(self, cell):
-        for pin in list(self.pins[cell]):
-            self.disconnect(cell, pin)
-        del self.pins[cell]
-        del self.cells[cell]
-
     def add_port(self, name, direction, net):
         self.ports[name] = (direction, net)
         if direction == 'INPUT':
@@ -168,7 +162,7 @@ def netlist_from_verilog(path, master_pins, blocks):
         netlist.add_cell(name, master)
     for name, (master, connections) in instances.items():
         for pin, nets in connections.items():
-            for bit_pin, net in expand_pins(master_pins, master, pin, nets):
+            for bit_pin, net in expand_pins(pin, nets):
                 netlist.connect(name, bit_pin, net)
     for name, direction in ports.items():
         netlist.add_port(name, direction.upper(), name)
@@ -289,27 +283,6 @@ class RandomValues:
         return self.memo[net]
 
 
-def comb_cone(netlist, net):
-    """the combinational cells behind a net, to registers, blocks, ports and ties"""
-    cells = []
-    seen = set()
-    queue = deque([net])
-    while queue:
-        current = queue.popleft()
-        driver = netlist.driver.get(current)
-        if driver is None or driver[0] == 'PORT' or driver[0] in seen:
-            continue
-        if netlist.is_sequential(driver[0]):
-            continue
-        seen.add(driver[0])
-        cells.append(driver[0])
-        if TIE.match(netlist.cells[driver[0]]):
-            continue
-        for _, input_net in netlist.inputs(driver[0]):
-            queue.append(input_net)
-    return cells
-
-
 def live_cells(netlist):
     """cells with a functional path to an output port or a block input, scan pins left out"""
     live = set()
@@ -377,7 +350,6 @@ def main():
     report += [f'  {name}' for name in added_registers]
     report.append(f'endpoints whose cone changed: {len(changed) + len(changed_ports)}')
     report += [f'  {cell}/{pin}' for cell, pin in changed + changed_ports]
-    print('\n'.join(report))
     if added_registers:
         raise SystemExit('eco plan: the patch adds registers, which this stage does not place')
     if changed_ports:
@@ -438,9 +410,6 @@ def main():
     names = {cell: f'eco_cell_{index}' for index, cell in enumerate(cone_cells)}
     report.append(f'nets of the released layout taken into the new cones: {reused}')
 
-    def database_net(net):
-        return nets[net]
-
     for cell in cone_cells:
         for pin, net in new.outputs(cell):
             if nets.get(net, '').startswith('eco_net_'):
@@ -450,13 +419,13 @@ def main():
         commands.append(f'eco_cell {names[cell]} {master}')
         db.add_cell(names[cell], master)
         for pin, net in sorted(new.pins[cell].items()):
-            target = database_net(net)
+            target = nets[net]
             commands.append(f'eco_connect {names[cell]} {pin} {tcl_name(db, target)}')
             db.connect(names[cell], pin, target)
 
     # each changed register takes its new cone
     for cell, pin in changed:
-        target = database_net(new_points[(cell, pin)][1])
+        target = nets[new_points[(cell, pin)][1]]
         commands.append(f'eco_disconnect {tcl_name(db, cell)} {pin}')
         db.disconnect(cell, pin)
         commands.append(f'eco_connect {tcl_name(db, cell)} {pin} {tcl_name(db, target)}')
