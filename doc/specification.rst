@@ -624,10 +624,14 @@ Run                             What it exercises
                                 operation. A re-arm moved against a camera timestamp by one axi_clk cycle a
                                 step, so that some steps bring both into one ts_clk cycle.
 ``store_parity``                Embedded store read over AXI4-Lite, counters, interrupts, and parity errors
-                                injected through the SRAM model. Then ``parity_count``: 16,640 parity errors
-                                on camera 2, past bit 14 of its counter. Then ``store_count_clear``:
-                                ``FRAME_CNT[3]`` cleared, and later an rx reset, at an odd frame parity, each
-                                with the next embedded line read from the bank of the parity.
+                                injected through the SRAM model. Embedded lines cut after word 0, word 15
+                                and word 30, by an rx reset on cameras 0, 3 and 6 and by a disable on
+                                cameras 1, 4 and 7, each followed by a complete frame through which software
+                                reads the bank that ``STORE_STATUS`` names, every word against the model.
+                                Then ``parity_count``: 16,640 parity errors on camera 2, past bit 14 of its
+                                counter. Then ``store_count_clear``: ``FRAME_CNT[3]`` cleared while
+                                ``STORE_STATUS`` bit 3 names bank 1, and later an rx reset between frames,
+                                each with the next embedded line read from the bank not named before it.
 ``lost_frame``                  Camera 0 loses one start of frame, a camera that stops, and a frame height that
                                 is not a multiple of 16 with a lagging camera.
 ==============================  ===============================================================================
