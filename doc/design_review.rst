@@ -201,3 +201,71 @@ comes from the same runs on the RTL of commit 20f7f48.
      - The outcome is written in the interface: the frame ends short, as at ``rx_rst_n``, and the bank keeps it until the merger releases it. Commit afd823c changes the RTL after the freeze: a re-enable no longer clears the line bank. The packer drops the word it holds and sends an end of frame through the bank's write queue, so the merger sends the stored lines and blank rows and releases the frame as usual.
      - ``enables`` (camera 3 disabled and enabled in row 1 with all three lines stored and its next frame at once, then cameras 1 and 5 with two of three lines stored, camera 1 in its line 2 and camera 5's next frame waiting in the packer)
      - Passes, in the sign-off's testbench run and in the shared-edge check. Row 2 follows row 1 at once (within 1 ns), blank for cameras 1 and 5, and no camera times out. A copy of the RTL whose packer ignores the re-enable, so that no end of frame is sent, passes the first case and fails the second, with row 2 held 18.7 us for the row timeout. On the frozen RTL the first case fails, as camera 3's row 2 carries other data than its stored line 2
+
+Store bank rule of release 1.1
+==============================
+
+Release 1.1 changes one rule: a camera's embedded line is written to the bank that
+``STORE_STATUS`` bit c does not name (*Capture aligner interface*, section
+Embedded store window). Before the RTL, model and testbench were patched, the rule
+as first written in the interface, the specification and the RTL change were given
+to a reviewer who had only those three. The reviewer worked through complete lines
+after a core reset, rx resets and disables at the first, a middle and the last word,
+``FRAME_CNT`` writes, a core reset in mid-line, two cut lines in a row, short lines
+ended by TLAST or by a new TUSER, and the store port's concurrent requests. The
+faults below came out of that reading. Each was fixed in the documents before the
+patch, and the RTL change was kept as reviewed. The results come from the recording
+sign-off run of release 1.1 on the ECO layout (*Release 1.1* run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - The specification's Store slots section and its memory table still gave the frame parity as the bank select. A model written from them puts the third line of "complete, cut by an rx reset, complete" into the bank that ``STORE_STATUS`` names.
+     - medium
+     - Store slots and the memory table now give the new rule, and the store's buffer as one word a camera, which the 9-cycle bound counts.
+     - Reading of the specification against the patched RTL
+     - Done
+   * - S2
+     - Core reset, then camera c's first line cut by an rx reset at word 10, then two complete lines. The interface said the first line after the reset writes bank 1 and the second bank 0, which puts the first complete line in bank 0. The RTL puts it in bank 1.
+     - medium
+     - The interface counts complete lines: the first complete line after a core reset is in bank 1.
+     - Reading of the interface. ``store_parity`` checks the first complete line after the run's core reset in bank 1 and the bank after each of its six cuts, but no run cuts the first line after a core reset
+     - Done in the text; the cut first line is not run
+   * - S3
+     - A line ended early by a new TUSER counts as complete once its zero words are written, and the next line starts a few beats later in the bank named before. "Software has one frame time after ``store_done``" then promised up to 80 beats more than the block gives, and "frame time" was not defined.
+     - medium
+     - The interface states the window in events: the named bank is next written by the first line that starts after another line of the camera has completed, which is one frame period less the embedded line when frames come one period apart.
+     - ``frame_errors`` (``store_backlog``: a short line padded while the next frame waits in the FIFO)
+     - Passes in the sign-off's testbench runs on the patched RTL
+   * - S4
+     - "The bank that ``STORE_STATUS`` does not name at the line's first word" can be read as at the start of frame, which for a line ended by a new TUSER comes before that line's zero words are written.
+     - low
+     - The interface says when the first word is written to the store, and that a line ended by a new start of frame completes before the new line writes.
+     - Reading of the interface
+     - Done
+   * - S5
+     - Word 31 already formed, in the store's buffer or the parser's output register, when an rx reset or a disable comes. The line may then complete after the reset, and "a cut line changes neither ``STORE_STATUS`` nor ``store_done``" left the testbench without an expected outcome.
+     - low
+     - A row of the table of concurrent requests makes that case order free: the line completes, or it is cut, and either way the named bank holds a complete line.
+     - ``store_parity`` cuts once words 0 to 30 are written and word 31 is not yet formed, which is the cut case. No run places the cut between word 31's forming and its write
+     - The cut case passes; the order-free case is not run
+   * - S6
+     - The word's bank comes from the store's copy of ``STORE_STATUS`` as it wins the port. Word 31 of camera c granted in cycle t is written at the end of t+1, and the next line's word 0 can be granted in t+2 at the earliest. Had the bit been updated a cycle after the write, word 0 of the next line would overwrite the line that has just become named.
+     - high if wrong
+     - None needed: the RTL updates the bit at the edge that writes word 31, so the word granted in t+2 already sees it. The specification's Store slots section now states this timing.
+     - ``frame_errors`` (``store_backlog``), and the named-bank reads of ``store_parity``
+     - Passes in the sign-off's testbench runs on the patched RTL, and on the synthesized and ECO netlists (gatesim)
+   * - S7
+     - The table of concurrent requests named "the parser's word" for a store read that meets a write, without the camera or the bank.
+     - low
+     - The row now names a store word that camera c is writing, which is in the bank that ``STORE_STATUS`` bit c does not name.
+     - Reading of the interface
+     - Done

@@ -333,11 +333,14 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-``make handoff`` builds the views of the block from the final layout of
-``make final``, from a clean checkout, into ``build/flow/handoff/``, and checks
-them. ``make handoff-commit`` copies the abstract and the timing views into the
-committed folder ``handoff/``, where sign-off compares them with the ones just
-built. The pin tables are committed with the design rather than built, and every
+The block ships as release 1.1, whose layout is release 1.0's final layout with
+the functional ECO of the store bank rule (``make eco``). ``make eco-handoff``
+builds the views of the block from that layout, from a clean checkout, into
+``build/eco/handoff/``, and checks them. ``make eco-handoff-commit`` copies the
+abstract and the timing views into the committed folder ``handoff/``, where
+sign-off compares them with the ones just built. ``make handoff`` does the same for
+release 1.0's layout in ``build/flow/handoff/``, and its sign-off compares those with
+the same committed views, which the ECO changed only in small figures. The pin tables are committed with the design rather than built, and every
 final layout is checked against them.
 
 =====================================  ==============================================================
@@ -380,7 +383,7 @@ The top must handle three cases itself:
 * In modes A and B the views have no arc to ``axi_clk_out``. Its latency from the
   PLL pin is given under Forwarded clocks, and the view check writes the layout
   tool's own figure (the lines that begin with ``forwarded`` in
-  ``build/flow/handoff_work/checks/figures.*.txt``).
+  ``build/eco/handoff_work/checks/figures.*.txt``).
 * The views hold the recovery checks of ``rst_n``, ``rx_rst_n`` and ``ts_rst_n``,
   but not their bound of one pll_a period, which the top must keep.
 

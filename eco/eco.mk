@@ -13,7 +13,7 @@ ECO_COPIED := $(sort $(wildcard rtl/* model/* tb/*.sv tb/*.svh tb/models/*)) des
 ECO_DESIGN := $(ECO_SRC)/design.json
 
 .PHONY: eco-source eco-synth eco eco-handoff eco-handoff-views eco-handoff-commit eco-checks eco-sims \
-  eco-function signoff-1.0
+  eco-function eco-picture signoff-1.0
 
 eco-source: $(ECO_BUILD)/source.done
 eco-synth: $(ECO_SYNTH)/done
@@ -77,7 +77,8 @@ $(ECO_BUILD)/final.gds: $(ECO_FINISH)/done flow/gds.py flow/settings/gds.tcl
 	  $(call gds_command,flow/gds.py) > $(ECO_FINISH)/gds.log 2>&1 || { tail -20 $(ECO_FINISH)/gds.log; exit 1; }
 
 # hand-off views, own checks and simulations of the eco layout, by the targets of release 1.0
-ECO_HANDOFF_VARS := HANDOFF_FROM=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work
+ECO_HANDOFF_VARS := HANDOFF_FROM=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work \
+  HANDOFF_COMMITTED=handoff
 ECO_CHECK_VARS := FINAL_DEF=$(ECO_BUILD)/final.def FINAL_SPEF= CHECKS=$(ECO_BUILD)/checks
 ECO_SIM_VARS := SIM_DESIGN=$(ECO_DESIGN) SIM_INCLUDE="-I$(ECO_SRC)/tb -I$(ECO_SRC)/model" \
   EDGE_CHECK=$(ECO_SRC)/tb/core_axi_edge_check.sv SIM_NETLIST=$(ECO_BUILD)/final.v \
@@ -113,3 +114,10 @@ signoff-1.0: final handoff-views
 	$(MAKE) final-checks final-check-cases handoff-checks handoff-cases || status=1; \
 	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
 	exit $$status
+
+# the committed picture of the final layout is release 1.1's
+eco-picture: $(ECO_BUILD)/final.def flow/picture.tcl
+	@FLOW_SETTINGS=$(SETTINGS) FLOW_DEF=$(ECO_BUILD)/final.def FLOW_PICTURE=$(ECO_BUILD)/final_layout_full.png \
+	  $(call viewer_command,flow/picture.tcl) > $(ECO_BUILD)/final_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/final_picture.log; exit 1; }
+	@convert $(ECO_BUILD)/final_layout_full.png -resize 900x doc/images/layout_final.png
+	@echo "picture: doc/images/layout_final.png"

@@ -6,12 +6,13 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# hand-off views, which make handoff writes from the final layout and make handoff-commit copies
+# release 1.0's hand-off views, which make handoff writes from its final layout and make
+# handoff-commit copies
 [[rebuilt]]
-committed = "handoff/*.lef"
+committed = "handoff/release_1_0/*.lef"
 built = "build/flow/handoff/*.lef"
 
 [[rebuilt]]
-committed = "handoff/*.lib"
+committed = "handoff/release_1_0/*.lib"
 built = "build/flow/handoff/*.lib"
 
