@@ -39,8 +39,9 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout, back-end run 19,
-measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the constraints of each mode and the parasitics extracted
+pin. The table gives the rising edge on the final layout of release 1.1 (run 19
+with the ECO), measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``,
+here with ``FINAL_DEF=build/eco/final.def``; run 19 read the same to 0.1 ps) in OpenROAD with the constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
 on (pll_a in mode A, pll_b in mode B), midway between the early and the late
 arrival, and the mean leaves out the macros, the clock gates and the divider.
@@ -53,7 +54,7 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
 A     SS      323.4 ps     390.1 ps     +66.7 ps     360.6 ps    423.6 ps         +63.0 ps
 A     TT      240.8 ps     292.3 ps     +51.5 ps     264.4 ps    309.3 ps         +44.9 ps
 A     FF      196.2 ps     239.2 ps     +43.0 ps     210.9 ps    245.2 ps         +34.3 ps
-B     SS      314.3 ps     381.0 ps     +66.7 ps     351.5 ps    414.5 ps         +63.0 ps
+B     SS      314.3 ps     381.1 ps     +66.7 ps     351.5 ps    414.5 ps         +63.0 ps
 B     TT      235.7 ps     287.2 ps     +51.5 ps     259.3 ps    304.2 ps         +44.9 ps
 B     FF      193.4 ps     236.4 ps     +43.0 ps     208.1 ps    242.4 ps         +34.3 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
@@ -67,7 +68,7 @@ arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On run 19 the shortest low phase at SS is
+which stretches the high phase. On release 1.1, as on run 19, the shortest low phase at SS is
 450.7 ps of ``isp_clk`` in mode A (649.0 ps in mode B) and 932.6 ps of
 ``axi_clk_out`` in mode A (1,332.6 ps in mode B). The neighbours' minimum pulse
 widths must allow it.
@@ -81,9 +82,9 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      279.3 ps         414.7 ps     +135.3 ps    320.7 ps         +41.4 ps
-TT      210.1 ps         312.5 ps     +102.4 ps    241.6 ps         +31.5 ps
-FF      172.8 ps         257.2 ps     +84.3 ps     198.1 ps         +25.3 ps
+SS      279.3 ps         414.7 ps     +135.4 ps    320.7 ps         +41.4 ps
+TT      210.1 ps         312.6 ps     +102.4 ps    241.7 ps         +31.5 ps
+FF      172.8 ps         257.2 ps     +84.4 ps     198.1 ps         +25.3 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
 Pins and budgets
@@ -270,15 +271,16 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
-levels. The block's share is its drop from its supply pins to its cells. On
-back-end run 19 sign-off measured it with ideal supplies at the M9 pin shapes,
-at TT with the activity of ``workload_a`` (46.49 mW).
+levels. The block's share is its drop from its supply pins to its cells. On the
+layout of release 1.1 (run 19 with the ECO) sign-off measured it with ideal
+supplies at the M9 pin shapes, at TT with the activity of ``workload_a``
+(46.46 mW). Release 1.0 read 2.56% and 2.68% at 46.49 mW.
 
 =====  ===============  ================  ================================
 Rail   Block's drop     Left to the chip  Worst point (a core_clk buffer)
 =====  ===============  ================  ================================
-VDD    2.56% (18.0 mV)  0.44% (3.1 mV)    88.18, 110.97 um
-VSS    2.68% (18.7 mV)  0.32% (2.3 mV)    88.18, 111.24 um
+VDD    2.56% (17.9 mV)  0.44% (3.1 mV)    88.18, 110.97 um
+VSS    2.67% (18.7 mV)  0.33% (2.3 mV)    88.18, 111.24 um
 =====  ===============  ================  ================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the

@@ -30,6 +30,7 @@ back end run 15      GDS (ECO)   +4.8 ps     0          -20.6 ps     0         n
 back end run 17      GDS (ECO)   +24.3 ps    0          +10.7 ps     0         0      69,977     38,503      hold_repair
 back end run 18      GDS (ECO)   +104.2 ps   0          +8.7 ps      0         0      69,001     n/a         clock_insertion
 back end run 19      GDS (ECO)   +80.5 ps    0          +11.9 ps     0         0      69,069     n/a         clock_insertion
+release 1.1 ECO      GDS (ECO)   +81.3 ps    0          +11.9 ps     0         0      69,015     n/a         store_bank_eco
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -52,6 +53,8 @@ Runs 13 to 17 count logic cells without taps, decaps and fillers. Run 13 gives s
 setup and hold (``--only timing,power``), run 15 the flow's extracted figures, and runs 17
 to 19 the whole sign-off's. Run 19 is run 18's routed database through the eco stage of
 commit fab478a, and the same layout came out of the whole flow from a clean checkout
-(release_1_0). Run 14 stopped in the tree stage on a script fault, and run 16 was
+(release_1_0). The release 1.1 ECO row is run 19's final database through the ECO of
+the store bank rule, with sign-off's figures from the clean-checkout recording run of
+commit 87c368a (store_bank_eco, release_1_1). Run 14 stopped in the tree stage on a script fault, and run 16 was
 stopped after the tree stage, whose hold repair showed the cost of the divider's readers
 (hold_repair).

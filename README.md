@@ -12,12 +12,12 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of back-end run 19 (commit f52ad1a, `make doc-picture`,
-which renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and
-above, no rails). The eight line banks stand in the northeast as four back-to-back
-pairs, the store banks against the array's west side, the camera lanes in the west
-region, and the bank interfaces at the channel bottoms along the south band. The placed design is in
-[doc/images/layout_placed.png](doc/images/layout_placed.png).
+The picture is the final layout of release 1.1: back-end run 19 with the functional ECO
+of the store bank rule (`make eco-picture`, which renders `build/eco/final.def` with
+`flow/picture.tcl`; signal routing on M3 and above, no rails). The eight line banks stand
+in the northeast as four back-to-back pairs, the store banks against the array's west side,
+the camera lanes in the west region, and the bank interfaces at the channel bottoms along
+the south band. The placed design is in [doc/images/layout_placed.png](doc/images/layout_placed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -27,38 +27,42 @@ and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/
 
 ## Targets and results
 
-Release 1.0 is commit ed9327c. Its figures come from back-end run 19, built from a clean
-checkout of commit f52ad1a: the whole `make signoff` there (back end to GDS, hand-off views,
-own checks with their spoiled cases, simulations), with the sign-off command run
-`--record`, and then `signoff run signoff/capture_aligner.toml --release` from a clean
-checkout of commit ed9327c after `make handoff`, which rebuilt the same layout. The
-records are [runs/release_1_0.rst](runs/release_1_0.rst) and the runs table. Figures
-that rest on the SRAMs' typical-only view are estimates.
+Release 1.1 is the design that ships. Its figures come from the ECO layout, run 19's final
+database through the ECO of the store bank rule. A clean checkout of commit 87c368a built it
+with `make signoff` (release 1.0's back end to GDS, the ECO, the ECO's hand-off views, the
+whole sign-off with `signoff/capture_aligner_eco.toml` and `--record`, the own checks with
+their spoiled cases and the simulations on the ECO layout and the patched RTL), and a clean
+checkout of commit 877506b, which adds the record and the ECO's views, built it again and
+passed the same `make signoff` with the release bars (`--release`). The records are
+[runs/store_bank_eco.rst](runs/store_bank_eco.rst), [runs/release_1_1.rst](runs/release_1_1.rst)
+and the runs table. Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +80.5 ps worst (func_a, SS, `scan_in[8]` to a trigger register's scan input) | sign-off slack, run 19 |
-| Hold, every mode and corner | met | +11.9 ps worst (func_b, FF, a scan hop into a line bank register) | sign-off slack, run 19 |
-| Slew and capacitance | Liberty's limits | met, the scan enable's tree included | sign-off electrical, run 19 |
-| core_clk insertion from pll_a | at most 350 ps | 344.3 ps at SS, 262.5 at TT, 218.8 at FF | `make final-checks`, run 19 |
+| Setup, every mode and corner | met | +81.3 ps worst (func_a, SS, `scan_in[8]` to a trigger register's scan input, as on release 1.0; the new bank select's path has more) | sign-off slack, ECO layout |
+| Hold, every mode and corner | met | +11.9 ps worst (func_a and func_b, FF, a scan hop into a line bank register) | sign-off slack, ECO layout |
+| Slew and capacitance | Liberty's limits | met, the scan enable's tree included | sign-off electrical, ECO layout |
+| core_clk insertion from pll_a | at most 350 ps | 344.3 ps at SS, 262.5 at TT, 218.8 at FF | `make eco-checks`, ECO layout |
 | axi_clk insertion | at most 420 ps | 363.0 ps at SS | same |
 | Clock skew per domain | at most 80 ps | core_clk 39.1 ps, axi_clk 11.5 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.29 ps from pll_a at SS, 473.13 at TT, 473.15 at FF; 473.5 ps in the switching simulation | `make final-checks`, run 19; switching simulation on the RTL and the final netlist |
-| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (140 switches on the RTL, 100 on the final netlist) | switching simulation, run 19 |
-| Outline (goal) | die at most 70,000 um2 | 311.7 x 223.8 um, 69,765 um2 | sign-off goals, run 19 |
-| Outline and utilization | about 1.4:1, 54% at start | core 307.4 x 219.5 um (1.40:1), 54% at the floorplan, 56.9% final | `make final-checks`, run 19 |
-| SLVT share | at most 25% | 2.2% of 69,069 logic cells | same |
-| Scan chains | 16, within 5% | 16 chains of 848 and 849 flops (0.1%), each ending on a core_clk flop | same; scan shift simulation |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations | run 19 |
-| Power | with the workload's activity | 46.49 mW (`workload_a`, func_a, TT) | sign-off power, run 19 |
-| Static IR drop | at most 3% per rail | 2.56% (VDD) and 2.68% (VSS) | sign-off ir, run 19 |
-| DRC and LVS | no error beyond a stock block's | DRC passes (258 rules on 148 of the die's 736 windows; 50,509 markers in 16 rules that stock blocks break too are not judged); LVS passes (0 shorts, 0 of 69,885 nets open) | sign-off drc and lvs, run 19 |
-| Line and branch coverage | at least 90% | 99.10% and 97.95% | sign-off coverage, run 19 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 (1 proved equivalent), 18 of 20 (5 equivalent, 1 set aside) | sign-off mutants, run 19 |
+| core_clk phase at the root test mux | at least 473 ps | 473.29 ps from pll_a at SS, 473.13 at TT, 473.15 at FF; 473.5 ps in the switching simulation | `make eco-checks`; switching simulation on the patched RTL and the ECO netlist |
+| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (140 switches on the RTL, 100 on the ECO netlist) | switching simulation |
+| Outline (goal) | die at most 70,000 um2 | 311.7 x 223.8 um, 69,765 um2 | sign-off goals |
+| Outline and utilization | about 1.4:1, 54% at start | core 307.4 x 219.5 um (1.40:1), 54% at the floorplan, 56.9% final | `make eco-checks` |
+| Placed cells | set by the FIFO depth, 8 to 32 (specification: 65,165 placed, 69,069 at the end of run 19) | 65,165 placed at depth 8; 69,069 logic cells at the end of run 19, 69,015 after the ECO | run 19; `make eco-checks` |
+| SLVT share | at most 25% | 2.2% of 69,015 logic cells | same |
+| Scan chains | 16, within 5% | 16 chains of 843 to 849 flops (0.4%), each ending on a core_clk flop | same; scan shift simulation |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations | ECO stage |
+| Power | with the workload's activity | 46.46 mW (`workload_a`, func_a, TT), against 46.49 mW on release 1.0 | sign-off power, ECO layout |
+| Static IR drop | at most 3% per rail | 2.56% (VDD) and 2.67% (VSS) | sign-off ir, ECO layout |
+| DRC and LVS | no error beyond a stock block's | DRC passes (258 rules on 148 of the die's 736 windows; 50,512 markers in 16 rules that stock blocks break too are not judged); LVS passes (0 shorts, 0 of 69,831 nets open) | sign-off drc and lvs, ECO layout |
+| Line and branch coverage | at least 90% | 99.10% and 97.94% of the patched RTL | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 (1 proved equivalent), 19 of 20 (3 equivalent, 1 set aside) | sign-off mutants |
+| ECO: cells added, removed, moved; nets routed again (goals) | at most 40, 80, 0 and 300 | 13, 67, 0 and 240; ports, pins, pin order, outline, placement and clock tree unchanged but for the 67 listed removals | sign-off frozen and goals |
 
-Cells at each stage of run 19, taps, decaps and fillers left out:
+Cells at each stage of run 19 and of the ECO, taps, decaps and fillers left out:
 
 | Stage | Cells |
 |---|---|
@@ -67,17 +71,23 @@ Cells at each stage of run 19, taps, decaps and fillers left out:
 | Clock tree built | 66,152 |
 | After the tree's repair | 66,709 |
 | After the repair on global routes | 68,514 |
-| Final, after the eco stage | 69,069 (3,250 of them hold cells) |
+| Final, after the eco stage (release 1.0) | 69,069 (3,250 of them hold cells) |
+| After the ECO of release 1.1 | 69,015 (13 added, 67 removed) |
 
 ## Status
 
-The block is signed off in modes func_a, func_b and shift on one layout, and release
-1.0 is commit ed9327c. The sign-off command gave SIGNOFF PASS on run 19 in the
-recording run (29 checks passed, the lock, the outline goal and the rebuilt hand-off
-views among them) and with the release bars (30, the record's figures added). Every
-own check, spoiled case and simulation of `make signoff` passed. `signoff/pending` is
-gone, since nothing is open. [runs/signoff.csv](runs/signoff.csv) holds the recorded
-figures.
+The block is signed off in modes func_a, func_b and shift on one layout. Release 1.1,
+commit 877506b, is the design that ships: release 1.0's layout with a functional ECO that
+fixes the store bank after an embedded line cut short. The sign-off command gave SIGNOFF
+PASS on the ECO layout with `signoff/capture_aligner_eco.toml` and the release bars
+(31 checks passed, the frozen table, the ECO's goals, the rebuilt views and the record's 16 figures among them). The recording run
+before it passed every check but `rebuilt`, since `handoff/` still held release 1.0's views,
+which differ in a few port arcs; the ECO's views were then committed. Every own check,
+spoiled case and simulation of `make signoff` passed on the ECO layout and the patched RTL.
+Release 1.0, commit ed9327c, keeps its own configuration, `signoff/capture_aligner.toml`
+(`make signoff-1.0`), and its views in `handoff/release_1_0/`. `signoff/pending` is gone,
+since nothing is open. [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of
+both.
 
 Run 18 missed the phase at the root test mux by 0.04 ps at FF. The phase failed on the
 spread between the early and the late arrivals, which the timer takes with the smallest
@@ -102,12 +112,61 @@ state, and the core_clk readers of the axi phase read a copy of the divider cloc
 leaf (design review C1 and C3, and the hold record). The outline is fixed in rows and
 sites at the freeze's size, so that the pins stay where their tables put them.
 
+## Release 1.1
+
+Release 1.1 is commit 877506b: release 1.0's RTL, model, testbench, constraints and back-end
+scripts, unchanged and under the lock, with the store bank patch and the ECO on top.
+
+**The change.** In release 1.0 each parser kept a frame parity that chose its camera's
+store bank. An embedded line cut short by an rx reset or a disable kept its words in its
+bank and left `STORE_STATUS` alone, so the next frame wrote the bank that software was
+told to read. Now a camera's line is written to the bank that `STORE_STATUS` bit c does
+not name, and bit c moves to it when word 31 is written. After any line, complete or cut
+short, the named bank holds the camera's last complete line, and software has until the
+camera's next start of frame after `store_done` to read it (interface, Embedded store
+window and Concurrent requests). A reviewer who had only the specification, the
+interface and the change worked the cases through before the patch; its seven findings
+and their fixes are section S of the design review.
+
+**The patch and the ECO.** `eco/store_bank.patch` changes one line of the store's port and
+removes the parity, the parser's bank output and the store's held bank. It also carries
+the model and six cut lines in the `store_parity` run, which fail on release 1.0's RTL.
+`make eco` applies it to a copy under `build/eco/src`, synthesizes that copy with release
+1.0's script, and runs `eco/eco.tcl` on run 19's final database: the one changed cone (11
+cells) goes in, 24 registers and 43 cells of their logic come out, the scan chains are
+closed over the removed flops, and only the new cells and touched nets are repaired and
+routed again. No cell of run 19 moved, and the ports, pins, outline and clock tree are run
+19's but for the 24 removed clock sinks, as the sign-off's frozen check shows. See [runs/store_bank_eco.rst](runs/store_bank_eco.rst).
+
+| Run | Commit | Result |
+|---|---|---|
+| `make signoff SIGNOFF_FLAGS="-j 8 --record"` | 87c368a, clean checkout | The back end, the ECO and its views rebuilt; sign-off 29 checks passed and `rebuilt` failed on release 1.0's committed views (a few port arcs 0.6 to 2.2 ps apart); record written; own checks, spoiled cases and simulations pass |
+| `make signoff SIGNOFF_FLAGS="-j 8 --release"` | 877506b, clean checkout | SIGNOFF PASS, 31 checks, the rebuilt views and the record's 16 figures among them; own checks, spoiled cases and simulations pass |
+| `make handoff` (release 1.0's views) | 877506b, same checkout | Views rebuilt from release 1.0's layout; the abstract and view checks pass, and each fails on its spoiled view. `signoff run signoff/capture_aligner.toml --only rebuilt,lock,design` then passes against `handoff/release_1_0/` |
+
+Open items and weaknesses of release 1.1 (those of release 1.0 below stand, but for the
+store bank):
+
+- The ECO planner finds the changed cones by comparing values over random patterns,
+  and takes a net of the layout as equal to a new one on the same test. A difference
+  that no pattern shows would be missed there; the sign-off's equivalence of the ECO
+  netlist with the resynthesized one (13,584 registers' next states, every output and
+  macro input) is the proof, and it passed.
+- The model fills a short embedded line's missing words with zero at once, where the
+  RTL takes up to 32 core_clk cycles. An rx reset or a disable inside that window cuts
+  the line in the RTL while the model counts it complete; no run reaches that case.
+- The ECO layout's forwarded clocks (`make forwarded-clocks` on `build/eco/final.def`)
+  read the same as run 19's to 0.1 ps, and its pin check passes, so the integration
+  notes' tables stand; the pin tables themselves were not written again.
+- Mutant 113 of the draw still survives, for the reason given under release 1.0.
+
 ## Release 1.0
 
 Release 1.0 is commit ed9327c: the RTL, constraints and flow of commit f52ad1a, its
-recorded sign-off figures and the documents. The hand-off views in [handoff/](handoff/)
-are those of run 19, and `make handoff` rebuilds them with the GDS, netlists, SPEF,
-SDC, database and switching report (see the integration notes). The runs behind it:
+recorded sign-off figures and the documents. Its hand-off views, those of run 19, are now
+in [handoff/release_1_0/](handoff/release_1_0/), and `make handoff` rebuilds them with the
+GDS, netlists, SPEF, SDC, database and switching report (see the integration notes). The
+runs behind it:
 
 | Run | Commit | Result |
 |---|---|---|
@@ -127,7 +186,8 @@ Open items and weaknesses:
   was not taken.
 - The planned double-width rule of the clock trunk is not in the layout: the router
   writes such wires at least width without the extra spacing on this kit.
-- The layout has about 69,000 logic cells against the plan's 50,000.
+- The layout has about 69,000 logic cells, where the first plan had 50,000. The
+  specification now plans the measured size, with its reasons (Budgets).
 - Mutants that survive sign-off's draw: the AXI read register loaded in idle cycles
   (looks equivalent at the ports; its proof in `make mutant-proofs` gave no answer within
   its budget), and the servo's schedule offset loaded while no setting is valid. The
@@ -135,17 +195,18 @@ Open items and weaknesses:
   timestamp that reaches the servo in that cycle. The interface leaves the order free
   there (table of concurrent requests), so no test within the specification tells it
   apart, and it stays a survivor.
-- An embedded line cut short by an rx reset or a disable keeps its words in its bank
-  without moving `STORE_STATUS`, so the next frame overwrites the bank that software is
-  told to read. The interface states this from the RTL; no run covers it.
+- In release 1.0 an embedded line cut short by an rx reset or a disable kept its words in
+  its bank without moving `STORE_STATUS`, so the next frame overwrote the bank that
+  software is told to read. Release 1.1 fixes this.
 - The south band east of the bank array is nearly empty after placement, where the
   plan put the row merger; the merger sits at the bank channel bottoms instead.
 
 ## Ingress FIFO depth
 
 The trial synthesis set `ca_pkg::FIFO_DEPTH` to 8. The same flow placed 65,190
-cells at depth 8, 70,420 at 16 and 81,298 at 32 (taps left out), so depth 8 comes
-nearest the planned 50,000. The block still has about 30% more cells than planned:
+cells at depth 8, 70,420 at 16 and 81,298 at 32 (taps left out), so depth 8 came
+nearest the first plan's 50,000. The block still had about 30% more cells than that plan,
+which the specification now corrects to run 19's count:
 it has 13,578 registers against the plan's 11,000, registers are kept one to one
 with the RTL, and the full and half adder cells are barred for timing. No function
 was cut or padded to reach a size. See [runs/fifo_depth.rst](runs/fifo_depth.rst).
@@ -158,6 +219,9 @@ It installs the system packages it needs and runs `make -j 4 ci`, which does the
 following, the function checks beside the flow:
 
 - `signoff run signoff/capture_aligner.toml --only lock,design,bench,coverage,mutants`
+  on release 1.0's RTL and testbench
+- the same checks with `signoff/capture_aligner_eco.toml` on the patched copy of the
+  RTL, model and testbench that `make eco-source` writes (`make eco-function`)
 - synthesis, floorplan and placement with the checks that stop the flow on a
   constraint that matches nothing, an unconstrained endpoint, an illegal macro or
   an unconnected supply (`make flow-cases` shows each one stopping it)
@@ -166,24 +230,35 @@ following, the function checks beside the flow:
 - the equivalence of the placed netlist with the RTL, in two chained proofs
 - `signoff run ... --early` on the placed DEF
 
-`make signoff` (outside CI, about 90 minutes on 8 threads) runs the back end to GDS
-(synthesis, floorplan, placement, clock tree, route, the ECO stage and the final
-database), builds the hand-off views, runs the whole sign-off, the project's own checks
-of the final layout and of the views with their spoiled cases, and the shared-edge,
-switching, scan shift and four-state simulations on the RTL and the final netlist. `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews
+The ECO itself, its layout checks and its simulations run only in `make signoff`,
+because they need release 1.0's routed database, which CI does not build.
+
+`make signoff` (outside CI, about two hours on 8 threads) signs off release 1.1. It runs
+release 1.0's back end to GDS (synthesis, floorplan, placement, clock tree, route, the
+eco stage and the final database), the ECO on it (`make eco`), the ECO's hand-off views,
+the whole sign-off with `signoff/capture_aligner_eco.toml`, the project's own checks of
+the ECO layout and of its views with their spoiled cases (`make eco-checks`), and the
+shared-edge, switching, scan shift and four-state simulations on the patched RTL and the
+ECO netlist (`make eco-sims`). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews
 `runs/signoff.csv`. A release run (`--release`) compares its figures with that record,
 so it runs at a commit that holds the record, never together with `--record`.
+`make signoff-1.0` does the same for release 1.0's layout with
+`signoff/capture_aligner.toml`.
 
-`make handoff` writes the views of the block for chip integration from the final layout
-to `build/flow/handoff/` and checks the abstract and the timing views against the layout.
-Then `make handoff-commit` copies the abstract and the timing views to `handoff/`. The
-views are listed in the hand-off section of the integration notes.
+`make eco-handoff` writes the views of release 1.1 for chip integration from the ECO
+layout to `build/eco/handoff/` and checks the abstract and the timing views against the
+layout, and `make eco-handoff-commit` copies the abstract and the timing views to
+`handoff/`. `make handoff` does the same for release 1.0's layout in
+`build/flow/handoff/`. The views are listed in the hand-off section of the integration
+notes.
 
 ## Tools
 
 The machine's `signoff` command is the project's sign-off and is required. It is
-configured in `signoff/capture_aligner.toml`, which includes the specification's
-locked limits in `signoff/capture_aligner.limits.toml`. The synthesis, layout,
+configured in `signoff/capture_aligner_eco.toml` for release 1.1 and in
+`signoff/capture_aligner.toml` for release 1.0. Both include the specification's
+locked limits in `signoff/capture_aligner.limits.toml` and the modes, macros, ports and
+crossings in `signoff/capture_aligner.common.toml`. The synthesis, layout,
 equivalence and simulation tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst); OpenROAD draws the pictures and runs the
 project's own checks, and KLayout merges the GDS. Verilator runs the testbench under
@@ -199,9 +274,10 @@ sign-off.
 | tests/ | switching, scan shift and four-state simulations (tests/switch), and the spoiled inputs that the own checks must fail on (tests/cases) |
 | constraints/ | the SDC of each mode, arranged by clock and interface |
 | flow/ | Tcl flow library, one script per stage (floorplan, place, cts, route, eco, finish), settings per stage |
+| eco/ | release 1.1: the store bank patch, the ECO stage and its planner, its make targets and settings |
 | scripts/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration and locked limits; a pending list when something is open |
 | tools/ | tool command lines, synthesis script, layout hooks and tool notes |
 | doc/ | specification, interface, design review and integration notes |
-| handoff/ | the block's abstract and timing views, written by `make handoff` and copied by `make handoff-commit` |
+| handoff/ | the block's abstract and timing views of release 1.1, written by `make eco-handoff` and copied by `make eco-handoff-commit` |
 | runs/ | runs table, run records and the recorded sign-off figures (signoff.csv) |
