@@ -28,6 +28,9 @@ Runs
    * - ``.ci/run`` on a fresh clone, beside the recording run
      - 7c02bde
      - Passed in 24 min 46 s, both configurations' function checks among the steps
+   * - ``.ci/run`` on a fresh clone, alone
+     - 569d701
+     - Passed in 21 min 57 s; the two mutant runs, 1,314 s and 1,169 s side by side, set the time
 
 Sign-off of the release run
 ---------------------------

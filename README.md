@@ -231,7 +231,10 @@ following, the function checks beside the flow:
 - `signoff run ... --early` on the placed DEF
 
 The ECO itself, its layout checks and its simulations run only in `make signoff`,
-because they need release 1.0's routed database, which CI does not build.
+because they need release 1.0's routed database, which CI does not build. On a fresh
+clone of commit 569d701, alone on the machine, `.ci/run` took 21 min 57 s. The two
+mutant runs side by side set that time (1,314 s for release 1.0's configuration, 1,169 s
+for the ECO's); the flow steps end well before them.
 
 `make signoff` (outside CI, about two hours on 8 threads) signs off release 1.1. It runs
 release 1.0's back end to GDS (synthesis, floorplan, placement, clock tree, route, the
