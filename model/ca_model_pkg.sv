@@ -74,8 +74,10 @@ package ca_model_pkg;
     bit [15:0] frame_count;
     bit [63:0] last_timestamp;
     bit [63:0] store [2][EMBEDDED_WORDS];
-    bit frame_parity;
+    bit [EMBEDDED_WORDS-1:0] store_known [2];
     bit store_bank;
+    bit line_bank;
+    realtime stored_at;
     bit [6:0] irq_events;
     timestamp_event_t timestamp_events [$];
 
@@ -83,10 +85,14 @@ package ca_model_pkg;
       this.camera = camera;
       serial = 0;
       foreach (store[bank, k]) store[bank][k] = '0;
+      foreach (store_known[bank]) store_known[bank] = '0;
+      stored_at = 0;
       core_reset();
     endfunction
 
+    // the store keeps its contents through a core reset, but a line it stops leaves its bank unknown
     function void core_reset();
+      if (state == EMBEDDED && beat_count < EMBEDDED_BEATS) store_known[line_bank] = '0;
       enabled = 0;
       state = WAIT_SOF;
       frame_height = 1536;
@@ -100,8 +106,8 @@ package ca_model_pkg;
       height_errors = '0;
       frame_count = '0;
       last_timestamp = '0;
-      frame_parity = 0;
       store_bank = 0;
+      line_bank = 1;
       irq_events = '0;
       timestamp_events.delete();
     endfunction
@@ -119,7 +125,8 @@ package ca_model_pkg;
     // a re-enable ends the open frame short, as an rx reset does, so its stored lines are still sent
     function void set_enable(bit enable);
       if (enable != enabled) begin
-        if (current != null && !current.ended) current.ended = 1;
+        if (state == EMBEDDED) cut_embedded();
+        if (current != null) current.ended = 1;
         state = WAIT_SOF;
         beat_count = 0;
         cutting = 0;
@@ -130,6 +137,7 @@ package ca_model_pkg;
 
     // the rx reset drops the line in progress and ends the frame short
     function void rx_reset();
+      if (state == EMBEDDED) cut_embedded();
       if (state == EMBEDDED || state == ACTIVE) current.ended = 1;
       state = WAIT_SOF;
       beat_count = 0;
@@ -137,10 +145,10 @@ package ca_model_pkg;
       pending_count = 0;
     endfunction
 
-    // the store bank follows the parser's own parity, which a FRAME_CNT write leaves as it is
+    // the embedded line goes to the bank that STORE_STATUS does not name, whatever FRAME_CNT holds
     function void start_frame();
       frame_count = frame_count + 16'd1;
-      frame_parity = !frame_parity;
+      line_bank = !store_bank;
       serial++;
       current = new(serial);
       frames.push_back(current);
@@ -152,13 +160,30 @@ package ca_model_pkg;
       embedded_bits = '0;
     endfunction
 
-    function void finish_embedded();
-      if (beat_count < EMBEDDED_BEATS) count_len_error();
+    // complete line: word 31 ends in beat 86, or a short line is filled with zeros
+    function void store_line();
       for (int k = 0; k < EMBEDDED_WORDS; k++) begin
-        store[frame_parity][k] = embedded_bits[64*k +: 64];
+        store[line_bank][k] = embedded_bits[64*k +: 64];
       end
-      store_bank = frame_parity;
+      store_known[line_bank] = '1;
+      store_bank = line_bank;
+      stored_at = $realtime;
       irq_events[IRQ_STORE_DONE] = 1;
+    endfunction
+
+    function void finish_embedded();
+      if (beat_count < EMBEDDED_BEATS) begin
+        count_len_error();
+        store_line();
+      end
+    endfunction
+
+    // A line cut short keeps STORE_STATUS and leaves the words it formed in the unnamed bank. The
+    // block lags the beats taken here, so each of those words holds the old or the new value.
+    function void cut_embedded();
+      int formed = 3 * beat_count / 8;
+      if (beat_count >= EMBEDDED_BEATS) return;
+      for (int k = 0; k < formed; k++) store_known[line_bank][k] = 0;
     endfunction
 
     function void push_pixels(bit [23:0] data);
@@ -219,6 +244,7 @@ package ca_model_pkg;
             last_timestamp = embedded_bits[63:0];
             timestamp_events.push_back('{camera, embedded_bits[63:0]});
           end
+          if (beat_count == EMBEDDED_BEATS) store_line();
           if (tlast) begin
             finish_embedded();
             state = ACTIVE;

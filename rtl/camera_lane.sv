@@ -38,7 +38,6 @@ module camera_lane #(
   output logic        st_valid,
   output logic [63:0] st_word,
   output logic [4:0]  st_index,
-  output logic        st_bank,
   output logic        st_last,
   input  logic        st_ready
 );
@@ -151,7 +150,6 @@ module camera_lane #(
     .st_valid         (parser_st_valid),
     .st_word          (st_word),
     .st_index         (st_index),
-    .st_bank          (st_bank),
     .st_last          (st_last),
     .st_ready         (st_ready & run),
     .ts_valid         (parser_ts_valid),

@@ -96,7 +96,6 @@ module capture_aligner
   logic [7:0]       st_valid;
   logic [7:0][63:0] st_word;
   logic [7:0][4:0]  st_index;
-  logic [7:0]       st_bank;
   logic [7:0]       st_last;
   logic [7:0]       st_ready;
   logic             store_rd_req;
@@ -213,7 +212,6 @@ module capture_aligner
       .st_valid         (st_valid[c]),
       .st_word          (st_word[c]),
       .st_index         (st_index[c]),
-      .st_bank          (st_bank[c]),
       .st_last          (st_last[c]),
       .st_ready         (st_ready[c])
     );
@@ -255,7 +253,6 @@ module capture_aligner
     .st_valid      (st_valid),
     .st_word       (st_word),
     .st_index      (st_index),
-    .st_bank       (st_bank),
     .st_last       (st_last),
     .st_ready      (st_ready),
     .store_rd_req  (store_rd_req),

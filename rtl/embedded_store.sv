@@ -8,7 +8,6 @@ module embedded_store (
   input  logic [7:0]       st_valid,
   input  logic [7:0][63:0] st_word,
   input  logic [7:0][4:0]  st_index,
-  input  logic [7:0]       st_bank,
   input  logic [7:0]       st_last,
   output logic [7:0]       st_ready,
 
@@ -25,7 +24,6 @@ module embedded_store (
   logic [7:0]       held_valid;
   logic [7:0][63:0] held_word;
   logic [7:0][4:0]  held_index;
-  logic [7:0]       held_bank;
   logic [7:0]       held_last;
 
   // round robin over the eight cameras and the register read, slot 8
@@ -68,7 +66,6 @@ module embedded_store (
       if (st_valid[c] && !held_valid[c]) begin
         held_word[c]  <= st_word[c];
         held_index[c] <= st_index[c];
-        held_bank[c]  <= st_bank[c];
         held_last[c]  <= st_last[c];
       end
     end
@@ -119,7 +116,9 @@ module embedded_store (
       port_bank <= store_rd_addr[8];
       port_addr <= store_rd_addr[7:0];
     end else begin
-      port_bank   <= held_bank[grant_index[2:0]];
+      // a camera's words go to the bank that STORE_STATUS does not name, so that a line
+      // cut short by an rx reset or a disable leaves the named bank as it is
+      port_bank   <= !store_bank[grant_index[2:0]];
       port_addr   <= {grant_index[2:0], held_index[grant_index[2:0]]};
       port_data   <= held_word[grant_index[2:0]];
       port_camera <= grant_index[2:0];

@@ -21,7 +21,6 @@ module frame_parser (
   output logic        st_valid,
   output logic [63:0] st_word,
   output logic [4:0]  st_index,
-  output logic        st_bank,
   output logic        st_last,
   input  logic        st_ready,
 
@@ -50,7 +49,6 @@ module frame_parser (
   logic        pad_sof;
   logic        cut_drop;
   logic        has_lines;
-  logic        parity;
   logic [9:0]  beat;
   logic [10:0] line;
   logic [10:0] height_last;
@@ -102,15 +100,11 @@ module frame_parser (
   assign line_cut      = state == ACTIVE & !in_last;
   assign line_sof      = state == PAD & pad_sof;
 
-  // frame parity and timestamp are kept across a flush, as the frame count is
+  // the timestamp is kept across a flush, as the frame count is
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      parity   <= 1'b0;
       ts_value <= '0;
     end else begin
-      if (take && in_user && (state == WAIT_SOF || state == DROP)) begin
-        parity <= !parity;
-      end
       if (timestamp_word) begin
         ts_value <= merged[63:0];
       end
@@ -220,7 +214,6 @@ module frame_parser (
                   st_valid   <= 1'b1;
                   st_word    <= merged[63:0];
                   st_index   <= word_index;
-                  st_bank    <= parity;
                   st_last    <= word_index == 5'd31;
                   acc        <= {40'd0, merged[87:64]};
                   acc_bytes  <= acc_bytes - 3'd5;
@@ -254,7 +247,6 @@ module frame_parser (
               st_valid   <= 1'b1;
               st_word    <= acc;
               st_index   <= word_index;
-              st_bank    <= parity;
               st_last    <= word_index == 5'd31;
               acc        <= '0;
               acc_bytes  <= '0;

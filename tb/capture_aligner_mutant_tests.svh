@@ -248,9 +248,9 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // FRAME_CNT[3] is cleared while camera 3's frame parity is odd, so the counter's parity and the
-  // parity differ for the next frame. Its embedded line must go to the bank of the parity, and the
-  // line before it must stay whole in the other bank. An rx reset at an odd parity follows.
+  // FRAME_CNT[3] is cleared while STORE_STATUS bit 3 names bank 1, so the counter's low bit and the
+  // bank of the next embedded line differ. That line must go to bank 0, the bank not named, and the
+  // line before it must stay whole in bank 1. An rx reset between two frames follows.
   task automatic store_one_frame(input int c, input string what);
     int frames_before = frames_out();
     frame_spec spec = queue_frame(c, $realtime + 300, 0, 1, ts_now + 64'(c));
@@ -273,8 +273,8 @@
     set_ctrl(1, 0, 8'(1 << CAMERA));
     bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
 
-    // one or two frames, to leave the parity odd
-    repeat (parser.frame_parity ? 2 : 1) store_one_frame(CAMERA, what);
+    // one or two frames, to leave bank 1 named
+    repeat (parser.store_bank ? 2 : 1) store_one_frame(CAMERA, what);
     bench_call(CMD_STORE, {what, " before the clear"}, CAMERA);
 
     write_reg(frame_cnt_reg(CAMERA), 32'h0);
@@ -285,8 +285,8 @@
     // next frame with its embedded line
     store_one_frame(CAMERA, what);
     check_drained(what);
-    if (parser.frame_count[0] == parser.frame_parity)
-      fail($sformatf("%s: FRAME_CNT[%0d] and the frame parity agree, so the case is not reached", what, CAMERA));
+    if (parser.frame_count[0] == parser.store_bank)
+      fail($sformatf("%s: FRAME_CNT[%0d] bit 0 and the bank of the line agree, so the case is not reached", what, CAMERA));
     bench_call(CMD_STORE_BANKS, what);
     bench_call(CMD_STORE, what, CAMERA);
     bench_call(CMD_IRQ, what);

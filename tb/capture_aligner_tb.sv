@@ -804,7 +804,7 @@ module capture_aligner_tb;
       if (read_cycles > slowest) slowest = read_cycles;
       read_reg(address | 13'h4, high);
       if (read_cycles > slowest) slowest = read_cycles;
-      if ({high, low} != parser.store[bank][k])
+      if (parser.store_known[bank][k] && {high, low} != parser.store[bank][k])
         fail($sformatf("%s: store bank %0d camera %0d word %0d reads %016h, expected %016h", what, bank, c, k, {high, low}, parser.store[bank][k]));
     end
     // 9 core_clk cycles of wait are at most 5 axi_clk cycles
@@ -822,8 +822,8 @@ module capture_aligner_tb;
       fail($sformatf("%s: STORE_STATUS %08h, expected %02h", what, status, expected));
   endtask
 
-  // reads of the bank that no camera writes in this frame, for as long as the argument says, against the
-  // embedded lines of the frames before
+  // reads of the bank that no camera writes in this frame, the one STORE_STATUS named at its start, for as
+  // long as the argument says, against the embedded lines of the frames before
   task automatic check_store_under_load(input string what, input realtime length);
     realtime stop_at = $realtime + length;
     bit [31:0] status;
@@ -835,11 +835,11 @@ module capture_aligner_tb;
     while ($realtime < stop_at) begin
       int c = reads % NUM_CAMERAS;
       int k = (reads / NUM_CAMERAS) % EMBEDDED_WORDS;
-      bit bank = !egress.parsers[c].frame_parity;
+      bit bank = !egress.parsers[c].line_bank;
       bit [63:0] expected = egress.parsers[c].store[bank][k];
       bit high = reads[8];
       read_reg(REG_STORE | {1'b0, bank, 8'(32 * c + k), high, 2'b00}, data);
-      if (data != (high ? expected[63:32] : expected[31:0]))
+      if (egress.parsers[c].store_known[bank][k] && data != (high ? expected[63:32] : expected[31:0]))
         fail($sformatf("%s: store bank %0d camera %0d word %0d half %0d reads %08h, expected %08h", what, bank, c, k, high, data,
                        high ? expected[63:32] : expected[31:0]));
       if (read_cycles > register_cycles + 5 && !axi_random)

@@ -1226,6 +1226,132 @@
     bench_call(CMD_COUNTERS, what);
   endtask
 
+  task automatic expect_store_state(input int c, input bit bank, input bit done, input string what);
+    bit [31:0] status;
+    bit [31:0] irq;
+    read_reg(REG_STORE_STATUS, status);
+    read_reg(REG_IRQ_STATUS, irq);
+    if (status[c] != bank) fail($sformatf("%s: STORE_STATUS bit %0d is %0d, expected %0d", what, c, status[c], bank));
+    if (irq[IRQ_STORE_DONE] != done) fail($sformatf("%s: store_done is %0d, expected %0d", what, irq[IRQ_STORE_DONE], done));
+  endtask
+
+  // Software reads the bank that STORE_STATUS names, word 31 down to word 0 so that the reads cross the
+  // ascending writes of a line, until a whole pass starts after the frame and after the line completed.
+  // The block completes a line up to 150 ns after the model, and either bank is right in between.
+  task automatic read_named_bank(input int c, input bit old_bank, input realtime frame_end, input string what, output bit failed);
+    parser_model parser = egress.parsers[c];
+    realtime give_up = frame_end + 20000;
+    int passes = 0;
+    failed = 0;
+    forever begin
+      realtime started;
+      bit [31:0] irq;
+      bit [31:0] status;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit bank;
+      started = $realtime;
+      read_reg(REG_IRQ_STATUS, irq);
+      read_reg(REG_STORE_STATUS, status);
+      bank = status[c];
+      if (parser.store_bank == old_bank && (bank != old_bank || irq[IRQ_STORE_DONE])) begin
+        fail($sformatf("%s: STORE_STATUS bit %0d is %0d and store_done %0d before the next line was complete", what, c, bank, irq[IRQ_STORE_DONE]));
+        failed = 1;
+      end else if (parser.store_bank != old_bank && started > parser.stored_at + 150 && (bank == old_bank || !irq[IRQ_STORE_DONE])) begin
+        fail($sformatf("%s: STORE_STATUS bit %0d is %0d and store_done %0d %0.0f ns after the next line was complete",
+                       what, c, bank, irq[IRQ_STORE_DONE], started - parser.stored_at));
+        failed = 1;
+      end
+      for (int k = EMBEDDED_WORDS - 1; k >= 0 && !failed; k--) begin
+        bit [12:0] address = REG_STORE | {1'b0, bank, 8'(32 * c + k), 3'b000};
+        read_reg(address, low);
+        read_reg(address | 13'h4, high);
+        if (parser.store_known[bank][k] && {high, low} != parser.store[bank][k]) begin
+          fail($sformatf("%s: named bank %0d camera %0d word %0d reads %016h, expected %016h", what, bank, c, k, {high, low}, parser.store[bank][k]));
+          failed = 1;
+        end
+      end
+      passes++;
+      if (failed) break;
+      if (started > frame_end && parser.store_bank != old_bank && started > parser.stored_at + 150) break;
+      if ($realtime > give_up) begin
+        fail($sformatf("%s: the line after the cut never completed", what));
+        failed = 1;
+        break;
+      end
+    end
+    note($sformatf("%s: %0d passes over the named bank", what, passes));
+  endtask
+
+  // Camera c's embedded line stops after the given beats, which fixes the last word written, and is cut
+  // by a disable of the camera or an rx reset. A complete frame follows on the same camera.
+  task automatic store_cut(input int c, input bit by_disable, input int beats);
+    parser_model parser = egress.parsers[c];
+    int written = 3 * beats / 8;
+    string what = $sformatf("store_parity camera %0d line cut by an rx reset after word %0d", c, written - 1);
+    int frames_before = frames_out();
+    bit named;
+    bit failed;
+    frame_spec spec;
+    bit [31:0] low;
+    bit [31:0] high;
+    if (by_disable) what = $sformatf("store_parity camera %0d line cut by a disable after word %0d", c, written - 1);
+    set_ctrl(1, 0, 8'(1 << c));
+    bench_call(CMD_CLEAR_IRQ, "", 7'h10);
+    named = parser.store_bank;
+    if (parser.store_known[0] != '1 || parser.store_known[1] != '1)
+      fail($sformatf("bench: %s: no complete line in both banks", what));
+
+    // the cut line, different from both stored lines in every word it writes
+    spec = queue_frame(c, $realtime + 100, 0, 1, ts_now + 64'(c));
+    spec.embedded_beats = EMBEDDED_BEATS;
+    spec.stop_line = -1;
+    spec.stop_beat = beats;
+    for (int k = 0; k < written; k++)
+      if (spec.embedded[k] == parser.store[0][k] || spec.embedded[k] == parser.store[1][k])
+        fail($sformatf("bench: %s: word %0d of the cut line equals a stored one", what, k));
+    wait_sources_idle(5000, what);
+    #200;
+    expect_store_state(c, named, 0, {what, ", before the cut"});
+    if (by_disable) begin
+      set_ctrl(1, 0, 8'h00);
+      #50;
+      set_ctrl(1, 0, 8'(1 << c));
+    end else begin
+      bench_call(CMD_RX_RESET, what);
+    end
+
+    // a frame cut in its embedded line never opens in the line bank
+    if (parser.frames.size() == 0 || parser.frames[$].lines != 0) fail($sformatf("bench: %s: no cut frame in the model", what));
+    else void'(parser.frames.pop_back());
+
+    // the words written before the cut are in the unnamed bank, over the older line
+    expect_store_state(c, named, 0, {what, ", after the cut"});
+    for (int k = 0; k < EMBEDDED_WORDS; k++) begin
+      bit [12:0] address = REG_STORE | {1'b0, !named, 8'(32 * c + k), 3'b000};
+      bit [63:0] expected = (k < written) ? spec.embedded[k] : parser.store[!named][k];
+      read_reg(address, low);
+      read_reg(address | 13'h4, high);
+      if ({high, low} != expected)
+        fail($sformatf("%s: unnamed bank %0d camera %0d word %0d reads %016h, expected %016h", what, !named, c, k, {high, low}, expected));
+    end
+
+    // the next frame, read in the named bank all through it
+    spec = queue_frame(c, $realtime + 300, 0, 1, ts_now + 64'(c));
+    spec.embedded_beats = EMBEDDED_BEATS;
+    for (int k = 0; k < EMBEDDED_WORDS; k++)
+      if (spec.embedded[k] == parser.store[named][k]) fail($sformatf("bench: %s: word %0d of the next line equals the named one", what, k));
+    read_named_bank(c, named, spec.start + (EMBEDDED_BEATS + LINE_BEATS) * 4.0, what, failed);
+    wait_sources_idle(5000, what);
+    if (parser.store_bank == named) fail($sformatf("bench: %s: the model's next line did not complete", what));
+    wait_frames_out(frames_before + 1, 20000, what);
+
+    // one failure a case is enough to name it, so the banks of all cameras are checked only after clean reads
+    if (!failed) bench_call(CMD_STORE_BANKS, what);
+    bench_call(CMD_IRQ, what);
+    bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+  endtask
+
   task automatic test_store_parity();
     realtime skew [NUM_CAMERAS];
     realtime first;
@@ -1279,6 +1405,14 @@
     wait_sources_idle(20000, "store_parity cameras 1 and 4");
     wait_frames_out(frames_before + 1, 20000, "store_parity cameras 1 and 4");
     bench_call(CMD_STORE_BANKS, "store_parity cameras 1 and 4");
+
+    // embedded lines cut after word 0, word 15 and word 30, one word short of complete
+    store_cut(0, 0, 3);
+    store_cut(3, 0, 43);
+    store_cut(6, 0, 85);
+    store_cut(1, 1, 3);
+    store_cut(4, 1, 43);
+    store_cut(7, 1, 85);
     check_drained("store_parity");
     bench_call(CMD_COUNTERS, "store_parity");
     bench_call(CMD_CLEAR_COUNTERS, "");
