@@ -24,17 +24,16 @@ include scripts/checks.mk
 include tools/sim.mk
 include flow/handoff.mk
 include tools/mutant_proofs.mk
-include eco/eco.mk
+include flow/releases.mk
 
 .PHONY: all ci synth floorplan place timing picture equivalence check check-case flow-cases early doc-picture function signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture check
 
-# what a landing runs: the function checks of release 1.0 and of the patched copy, the flow
-# through placement with its own checks and cases, the equivalence of its netlist with the
-# rtl, and the early sign-off on its layout
-ci: function eco-function timing check check-case flow-cases equivalence early
+# what a landing runs: the function checks, the flow through placement with its own checks
+# and cases, the equivalence of its netlist with the rtl, and the early sign-off on its layout
+ci: function timing check check-case flow-cases equivalence early
 
 synth: $(SYNTH)/done
 floorplan: $(FLOORPLAN)/done
@@ -151,16 +150,17 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/function
 
-# the whole sign-off of the design that ships, release 1.1: release 1.0's layout, the ECO on
-# it and the ECO's hand-off views, then the sign-off command, the own checks and the
-# simulations on the ECO layout; every part runs, and the target fails if any of them failed
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). make signoff-1.0 signs off release 1.0.
+# the whole sign-off: the flow to the final layout, its hand-off views, then the sign-off
+# command, the own checks and their spoiled cases, and the simulations; every part runs, and
+# the target fails if any of them failed (SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# --release applies the release bars). make release-1.0 and make release-1.1 rebuild the
+# earlier releases from their own commits.
 SIGNOFF_FLAGS ?=
-signoff: eco eco-handoff-views
+signoff: final handoff-views
 	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-sims || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) final-checks final-check-cases handoff-checks handoff-cases || status=1; \
+	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
 	exit $$status
 
 early: $(PLACE)/done

@@ -4,7 +4,7 @@
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
-HANDOFF_COMMITTED ?= handoff/release_1_0
+HANDOFF_COMMITTED ?= handoff
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
 
 HANDOFF_SETTINGS = source $(SETTINGS); source flow/settings/handoff.tcl

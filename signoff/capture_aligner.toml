@@ -6,13 +6,13 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# release 1.0's hand-off views, which make handoff writes from its final layout and make
+# the hand-off views, which make handoff writes from the final layout and make
 # handoff-commit copies
 [[rebuilt]]
-committed = "handoff/release_1_0/*.lef"
+committed = "handoff/*.lef"
 built = "build/flow/handoff/*.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1_0/*.lib"
+committed = "handoff/*.lib"
 built = "build/flow/handoff/*.lib"
 

@@ -1,0 +1,33 @@
+# Earlier releases, each rebuilt from its own release commit with its own make signoff and
+# sign-off configuration, in a folder of its own under build/:
+#   release 1.0  ed9327c  back-end run 19, signoff/capture_aligner.toml of that commit
+#   release 1.1  877506b  release 1.0's layout with the store bank ECO,
+#                         signoff/capture_aligner_eco.toml of that commit
+# The commit's files are taken from git (the checkout must hold its history), so that the
+# rebuild sees exactly what was released. RELEASE_FLAGS go to that commit's sign-off command:
+# --release applies the release bars, with its committed views (rebuilt) and its recorded
+# figures (record). The release's lock check has no locked files to compare in that folder,
+# and says so.
+RELEASE_1_0_COMMIT := ed9327c
+RELEASE_1_1_COMMIT := 877506b
+RELEASE_FLAGS ?= -j $(THREADS) --release
+RELEASE_JOBS ?= 4
+
+.PHONY: release-1.0 release-1.1 release-1.0-source release-1.1-source
+
+release-1.0-source release-1.1-source: release-%-source:
+	@commit=$(RELEASE_$(subst .,_,$*)_COMMIT); dir=build/release_$(subst .,_,$*); \
+	git cat-file -e $$commit^{commit} || { echo "release $*: commit $$commit is not in this checkout"; exit 1; }; \
+	if [ "$$(cat $$dir/commit 2>/dev/null)" != "$$(git rev-parse $$commit)" ]; then \
+	  rm -rf $$dir && mkdir -p $$dir/src/build && git archive $$commit | tar -x -C $$dir/src \
+	  && git rev-parse $$commit > $$dir/commit; \
+	fi; \
+	echo "release $*: commit $$commit in $$dir/src"
+
+release-1.0 release-1.1: release-%: release-%-source
+	@dir=build/release_$(subst .,_,$*); start=$$(date +%s); \
+	$(MAKE) -C $$dir/src -j $(RELEASE_JOBS) signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(RELEASE_FLAGS)" \
+	  > $$dir/signoff.log 2>&1; status=$$?; \
+	grep -E '^SIGNOFF ' $$dir/signoff.log; \
+	echo "release $*: make signoff of its commit exited $$status after $$(( ($$(date +%s) - start) / 60 )) min (log: $$dir/signoff.log)"; \
+	exit $$status
