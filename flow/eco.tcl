@@ -45,9 +45,29 @@ global_route -start_incremental
 # They come ahead of the hold repair, which then times the new masters. A master of the same
 # footprint keeps its place and its wires. One of another width or with other pin shapes is
 # placed again with the hold cells, and the wires of its nets are routed again.
+# The core tree's root buffer takes its name from a synthesized net, so the settings name it
+# by its place: the tree buffer on the root test mux output.
+proc root_buffer {block} {
+  set net [[[$block findInst u_clock_reset.u_core_mux.u_ao] findITerm Y] getNet]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "eco: the root test mux drives [llength $buffers] tree root buffers"
+  }
+  return [lindex $buffers 0]
+}
+
 set swapped_nets {}
 foreach {name master_name} $eco_masters {
-  set inst [$block findInst $name]
+  if {$name eq "core_root_buffer"} {
+    set inst [root_buffer $block]
+  } else {
+    set inst [$block findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -89,7 +109,7 @@ foreach {name master_name} $eco_masters {
       }
     }
   }
-  puts "eco: $name [$old getName] -> $master_name[expr {$resized ? ", placed and routed again" : ""}]"
+  puts "eco: [$inst getName] [$old getName] -> $master_name[expr {$resized ? ", placed and routed again" : ""}]"
 }
 
 set nets_before [net_pins $block]

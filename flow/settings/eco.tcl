@@ -14,5 +14,5 @@ set eco_masters {
   u_clock_reset.u_gate_a.u_icg    ICGx1_ASAP7_75t_L
   u_clock_reset.u_switch_or.u_or  NOR3x1_ASAP7_75t_R
   u_clock_reset.u_core_mux.u_ao   NOR2xp67_ASAP7_75t_L
-  clkbuf_0__014038_               BUFx10_ASAP7_75t_R
+  core_root_buffer                BUFx10_ASAP7_75t_R
 }
