@@ -6,6 +6,7 @@ module axi_regs
   input  logic              core_clk,
   input  logic              core_rst_n,
   input  logic              axi_phase,
+  input  logic              scan_en,
 
   input  logic [12:0]       axi_awaddr,
   input  logic              axi_awvalid,
@@ -115,6 +116,7 @@ module axi_regs
   logic              write_fire;
   logic              write_stall;
   logic              write_any;
+  logic              write_data_clk;
 
   // write decode
   logic              write_low;
@@ -128,6 +130,35 @@ module axi_regs
   logic              write_clear;
   logic [2:0]        write_clear_kind;
   logic [2:0]        write_clear_camera;
+  logic              write_register;
+  logic              write_ctrl;
+  logic              write_frame_height;
+  logic              write_line_delay;
+  logic              write_row_timeout;
+  logic              write_irq_enable;
+  logic              write_period_ns;
+  logic              write_period_frac;
+  logic              write_kp;
+  logic              write_ki;
+  logic              write_trim_limit;
+  logic              write_fsync_width;
+  logic              write_start_lo;
+  logic              write_start_hi;
+  logic              write_offset;
+
+  // configuration clocks
+  logic              ctrl_clk;
+  logic              frame_height_clk;
+  logic              line_delay_clk;
+  logic              row_timeout_clk;
+  logic              period_ns_clk;
+  logic              period_frac_clk;
+  logic              kp_clk;
+  logic              ki_clk;
+  logic              trim_limit_clk;
+  logic              fsync_width_clk;
+  logic              start_lo_clk;
+  logic              start_hi_clk;
 
   // core strobes
   logic              clear_valid;
@@ -154,6 +185,9 @@ module axi_regs
   logic [31:0]       core_read_word;
   logic [31:0]       core_read_high;
   logic              read_ts_low;
+  logic              read_take_store;
+  logic              axi_read_word_clk;
+  logic              axi_rdata_clk;
 
   // core side
   logic [7:0][15:0]  len_err_count;
@@ -172,6 +206,9 @@ module axi_regs
   logic [7:0]        core_store_bank;
   logic [4:0]        core_irq_copy;
   logic [6:0]        irq_status;
+  logic              core_select_clk;
+  logic              core_read_clk;
+  logic              core_status_clk;
 
   // configuration outputs
   assign mode_request     = ctrl_mode;
@@ -208,9 +245,9 @@ module axi_regs
     if (!axi_rst_n) begin
       aw_held      <= 1'b0;
       w_held       <= 1'b0;
-      write_word   <= '0;
-      write_data   <= '0;
-      write_strobe <= '0;
+      write_word      <= '0;
+      write_data[1:0] <= '0;
+      write_strobe    <= '0;
     end else begin
       aw_held <= (aw_held | aw_take) & ~write_done;
       w_held  <= (w_held | w_take) & ~write_done;
@@ -218,9 +255,26 @@ module axi_regs
         write_word <= axi_awaddr[12:2];
       end
       if (w_take) begin
-        write_data   <= axi_wdata;
-        write_strobe <= axi_wstrb;
+        write_data[1:0] <= axi_wdata[1:0];
+        write_strobe    <= axi_wstrb;
       end
+    end
+  end
+
+  // The address, the byte strobes and data bits 1:0 feed the gate enables below, so they stay on the
+  // ungated clock.
+  clock_gate u_write_data_gate (
+    .clk         (axi_clk),
+    .enable      (w_take | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (!axi_rst_n) begin
+      write_data[31:2] <= '0;
+    end else begin
+      write_data[31:2] <= axi_wdata[31:2];
     end
   end
 
@@ -314,80 +368,238 @@ module axi_regs
   assign write_stall   = write_any & write_setting & link_rst_n & (~setting_ready | resend_active);
   assign write_fire    = write_pending & ~write_stall;
 
-  // register writes
+  // register write strobes
+  assign write_register     = write_fire & write_any & write_low;
+  assign write_ctrl         = write_register & write_word[5:0] == REG_CTRL[7:2];
+  assign write_frame_height = write_register & write_word[5:0] == REG_FRAME_HEIGHT[7:2];
+  assign write_line_delay   = write_register & write_word[5:0] == REG_LINE_DELAY[7:2];
+  assign write_row_timeout  = write_register & write_word[5:0] == REG_ROW_TIMEOUT[7:2];
+  assign write_irq_enable   = write_register & write_word[5:0] == REG_IRQ_ENABLE[7:2];
+  assign write_period_ns    = write_register & write_word[5:0] == REG_PERIOD_NS[7:2];
+  assign write_period_frac  = write_register & write_word[5:0] == REG_PERIOD_FRAC[7:2];
+  assign write_kp           = write_register & write_word[5:0] == REG_KP[7:2];
+  assign write_ki           = write_register & write_word[5:0] == REG_KI[7:2];
+  assign write_trim_limit   = write_register & write_word[5:0] == REG_TRIM_LIMIT[7:2];
+  assign write_fsync_width  = write_register & write_word[5:0] == REG_FSYNC_WIDTH[7:2];
+  assign write_start_lo     = write_register & write_word[5:0] == REG_START_LO[7:2];
+  assign write_start_hi     = write_register & write_word[5:0] == REG_START_HI[7:2];
+  assign write_offset       = write_fire & write_any & write_camera & {write_word[2:0], 2'b00} == CAM_SCHED_OFFSET;
+
+  // mode bit and interrupt enable
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       ctrl_mode <= 1'b0;
-    end else if (write_fire && write_any && write_low && write_word[5:0] == REG_CTRL[7:2]) begin
+    end else if (write_ctrl) begin
       ctrl_mode <= write_data[1];
     end
   end
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      ctrl_run     <= 1'b0;
-      ctrl_cam_en  <= '0;
+      irq_enable <= '0;
+    end else if (write_irq_enable) begin
+      irq_enable <= write_data[6:0];
+    end
+  end
+
+  // configuration registers, one clock gate each
+  clock_gate u_ctrl_gate (
+    .clk         (axi_clk),
+    .enable      (write_ctrl | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
+    if (!axi_rst_n) begin
+      ctrl_run    <= 1'b0;
+      ctrl_cam_en <= '0;
+    end else begin
+      ctrl_run    <= write_data[0];
+      ctrl_cam_en <= write_data[15:8];
+    end
+  end
+
+  clock_gate u_frame_height_gate (
+    .clk         (axi_clk),
+    .enable      (write_frame_height | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_height_clk)
+  );
+
+  always_ff @(posedge frame_height_clk) begin
+    if (!axi_rst_n) begin
       frame_height <= FRAME_HEIGHT_RESET;
-      line_delay   <= '0;
-      row_timeout  <= ROW_TIMEOUT_RESET;
-      irq_enable   <= '0;
-      period_ns    <= PERIOD_NS_RESET;
-      period_frac  <= PERIOD_FRAC_RESET;
-      kp           <= KP_RESET;
-      ki           <= KI_RESET;
-      trim_limit   <= TRIM_LIMIT_RESET;
-      fsync_width  <= FSYNC_WIDTH_RESET;
-      start_lo     <= '0;
-      start_hi     <= '0;
-      sched_offset <= '0;
-    end else if (write_fire && write_any) begin
-      if (write_low) begin
-        case ({write_word[5:0], 2'b00})
-          REG_CTRL[7:0]: begin
-            ctrl_run    <= write_data[0];
-            ctrl_cam_en <= write_data[15:8];
-          end
-          REG_FRAME_HEIGHT[7:0]: begin
-            frame_height <= write_data[10:0];
-          end
-          REG_LINE_DELAY[7:0]: begin
-            line_delay <= write_data[15:0];
-          end
-          REG_ROW_TIMEOUT[7:0]: begin
-            row_timeout <= write_data[23:0];
-          end
-          REG_IRQ_ENABLE[7:0]: begin
-            irq_enable <= write_data[6:0];
-          end
-          REG_PERIOD_NS[7:0]: begin
-            period_ns <= write_data;
-          end
-          REG_PERIOD_FRAC[7:0]: begin
-            period_frac <= write_data;
-          end
-          REG_KP[7:0]: begin
-            kp <= write_data[15:0];
-          end
-          REG_KI[7:0]: begin
-            ki <= write_data[15:0];
-          end
-          REG_TRIM_LIMIT[7:0]: begin
-            trim_limit <= write_data[30:0];
-          end
-          REG_FSYNC_WIDTH[7:0]: begin
-            fsync_width <= write_data[15:0];
-          end
-          REG_START_LO[7:0]: begin
-            start_lo <= write_data;
-          end
-          REG_START_HI[7:0]: begin
-            start_hi <= write_data;
-          end
-          default: begin
-          end
-        endcase
-      end else if (write_camera && {write_word[2:0], 2'b00} == CAM_SCHED_OFFSET) begin
-        sched_offset[write_camera_index] <= write_data;
+    end else begin
+      frame_height <= write_data[10:0];
+    end
+  end
+
+  clock_gate u_line_delay_gate (
+    .clk         (axi_clk),
+    .enable      (write_line_delay | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_delay_clk)
+  );
+
+  always_ff @(posedge line_delay_clk) begin
+    if (!axi_rst_n) begin
+      line_delay <= '0;
+    end else begin
+      line_delay <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_row_timeout_gate (
+    .clk         (axi_clk),
+    .enable      (write_row_timeout | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_timeout_clk)
+  );
+
+  always_ff @(posedge row_timeout_clk) begin
+    if (!axi_rst_n) begin
+      row_timeout <= ROW_TIMEOUT_RESET;
+    end else begin
+      row_timeout <= write_data[23:0];
+    end
+  end
+
+  clock_gate u_period_ns_gate (
+    .clk         (axi_clk),
+    .enable      (write_period_ns | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (period_ns_clk)
+  );
+
+  always_ff @(posedge period_ns_clk) begin
+    if (!axi_rst_n) begin
+      period_ns <= PERIOD_NS_RESET;
+    end else begin
+      period_ns <= write_data;
+    end
+  end
+
+  clock_gate u_period_frac_gate (
+    .clk         (axi_clk),
+    .enable      (write_period_frac | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (period_frac_clk)
+  );
+
+  always_ff @(posedge period_frac_clk) begin
+    if (!axi_rst_n) begin
+      period_frac <= PERIOD_FRAC_RESET;
+    end else begin
+      period_frac <= write_data;
+    end
+  end
+
+  clock_gate u_kp_gate (
+    .clk         (axi_clk),
+    .enable      (write_kp | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (kp_clk)
+  );
+
+  always_ff @(posedge kp_clk) begin
+    if (!axi_rst_n) begin
+      kp <= KP_RESET;
+    end else begin
+      kp <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_ki_gate (
+    .clk         (axi_clk),
+    .enable      (write_ki | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ki_clk)
+  );
+
+  always_ff @(posedge ki_clk) begin
+    if (!axi_rst_n) begin
+      ki <= KI_RESET;
+    end else begin
+      ki <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_trim_limit_gate (
+    .clk         (axi_clk),
+    .enable      (write_trim_limit | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (trim_limit_clk)
+  );
+
+  always_ff @(posedge trim_limit_clk) begin
+    if (!axi_rst_n) begin
+      trim_limit <= TRIM_LIMIT_RESET;
+    end else begin
+      trim_limit <= write_data[30:0];
+    end
+  end
+
+  clock_gate u_fsync_width_gate (
+    .clk         (axi_clk),
+    .enable      (write_fsync_width | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fsync_width_clk)
+  );
+
+  always_ff @(posedge fsync_width_clk) begin
+    if (!axi_rst_n) begin
+      fsync_width <= FSYNC_WIDTH_RESET;
+    end else begin
+      fsync_width <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_start_lo_gate (
+    .clk         (axi_clk),
+    .enable      (write_start_lo | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_lo_clk)
+  );
+
+  always_ff @(posedge start_lo_clk) begin
+    if (!axi_rst_n) begin
+      start_lo <= '0;
+    end else begin
+      start_lo <= write_data;
+    end
+  end
+
+  clock_gate u_start_hi_gate (
+    .clk         (axi_clk),
+    .enable      (write_start_hi | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_hi_clk)
+  );
+
+  always_ff @(posedge start_hi_clk) begin
+    if (!axi_rst_n) begin
+      start_hi <= '0;
+    end else begin
+      start_hi <= write_data;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_offset
+    logic offset_clk;
+
+    clock_gate u_offset_gate (
+      .clk         (axi_clk),
+      .enable      ((write_offset & write_camera_index == c) | !axi_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+      if (!axi_rst_n) begin
+        sched_offset[c] <= '0;
+      end else begin
+        sched_offset[c] <= write_data;
       end
     end
   end
@@ -475,14 +687,29 @@ module axi_regs
   // status from the time base
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n || !ts_running) begin
-      trim        <= '0;
-      servo_error <= '0;
-      armed       <= 1'b0;
+      armed <= 1'b0;
     end else if (status_valid) begin
       armed <= status_armed;
-      if (status_camera_valid) begin
-        trim[status_camera]        <= status_trim;
-        servo_error[status_camera] <= status_error;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_status
+    logic status_clk;
+
+    clock_gate u_status_gate (
+      .clk         (axi_clk),
+      .enable      ((status_valid & status_camera_valid & status_camera == c) | !axi_rst_n | !ts_running),
+      .test_enable (scan_en),
+      .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
+      if (!axi_rst_n || !ts_running) begin
+        trim[c]        <= '0;
+        servo_error[c] <= '0;
+      end else begin
+        trim[c]        <= status_trim;
+        servo_error[c] <= status_error;
       end
     end
   end
@@ -520,6 +747,7 @@ module axi_regs
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .axi_phase        (axi_phase),
+    .scan_en          (scan_en),
     .ev_len_err       (ev_len_err),
     .ev_par_err       (ev_par_err),
     .ev_frame_start   (ev_frame_start),
@@ -548,7 +776,16 @@ module axi_regs
   assign read_ts_low       = read_camera & ({read_word[2:0], 2'b00} == CAM_TS_LO);
 
   // core read, first stage: the camera's values
-  always_ff @(posedge core_clk) begin
+  // Both core stages are clocked only during a read. The value returned is the one that the first
+  // stage takes at the edge that ends READ_WAIT and the second stage at the next edge.
+  clock_gate u_core_select_gate (
+    .clk         (core_clk),
+    .enable      (read_state == READ_WAIT | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_select_clk)
+  );
+
+  always_ff @(posedge core_select_clk) begin
     if (!core_rst_n) begin
       camera_ts         <= '0;
       camera_len_err    <= '0;
@@ -568,12 +805,19 @@ module axi_regs
 
   // Registers that axi_clk reads load only at core_clk edges where axi_clk falls. At a shared
   // rising edge the simulation and the built clock tree would give the axi side different values.
-  always_ff @(posedge core_clk) begin
+  clock_gate u_core_status_gate (
+    .clk         (core_clk),
+    .enable      (axi_phase | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_status_clk)
+  );
+
+  always_ff @(posedge core_status_clk) begin
     if (!core_rst_n) begin
       core_merger_busy <= 1'b0;
       core_store_bank  <= '0;
       core_irq_copy    <= '0;
-    end else if (axi_phase) begin
+    end else begin
       core_merger_busy <= merger_busy;
       core_store_bank  <= store_bank;
       core_irq_copy    <= irq_core;
@@ -581,11 +825,18 @@ module axi_regs
   end
 
   // core read, second stage: the register
-  always_ff @(posedge core_clk) begin
+  clock_gate u_core_read_gate (
+    .clk         (core_clk),
+    .enable      ((axi_phase & read_state == READ_SELECT) | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_read_clk)
+  );
+
+  always_ff @(posedge core_read_clk) begin
     if (!core_rst_n) begin
       core_read_word <= '0;
       core_read_high <= '0;
-    end else if (axi_phase) begin
+    end else begin
       core_read_word <= '0;
       core_read_high <= camera_ts[63:32];
       if (read_camera) begin
@@ -707,7 +958,7 @@ module axi_regs
     end else begin
       axi_arready <= (read_state == READ_IDLE && !(axi_arready && axi_arvalid)) ||
                      (read_state == READ_RESPONSE && axi_rready);
-      if (read_state == READ_SELECT || (read_state == READ_STORE && store_rd_req && store_rd_done)) begin
+      if (read_state == READ_SELECT || read_take_store) begin
         axi_rvalid <= 1'b1;
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
@@ -719,12 +970,9 @@ module axi_regs
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      read_state      <= READ_IDLE;
-      read_word       <= '0;
-      axi_read_word   <= '0;
-      axi_rdata       <= '0;
-      store_rd_req    <= 1'b0;
-      ts_high         <= '0;
+      read_state   <= READ_IDLE;
+      read_word    <= '0;
+      store_rd_req <= 1'b0;
     end else begin
       case (read_state)
         READ_IDLE: begin
@@ -737,22 +985,16 @@ module axi_regs
           read_state <= read_store ? READ_STORE : READ_WAIT;
         end
         READ_WAIT: begin
-          axi_read_word <= axi_read_next;
-          read_state    <= READ_SELECT;
+          read_state <= READ_SELECT;
         end
         READ_SELECT: begin
-          axi_rdata <= axi_read_word | core_read_word;
-          if (read_ts_low) begin
-            ts_high[read_camera_index] <= core_read_high;
-          end
           read_state <= READ_RESPONSE;
         end
         READ_STORE: begin
           if (!store_rd_req && !store_rd_done) begin
             store_rd_req <= 1'b1;
-          end else if (store_rd_req && store_rd_done) begin
+          end else if (read_take_store) begin
             store_rd_req <= 1'b0;
-            axi_rdata    <= read_word[0] ? store_rd_data[63:32] : store_rd_data[31:0];
             read_state   <= READ_RESPONSE;
           end
         end
@@ -769,5 +1011,60 @@ module axi_regs
   end
 
   assign store_rd_addr = {read_word[9], read_word[8:1]};
+
+  // read data
+  assign read_take_store = read_state == READ_STORE & store_rd_req & store_rd_done;
+
+  clock_gate u_axi_read_word_gate (
+    .clk         (axi_clk),
+    .enable      (read_state == READ_WAIT | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (axi_read_word_clk)
+  );
+
+  always_ff @(posedge axi_read_word_clk) begin
+    if (!axi_rst_n) begin
+      axi_read_word <= '0;
+    end else begin
+      axi_read_word <= axi_read_next;
+    end
+  end
+
+  clock_gate u_axi_rdata_gate (
+    .clk         (axi_clk),
+    .enable      (read_state == READ_SELECT | read_take_store | !axi_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (axi_rdata_clk)
+  );
+
+  always_ff @(posedge axi_rdata_clk) begin
+    if (!axi_rst_n) begin
+      axi_rdata <= '0;
+    end else if (read_take_store) begin
+      axi_rdata <= read_word[0] ? store_rd_data[63:32] : store_rd_data[31:0];
+    end else begin
+      axi_rdata <= axi_read_word | core_read_word;
+    end
+  end
+
+  // timestamp high words, copied with each TS_LO read
+  for (genvar c = 0; c < 8; c++) begin : g_ts_high
+    logic ts_high_clk;
+
+    clock_gate u_ts_high_gate (
+      .clk         (axi_clk),
+      .enable      ((read_state == READ_SELECT & read_ts_low & read_camera_index == c) | !axi_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (ts_high_clk)
+    );
+
+    always_ff @(posedge ts_high_clk) begin
+      if (!axi_rst_n) begin
+        ts_high[c] <= '0;
+      end else begin
+        ts_high[c] <= core_read_high;
+      end
+    end
+  end
 
 endmodule

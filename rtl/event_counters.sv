@@ -4,6 +4,7 @@ module event_counters
   input  logic            core_clk,
   input  logic            core_rst_n,
   input  logic            axi_phase,
+  input  logic            scan_en,
 
   input  logic [7:0]      ev_len_err,
   input  logic [7:0]      ev_par_err,
@@ -90,54 +91,95 @@ module event_counters
     end
   end
 
-  // counters
+  // counters, one clock gate each
   for (genvar c = 0; c < 8; c++) begin : g_count
-    always_ff @(posedge core_clk) begin
+    logic len_err_clk;
+    logic par_err_clk;
+    logic frame_clk;
+    logic height_err_clk;
+    logic timeout_clk;
+
+    clock_gate u_len_err_gate (
+      .clk         (core_clk),
+      .enable      (clear_len_err[c] | (len_err_event[c] & len_err_count[c] != 16'hFFFF) | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (len_err_clk)
+    );
+
+    always_ff @(posedge len_err_clk) begin
       if (!core_rst_n) begin
         len_err_count[c] <= '0;
       end else if (clear_len_err[c]) begin
         len_err_count[c] <= {15'd0, len_err_event[c]};
-      end else if (len_err_event[c] && len_err_count[c] != 16'hFFFF) begin
+      end else begin
         len_err_count[c] <= len_err_count[c] + 16'd1;
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    clock_gate u_par_err_gate (
+      .clk         (core_clk),
+      .enable      (clear_par_err[c] | (par_err_event[c] & par_err_count[c] != 16'hFFFF) | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (par_err_clk)
+    );
+
+    always_ff @(posedge par_err_clk) begin
       if (!core_rst_n) begin
         par_err_count[c] <= '0;
       end else if (clear_par_err[c]) begin
         par_err_count[c] <= {15'd0, par_err_event[c]};
-      end else if (par_err_event[c] && par_err_count[c] != 16'hFFFF) begin
+      end else begin
         par_err_count[c] <= par_err_count[c] + 16'd1;
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    clock_gate u_frame_gate (
+      .clk         (core_clk),
+      .enable      (clear_frame[c] | frame_event[c] | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
       if (!core_rst_n) begin
         frame_count[c] <= '0;
       end else if (clear_frame[c]) begin
         frame_count[c] <= {15'd0, frame_event[c]};
-      end else if (frame_event[c]) begin
+      end else begin
         frame_count[c] <= frame_count[c] + 16'd1;
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    clock_gate u_height_err_gate (
+      .clk         (core_clk),
+      .enable      (clear_height_err[c] | (height_err_event[c] & height_err_count[c] != 16'hFFFF) | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (height_err_clk)
+    );
+
+    always_ff @(posedge height_err_clk) begin
       if (!core_rst_n) begin
         height_err_count[c] <= '0;
       end else if (clear_height_err[c]) begin
         height_err_count[c] <= {15'd0, height_err_event[c]};
-      end else if (height_err_event[c] && height_err_count[c] != 16'hFFFF) begin
+      end else begin
         height_err_count[c] <= height_err_count[c] + 16'd1;
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    clock_gate u_timeout_gate (
+      .clk         (core_clk),
+      .enable      (clear_timeout[c] | (timeout_event[c] & timeout_count[c] != 16'hFFFF) | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (timeout_clk)
+    );
+
+    always_ff @(posedge timeout_clk) begin
       if (!core_rst_n) begin
         timeout_count[c] <= '0;
       end else if (clear_timeout[c]) begin
         timeout_count[c] <= {15'd0, timeout_event[c]};
-      end else if (timeout_event[c] && timeout_count[c] != 16'hFFFF) begin
+      end else begin
         timeout_count[c] <= timeout_count[c] + 16'd1;
       end
     end
