@@ -116,6 +116,7 @@ module camera_lane #(
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .cam_tdata  (cam_tdata),
     .cam_tvalid (cam_tvalid),
     .cam_tuser  (cam_tuser),
@@ -130,8 +131,13 @@ module camera_lane #(
     .read_rst_n (read_rst_n)
   );
 
+  // The parser and packer gate their wide registers from core_clk, with the camera gate's
+  // enable in each enable, because a gate behind the camera gate would add to the insertion delay.
   frame_parser u_frame_parser (
     .clk              (camera_clk),
+    .core_clk         (core_clk),
+    .clock_enable     (gate_enable),
+    .scan_en          (scan_en),
     .core_rst_n       (core_rst_n),
     .clear            (clear),
     .abort            (reset_seen),
@@ -168,21 +174,24 @@ module camera_lane #(
   // On enable the bank keeps its frame, and the end of frame that the packer sends in the flush
   // ends it short. The merger still sends its stored lines and releases it as usual.
   line_packer u_line_packer (
-    .clk       (camera_clk),
-    .clear     (!core_rst_n),
-    .close     (flush),
-    .in_valid  (px_valid),
-    .in_data   (px_data),
-    .in_first  (px_first),
-    .in_last   (px_last),
-    .in_end    (px_end),
-    .in_ready  (px_ready),
-    .out_valid (packer_valid),
-    .out_word  (packer_word),
-    .out_first (packer_first),
-    .out_last  (packer_last),
-    .out_end   (packer_end),
-    .out_ready (bank_ready & run)
+    .clk          (camera_clk),
+    .core_clk     (core_clk),
+    .clock_enable (gate_enable),
+    .scan_en      (scan_en),
+    .clear        (!core_rst_n),
+    .close        (flush),
+    .in_valid     (px_valid),
+    .in_data      (px_data),
+    .in_first     (px_first),
+    .in_last      (px_last),
+    .in_end       (px_end),
+    .in_ready     (px_ready),
+    .out_valid    (packer_valid),
+    .out_word     (packer_word),
+    .out_first    (packer_first),
+    .out_last     (packer_last),
+    .out_end      (packer_end),
+    .out_ready    (bank_ready & run)
   );
 
   line_bank u_line_bank (

@@ -1,5 +1,8 @@
 module frame_parser (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        clock_enable,
+  input  logic        scan_en,
   input  logic        core_rst_n,
   input  logic        clear,
   input  logic        abort,
@@ -70,6 +73,20 @@ module frame_parser (
   logic        timestamp_word;
   logic        line_cut;
   logic        line_sof;
+  logic        frame_start;
+  logic        embedded_beat;
+  logic        fill_step;
+  logic        store_load;
+  logic        pixel_step;
+  logic        line_step;
+
+  logic        timestamp_clk;
+  logic        store_clk;
+  logic        accumulator_clk;
+  logic        pixel_clk;
+  logic        height_clk;
+  logic        line_clk;
+  logic        beat_clk;
 
   assign px_free       = !px_valid | px_ready;
   assign st_free       = !st_valid | st_ready;
@@ -100,14 +117,125 @@ module frame_parser (
   assign line_cut      = state == ACTIVE & !in_last;
   assign line_sof      = state == PAD & pad_sof;
 
+  // step conditions of the gated groups
+  assign frame_start   = (state == WAIT_SOF | state == DROP) & take & in_user;
+  assign embedded_beat = (state == EMBEDDED) & take & !embedded_done;
+  assign fill_step     = (state == FILL) & st_free & !abort;
+  assign store_load    = !clear & ((embedded_beat & word_full) | fill_step);
+  assign pixel_step    = ((state == ACTIVE) & take) | ((state == PAD) & px_free & !abort);
+  assign line_step     = !abort & line_finished & !line_sof & !last_line;
+
+  // register group gates
+  clock_gate u_timestamp_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & (!core_rst_n | timestamp_word)),
+    .test_enable (scan_en),
+    .gated_clk   (timestamp_clk)
+  );
+
+  clock_gate u_store_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & store_load),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  clock_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & (clear | frame_start | embedded_beat | fill_step)),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  clock_gate u_pixel_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & !clear & pixel_step),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  clock_gate u_height_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & (clear | frame_start)),
+    .test_enable (scan_en),
+    .gated_clk   (height_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & (clear | frame_start | line_step)),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & (clear | frame_start | pixel_step)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
   // the timestamp is kept across a flush, as the frame count is
-  always_ff @(posedge clk) begin
+  always_ff @(posedge timestamp_clk) begin
     if (!core_rst_n) begin
       ts_value <= '0;
     end else begin
-      if (timestamp_word) begin
-        ts_value <= merged[63:0];
-      end
+      ts_value <= merged[63:0];
+    end
+  end
+
+  // embedded word to the store
+  always_ff @(posedge store_clk) begin
+    st_word  <= state == FILL ? acc : merged[63:0];
+    st_index <= word_index;
+  end
+
+  // embedded line accumulator
+  always_ff @(posedge accumulator_clk) begin
+    if (clear) begin
+      acc       <= '0;
+      acc_bytes <= '0;
+    end else if (frame_start) begin
+      acc       <= {40'd0, in_data};
+      acc_bytes <= 3'd3;
+    end else if (state == FILL) begin
+      acc       <= '0;
+      acc_bytes <= '0;
+    end else if (word_full) begin
+      acc       <= {40'd0, merged[87:64]};
+      acc_bytes <= acc_bytes - 3'd5;
+    end else begin
+      acc       <= merged[63:0];
+      acc_bytes <= acc_bytes + 3'd3;
+    end
+  end
+
+  always_ff @(posedge pixel_clk) begin
+    px_data <= state == PAD ? '0 : in_data;
+  end
+
+  // per-frame and per-line positions
+  always_ff @(posedge height_clk) begin
+    if (clear) begin
+      height_last <= '0;
+    end else begin
+      height_last <= cfg_frame_height == 11'd0 ? 11'd0 : cfg_frame_height - 11'd1;
+    end
+  end
+
+  always_ff @(posedge line_clk) begin
+    if (clear || frame_start) begin
+      line <= '0;
+    end else begin
+      line <= line + 11'd1;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    if (clear || frame_start || line_end_beat) begin
+      beat <= '0;
+    end else begin
+      beat <= beat + 10'd1;
     end
   end
 
@@ -119,11 +247,6 @@ module frame_parser (
       pad_sof        <= 1'b0;
       cut_drop       <= 1'b0;
       has_lines      <= 1'b0;
-      beat           <= '0;
-      line           <= '0;
-      height_last    <= '0;
-      acc            <= '0;
-      acc_bytes      <= '0;
       word_index     <= '0;
       embedded_done  <= 1'b0;
       px_valid       <= 1'b0;
@@ -170,12 +293,7 @@ module frame_parser (
           WAIT_SOF, DROP: begin
             if (take && in_user) begin
               ev_frame_start <= 1'b1;
-              height_last    <= cfg_frame_height == 11'd0 ? 11'd0 : cfg_frame_height - 11'd1;
-              line           <= '0;
-              beat           <= '0;
               has_lines      <= 1'b0;
-              acc            <= {40'd0, in_data};
-              acc_bytes      <= 3'd3;
               word_index     <= '0;
               embedded_done  <= 1'b0;
               if (in_last) begin
@@ -212,11 +330,7 @@ module frame_parser (
               if (!embedded_done) begin
                 if (word_full) begin
                   st_valid   <= 1'b1;
-                  st_word    <= merged[63:0];
-                  st_index   <= word_index;
                   st_last    <= word_index == 5'd31;
-                  acc        <= {40'd0, merged[87:64]};
-                  acc_bytes  <= acc_bytes - 3'd5;
                   word_index <= word_index + 5'd1;
                   if (word_index == 5'd0) begin
                     ts_valid <= 1'b1;
@@ -224,9 +338,6 @@ module frame_parser (
                   if (word_index == 5'd31) begin
                     embedded_done <= 1'b1;
                   end
-                end else begin
-                  acc       <= merged[63:0];
-                  acc_bytes <= acc_bytes + 3'd3;
                 end
               end
               if (in_last) begin
@@ -245,11 +356,7 @@ module frame_parser (
           FILL: begin
             if (st_free) begin
               st_valid   <= 1'b1;
-              st_word    <= acc;
-              st_index   <= word_index;
               st_last    <= word_index == 5'd31;
-              acc        <= '0;
-              acc_bytes  <= '0;
               word_index <= word_index + 5'd1;
               if (word_index == 5'd31) begin
                 embedded_done <= 1'b1;
@@ -270,7 +377,6 @@ module frame_parser (
               end
             end else if (take) begin
               px_valid  <= 1'b1;
-              px_data   <= in_data;
               px_first  <= line == 11'd0 && beat == 10'd0;
               px_last   <= line_end_beat;
               px_end    <= 1'b0;
@@ -278,7 +384,6 @@ module frame_parser (
               if (line_end_beat) begin
                 ev_len_err <= !in_last;
               end else begin
-                beat <= beat + 10'd1;
                 if (in_last) begin
                   state      <= PAD;
                   pad_sof    <= 1'b0;
@@ -291,13 +396,9 @@ module frame_parser (
           PAD: begin
             if (px_free) begin
               px_valid <= 1'b1;
-              px_data  <= '0;
               px_first <= 1'b0;
               px_last  <= line_end_beat;
               px_end   <= 1'b0;
-              if (!line_end_beat) begin
-                beat <= beat + 10'd1;
-              end
             end
           end
 
@@ -315,7 +416,6 @@ module frame_parser (
 
         // next step after the last beat of an active line
         if (line_finished) begin
-          beat <= '0;
           if (line_sof) begin
             state     <= FRAME_END;
             after_end <= WAIT_SOF;
@@ -324,7 +424,6 @@ module frame_parser (
             after_end <= line_cut ? CUT : DROP;
             cut_drop  <= 1'b1;
           end else begin
-            line     <= line + 11'd1;
             state    <= line_cut ? CUT : ACTIVE;
             cut_drop <= 1'b0;
           end

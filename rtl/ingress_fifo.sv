@@ -6,6 +6,7 @@ module ingress_fifo #(
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [23:0] cam_tdata,
   input  logic        cam_tvalid,
@@ -93,9 +94,19 @@ module ingress_fifo #(
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (push) begin
-      mem[write_bin[AW-1:0]] <= {cam_tlast, cam_tuser, cam_tdata};
+  // storage, each entry clocked only by its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (rx_clk),
+      .enable      (push && write_bin[AW-1:0] == AW'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      mem[i] <= {cam_tlast, cam_tuser, cam_tdata};
     end
   end
 

@@ -24,9 +24,9 @@ module line_bank (
 
   // two-entry write queue, entry 0 is the head
   logic [1:0]       queue_valid;
-  logic [1:0][38:0] queue_word;
+  logic [38:0]      queue_word [2];
+  logic             queue_last [2];
   logic [1:0]       queue_first;
-  logic [1:0]       queue_last;
   logic [1:0]       queue_end;
 
   logic [20:0]      write_pos;
@@ -44,6 +44,8 @@ module line_bank (
   logic             pop;
   logic             push;
   logic             access;
+  logic             head_clk;
+  logic             tail_clk;
   logic             sram_clk;
   logic [38:0]      sram_rdata;
   logic             read_pending;
@@ -74,36 +76,57 @@ module line_bank (
     end
   end
 
+  // The first and end flags of the head decide the SRAM gate's enable, so they stay on
+  // the ungated clock. The words and last flags are clocked only when an entry is loaded.
   always_ff @(posedge core_clk) begin
     if (pop) begin
       if (queue_valid[1]) begin
-        queue_word[0]  <= queue_word[1];
         queue_first[0] <= queue_first[1];
-        queue_last[0]  <= queue_last[1];
         queue_end[0]   <= queue_end[1];
       end else begin
-        queue_word[0]  <= wr_word;
         queue_first[0] <= wr_first;
-        queue_last[0]  <= wr_last;
         queue_end[0]   <= wr_end;
       end
-      queue_word[1]  <= wr_word;
       queue_first[1] <= wr_first;
-      queue_last[1]  <= wr_last;
       queue_end[1]   <= wr_end;
     end else if (push) begin
       if (queue_valid[0]) begin
-        queue_word[1]  <= wr_word;
         queue_first[1] <= wr_first;
-        queue_last[1]  <= wr_last;
         queue_end[1]   <= wr_end;
       end else begin
-        queue_word[0]  <= wr_word;
         queue_first[0] <= wr_first;
-        queue_last[0]  <= wr_last;
         queue_end[0]   <= wr_end;
       end
     end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (pop | (push & !queue_valid[0])),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (pop | (push & queue_valid[0])),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (pop && queue_valid[1]) begin
+      queue_word[0] <= queue_word[1];
+      queue_last[0] <= queue_last[1];
+    end else begin
+      queue_word[0] <= wr_word;
+      queue_last[0] <= wr_last;
+    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    queue_word[1] <= wr_word;
+    queue_last[1] <= wr_last;
   end
 
   // Room is taken from need_pos and write_pos a cycle old. It is kept one word short,

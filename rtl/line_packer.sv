@@ -1,5 +1,8 @@
 module line_packer (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        clock_enable,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        close,
 
@@ -20,8 +23,10 @@ module line_packer (
 
   // beat of the group of three: 0, 1 or 2
   logic [1:0]  phase;
-  logic [23:0] held;
-  logic [1:0]  held_parity;
+  logic [11:0] held_upper;
+  logic [11:0] held_lower;
+  logic        held_parity_upper;
+  logic        held_parity_lower;
   logic        held_first;
 
   logic        out_free;
@@ -30,20 +35,25 @@ module line_packer (
   logic [35:0] pixels;
   logic [1:0]  in_parity;
   logic [2:0]  parity;
+  logic        load_upper;
+  logic        load_lower;
+  logic        upper_clk;
+  logic        lower_clk;
+  logic        word_clk;
 
   assign out_free = !out_valid | out_ready;
   assign in_ready = (phase == 2'd0 && !in_end) || out_free;
   assign take     = in_valid & in_ready;
 
   // six pixels of three beats make two words
-  assign pixels = phase == 2'd1 ? {in_data[11:0], held[23:0]}
-                                : {in_data[23:0], held[11:0]};
+  assign pixels = phase == 2'd1 ? {in_data[11:0], held_upper, held_lower}
+                                : {in_data[23:0], held_lower};
 
   // parity is taken per pixel as it arrives, so that the word's parity bits
   // need only a select after the beat mux, not a 12-input tree behind it
   assign in_parity = {^in_data[23:12], ^in_data[11:0]};
-  assign parity    = phase == 2'd1 ? {in_parity[0], held_parity}
-                                   : {in_parity, held_parity[0]};
+  assign parity    = phase == 2'd1 ? {in_parity[0], held_parity_upper, held_parity_lower}
+                                   : {in_parity, held_parity_lower};
 
   always_ff @(posedge clk) begin
     if (clear || close) begin
@@ -63,13 +73,36 @@ module line_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !in_end && phase == 2'd0) begin
-      held        <= in_data;
-      held_parity <= in_parity;
-    end else if (take && !in_end && phase == 2'd1) begin
-      held[11:0]     <= in_data[23:12];
-      held_parity[0] <= in_parity[1];
+  // held pixels and output word
+  assign load_upper = clock_enable & take & !in_end & (phase == 2'd0);
+  assign load_lower = clock_enable & take & !in_end & (phase == 2'd0 | phase == 2'd1);
+
+  clock_gate u_upper_gate (
+    .clk         (core_clk),
+    .enable      (load_upper),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  clock_gate u_lower_gate (
+    .clk         (core_clk),
+    .enable      (load_lower),
+    .test_enable (scan_en),
+    .gated_clk   (lower_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    held_upper        <= in_data[23:12];
+    held_parity_upper <= in_parity[1];
+  end
+
+  always_ff @(posedge lower_clk) begin
+    if (phase == 2'd0) begin
+      held_lower        <= in_data[11:0];
+      held_parity_lower <= in_parity[0];
+    end else begin
+      held_lower        <= in_data[23:12];
+      held_parity_lower <= in_parity[1];
     end
   end
 
@@ -97,10 +130,15 @@ module line_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      out_word <= {parity, pixels};
-    end
+  clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (clock_enable & emit),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_word <= {parity, pixels};
   end
 
 endmodule
