@@ -1,6 +1,7 @@
 module burst_scheduler (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   input  logic             isp_tready,
   input  logic [7:0]       cameras,
@@ -40,6 +41,13 @@ module burst_scheduler (
   logic             round_end;
   logic             row_end;
 
+  logic             stored_load;
+  logic             stored_clk;
+  logic             camera_load;
+  logic             camera_clk;
+  logic [7:0]       address_load;
+  logic [7:0]       address_clk;
+
   // tready register at the east edge
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -72,8 +80,6 @@ module burst_scheduler (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       row_active   <= 1'b0;
-      row_stored   <= '0;
-      camera_q     <= '0;
       beat         <= '0;
       round        <= '0;
       first_row    <= 1'b0;
@@ -85,8 +91,6 @@ module burst_scheduler (
 
       if (slot_take) begin
         row_active   <= 1'b1;
-        row_stored   <= slot_stored;
-        camera_q     <= first_camera;
         beat         <= '0;
         round        <= '0;
         first_row    <= user_pending;
@@ -94,7 +98,6 @@ module burst_scheduler (
       end else if (issue) begin
         beat <= beat + 4'd1;
         if (burst_end) begin
-          camera_q <= round_end ? first_camera : next_camera;
           if (round_end) begin
             round <= round + 6'd1;
           end
@@ -107,6 +110,44 @@ module burst_scheduler (
     end
   end
 
+  // cameras of the row, taken with the slot
+  assign stored_load = !core_rst_n | slot_take;
+
+  clock_gate u_stored_clock_gate (
+    .clk         (core_clk),
+    .enable      (stored_load),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    if (!core_rst_n) begin
+      row_stored <= '0;
+    end else begin
+      row_stored <= slot_stored;
+    end
+  end
+
+  // camera of the burst, stepped at each burst end
+  assign camera_load = !core_rst_n | slot_take | (issue & burst_end);
+
+  clock_gate u_camera_clock_gate (
+    .clk         (core_clk),
+    .enable      (camera_load),
+    .test_enable (scan_en),
+    .gated_clk   (camera_clk)
+  );
+
+  always_ff @(posedge camera_clk) begin
+    if (!core_rst_n) begin
+      camera_q <= '0;
+    end else if (slot_take || round_end) begin
+      camera_q <= first_camera;
+    end else begin
+      camera_q <= next_camera;
+    end
+  end
+
   // read issue, one gate from the tready register
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -115,16 +156,21 @@ module burst_scheduler (
   end
 
   // word address of each camera's next read
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      address <= '0;
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (address_clear[c]) begin
-          address[c] <= '0;
-        end else if (rd_en[c]) begin
-          address[c] <= address[c] + 11'd1;
-        end
+  for (genvar c = 0; c < 8; c++) begin : g_address
+    assign address_load[c] = !core_rst_n | address_clear[c] | rd_en[c];
+
+    clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (address_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk[c])
+    );
+
+    always_ff @(posedge address_clk[c]) begin
+      if (!core_rst_n || address_clear[c]) begin
+        address[c] <= '0;
+      end else begin
+        address[c] <= address[c] + 11'd1;
       end
     end
   end

@@ -1,6 +1,7 @@
 module egress_pipeline (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   input  logic             issue_valid,
   input  logic [2:0]       issue_camera,
@@ -25,6 +26,8 @@ module egress_pipeline (
   logic [2:0]       read_last;
   logic [2:0]       read_user;
 
+  logic [7:0]       bus_load;
+  logic [7:0]       bus_clk;
   logic [7:0][38:0] bus_q;
   logic [38:0]      word;
   logic [2:0]       pixel_error;
@@ -51,12 +54,19 @@ module egress_pipeline (
     end
   end
 
-  // bus register, loaded only for the camera being read
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < 8; c++) begin
-      if (read_valid[1] && !read_blank[1] && read_camera[1] == 3'(c)) begin
-        bus_q[c] <= rd_data[c];
-      end
+  // bus register, clocked only for the camera being read
+  for (genvar c = 0; c < 8; c++) begin : g_bus
+    assign bus_load[c] = read_valid[1] & !read_blank[1] & (read_camera[1] == 3'(c));
+
+    clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (bus_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk[c])
+    );
+
+    always_ff @(posedge bus_clk[c]) begin
+      bus_q[c] <= rd_data[c];
     end
   end
 

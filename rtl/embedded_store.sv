@@ -47,6 +47,12 @@ module embedded_store (
   logic             read_held;
   logic             read_take;
 
+  logic [7:0]       hold_load;
+  logic [7:0]       hold_clk;
+  logic             port_load;
+  logic             port_clk;
+  logic             data_clk;
+
   logic [1:0]       access;
   logic [1:0]       bank_clk;
   logic [1:0][63:0] bank_rdata;
@@ -61,13 +67,21 @@ module embedded_store (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int c = 0; c < 8; c++) begin
-      if (st_valid[c] && !held_valid[c]) begin
-        held_word[c]  <= st_word[c];
-        held_index[c] <= st_index[c];
-        held_last[c]  <= st_last[c];
-      end
+  // word buffers, clocked only when a word is taken
+  assign hold_load = st_valid & ~held_valid;
+
+  for (genvar c = 0; c < 8; c++) begin : g_hold
+    clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (hold_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk[c])
+    );
+
+    always_ff @(posedge hold_clk[c]) begin
+      held_word[c]  <= st_word[c];
+      held_index[c] <= st_index[c];
+      held_last[c]  <= st_last[c];
     end
   end
 
@@ -118,11 +132,25 @@ module embedded_store (
     end else begin
       // a camera's words go to the bank that STORE_STATUS does not name, so that a line
       // cut short by an rx reset or a disable leaves the named bank as it is
-      port_bank   <= !store_bank[grant_index[2:0]];
-      port_addr   <= {grant_index[2:0], held_index[grant_index[2:0]]};
-      port_data   <= held_word[grant_index[2:0]];
-      port_camera <= grant_index[2:0];
+      port_bank <= !store_bank[grant_index[2:0]];
+      port_addr <= {grant_index[2:0], held_index[grant_index[2:0]]};
     end
+  end
+
+  // The write data and camera load only when a camera wins the port. They are read only
+  // with a camera's access, so the idle cycles that loaded them before need no clock.
+  assign port_load = grant[7:0] != 8'd0;
+
+  clock_gate u_port_clock_gate (
+    .clk         (core_clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data   <= held_word[grant_index[2:0]];
+    port_camera <= grant_index[2:0];
   end
 
   // banks, each clocked only when accessed
@@ -209,10 +237,15 @@ module embedded_store (
   // A word due at a shared edge is taken a cycle later, as rd_out keeps its value through writes.
   assign read_take = (read_capture | read_held) & axi_phase;
 
-  always_ff @(posedge core_clk) begin
-    if (read_take) begin
-      store_rd_data <= bank_rdata[read_capture_bank];
-    end
+  clock_gate u_data_clock_gate (
+    .clk         (core_clk),
+    .enable      (read_take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    store_rd_data <= bank_rdata[read_capture_bank];
   end
 
 endmodule

@@ -4,6 +4,7 @@ module genlock_servo
   input  logic             ts_clk,
   input  logic             ts_rst_n,
   input  logic             link_rst_n,
+  input  logic             scan_en,
   input  logic [63:0]      ts_time,
 
   input  logic             setting_valid,
@@ -82,6 +83,21 @@ module genlock_servo
   logic [2:0]        lowest_dirty;
   logic              status_take;
 
+  // gated clocks, one per register that loads on its own condition
+  logic [15:0]       setting_load;
+  logic [15:0]       setting_clk;
+  logic              schedule_load;
+  logic              schedule_clk;
+  logic              sample_load;
+  logic              sample_clk;
+  logic              error_load;
+  logic              error_clk;
+  logic              update;
+  logic [7:0]        integrator_load;
+  logic [7:0]        integrator_clk;
+  logic [7:0]        trim_load;
+  logic [7:0]        trim_clk;
+
   // time base input register
   always_ff @(posedge ts_clk) begin
     if (!ts_rst_n) begin
@@ -91,42 +107,77 @@ module genlock_servo
     end
   end
 
-  // settings
-  always_ff @(posedge ts_clk) begin
+  // settings, each clocked only by its own index; arm and disarm hold no register
+  for (genvar i = 0; i < 16; i++) begin : g_setting
+    assign setting_load[i] = !ts_rst_n | (setting_valid & (setting_index == 4'(i)));
+
+    if (i == int'(SET_ARM) || i == int'(SET_DISARM)) begin : g_command
+      assign setting_clk[i] = 1'b0;
+    end else begin : g_register
+      clock_gate u_clock_gate (
+        .clk         (ts_clk),
+        .enable      (setting_load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (setting_clk[i])
+      );
+    end
+  end
+
+  always_ff @(posedge setting_clk[SET_PERIOD_NS]) begin
     if (!ts_rst_n) begin
-      period_ns    <= PERIOD_NS_RESET;
-      period_frac  <= PERIOD_FRAC_RESET;
-      kp           <= KP_RESET;
-      ki           <= KI_RESET;
-      trim_limit   <= TRIM_LIMIT_RESET;
-      fsync_width  <= FSYNC_WIDTH_RESET;
-      sched_offset <= '0;
-    end else if (setting_valid) begin
-      case (setting_index)
-        SET_PERIOD_NS: begin
-          period_ns <= setting_data[31:0];
-        end
-        SET_PERIOD_FRAC: begin
-          period_frac <= setting_data[31:0];
-        end
-        SET_KP: begin
-          kp <= setting_data[15:0];
-        end
-        SET_KI: begin
-          ki <= setting_data[15:0];
-        end
-        SET_TRIM_LIMIT: begin
-          trim_limit <= setting_data[30:0];
-        end
-        SET_FSYNC_WIDTH: begin
-          fsync_width <= setting_data[15:0];
-        end
-        SET_ARM, SET_DISARM: begin
-        end
-        default: begin
-          sched_offset[setting_index[2:0]] <= setting_data[31:0];
-        end
-      endcase
+      period_ns <= PERIOD_NS_RESET;
+    end else begin
+      period_ns <= setting_data[31:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[SET_PERIOD_FRAC]) begin
+    if (!ts_rst_n) begin
+      period_frac <= PERIOD_FRAC_RESET;
+    end else begin
+      period_frac <= setting_data[31:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[SET_KP]) begin
+    if (!ts_rst_n) begin
+      kp <= KP_RESET;
+    end else begin
+      kp <= setting_data[15:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[SET_KI]) begin
+    if (!ts_rst_n) begin
+      ki <= KI_RESET;
+    end else begin
+      ki <= setting_data[15:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[SET_TRIM_LIMIT]) begin
+    if (!ts_rst_n) begin
+      trim_limit <= TRIM_LIMIT_RESET;
+    end else begin
+      trim_limit <= setting_data[30:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[SET_FSYNC_WIDTH]) begin
+    if (!ts_rst_n) begin
+      fsync_width <= FSYNC_WIDTH_RESET;
+    end else begin
+      fsync_width <= setting_data[15:0];
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_offset
+    always_ff @(posedge setting_clk[SET_OFFSET + 4'(c)]) begin
+      if (!ts_rst_n) begin
+        sched_offset[c] <= '0;
+      end else begin
+        sched_offset[c] <= setting_data[31:0];
+      end
     end
   end
 
@@ -152,14 +203,23 @@ module genlock_servo
   // schedule: the latest instant at or before the time base, advanced by the period with its fraction
   assign schedule_next = {schedule_ns, schedule_frac} + {32'd0, period_ns, period_frac};
 
-  always_ff @(posedge ts_clk) begin
+  assign schedule_load = !ts_rst_n | arm_accept | (armed & (time_now >= schedule_next[95:32]));
+
+  clock_gate u_schedule_clock_gate (
+    .clk         (ts_clk),
+    .enable      (schedule_load),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
     if (!ts_rst_n) begin
       schedule_ns   <= '0;
       schedule_frac <= '0;
     end else if (arm_accept) begin
       schedule_ns   <= setting_data;
       schedule_frac <= '0;
-    end else if (armed && time_now >= schedule_next[95:32]) begin
+    end else begin
       {schedule_ns, schedule_frac} <= schedule_next;
     end
   end
@@ -213,22 +273,16 @@ module genlock_servo
   always_ff @(posedge ts_clk) begin
     if (!ts_rst_n) begin
       servo_state <= SERVO_IDLE;
-      camera      <= '0;
-      difference  <= '0;
-      error       <= '0;
     end else if (servo_state != SERVO_IDLE && (!armed || arm_request || disarm_request)) begin
       servo_state <= SERVO_IDLE;
     end else begin
       case (servo_state)
         SERVO_IDLE: begin
           if (stamp_valid && armed) begin
-            camera      <= stamp_camera;
-            difference  <= stamp_value - {{32{sched_offset[stamp_camera][31]}}, sched_offset[stamp_camera]} - schedule_ns;
             servo_state <= SERVO_FOLD;
           end
         end
         SERVO_FOLD: begin
-          error       <= error_next;
           servo_state <= SERVO_INTEGRATE;
         end
         SERVO_INTEGRATE: begin
@@ -244,18 +298,79 @@ module genlock_servo
     end
   end
 
-  always_ff @(posedge ts_clk) begin
-    if (!ts_rst_n || arm_accept) begin
-      integrator  <= '0;
-      trim        <= '0;
-      servo_error <= '0;
-    end else if (armed && !arm_request && !disarm_request) begin
-      if (servo_state == SERVO_INTEGRATE) begin
-        integrator[camera] <= update_limited;
+  // timestamp taken in idle
+  assign sample_load = !ts_rst_n | ((servo_state == SERVO_IDLE) & stamp_valid & armed);
+
+  clock_gate u_sample_clock_gate (
+    .clk         (ts_clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (!ts_rst_n) begin
+      camera     <= '0;
+      difference <= '0;
+    end else begin
+      camera     <= stamp_camera;
+      difference <= stamp_value - {{32{sched_offset[stamp_camera][31]}}, sched_offset[stamp_camera]} - schedule_ns;
+    end
+  end
+
+  // folded error, unless the update is abandoned
+  assign update     = armed & !arm_request & !disarm_request;
+  assign error_load = !ts_rst_n | ((servo_state == SERVO_FOLD) & update);
+
+  clock_gate u_error_clock_gate (
+    .clk         (ts_clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (!ts_rst_n) begin
+      error <= '0;
+    end else begin
+      error <= error_next;
+    end
+  end
+
+  // per camera results, cleared by an accepted arm
+  for (genvar c = 0; c < 8; c++) begin : g_camera
+    assign integrator_load[c] = !ts_rst_n | arm_accept | (update & (servo_state == SERVO_INTEGRATE) & (camera == 3'(c)));
+    assign trim_load[c]       = !ts_rst_n | arm_accept | (update & (servo_state == SERVO_TRIM) & (camera == 3'(c)));
+
+    clock_gate u_integrator_clock_gate (
+      .clk         (ts_clk),
+      .enable      (integrator_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (integrator_clk[c])
+    );
+
+    clock_gate u_trim_clock_gate (
+      .clk         (ts_clk),
+      .enable      (trim_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (trim_clk[c])
+    );
+
+    always_ff @(posedge integrator_clk[c]) begin
+      if (!ts_rst_n || arm_accept) begin
+        integrator[c] <= '0;
+      end else begin
+        integrator[c] <= update_limited;
       end
-      if (servo_state == SERVO_TRIM) begin
-        trim[camera]        <= update_limited;
-        servo_error[camera] <= error;
+    end
+
+    always_ff @(posedge trim_clk[c]) begin
+      if (!ts_rst_n || arm_accept) begin
+        trim[c]        <= '0;
+        servo_error[c] <= '0;
+      end else begin
+        trim[c]        <= update_limited;
+        servo_error[c] <= error;
       end
     end
   end

@@ -1,6 +1,7 @@
 module row_merger (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   input  logic             cfg_run,
   input  logic [7:0]       cfg_cam_en,
@@ -88,6 +89,13 @@ module row_merger (
   logic             issue_last;
   logic             issue_user;
 
+  logic             row_load;
+  logic             row_clk;
+  logic             slot_load;
+  logic             slot_clk;
+  logic [7:0]       position_load;
+  logic [7:0]       position_clk;
+
   // camera status, registered on arrival
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -148,17 +156,14 @@ module row_merger (
   // output frame and row release
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      busy        <= 1'b0;
-      cameras     <= '0;
-      delay_left  <= '0;
-      line_index  <= '0;
-      absent      <= '0;
-      settle      <= '0;
-      timer       <= '0;
-      expired     <= 1'b0;
-      slot_valid  <= 1'b0;
-      slot_stored <= '0;
-      ev_timeout  <= '0;
+      busy       <= 1'b0;
+      cameras    <= '0;
+      absent     <= '0;
+      settle     <= '0;
+      timer      <= '0;
+      expired    <= 1'b0;
+      slot_valid <= 1'b0;
+      ev_timeout <= '0;
     end else begin
       ev_timeout <= timed_out;
 
@@ -185,26 +190,59 @@ module row_merger (
 
       // settings are taken while idle, so the frame start only sets busy
       if (!busy) begin
-        busy       <= start;
-        cameras    <= cfg_cam_en;
-        delay_left <= delay_cfg;
-        line_index <= '0;
-        absent     <= '0;
+        busy    <= start;
+        cameras <= cfg_cam_en;
+        absent  <= '0;
       end else if (end_frame) begin
         busy <= 1'b0;
       end else if (release_row) begin
-        slot_valid  <= 1'b1;
-        slot_stored <= camera_stored;
-        for (int c = 0; c < 8; c++) begin
-          if (delay_left[c] != 2'd0) begin
-            delay_left[c] <= delay_left[c] - 2'd1;
-          end else begin
-            line_index[c] <= line_index[c] + 11'd1;
-          end
-        end
+        slot_valid <= 1'b1;
       end else if (timer_fire) begin
         absent <= absent | timed_out;
       end
+    end
+  end
+
+  // line position of each camera, loaded while idle and stepped once per row
+  assign row_load = !core_rst_n | !busy | release_row;
+
+  clock_gate u_row_clock_gate (
+    .clk         (core_clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (!core_rst_n) begin
+      delay_left <= '0;
+      line_index <= '0;
+    end else if (!busy) begin
+      delay_left <= delay_cfg;
+      line_index <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        delay_left[c] <= delay_left[c] - 2'(delay_left[c] != 2'd0);
+        line_index[c] <= line_index[c] + 11'(delay_left[c] == 2'd0);
+      end
+    end
+  end
+
+  // cameras holding the released row
+  assign slot_load = !core_rst_n | release_row;
+
+  clock_gate u_slot_clock_gate (
+    .clk         (core_clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (!core_rst_n) begin
+      slot_stored <= '0;
+    end else begin
+      slot_stored <= camera_stored;
     end
   end
 
@@ -243,16 +281,21 @@ module row_merger (
   end
 
   // oldest position still needed, zero for a free camera
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      read_pos <= '0;
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (drain_end[c] || hand_back[c]) begin
-          read_pos[c] <= '0;
-        end else if (round_done && row_stored[c]) begin
-          read_pos[c] <= read_pos[c] + 21'd16;
-        end
+  for (genvar c = 0; c < 8; c++) begin : g_position
+    assign position_load[c] = !core_rst_n | drain_end[c] | hand_back[c] | (round_done & row_stored[c]);
+
+    clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (position_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk[c])
+    );
+
+    always_ff @(posedge position_clk[c]) begin
+      if (!core_rst_n || drain_end[c] || hand_back[c]) begin
+        read_pos[c] <= '0;
+      end else begin
+        read_pos[c] <= read_pos[c] + 21'd16;
       end
     end
   end
@@ -303,6 +346,7 @@ module row_merger (
   burst_scheduler u_burst_scheduler (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .isp_tready    (isp_tready),
     .cameras       (cameras),
     .frame_start   (start),
@@ -325,6 +369,7 @@ module row_merger (
   egress_pipeline u_egress_pipeline (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_camera (issue_camera),
     .issue_blank  (issue_blank),

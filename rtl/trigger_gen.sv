@@ -1,6 +1,7 @@
 module trigger_gen (
   input  logic        ts_clk,
   input  logic        ts_rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] time_now,
   input  logic        armed,
@@ -25,6 +26,11 @@ module trigger_gen (
   logic [95:0] next_trigger;
   logic [15:0] remaining;
 
+  logic        trigger_load;
+  logic        trigger_clk;
+  logic        width_load;
+  logic        width_clk;
+
   // next trigger time, integer ns and a 32-bit fraction
   assign step         = {32'd0, period_ns, period_frac} - {{32{trim[31]}}, trim, 32'd0};
   assign next_trigger = {trigger_ns, trigger_frac} + step;
@@ -35,25 +41,43 @@ module trigger_gen (
   // late by a whole period or more: the servo disarms instead of firing a burst of catch-up pulses
   assign lost = due & (time_now >= late_ns);
 
-  always_ff @(posedge ts_clk) begin
+  assign trigger_load = !ts_rst_n | load | fire;
+
+  clock_gate u_trigger_clock_gate (
+    .clk         (ts_clk),
+    .enable      (trigger_load),
+    .test_enable (scan_en),
+    .gated_clk   (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk) begin
     if (!ts_rst_n) begin
       trigger_ns   <= '0;
       trigger_frac <= '0;
     end else if (load) begin
       trigger_ns   <= start_time + {{32{offset[31]}}, offset};
       trigger_frac <= '0;
-    end else if (fire) begin
+    end else begin
       {trigger_ns, trigger_frac} <= next_trigger;
     end
   end
 
-  // pulse width counter
-  always_ff @(posedge ts_clk) begin
+  // pulse width counter; a disarm at a zero count leaves it at zero, so it takes no clock edge
+  assign width_load = !ts_rst_n | fire | (remaining != 16'd0);
+
+  clock_gate u_width_clock_gate (
+    .clk         (ts_clk),
+    .enable      (width_load),
+    .test_enable (scan_en),
+    .gated_clk   (width_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
     if (!ts_rst_n || !armed) begin
       remaining <= '0;
     end else if (fire) begin
       remaining <= fsync_width == 16'd0 ? 16'd0 : fsync_width - 16'd1;
-    end else if (remaining != 16'd0) begin
+    end else begin
       remaining <= remaining - 16'd1;
     end
   end

@@ -6,6 +6,7 @@ module ts_bridge (
   input  logic             ts_clk,
   input  logic             ts_rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic [7:0]       ts_valid,
   input  logic [7:0][63:0] ts_value,
@@ -48,6 +49,20 @@ module ts_bridge (
 );
 
   logic core_link_rst_n;
+
+  // gated clocks of the held words
+  logic        stamp_hold_load;
+  logic        stamp_hold_clk;
+  logic        stamp_load;
+  logic        stamp_clk;
+  logic        setting_hold_load;
+  logic        setting_hold_clk;
+  logic        setting_load;
+  logic        setting_clk;
+  logic        status_hold_load;
+  logic        status_hold_clk;
+  logic        status_load;
+  logic        status_clk;
 
   // timestamp channel, core end
   logic [7:0]  stamp_pending;
@@ -123,22 +138,37 @@ module ts_bridge (
 
   always_ff @(posedge core_clk) begin
     if (!core_link_rst_n) begin
-      stamp_pending     <= '0;
-      pick_valid        <= 1'b0;
-      pick_camera       <= '0;
-      stamp_hold_camera <= '0;
-      stamp_hold_value  <= '0;
+      stamp_pending <= '0;
+      pick_valid    <= 1'b0;
+      pick_camera   <= '0;
     end else begin
       stamp_pending <= stamp_pending | ts_valid;
       if (pick_valid) begin
         stamp_pending[pick_camera] <= ts_valid[pick_camera];
-        stamp_hold_camera          <= pick_camera;
-        stamp_hold_value           <= ts_value[pick_camera];
         pick_valid                 <= 1'b0;
       end else if (stamp_idle && stamp_pending != 8'd0) begin
         pick_camera <= lowest_pending;
         pick_valid  <= 1'b1;
       end
+    end
+  end
+
+  assign stamp_hold_load = !core_link_rst_n | pick_valid;
+
+  clock_gate u_stamp_hold_clock_gate (
+    .clk         (core_clk),
+    .enable      (stamp_hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_hold_clk)
+  );
+
+  always_ff @(posedge stamp_hold_clk) begin
+    if (!core_link_rst_n) begin
+      stamp_hold_camera <= '0;
+      stamp_hold_value  <= '0;
+    end else begin
+      stamp_hold_camera <= pick_camera;
+      stamp_hold_value  <= ts_value[pick_camera];
     end
   end
 
@@ -174,16 +204,28 @@ module ts_bridge (
 
   always_ff @(posedge ts_clk) begin
     if (!ts_link_rst_n) begin
-      stamp_valid  <= 1'b0;
+      stamp_valid <= 1'b0;
+    end else begin
+      stamp_valid <= stamp_req_seen != stamp_ack && stamp_ready;
+    end
+  end
+
+  assign stamp_load = !ts_link_rst_n | ((stamp_req_seen != stamp_ack) & stamp_ready);
+
+  clock_gate u_stamp_clock_gate (
+    .clk         (ts_clk),
+    .enable      (stamp_load),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    if (!ts_link_rst_n) begin
       stamp_camera <= '0;
       stamp_value  <= '0;
     end else begin
-      stamp_valid <= 1'b0;
-      if (stamp_req_seen != stamp_ack && stamp_ready) begin
-        stamp_valid  <= 1'b1;
-        stamp_camera <= stamp_hold_camera;
-        stamp_value  <= stamp_hold_value;
-      end
+      stamp_camera <= stamp_hold_camera;
+      stamp_value  <= stamp_hold_value;
     end
   end
 
@@ -198,11 +240,20 @@ module ts_bridge (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  assign setting_hold_load = !axi_link_rst_n | (setting_valid & setting_ready);
+
+  clock_gate u_setting_hold_clock_gate (
+    .clk         (axi_clk),
+    .enable      (setting_hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (setting_hold_clk)
+  );
+
+  always_ff @(posedge setting_hold_clk) begin
     if (!axi_link_rst_n) begin
       setting_hold_index <= '0;
       setting_hold_data  <= '0;
-    end else if (setting_valid && setting_ready) begin
+    end else begin
       setting_hold_index <= setting_index;
       setting_hold_data  <= setting_data;
     end
@@ -233,15 +284,27 @@ module ts_bridge (
   always_ff @(posedge ts_clk) begin
     if (!ts_link_rst_n) begin
       ts_setting_valid <= 1'b0;
+    end else begin
+      ts_setting_valid <= setting_req_seen != setting_ack;
+    end
+  end
+
+  assign setting_load = !ts_link_rst_n | (setting_req_seen != setting_ack);
+
+  clock_gate u_setting_clock_gate (
+    .clk         (ts_clk),
+    .enable      (setting_load),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
+    if (!ts_link_rst_n) begin
       ts_setting_index <= '0;
       ts_setting_data  <= '0;
     end else begin
-      ts_setting_valid <= 1'b0;
-      if (setting_req_seen != setting_ack) begin
-        ts_setting_valid <= 1'b1;
-        ts_setting_index <= setting_hold_index;
-        ts_setting_data  <= setting_hold_data;
-      end
+      ts_setting_index <= setting_hold_index;
+      ts_setting_data  <= setting_hold_data;
     end
   end
 
@@ -256,10 +319,19 @@ module ts_bridge (
     end
   end
 
-  always_ff @(posedge ts_clk) begin
+  assign status_hold_load = !ts_link_rst_n | (ts_status_valid & ts_status_ready);
+
+  clock_gate u_status_hold_clock_gate (
+    .clk         (ts_clk),
+    .enable      (status_hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
     if (!ts_link_rst_n) begin
       status_hold <= '0;
-    end else if (ts_status_valid && ts_status_ready) begin
+    end else begin
       status_hold <= {ts_status_camera_valid, ts_status_camera, ts_status_trim, ts_status_error,
                       ts_status_armed, ts_status_start_late, ts_status_ts_lost};
     end
@@ -289,7 +361,23 @@ module ts_bridge (
 
   always_ff @(posedge axi_clk) begin
     if (!axi_link_rst_n) begin
-      status_valid        <= 1'b0;
+      status_valid <= 1'b0;
+    end else begin
+      status_valid <= status_req_seen != status_ack;
+    end
+  end
+
+  assign status_load = !axi_link_rst_n | (status_req_seen != status_ack);
+
+  clock_gate u_status_clock_gate (
+    .clk         (axi_clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!axi_link_rst_n) begin
       status_camera_valid <= 1'b0;
       status_camera       <= '0;
       status_trim         <= '0;
@@ -298,12 +386,8 @@ module ts_bridge (
       status_start_late   <= 1'b0;
       status_ts_lost      <= 1'b0;
     end else begin
-      status_valid <= 1'b0;
-      if (status_req_seen != status_ack) begin
-        status_valid <= 1'b1;
-        {status_camera_valid, status_camera, status_trim, status_error,
-         status_armed, status_start_late, status_ts_lost} <= status_hold;
-      end
+      {status_camera_valid, status_camera, status_trim, status_error,
+       status_armed, status_start_late, status_ts_lost} <= status_hold;
     end
   end
 
