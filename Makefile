@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
 include tools/sim.mk
+include tools/lockstep.mk
 include flow/handoff.mk
 include tools/mutant_proofs.mk
 include flow/releases.mk
@@ -31,9 +32,10 @@ include flow/releases.mk
 
 all: timing picture check
 
-# what a landing runs: the function checks, the flow through placement with its own checks
-# and cases, the equivalence of its netlist with the rtl, and the early sign-off on its layout
-ci: function timing check check-case flow-cases equivalence early
+# what a landing runs: the function checks, the lockstep of the rtl against release 1.1's, the
+# flow through placement with its own checks and cases, the equivalence of its netlist with
+# the rtl, and the early sign-off on its layout
+ci: function lockstep timing check check-case flow-cases equivalence early
 
 synth: $(SYNTH)/done
 floorplan: $(FLOORPLAN)/done
@@ -161,6 +163,7 @@ signoff: final handoff-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-checks final-check-cases handoff-checks handoff-cases || status=1; \
 	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
+	$(MAKE) lockstep || status=1; \
 	exit $$status
 
 early: $(PLACE)/done
