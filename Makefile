@@ -32,10 +32,10 @@ include flow/releases.mk
 
 all: timing picture check
 
-# what a landing runs: the function checks, the lockstep of the rtl against release 1.1's, the
-# flow through placement with its own checks and cases, the equivalence of its netlist with
-# the rtl, and the early sign-off on its layout
-ci: function lockstep timing check check-case flow-cases equivalence early
+# what a landing runs: the function checks, the flow through placement with its own checks
+# and cases, the equivalence of its netlist with the rtl, and the early sign-off on its layout
+# (make lockstep, which takes release 1.1's rtl from the history, runs in make signoff)
+ci: function timing check check-case flow-cases equivalence early
 
 synth: $(SYNTH)/done
 floorplan: $(FLOORPLAN)/done
