@@ -144,3 +144,67 @@ pin-case: $(CHECKS)/cases/pins.log
 
 $(CHECKS)/cases/pins.log: $(FINAL_DEF) scripts/pin_check.tcl $(PIN_EDGES:%=$(PIN_TABLES)/%.csv) tests/cases/pin_spoiled.tcl
 	$(call run_check,scripts/pin_check.tcl,func_a,SS,tests/cases/pin_spoiled.tcl)
+
+# power by group and unit, cells and area by class, and placement density of a final layout,
+# from its sign-off folder; release 1.1's rebuild by default
+RELEASE_1_1_BUILD := build/release_1_1/src/build
+ANALYSIS_SIGNOFF ?= $(RELEASE_1_1_BUILD)/signoff/capture_aligner_eco
+ANALYSIS_DEF ?= $(ANALYSIS_SIGNOFF)/layout/final.def
+ANALYSIS_DB ?= $(RELEASE_1_1_BUILD)/eco/final.odb
+ANALYSIS_TREE_DB ?= $(RELEASE_1_1_BUILD)/flow/cts/tree.odb
+ANALYSIS_LIMITS ?= signoff/$(DESIGN_TOP).limits.toml
+ANALYSIS ?= $(BUILD)/analysis
+DENSITY_BIN_UM ?= 10
+
+.PHONY: power-groups cell-classes density-map
+
+power-groups: $(ANALYSIS)/power_groups.txt
+	@cat $<
+
+$(ANALYSIS)/power_groups.txt: $(ANALYSIS)/power_instances.tsv scripts/power_groups_table.py scripts/layout_netlist.py \
+  $(ANALYSIS_DEF)
+	@python3 scripts/power_groups_table.py $< $(ANALYSIS_SIGNOFF)/report.json $(ANALYSIS_LIMITS) $(ANALYSIS_DEF) > $@.run \
+	  || { cat $@.run; exit 1; }
+	@mv $@.run $@
+
+$(ANALYSIS)/power_instances.tsv: scripts/power_groups.tcl $(ANALYSIS_SIGNOFF)/layout/final.odb \
+  $(ANALYSIS_SIGNOFF)/parasitics/TT.spef $(ANALYSIS_SIGNOFF)/activity/activity.tcl $(ANALYSIS_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	@CHECK_SETTINGS=$(SETTINGS) POWER_DB=$(ANALYSIS_SIGNOFF)/layout/final.odb \
+	  POWER_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/TT.spef POWER_PORTS_SDC=$(ANALYSIS_SIGNOFF)/power/ports.sdc \
+	  POWER_MODE_SDC=$(ANALYSIS_SIGNOFF)/power/mode.sdc POWER_ACTIVITY=$(ANALYSIS_SIGNOFF)/activity/activity.tcl \
+	  POWER_MACRO_LIBS="$(wildcard $(ANALYSIS_SIGNOFF)/power/macro*.lib)" POWER_OUT=$@.run \
+	  $(call viewer_command,scripts/power_groups.tcl) > $(ANALYSIS)/power_groups.log 2>&1 \
+	  || { grep -E '^Error|^power:' $(ANALYSIS)/power_groups.log; exit 1; }
+	@grep '^power:' $(ANALYSIS)/power_groups.log
+	@mv $@.run $@
+
+# hold cells by the modes in which their endpoints were short after the tree, from the census
+cell-classes: $(ANALYSIS)/cell_classes.txt
+	@cat $<
+
+$(ANALYSIS)/cell_classes.txt: $(ANALYSIS)/census/final/cells.tsv $(ANALYSIS)/census/tree/slack.tsv \
+  scripts/cell_classes.py scripts/layout_netlist.py scripts/hold_census_table.py $(ANALYSIS_DEF)
+	@python3 scripts/cell_classes.py $(ANALYSIS_DEF) $(ANALYSIS_SIGNOFF)/report.json $(wordlist 1,2,$^) > $@.run \
+	  || { cat $@.run; exit 1; }
+	@mv $@.run $@
+
+$(ANALYSIS)/census/final/cells.tsv: scripts/hold_census.tcl $(ANALYSIS_DB)
+	@mkdir -p $(@D)
+	@FLOW_SETTINGS=$(SETTINGS) FLOW_THREADS=$(THREADS) FLOW_MODES="$(MODES)" FLOW_SDC_DIR=$(CONSTRAINTS_DIR) \
+	  CENSUS_DB=$(ANALYSIS_DB) CENSUS_CORNERS=fast CENSUS_PARASITICS=extracted CENSUS_OUT=$(@D) \
+	  $(call layout_command,scripts/hold_census.tcl) > $(@D)/census.log 2>&1 || { tail -5 $(@D)/census.log; exit 1; }
+
+$(ANALYSIS)/census/tree/slack.tsv: $(ANALYSIS)/census/final/cells.tsv $(ANALYSIS_TREE_DB)
+	@mkdir -p $(@D)
+	@FLOW_SETTINGS=$(SETTINGS) FLOW_THREADS=$(THREADS) FLOW_MODES="$(MODES)" FLOW_SDC_DIR=$(CONSTRAINTS_DIR) \
+	  CENSUS_DB=$(ANALYSIS_TREE_DB) CENSUS_CELLS=$< CENSUS_CORNERS=fast CENSUS_PARASITICS=placement CENSUS_OUT=$(@D) \
+	  $(call layout_command,scripts/hold_census.tcl) > $(@D)/census.log 2>&1 || { tail -5 $(@D)/census.log; exit 1; }
+
+density-map: $(ANALYSIS)/density.txt
+	@cat $<
+
+$(ANALYSIS)/density.txt: scripts/density_map.py scripts/layout_netlist.py $(ANALYSIS_DEF)
+	@mkdir -p $(@D)
+	@python3 scripts/density_map.py $(ANALYSIS_DEF) $(ANALYSIS)/density.png $(DENSITY_BIN_UM) > $@.run || { cat $@.run; exit 1; }
+	@mv $@.run $@
