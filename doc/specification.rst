@@ -553,6 +553,111 @@ location and order, and cross from one clock tree to another only through a
 lockup latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread,
 and stitching connects them.
 
+Power and area recovery
+=======================
+
+Release 1.2 keeps the function of release 1.1 and takes power and cell area out of its
+layout. The figures below are release 1.1's, from its sign-off at TT with the activity of
+``workload_a`` and from its final database (*Power, cells and density of release 1.1* run
+record). Release 1.1 draws 46.46 mW, of which the macros take 28.97 mW (their Liberty power
+and the 26.0 mW added per macro for IR) and the standard cells 20.46 mW. The register clock
+pins take 11.18 mW of that, the clock tree 5.54 mW, the rest of the registers 0.21 mW, the
+logic 0.52 mW and the standard cells' leakage 0.04 mW. Of the 9,661 um2 of cells, 4,965 um2
+are registers and 1,014 um2 are the feedback muxes of 11,054 registers with an enable.
+Under ``workload_a`` every camera's gate is on, so nearly every register clocks at every
+edge of its clock.
+
+Clock gates on register groups
+------------------------------
+
+A register group whose registers change only under one condition gets a ``clock_gate``
+enabled by that condition, with its synchronous reset or clear in the enable, and its
+registers lose their enable in the RTL. The group then has no feedback muxes and no clock
+edges while the condition is false. Groups are at least 8 bits wide. Handshakes, state
+registers, registers that change nearly every cycle, synchronizers, FIFO pointers and the
+registers that drive another gate's enable stay on the ungated clock.
+
+==================  ============================================  ==================================  =========  =====  ======  =======
+Unit                Groups                                        Enable                              Clock      Gates  Flops   Saving
+==================  ============================================  ==================================  =========  =====  ======  =======
+Register file       configuration registers, schedule offsets,    write to the register, status of    axi_clk,   82     2,103   1.8 mW
+and counters        trims and servo errors, timestamp highs,      the camera, read in progress,       core_clk
+                    read holding registers, event counters        event or clear
+Frame parser        timestamp, store word, word accumulator,      first embedded word, store word     core_clk   7 x 8  2,048   2.4 mW
+                    pixel data, line and beat fields              load, embedded beat, active beat,
+                                                                  start of frame, line step
+Line packer         held halves, output word                      take on its phase, emit             core_clk   3 x 8  520     0.57 mW
+Line bank           the two write queue entries                   push or pop of the entry            core_clk   2 x 8  640     0.7 mW
+Ingress FIFO        each storage entry                            write to the entry                  rx_clk     8 x 8  1,664   0.7 mW
+Embedded store      word buffers, write port data, read data      word taken, write grant, read       core_clk   10     691     0.83 mW
+Row merger,         line and delay fields, read positions,        row release, round end, burst,      core_clk   28     664     0.75 mW
+scheduler, egress   burst addresses, egress bus registers         beat of the camera
+Time base, servo,   settings, status, schedule, servo state,      setting write, status update,       ts_clk,    55     2,670   0.54 mW
+triggers            trigger times                                 timestamp, frame start, pulse       core_clk,
+                                                                                                      axi_clk
+==================  ============================================  ==================================  =========  =====  ======  =======
+
+The savings are the clock pin power of each unit's gated registers in release 1.1 times one
+less the enable's duty under the workload, which is under 10% for every group. They add up
+to about 8.3 mW. The 335 new gates cost about 0.3 mW at their own clock pins, and the tree below
+each gate is still while it is off, which the estimate leaves out. Synthesis of the gated RTL
+gives 51,230 cells and 6,854 um2 against 60,391 cells and 7,634 um2 (the feedback muxes, less
+the gates' 89 um2).
+
+Gates in the tree
+-----------------
+
+Every new gate takes its domain's clock as it enters the module, never the output of another
+gate, so no register is more than one gate below its root, as on release 1.1 (the camera
+gates and the bank gates). A parser or packer group, whose registers ran on the camera's gated
+clock, takes core_clk with the camera gate's enable in its own. The core_clk insertion delay
+then keeps its structure, and with it its 5.7 ps of margin at SS, and the tree builder balances
+the gated branches against the free ones as it does the camera gates. The cells between the
+PLL pins and the root test mux keep their masters, so the root phase keeps its figures unless
+the root's load moves; the phase check is run on the new layout, and the phase search again
+if it fails.
+
+Shift
+-----
+
+In shift every tree starts at ``scan_clk``, and release 1.1's receive, time base and axi trees
+were clocked 80 to 135 ps before the core_clk tree at FF. Each path from them into a core_clk
+register needs hold cells in shift alone: 1,750 of release 1.1's 3,246 hold cells, 117.5 um2.
+The gates make this worse, because a register without its feedback mux has a shorter data
+path. A chain of buffers on the ``scan_clk`` input of the receive, time base and axi test muxes
+brings each tree's mean arrival in shift to the core_clk tree's, and the functional clocks do
+not pass through it. A first try of this (back-end run 15) left the chains' first flops, which
+were on those trees, short of hold from ``scan_in``. Every chain therefore starts on the
+core_clk flop nearest its scan input, whose clock comes at the mean arrival that ``scan_in``
+is timed against, and crosses to the other trees through a lockup latch. The expected saving
+is most of the shift-only hold cells, about 110 um2.
+
+Sizing and threshold recovery
+-----------------------------
+
+None is planned. The standard cells leak 0.04 mW at TT, 0.026 mW of it in the SLVT clock
+buffers that the insertion delay needs, and the logic switches 0.52 mW, so neither a
+threshold swap nor downsizing on paths with slack can save a measurable share.
+
+Floorplan
+---------
+
+The gated netlist fills 52.4% of release 1.1's core, below the 54% starting utilization less
+its one point of tolerance, so the outline is derived again by the rule of *Outline*: 35,354
+um2 of synthesized cells and macros at 54% and 1.4 to 1 give a core of 801 rows by 5,607 sites,
+302.78 x 216.27 um, in a die of 307.10 x 220.59 um (release 1.1: 311.69 x 223.83 um). The pins
+keep their edges and their order along each edge, and the pin tables are written again. The
+south band under the bank array becomes 49.7 um tall. The south-east part of the band held
+0.035 um2 of cells per um2 east of x = 180 um on release 1.1, because the merger's logic sits
+at the channel bottoms and the egress pins, so no logic is moved there.
+
+Goals
+-----
+
+``signoff/capture_aligner.toml`` holds the goals of release 1.2, set from this plan before its
+first layout: ``power_mw`` at most 42.0 mW (release 1.1: 46.46) and ``cell_area_um2`` at most
+9,100 um2 (release 1.1: 9,661), each over 5% below release 1.1's.
+
 Budgets
 =======
 

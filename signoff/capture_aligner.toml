@@ -16,3 +16,14 @@ built = "build/flow/handoff/*.lef"
 committed = "handoff/*.lib"
 built = "build/flow/handoff/*.lib"
 
+
+# release 1.2's goals, set from the plan of the change (specification, Power and area recovery)
+# before its first layout: release 1.1 gave 46.46 mW and 9,661 um2, and the plan estimates
+# about 38.5 mW and 8,950 um2
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9100
