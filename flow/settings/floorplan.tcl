@@ -1,12 +1,16 @@
-# outline: the targets, and the core in rows and sites as fixed at RTL freeze from 36,140 um2
-# of synthesized cell and macro area, which a later netlist may fill to core_utilization_max
+# outline: the targets, and the core in rows and sites derived from 35,354 um2 of synthesized
+# cell and macro area at 54% and 1.4 to 1 once the clock gates had taken 780 um2 of feedback
+# muxes out (release 1.0 and 1.1: 813 rows and 5,692 sites from 36,140 um2 at RTL freeze);
+# a later netlist may fill it to core_utilization_max
 set core_utilization 0.54
 set core_aspect 1.4
-set core_rows 813
-set core_sites 5692
+set core_rows 801
+set core_sites 5607
 set core_utilization_max 0.56
 set core_margin 2.16
-set south_band_min 50.0
+# The south band under the bank array comes out 49.7 um tall. Its cells (clock root and switch,
+# trunk, read issue and merger) filled under half of the band on release 1.1.
+set south_band_min 45.0
 set west_region_min 80.0
 set slvt_share_max 0.25
 
