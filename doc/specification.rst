@@ -321,7 +321,9 @@ core_clk register                   axi_clk registers that read it
 ==================================  ===============================================
 
 The list is the fan-in of every axi_clk register of the elaborated RTL that is
-clocked by core_clk. Nothing in ``u_clock_reset`` or ``u_ts_bridge`` is on it, because
+clocked by core_clk, and of every clock gate enable on axi_clk (``store_rd_done``
+reaches the enable of the gate of ``axi_rdata``), since a gate's latch takes its enable
+at the edge as a register would. Nothing in ``u_clock_reset`` or ``u_ts_bridge`` is on it, because
 their axi_clk registers read only axi_clk, ts_clk and PLL-domain registers. The
 testbench check ``core_axi_edge_check`` (``tb/core_axi_edge_check.sv``) is bound into
 the register file, compares each of the seven registers before and after every such
@@ -467,7 +469,10 @@ banks 2 x 16.72 x 42.0 = 1,404 um2, about 28,500 um2 of macros. With about
 8,000 um2 of standard cells the design has 36,500 um2 to place. At the 54%
 starting utilization the core needs 36,500 / 0.54 = 67,600 um2, and at the
 required 1.4 to 1 aspect ratio, wider east-west, that is about 308 x 220 um.
-The trial synthesis fixes the outline, which becomes a limit at RTL freeze.
+The trial synthesis fixed the outline of releases 1.0 and 1.1 at 307.37 x 219.51 um
+of core from 36,140 um2. When a netlist fills less than 53% of the core, the outline
+is derived again by the same rule: release 1.2's 35,354 um2 give 302.78 x 216.27 um
+(*Power and area recovery*).
 
 Bank array
 ----------
@@ -485,11 +490,11 @@ bottom, and the read data run down the channel to them.
 South band and west region
 --------------------------
 
-The south band below the array is 220 - 166.6 = 53.4 um tall. It holds the
+The south band below the array is 216.3 - 166.6 = 49.7 um tall. It holds the
 clock root and the clock switch at the southwest corner, the clock trunk, the
 read issue logic, and the row merger at the southeast next to the egress pins.
 
-The west region is 308 - 218.6 = 89.4 um wide. It holds the eight ingress
+The west region is 302.8 - 218.6 = 84.2 um wide. It holds the eight ingress
 lanes in camera order from north to south, with each FIFO's rx side at the west
 pins. Its north part holds the register file, the time base bridge, the genlock
 servo, the trigger generators and the two store banks, next to the north pins.
@@ -559,10 +564,11 @@ Power and area recovery
 Release 1.2 keeps the function of release 1.1 and takes power and cell area out of its
 layout. The figures below are release 1.1's, from its sign-off at TT with the activity of
 ``workload_a`` and from its final database (*Power, cells and density of release 1.1* run
-record). Release 1.1 draws 46.46 mW, of which the macros take 28.97 mW (their Liberty power
-and the 26.0 mW added per macro for IR) and the standard cells 20.46 mW. The register clock
-pins take 11.18 mW of that, the clock tree 5.54 mW, the rest of the registers 0.21 mW, the
-logic 0.52 mW and the standard cells' leakage 0.04 mW. Of the 9,661 um2 of cells, 4,965 um2
+record). Release 1.1 draws 46.46 mW. The macros take 28.97 mW of it: 1.68 mW of Liberty
+dynamic power, 1.29 mW of leakage and the 26.0 mW that sign-off adds for IR (3.0 mW a line
+bank and 1.0 mW a store bank). The standard cells take 17.49 mW: the register clock pins
+11.18 mW, the clock tree 5.54 mW, the rest of the registers 0.21 mW, the logic 0.52 mW and
+their leakage 0.04 mW. Of the 9,661 um2 of cells, 4,965 um2
 are registers and 1,014 um2 are the feedback muxes of 11,054 registers with an enable.
 Under ``workload_a`` every camera's gate is on, so nearly every register clocks at every
 edge of its clock.
@@ -666,7 +672,7 @@ Item                                 Plan                                    Lim
 ===================================  ======================================  ==========================
 Placed cells                         65,165 placed, 69,069 at the end        set by FIFO depth, 8 to 32
 Flops                                about 11,000, about 690 per chain       16 chains within 5%
-Outline                              308 x 220 um                            54% starting utilization
+Outline                              303 x 216 um (release 1.2)              54% starting utilization
 Egress row                           5,120 beats, about 5,130 cycles         under 5,500 cycles
 TREADY low to last beat              6 beats                                 8 beats
 core_clk insertion                   260 ps (LVT)                            350 ps

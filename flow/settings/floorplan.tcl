@@ -8,8 +8,9 @@ set core_rows 801
 set core_sites 5607
 set core_utilization_max 0.56
 set core_margin 2.16
-# The south band under the bank array comes out 49.7 um tall. Its cells (clock root and switch,
-# trunk, read issue and merger) filled under half of the band on release 1.1.
+# The south band under the bank array comes out 49.7 um tall on release 1.2. On release 1.1 no
+# 10 um bin of the band was over 45% full, and east of x = 180 um it held 4% (density record),
+# so the guard stands a little below the new band.
 set south_band_min 45.0
 set west_region_min 80.0
 set slvt_share_max 0.25
