@@ -163,7 +163,7 @@ signoff: final handoff-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final-checks final-check-cases handoff-checks handoff-cases || status=1; \
 	$(MAKE) -f tools/sim.mk sim-checks || status=1; \
-	$(MAKE) lockstep || status=1; \
+	$(MAKE) lockstep lockstep-mutants || status=1; \
 	exit $$status
 
 early: $(PLACE)/done

@@ -42,6 +42,7 @@ module lockstep_driver (
   localparam realtime RX_RST_MIN = 32.0;
   localparam realtime TS_RST_MIN = 64.0;
   localparam int HANDSHAKE_LIMIT = 4000;
+  localparam int SCAN_TEST_CYCLES = 400;
 
   // register map
   localparam bit [12:0] REG_ID = 13'h000;
@@ -82,6 +83,9 @@ module lockstep_driver (
   int time_steps = 0;
   int frames_queued = 0;
   int handshake_timeouts = 0;
+  int aligned_groups = 0;
+  bit store_pressure = 0;
+  int scan_test_cycles = 0;
 
   // clocks
   realtime pll_a_phase;
@@ -461,12 +465,12 @@ module lockstep_driver (
     wait (addresses.size() > 0);
     #0.5;
     forever begin
-      repeat (random_range(0, 40)) @(negedge axi_clk_out);
+      if (!store_pressure) repeat (random_range(0, 40)) @(negedge axi_clk_out);
       if (axi_hold || done) begin
         #10;
         continue;
       end
-      pick = random_range(0, 9);
+      pick = store_pressure ? 0 : random_range(0, 9);
       if (pick < 4) address = REG_STORE | 13'(random32() % 4096);
       else if (pick < 9) address = addresses[random_range(0, addresses.size() - 1)];
       else address = 13'(random32());
@@ -505,6 +509,7 @@ module lockstep_driver (
     int lines;
     realtime start;
     realtime line_time;
+    int spread;
     bit idle;
     wait (rst_n === 1'b1);
     #2000;
@@ -512,8 +517,24 @@ module lockstep_driver (
       lines = random_range(1, 7);
       line_time = (random_range(0, 2) == 0) ? 0.0 : 960 * 4.0 + random_range(0, 4000);
       start = $realtime + random_range(100, 3000);
+
+      // A quarter of the frames start together in all cameras, with back-to-back store reads, so
+      // that the store takes fewer words than the eight embedded lines bring and the parsers stall.
+      spread = 2500;
+      if (random_range(0, 3) == 0) begin
+        spread = 0;
+        aligned_groups++;
+        fork
+          begin
+            #(start - $realtime);
+            store_pressure = 1;
+            #1500;
+            store_pressure = 0;
+          end
+        join_none
+      end
       for (int c = 0; c < NUM_CAMERAS; c++)
-        queue_frame(c, start + random_range(0, 2500), lines, line_time);
+        queue_frame(c, start + random_range(0, spread), lines, line_time);
       while (!done) begin
         idle = 1;
         for (int c = 0; c < NUM_CAMERAS; c++)
@@ -627,6 +648,16 @@ module lockstep_driver (
     end
 
     if ($realtime < run_end) #(run_end - $realtime);
+
+    // scan capture to close the run, all clocks from scan_clk with the gates in their own control
+    axi_hold = 1;
+    wait_axi_idle();
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (SCAN_TEST_CYCLES) begin
+      @(negedge scan_clk);
+      scan_test_cycles++;
+    end
     done = 1'b1;
   end
 

@@ -312,6 +312,8 @@ module lockstep_tb;
     $display("stimulus: %0d mode switches, %0d core, %0d rx and %0d ts resets, %0d time steps, %0d line bank bit flips, %0d handshake timeouts",
              driver.mode_switches, driver.core_resets, driver.rx_resets, driver.ts_resets, driver.time_steps, flips,
              driver.handshake_timeouts);
+    $display("stimulus: %0d frame groups started together, %0d scan_clk cycles in test mode",
+             driver.aligned_groups, driver.scan_test_cycles);
     $display("%0d compares, %0d mismatches", total, mismatches);
     if (mismatches != 0) $display("LOCKSTEP FAIL");
     else if (empty || total == 0) $display("LOCKSTEP FAIL: a port group was never compared");
@@ -388,6 +390,10 @@ module lockstep_tb;
   always @(scan_clk) begin
     #(SETTLE);
     compare_port(GROUP_SCAN, "scan_out", scan_out, released_scan_out);
+    if (test_mode === 1'b1) begin
+      compare_port(GROUP_CLOCKS, "isp_clk", isp_clk, released_isp_clk);
+      compare_port(GROUP_CLOCKS, "axi_clk_out", axi_clk_out, released_axi_clk_out);
+    end
   end
 
   initial begin
