@@ -20,7 +20,7 @@ LOCKSTEP_REFERENCE := $(LOCKSTEP_OUT)/release_renamed
 LOCKSTEP_CELLS := $(LOCKSTEP_OUT)/cells.v
 LOCKSTEP_OPTIONS := --threads $(LOCKSTEP_THREADS) --build-threads $(LOCKSTEP_THREADS) --timescale 1ns/1ps -Itb -Imodel
 
-.PHONY: lockstep lockstep-reference
+.PHONY: lockstep lockstep-reference lockstep-mutants
 
 lockstep-reference: $(LOCKSTEP_REFERENCE)/done
 
@@ -53,5 +53,35 @@ lockstep: $(LOCKSTEP_CELLS)
 	    echo "lockstep seed $$seed: FAIL, see $$log"; grep -m1 -E 'MISMATCH|LOCKSTEP FAIL|rror' $$log | sed 's/^/  /'; status=1; \
 	  fi; \
 	  grep -E '^(group|stimulus|[0-9]+ compares)' $$log | sed 's/^/  /'; \
+	done; \
+	exit $$status
+
+# Each patch in tb/lockstep/mutants is a surviving mutant that the lockstep kills. The patched copy
+# must end on a port mismatch, since a build error or a timeout would also fail the run.
+LOCKSTEP_MUTANTS := $(patsubst tb/lockstep/mutants/%.patch,%,$(wildcard tb/lockstep/mutants/*.patch))
+LOCKSTEP_MUTANT_SEEDS ?= 1
+
+lockstep-mutants:
+	@status=0; \
+	for mutant in $(LOCKSTEP_MUTANTS); do \
+	  out=$(LOCKSTEP_OUT)/mutants/$$mutant; \
+	  rm -rf $$out; \
+	  mkdir -p $$out/rtl; \
+	  cp rtl/*.sv $$out/rtl/; \
+	  if ! patch -s -d $$out/rtl -p1 < tb/lockstep/mutants/$$mutant.patch; then \
+	    echo "mutant $$mutant: FAIL, the patch does not apply"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory -f tools/lockstep.mk lockstep LOCKSTEP_RTL_DIR=$$out/rtl LOCKSTEP_OUT=$$out \
+	    LOCKSTEP_SEEDS="$(LOCKSTEP_MUTANT_SEEDS)" LOCKSTEP_LENGTH_US=$(LOCKSTEP_LENGTH_US) > $$out/lockstep.log 2>&1; \
+	  killed=1; \
+	  for seed in $(LOCKSTEP_MUTANT_SEEDS); do \
+	    grep -q 'LOCKSTEP MISMATCH' $$out/lockstep_seed$$seed.log 2>/dev/null || killed=0; \
+	  done; \
+	  if [ $$killed -eq 1 ]; then \
+	    echo "mutant $$mutant: killed"; \
+	  else \
+	    echo "mutant $$mutant: FAIL, survived or did not run, see $$out"; status=1; \
+	  fi; \
+	  grep -h -m1 'LOCKSTEP MISMATCH' $$out/lockstep_seed*.log 2>/dev/null | sed 's/^/  /'; \
 	done; \
 	exit $$status
