@@ -145,6 +145,35 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 puts "port buffers: $port_buffers inputs buffered beside buffer_ports, $port_cells buffers kept"
 
+# register group gates
+# A gate that drives its registers as a leaf buffer would keeps its branch as short as the
+# free ones, so the tree needs no further level to balance it. Each gate outside the clock
+# switch and the SRAM banks takes the slvt master that its fanout calls for.
+set group_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_reset.* [$inst getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  set drives_macro 0
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} {
+    continue
+  }
+  foreach {fanout master} $group_gate_masters {
+    if {[llength $loads] <= $fanout} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      break
+    }
+  }
+  incr group_gates
+}
+puts "group gates: $group_gates sized by fanout"
+
 # clock pins hung on the tree once it is built
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
 # registers, so their pins go back on their gates' outputs afterwards. The divider is clocked
@@ -168,7 +197,8 @@ foreach {pin reference} $late_pins {
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew -apply_ndr none
+  -max_slew $clock_max_slew -apply_ndr none -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 
 foreach {pin reference} $late_pins {
   $pin connect [$reference getNet]
@@ -206,6 +236,69 @@ foreach macro [macro_instances] {
   $gate swapMaster [[ord::get_db] findMaster $bank_gate_master]
   puts "bank gate [$gate getName]: moved from [$leaf getName] to [$upper_net getName]"
 }
+
+# scan clock into the smaller trees
+# In shift every tree starts at scan_clk, and at FF the receive, time base and axi trees were
+# clocked 80 to 135 ps before the core_clk tree, so each path from them into a core_clk register
+# needed hold cells in shift alone (1,750 on release 1.1). A chain of buffers on the scan_clk
+# input of each of their test muxes brings their mean arrival to the core_clk tree's. The
+# functional clocks don't pass through it. Every scan chain starts on a core_clk flop, whose
+# clock then comes at the mean arrival that scan_in is timed against.
+read_modes_after_tree
+estimate_parasitics -placement
+set_mode shift
+set tree_arrivals {}
+dict for {pin time} [dict get [::clock_arrival::sinks scan_clk] shift_fast] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict lappend tree_arrivals [clock_root $inst] $time
+  }
+}
+set tree_means [dict map {root times} $tree_arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+
+proc fast_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene shift_fast -digits 3 [get_pins $pin]}
+  if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no scan_clk arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+set core_mean [dict get $tree_means u_clock_reset.u_core_mux.u_ao]
+# The wrapper's clk1 pin (A1 of its AO22) is the scan_clk input. The tree builder may buffer
+# scan_clk on its way there, so the pin is taken by name and its arrival shows the clock.
+foreach mux $shift_delayed_muxes {
+  set input $mux/A1
+  fast_arrival $input
+  set gap [expr {$core_mean - [dict get $tree_means $mux]}]
+  if {$gap < $shift_delay_min_gap} {
+    puts [format "scan_clk into %s: no cells, %.1f ps before the core_clk tree at FF" $mux $gap]
+    continue
+  }
+  set start [fast_arrival $mux/Y]
+  set added 0.0
+  set cells 0
+  set location [[$block findInst $mux] getLocation]
+  while {$cells < $shift_delay_max_cells} {
+    set step [expr {$cells == 0 ? 0.0 : $added / $cells}]
+    if {$cells > 0 && $added + $step / 2 > $gap} {
+      break
+    }
+    insert_buffer -load_pins [get_pins $input] -buffer_cell $shift_delay_cell -buffer_name shift_delay \
+      -net_name shift_delay -location [lmap value $location {expr {double($value) / $dbu}}]
+    incr cells
+    estimate_parasitics -placement
+    set added [expr {[fast_arrival $mux/Y] - $start}]
+  }
+  puts [format "scan_clk into %s: %d cells, %.1f ps of %.1f ps at FF" $mux $cells $added $gap]
+}
+foreach inst [$block getInsts] {
+  if {[string match shift_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set_mode [lindex $modes 0]
+detailed_placement
 
 # double width and spacing on the nets that feed only other tree cells
 create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]

@@ -40,6 +40,12 @@ proc first_stage {inst} {
   return 0
 }
 
+# a flop whose clock comes from a clock gate
+proc behind_gate {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  expr {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,6 +108,30 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [lrange $tail_cells $tail_start [expr {$tail_start + $tail - 1}]]]
   incr head_start $head
   incr tail_start $tail
+
+  # the chain's first flop is the ungated core_clk flop nearest its scan input
+  set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  if {[lindex $members 0 0] ne $scan_tail_root && $tail > 1} {
+    set nearest -1
+    set nearest_distance 0
+    set index 0
+    foreach member $members {
+      if {[lindex $member 0] eq $scan_tail_root && ![behind_gate [lindex $member 3]]} {
+        lassign [[lindex $member 3] getLocation] x y
+        set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$nearest < 0} {
+      error "chain $chain has no ungated core_clk flop to start on"
+    }
+    set first [lindex $members $nearest]
+    set members [linsert [lreplace $members $nearest $nearest] 0 $first]
+  }
 
   set last [expr {$length - 1}]
   set swap $last

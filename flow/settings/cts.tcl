@@ -17,9 +17,27 @@ set pll_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
+# Leaves of at most 40 registers within 60 um: the tree builder's own clusters put the free
+# registers a level deeper than the gated groups' and core_clk 14 ps later at SS (CTS-0901)
+set clock_cluster_size 40
+set clock_cluster_diameter 60
 set clock_max_slew 55
 set clock_wire_layer M5
 set clock_trunk_layers M4:M7
+
+# the test muxes whose scan_clk input is delayed to the core_clk tree's mean arrival in shift
+set shift_delayed_muxes {u_clock_reset.u_rx_mux.u_ao u_clock_reset.u_ts_mux.u_ao u_clock_reset.u_axi_mux.u_ao}
+set shift_delay_cell BUFx2_ASAP7_75t_SL
+set shift_delay_max_cells 24
+set shift_delay_min_gap 10.0
+
+# register group gates by the fanout they drive, slvt like the tree's buffers
+set group_gate_masters {
+  12 ICGx2_ASAP7_75t_SL
+  24 ICGx3_ASAP7_75t_SL
+  40 ICGx4_ASAP7_75t_SL
+  1000000 ICGx5_ASAP7_75t_SL
+}
 
 # the bank clock gates, sized for the SRAM clock pin of 25 fF
 set bank_gate_master ICGx8DC_ASAP7_75t_SL
