@@ -90,7 +90,7 @@ FF      172.8 ps         257.2 ps     +84.4 ps     198.1 ps         +25.3 ps
 Pins and budgets
 ================
 
-The die is 311.688 x 223.830 um. Every signal pin is a rectangle 0.024 um wide
+The die of release 1.2 is 307.098 x 220.590 um (releases 1.0 and 1.1: 311.688 x 223.830 um). Every signal pin is a rectangle 0.024 um wide
 that reaches 0.084 um into the die from its edge, on M4 on the west and east
 edges and on M5 on the north and south edges. The supply pins are straps rather
 than edge pins (see Placement and power).
@@ -101,11 +101,13 @@ direction, its layer, the offset of its centre from the south end of the die
 (west and east edges) or from its west end (north and south edges), and the
 pitch to the previous pin, in um. The receive controller and the ISP must place
 their pins to match these tables. ``make pin-tables`` wrote them with
-``scripts/pin_table.tcl`` from the layout of back-end run 12. The pin check of
+``scripts/pin_table.tcl`` from the layout of back-end run 12, and again from release 1.2's
+final layout, whose smaller outline moved every pin along its edge. Each pin keeps its edge,
+layer and order, and the neighbours of release 1.1 must take the new tables. The pin check of
 ``make final-checks`` fails a layout in which a port is missing or not listed,
 or in which a pin has another edge, layer or direction than its row or lies more
-than 1 nm from its offset. The pins have not moved since. On the final layout,
-back-end run 19, the pin check passes with all 492 signal ports on their rows.
+than 1 nm from its offset. On release 1.2's final layout the pin check passes with all 492
+signal ports on their rows.
 
 Each budget is the delay outside the block against the clock of the port, taken
 at the clock's mean arrival at the block's registers. Minimum delays are 0.
@@ -128,22 +130,21 @@ The edge carries 226 pins. The cameras are placed in order from north to south,
 and ``rx_rst_n`` and ``rx_clk`` lie between cameras 4 and 3. The 28 pins of
 camera c run from south to north as ``cam_tdata[24c+23]`` down to
 ``cam_tdata[24c]``, then ``cam_tready[c]``, ``cam_tlast[c]``, ``cam_tuser[c]``
-and ``cam_tvalid[c]``. The pitch is 0.960 um, except that the steps up to
-``cam_tdata[157]``, ``cam_tdata[101]`` and ``cam_tdata[48]`` are 0.912 um, where
-the pins keep to the M4 tracks.
+and ``cam_tvalid[c]``. The pitch is 0.960 um or 0.912 um (71 steps), where the pins keep
+to the M4 tracks; the tables give each step.
 
 ==============================  =====  ==================  ==================
 Pins, south to north            Count  First offset (um)   Last offset (um)
 ==============================  =====  ==================  ==================
-camera 7                        28     3.996               29.916
-camera 6                        28     30.876              56.748
-camera 5                        28     57.708              83.628
-camera 4                        28     84.588              110.460
-``rx_rst_n``, ``rx_clk``        2      111.420             112.380
-camera 3                        28     113.340             139.260
-camera 2                        28     140.220             166.092
-camera 1                        28     167.052             192.972
-camera 0                        28     193.932             219.852
+camera 7                        28     3.996               29.532
+camera 6                        28     30.444              55.980
+camera 5                        28     56.892              82.428
+camera 4                        28     83.388              108.876
+``rx_rst_n``, ``rx_clk``        2      109.836             110.748
+camera 3                        28     111.708             137.244
+camera 2                        28     138.156             163.692
+camera 1                        28     164.604             190.140
+camera 0                        28     191.100             216.588
 ==============================  =====  ==================  ==================
 
 East edge, ISP
@@ -159,26 +160,25 @@ Ports                                                                       Budg
 ==========================================================================  ============  ========  ========
 
 The edge carries 44 pins south of the bank array, starting at its south end,
-with ``isp_clk`` in the middle of the data. The pitch is 1.152 um, except that
-the steps up to ``isp_tdata[1]``, ``[7]``, ``[14]``, ``[20]``, ``[26]`` and
-``[33]`` are 1.104 um.
+with ``isp_clk`` in the middle of the data. The pitch is 1.056 um, or 1.104 um on 12
+steps that keep to the M4 tracks.
 
 ==============================================  =====  ==================  ==================
 Pins, south to north                            Count  First offset (um)   Last offset (um)
 ==============================================  =====  ==================  ==================
 ``isp_tready``                                  1      3.996               3.996
-``isp_tvalid``, ``isp_tlast``, ``isp_tuser``    3      5.148               7.452
-``isp_tdata[0]`` to ``isp_tdata[18]``           19     8.604               29.196
-``isp_clk``                                     1      30.348              30.348
-``isp_tdata[19]`` to ``isp_tdata[35]``          17     31.500              49.788
-``isp_tdest[0]`` to ``isp_tdest[2]``            3      50.940              53.244
+``isp_tvalid``, ``isp_tlast``, ``isp_tuser``    3      5.052               7.212
+``isp_tdata[0]`` to ``isp_tdata[18]``           19     8.268               27.516
+``isp_clk``                                     1      28.620              28.620
+``isp_tdata[19]`` to ``isp_tdata[35]``          17     29.676              46.764
+``isp_tdest[0]`` to ``isp_tdest[2]``            3      47.868              49.980
 ==============================================  =====  ==================  ==================
 
 North and south edges
 ---------------------
 
-The north edge carries 184 pins west of the bank array, from 3.996 to 86.892 um
-at a pitch of 0.432 or 0.480 um. From the west end they are ``ts_clk``,
+The north edge carries 184 pins west of the bank array, from 3.996 to 82.284 um
+at a pitch of 0.432 or 0.384 um. From the west end they are ``ts_clk``,
 ``ts_rst_n``, ``ts_time[0]`` to ``ts_time[63]``, ``fsync[0]`` to ``fsync[7]``,
 ``axi_clk_out``, ``axi_irq``, and the AXI4-Lite channels in the order AW, W, B,
 AR, R, each with its ports in name order. The south edge carries 38 pins at its
