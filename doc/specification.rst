@@ -616,12 +616,20 @@ Gates in the tree
 Every new gate takes its domain's clock as it enters the module, never the output of another
 gate, so no register is more than one gate below its root, as on release 1.1 (the camera
 gates and the bank gates). A parser or packer group, whose registers ran on the camera's gated
-clock, takes core_clk with the camera gate's enable in its own. The core_clk insertion delay
-then keeps its structure, and with it its 5.7 ps of margin at SS, and the tree builder balances
-the gated branches against the free ones as it does the camera gates. The cells between the
-PLL pins and the root test mux keep their masters, so the root phase keeps its figures unless
-the root's load moves; the phase check is run on the new layout, and the phase search again
-if it fails.
+clock, takes core_clk with the camera gate's enable in its own. The tree builder balances a
+gate as a leaf, so a gate that needs buffers below it puts them and its own delay on top of a
+leaf's arrival. Each register group gate therefore takes an slvt master sized by its fanout
+before the tree is built (ICGx2 up to 12 registers, ICGx3 up to 24, ICGx4 up to 40, ICGx5
+above), so that most drive their registers as a leaf buffer would, and the tree's leaves hold
+at most 40 registers within 60 um. With the camera gates, the bank gates and the clock switch,
+the tree holds 355 gates.
+
+The cells on the pll_a path to the root test mux, whose masters set the root phase, are found
+again by the phase search on the new layout. Release 1.1's masters left the phase at 472.92 ps
+at SS on it, and a weak root mux into a BUFx10 root buffer had cost release 1.1 23 ps of
+insertion. The search gives an ICGx2 slvt switch gate, a NOR3x2, an slvt NOR2x1 root mux and
+an slvt BUFx12f root buffer, at 473.22 ps and with core_clk's insertion at 312.2 ps at SS in
+the timer (release 1.2 layout record).
 
 Shift
 -----
