@@ -269,3 +269,81 @@ sign-off run of release 1.1 on the ECO layout (*Release 1.1* run record).
      - The row now names a store word that camera c is writing, which is in the bank that ``STORE_STATUS`` bit c does not name.
      - Reading of the interface
      - Done
+
+Power and area recovery of release 1.2
+======================================
+
+Before release 1.2's layout was settled, a reviewer who had no part in the plan was given the
+requirements, the specification with its plan of the change (*Power and area recovery*), the
+RTL change and the back-end changes, and hunted faults in ordinary operation, at the resets,
+the clock switch and scan entry and exit, and against the insertion, phase, skew and hold
+budgets. The reviewer ran no flow or simulation, and read the layouts of back-end runs 22
+and 23 and their own checks. The reviewer found the RTL change sound in every unit, the
+registers whose values changed in idle cycles unread there, every gate's reset in its enable,
+no partial pulse at the clock switch, and every gate open in shift. The findings are below,
+with the run that settled each (*Release 1.2* run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - P1
+     - core_clk insertion at SS: the plan said the tree kept its structure and its 5.7 ps of margin, but run 22 measured 359.6 ps in func_a and 351.0 ps in func_b, with the latest sinks behind the egress bus gates at the east end. A gate balanced as a leaf puts its own delay, and the buffers below it, on top of a leaf's arrival.
+     - high
+     - Group gates take slvt masters sized by their fanout before the tree, so most drive their registers as a leaf would. The tree's leaves hold at most 40 registers within 60 um. A gate that still has buffers below it moves up to the net that feeds its leaf buffer, as the bank gates do.
+     - Insertion and skew check at SS, TT and FF in both functional modes
+     - see P1 in the run record
+   * - P2
+     - axi_clk insertion at SS rose from 363.0 to 407.1 ps on run 22, with the latest sink behind the gate of ``frame_height``, leaving 12.9 ps to the 420 ps limit. The plan did not say so.
+     - medium
+     - The same gate sizing and tree settings as P1.
+     - Insertion and skew check
+     - see P2 in the run record
+   * - P3
+     - Cell area: run 22 summed to 9,189.8 um2, over the 9,100 um2 goal. The plan left out the tree's growth (427 to 1,078 buffers, 20 to 355 gates) and the hold cells that the registers without feedback muxes need.
+     - high
+     - The gates sized to drive their registers took most of the buffers below them out, and the trees met in shift took hold cells out (run 24: 8,999.6 um2).
+     - Sign-off ``cell_area_um2`` and its goal
+     - see P3 in the run record
+   * - P4
+     - The power estimate left out the tree above the gates, which always runs, while clock buffers grew from 427 to over 1,000 and clock wire from 19.5 to 35 mm.
+     - medium
+     - Sign-off power was run on the gated layout before going on: 35.31 mW on run 22.
+     - Sign-off power with ``workload_a``
+     - 35.31 mW (run 22)
+   * - P5
+     - The shift delay chains were sized at FF only and in rvt, which slows more than the slvt tree from FF to SS. On run 23 input ports into the receive FIFO missed hold in shift at the tree stage by up to 86 ps at SS, and core to receive paths could turn short.
+     - medium
+     - The chains are slvt, like the tree's buffers, so that they track it over the corners.
+     - Sign-off shift hold at SS and FF, and the hold census
+     - see P5 in the run record
+   * - P6
+     - The chain's first flop was the nearest core_clk flop, which can sit behind a gate and so come late against ``scan_clk``'s mean arrival.
+     - low
+     - The first flop is the nearest core_clk flop that no gate clocks.
+     - Scan shift simulation, shift hold at the scan ports
+     - see P6 in the run record
+   * - P7
+     - The outline's rule is the specification's, but the floorplan check measures the placed layout, and the south band's guard moved from 50 to 45 um without a reason. The Floorplan section and the Budgets table still gave the old outline, and the pin orders change for both neighbours.
+     - low
+     - The specification gives the rule's trigger (a netlist under 53% of the core), the new outline, band and west region. The band guard's reason is in the floorplan settings. The pin tables are written again from the final layout and the integration notes give the new pins.
+     - Floorplan and scan check, pin check
+     - see P7 in the run record
+   * - P8
+     - The rule for core_clk registers read at a shared edge (*Transfers from core_clk to axi_clk*) said nothing of gate enables, which a gate's latch takes at the edge as a register would. ``store_rd_done`` reaches the enable of the gate of ``axi_rdata``.
+     - low
+     - The specification now counts gate enables on axi_clk in the fan-in. ``store_rd_done`` is already on the list.
+     - ``core_axi_edge_check`` in every testbench run
+     - Passes (sign-off bench on the gated RTL)
+   * - P9
+     - The plan's power split added the macros' 28.97 mW to 20.46 mW for the standard cells, which is 49.43 mW against the 46.46 mW total, and said the adder was per macro in total.
+     - low
+     - The specification splits the total into the macros' Liberty power, leakage and adder (3.0 mW a line bank, 1.0 mW a store bank) and 17.49 mW of standard cells.
+     - Reading of the specification
+     - Done

@@ -39,9 +39,9 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.1 (run 19
-with the ECO), measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``,
-here with ``FINAL_DEF=build/eco/final.def``; run 19 read the same to 0.1 ps) in OpenROAD with the constraints of each mode and the parasitics extracted
+pin. The table gives the rising edge on the final layout of release 1.2 (back-end run 27),
+measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
+constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
 on (pll_a in mode A, pll_b in mode B), midway between the early and the late
 arrival, and the mean leaves out the macros, the clock gates and the divider.
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      323.4 ps     390.1 ps     +66.7 ps     360.6 ps    423.6 ps         +63.0 ps
-A     TT      240.8 ps     292.3 ps     +51.5 ps     264.4 ps    309.3 ps         +44.9 ps
-A     FF      196.2 ps     239.2 ps     +43.0 ps     210.9 ps    245.2 ps         +34.3 ps
-B     SS      314.3 ps     381.1 ps     +66.7 ps     351.5 ps    414.5 ps         +63.0 ps
-B     TT      235.7 ps     287.2 ps     +51.5 ps     259.3 ps    304.2 ps         +44.9 ps
-B     FF      193.4 ps     236.4 ps     +43.0 ps     208.1 ps    242.4 ps         +34.3 ps
+A     SS      299.3 ps     367.8 ps     +68.5 ps     388.4 ps    450.1 ps         +61.7 ps
+A     TT      226.3 ps     277.5 ps     +51.3 ps     289.4 ps    332.8 ps         +43.4 ps
+A     FF      187.1 ps     228.8 ps     +41.7 ps     234.7 ps    267.1 ps         +32.4 ps
+B     SS      296.0 ps     364.5 ps     +68.5 ps     385.1 ps    446.8 ps         +61.7 ps
+B     TT      224.4 ps     275.7 ps     +51.3 ps     287.6 ps    330.9 ps         +43.4 ps
+B     FF      186.1 ps     227.7 ps     +41.7 ps     233.7 ps    266.0 ps         +32.4 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -68,9 +68,10 @@ arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On release 1.1, as on run 19, the shortest low phase at SS is
-450.7 ps of ``isp_clk`` in mode A (649.0 ps in mode B) and 932.6 ps of
-``axi_clk_out`` in mode A (1,332.6 ps in mode B). The neighbours' minimum pulse
+which stretches the high phase. On release 1.2 the shortest low phase at SS is
+459.2 ps of ``isp_clk`` in mode A (659.5 ps in mode B) and 925.2 ps of
+``axi_clk_out`` in mode A (1,325.2 ps in mode B); release 1.1 read 450.7, 649.0, 932.6 and
+1,332.6 ps. The neighbours' minimum pulse
 widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
@@ -82,9 +83,9 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      279.3 ps         414.7 ps     +135.4 ps    320.7 ps         +41.4 ps
-TT      210.1 ps         312.6 ps     +102.4 ps    241.7 ps         +31.5 ps
-FF      172.8 ps         257.2 ps     +84.4 ps     198.1 ps         +25.3 ps
+SS      370.9 ps         433.1 ps     +62.2 ps     448.0 ps         +77.1 ps
+TT      280.1 ps         326.2 ps     +46.1 ps     337.6 ps         +57.5 ps
+FF      231.8 ps         269.1 ps     +37.3 ps     277.3 ps         +45.5 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
 Pins and budgets

@@ -1,17 +1,15 @@
 # Hand-off views
 
-The files in this folder are the views of release 1.1, the layout of the ECO (`make eco`) on
-release 1.0's final layout. `make eco-handoff` generates them and `make eco-handoff-commit`
-copies them here. Do not edit them. Whenever the ECO layout is built again, copy and commit the
-views with the layout they come from. Sign-off with `signoff/capture_aligner_eco.toml`
-compares them with the ones just built in `build/eco/handoff` (the `rebuilt` check).
+The files in this folder are the views of release 1.2, the mainline layout with the register
+group clock gates and the outline derived again (307.098 x 220.590 um). `make handoff` generates
+them in `build/flow/handoff` and `make handoff-commit` copies them here. Do not edit them. Whenever
+the layout is built again, copy and commit the views with the layout they come from. Sign-off with
+`signoff/capture_aligner.toml` compares them with the ones just built (the `rebuilt` check).
 
-`release_1_0/` holds the views of release 1.0, which `make handoff` builds from its final
-layout in `build/flow/handoff` and `make handoff-commit` copies there, and which sign-off with
-`signoff/capture_aligner.toml` compares. The ECO moved no pin. Against release 1.0's views it
-changed the setup and hold arcs of `scan_in[14]`, `axi_araddr[11]` and `axi_araddr[12]` by up
-to 2.2 ps, the clock pins' capacitance (24 fewer clock sinks) and the cell area, as the
-recording run's `rebuilt` check on commit 87c368a listed.
+Every pin moved along its edge with the new outline and kept its edge, layer and order; the pin
+tables in `doc/pins` give the new offsets. The views of releases 1.0 and 1.1 are in git at their
+release commits (ed9327c and 877506b), and `make release-1.0` and `make release-1.1` build them
+again with their own sign-off.
 
 | File | Contents |
 |---|---|
@@ -25,8 +23,7 @@ since the top derates those as it derates a cell. The header of each view says w
 arc reaches a line bank or a store bank, whose Liberty view is typical-only. `axi_clk_out` has no
 arc in the functional modes. The hand-off notes in the integration document describe their use.
 
-`make eco-handoff` also writes the views that are not committed to `build/eco/handoff/`
-(`make handoff` does the same for release 1.0 in `build/flow/handoff/`): the merged
+`make handoff` also writes the views that are not committed to `build/flow/handoff/`: the merged
 GDS, the routed database, the routed netlist with and without physical cells, the SPEF at each
 corner, the constraints of each mode beside copies of their sources, and the report of the
 switching simulation on the final netlist.
