@@ -298,31 +298,31 @@ with the run that settled each (*Release 1.2* run record).
      - high
      - Group gates take slvt masters sized by their fanout before the tree, so most drive their registers as a leaf would. The tree's leaves hold at most 40 registers within 60 um. A gate that still has buffers below it moves up to the net that feeds its leaf buffer, as the bank gates do.
      - Insertion and skew check at SS, TT and FF in both functional modes
-     - see P1 in the run record
+     - Passes on run 27: 313.7 ps at SS in func_a and 310.4 ps in func_b, skew 29.9 ps
    * - P2
      - axi_clk insertion at SS rose from 363.0 to 407.1 ps on run 22, with the latest sink behind the gate of ``frame_height``, leaving 12.9 ps to the 420 ps limit. The plan did not say so.
      - medium
      - The same gate sizing and tree settings as P1.
      - Insertion and skew check
-     - see P2 in the run record
+     - Passes on run 27: 394.7 ps at SS
    * - P3
      - Cell area: run 22 summed to 9,189.8 um2, over the 9,100 um2 goal. The plan left out the tree's growth (427 to 1,078 buffers, 20 to 355 gates) and the hold cells that the registers without feedback muxes need.
      - high
      - The gates sized to drive their registers took most of the buffers below them out, and the trees met in shift took hold cells out (run 24: 8,999.6 um2).
      - Sign-off ``cell_area_um2`` and its goal
-     - see P3 in the run record
+     - Run 27: 9,071.3 um2, within the goal
    * - P4
      - The power estimate left out the tree above the gates, which always runs, while clock buffers grew from 427 to over 1,000 and clock wire from 19.5 to 35 mm.
      - medium
      - Sign-off power was run on the gated layout before going on: 35.31 mW on run 22.
      - Sign-off power with ``workload_a``
-     - 35.31 mW (run 22)
+     - 35.31 mW on run 22 and 35.40 mW on run 27
    * - P5
      - The shift delay chains were sized at FF only and in rvt, which slows more than the slvt tree from FF to SS. On run 23 input ports into the receive FIFO missed hold in shift at the tree stage by up to 86 ps at SS, and core to receive paths could turn short.
      - medium
      - The chains are slvt, like the tree's buffers, so that they track it over the corners.
      - Sign-off shift hold at SS and FF, and the hold census
-     - see P5 in the run record
+     - Run 27 meets hold in shift at SS and FF; 468 hold cells are short in shift only (census)
    * - P6
      - The chain's first flop was the nearest core_clk flop, which can sit behind a gate and so come late against ``scan_clk``'s mean arrival.
      - low
@@ -334,7 +334,7 @@ with the run that settled each (*Release 1.2* run record).
      - low
      - The specification gives the rule's trigger (a netlist under 53% of the core), the new outline, band and west region. The band guard's reason is in the floorplan settings. The pin tables are written again from the final layout and the integration notes give the new pins.
      - Floorplan and scan check, pin check
-     - see P7 in the run record
+     - The pin check passes on run 27 with all 492 ports
    * - P8
      - The rule for core_clk registers read at a shared edge (*Transfers from core_clk to axi_clk*) said nothing of gate enables, which a gate's latch takes at the edge as a register would. ``store_rd_done`` reaches the enable of the gate of ``axi_rdata``.
      - low

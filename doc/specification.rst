@@ -72,11 +72,13 @@ Clock and reset    ``u_clock_reset``                1       all                C
 SRAMs, clock gates, clock muxes and synchronizers are used only through the
 wrappers ``sram_2048x39``, ``sram_256x64``, ``clock_gate``, ``clock_mux``,
 ``sync_bits`` and ``reset_sync``, and kit cells are instantiated only inside
-them. Clock cells use LVT.
+them. The clock tree's buffers and the register group gates are slvt, and the cells on the
+PLL paths to the root take the masters of the phase search (*Power and area recovery*).
 
 Each camera's parser and packer run on a gated core_clk. The gate is enabled
 by the camera's enable bit, by the core reset, and by the camera's flush, so a
-disabled camera still resets and flushes. Each FIFO's read side and its
+disabled camera still resets and flushes. Their wide register groups have gates of their
+own, fed by core_clk with that enable in theirs (*Power and area recovery*). Each FIFO's read side and its
 synchronizers run on the ungated core_clk. While a camera is disabled, its FIFO
 read side pops and discards all entries.
 
@@ -555,7 +557,8 @@ their mean length, except the clock switch's flops, which run on the PLL clocks
 directly and not through a root test mux. With about 11,000 flops a chain is about 690 flops.
 The trial synthesis count sets the actual length. Chains are stitched by
 location and order, and cross from one clock tree to another only through a
-lockup latch. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread,
+lockup latch. Each chain starts on the ungated core_clk flop nearest its scan input and
+ends on a core_clk flop. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread,
 and stitching connects them.
 
 Power and area recovery

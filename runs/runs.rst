@@ -31,6 +31,13 @@ back end run 17      GDS (ECO)   +24.3 ps    0          +10.7 ps     0         0
 back end run 18      GDS (ECO)   +104.2 ps   0          +8.7 ps      0         0      69,001     n/a         clock_insertion
 back end run 19      GDS (ECO)   +80.5 ps    0          +11.9 ps     0         0      69,069     n/a         clock_insertion
 release 1.1 ECO      GDS (ECO)   +81.3 ps    0          +11.9 ps     0         0      69,015     n/a         store_bank_eco
+back end run 21      GDS (ECO)   +41.4 ps    0          +10.8 ps     n/a       0      65,267     n/a         release_1_2_layout
+back end run 22      GDS (ECO)   +53.4 ps    0          -17.1 ps     n/a       0      63,626     n/a         release_1_2_layout
+back end run 23      GDS (ECO)   +126.6 ps   0          +12.9 ps     n/a       0      63,100     n/a         release_1_2_layout
+back end run 24      GDS (ECO)   +107.9 ps   0          +11.8 ps     n/a       0      61,160     n/a         release_1_2_layout
+back end run 25      GDS (ECO)   +92.5 ps    0          +12.5 ps     n/a       0      70,972     n/a         release_1_2_layout
+back end run 26      GDS (ECO)   +87.3 ps    0          +12.9 ps     n/a       0      62,156     n/a         release_1_2_layout
+back end run 27      GDS (ECO)   +86.5 ps    0          +9.9 ps      n/a       0      62,299     n/a         release_1_2
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -58,3 +65,9 @@ the store bank rule, with sign-off's figures from the clean-checkout recording r
 commit 87c368a (store_bank_eco, release_1_1). Run 14 stopped in the tree stage on a script fault, and run 16 was
 stopped after the tree stage, whose hold repair showed the cost of the divider's readers
 (hold_repair).
+Runs 21 to 27 carry release 1.2's gated RTL; runs 21 to 26 give the flow's final extracted
+setup and hold (run 22's hold is shift at FF on output ports), and run 27 gives sign-off's from
+the recording run of its figures (release_1_2). Run 20, release 1.1's RTL folded into the
+mainline and built by the mainline flow, reached GDS with +53.9 ps and +10.3 ps by the flow's
+figures and is not a row. Their cells count logic cells without taps, decaps and fillers.
+
