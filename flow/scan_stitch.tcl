@@ -109,14 +109,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr head_start $head
   incr tail_start $tail
 
-  # the chain's first flop is the ungated core_clk flop nearest its scan input
+  # the chain's first flop is the ungated core_clk flop nearest its scan input, and no
+  # synchronizer's first stage, whose output then also feeds the lockup latch to the next tree
   set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
   if {[lindex $members 0 0] ne $scan_tail_root && $tail > 1} {
     set nearest -1
     set nearest_distance 0
     set index 0
     foreach member $members {
-      if {[lindex $member 0] eq $scan_tail_root && ![behind_gate [lindex $member 3]]} {
+      if {[lindex $member 0] eq $scan_tail_root && ![behind_gate [lindex $member 3]] && ![first_stage [lindex $member 3]]} {
         lassign [[lindex $member 3] getLocation] x y
         set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
         if {$nearest < 0 || $distance < $nearest_distance} {
