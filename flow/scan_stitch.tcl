@@ -145,6 +145,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [lreplace $members $last $last $moved]
   }
 
+  # Nor may a segment before a change of tree end on one: that flop would also feed the
+  # lockup latch. It trades places with the nearest flop of its segment that is no first stage.
+  for {set index 0} {$index < $last} {incr index} {
+    set root [lindex $members $index 0]
+    if {[lindex $members [expr {$index + 1}] 0] eq $root || ![first_stage [lindex $members $index 3]]} {
+      continue
+    }
+    set other [expr {$index - 1}]
+    while {$other >= 0 && [lindex $members $other 0] eq $root && [first_stage [lindex $members $other 3]]} {
+      incr other -1
+    }
+    if {$other < 0 || [lindex $members $other 0] ne $root} {
+      error "chain $chain: the [lindex $members $index 0] segment before a change of tree has only first stages"
+    }
+    set moved [lindex $members $other]
+    set members [lreplace $members $other $other [lindex $members $index]]
+    set members [lreplace $members $index $index $moved]
+  }
+
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_root [lindex $members 0 0]
   set previous_flop ""
