@@ -46,6 +46,13 @@ proc behind_gate {inst} {
   expr {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]}
 }
 
+# A flop of a synchronizer wrapper, by the stages register that sync_bits and reset_sync
+# keep, in the database's escaped names. A flop fed through logic from its own clock's
+# registers can still be one.
+proc synchronizer_flop {inst} {
+  regexp {\.stages\\?\[[0-9]+\\?\]} [$inst getName]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -117,7 +124,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set nearest_distance 0
     set index 0
     foreach member $members {
-      if {[lindex $member 0] eq $scan_tail_root && ![behind_gate [lindex $member 3]] && ![first_stage [lindex $member 3]]} {
+      if {[lindex $member 0] eq $scan_tail_root && ![behind_gate [lindex $member 3]] && ![first_stage [lindex $member 3]] \
+        && ![synchronizer_flop [lindex $member 3]]} {
         lassign [[lindex $member 3] getLocation] x y
         set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
         if {$nearest < 0 || $distance < $nearest_distance} {
@@ -145,15 +153,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [lreplace $members $last $last $moved]
   }
 
-  # Nor may a segment before a change of tree end on one: that flop would also feed the
-  # lockup latch. It trades places with the nearest flop of its segment that is no first stage.
+  # Nor may a segment before a change of tree end on one, or on any synchronizer flop: that
+  # flop would also feed the lockup latch. It trades places with the nearest flop of its
+  # segment that is neither.
   for {set index 0} {$index < $last} {incr index} {
     set root [lindex $members $index 0]
-    if {[lindex $members [expr {$index + 1}] 0] eq $root || ![first_stage [lindex $members $index 3]]} {
+    set flop [lindex $members $index 3]
+    if {[lindex $members [expr {$index + 1}] 0] eq $root || !([first_stage $flop] || [synchronizer_flop $flop])} {
       continue
     }
     set other [expr {$index - 1}]
-    while {$other >= 0 && [lindex $members $other 0] eq $root && [first_stage [lindex $members $other 3]]} {
+    while {$other >= 0 && [lindex $members $other 0] eq $root \
+      && ([first_stage [lindex $members $other 3]] || [synchronizer_flop [lindex $members $other 3]])} {
       incr other -1
     }
     if {$other < 0 || [lindex $members $other 0] ne $root} {
