@@ -296,15 +296,15 @@ with the run that settled each (*Release 1.2* run record).
    * - P1
      - core_clk insertion at SS: the plan said the tree kept its structure and its 5.7 ps of margin, but run 22 measured 359.6 ps in func_a and 351.0 ps in func_b, with the latest sinks behind the egress bus gates at the east end. A gate balanced as a leaf puts its own delay, and the buffers below it, on top of a leaf's arrival.
      - high
-     - Group gates take slvt masters sized by their fanout before the tree, so most drive their registers as a leaf would. The tree's leaves hold at most 40 registers within 60 um. A gate that still has buffers below it moves up to the net that feeds its leaf buffer, as the bank gates do.
+     - Group gates take slvt masters sized by their fanout before the tree, so most drive their registers as a leaf would, and the tree's leaves hold at most 40 registers within 60 um. A phase search chose a stronger switch gate and root mux. Moving the gates that still had buffers below them up a level, as the bank gates are moved, added 8,000 hold cells on run 25 and was taken out.
      - Insertion and skew check at SS, TT and FF in both functional modes
-     - Passes on run 27: 313.7 ps at SS in func_a and 310.4 ps in func_b, skew 29.9 ps
+     - Passes on run 31: 333.5 ps at SS in func_a and 326.3 ps in func_b, skew 28.6 ps
    * - P2
      - axi_clk insertion at SS rose from 363.0 to 407.1 ps on run 22, with the latest sink behind the gate of ``frame_height``, leaving 12.9 ps to the 420 ps limit. The plan did not say so.
      - medium
      - The same gate sizing and tree settings as P1.
      - Insertion and skew check
-     - Passes on run 27: 394.7 ps at SS
+     - Passes on run 31: 391.7 ps at SS
    * - P3
      - Cell area: run 22 summed to 9,189.8 um2, over the 9,100 um2 goal. The plan left out the tree's growth (427 to 1,078 buffers, 20 to 355 gates) and the hold cells that the registers without feedback muxes need.
      - high
@@ -334,7 +334,7 @@ with the run that settled each (*Release 1.2* run record).
      - low
      - The specification gives the rule's trigger (a netlist under 53% of the core), the new outline, band and west region. The band guard's reason is in the floorplan settings. The pin tables are written again from the final layout and the integration notes give the new pins.
      - Floorplan and scan check, pin check
-     - The pin check passes on run 27 with all 492 ports
+     - The pin check passes on run 31 with all 492 ports
    * - P8
      - The rule for core_clk registers read at a shared edge (*Transfers from core_clk to axi_clk*) said nothing of gate enables, which a gate's latch takes at the edge as a register would. ``store_rd_done`` reaches the enable of the gate of ``axi_rdata``.
      - low

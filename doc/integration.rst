@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.2 (back-end run 27),
+pin. The table gives the rising edge on the final layout of release 1.2 (back-end run 31),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      299.3 ps     367.8 ps     +68.5 ps     388.4 ps    450.1 ps         +61.7 ps
-A     TT      226.3 ps     277.5 ps     +51.3 ps     289.4 ps    332.8 ps         +43.4 ps
-A     FF      187.1 ps     228.8 ps     +41.7 ps     234.7 ps    267.1 ps         +32.4 ps
-B     SS      296.0 ps     364.5 ps     +68.5 ps     385.1 ps    446.8 ps         +61.7 ps
-B     TT      224.4 ps     275.7 ps     +51.3 ps     287.6 ps    330.9 ps         +43.4 ps
-B     FF      186.1 ps     227.7 ps     +41.7 ps     233.7 ps    266.0 ps         +32.4 ps
+A     SS      320.1 ps     393.8 ps     +73.6 ps     386.5 ps    446.8 ps         +60.3 ps
+A     TT      240.2 ps     291.7 ps     +51.5 ps     286.8 ps    328.9 ps         +42.1 ps
+A     FF      197.1 ps     236.0 ps     +38.9 ps     231.7 ps    262.8 ps         +31.1 ps
+B     SS      312.9 ps     386.6 ps     +73.6 ps     379.3 ps    439.6 ps         +60.3 ps
+B     TT      236.2 ps     287.7 ps     +51.5 ps     282.8 ps    324.8 ps         +42.1 ps
+B     FF      194.8 ps     233.7 ps     +38.9 ps     229.4 ps    260.5 ps         +31.1 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -69,8 +69,8 @@ full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
 which stretches the high phase. On release 1.2 the shortest low phase at SS is
-459.2 ps of ``isp_clk`` in mode A (659.5 ps in mode B) and 925.2 ps of
-``axi_clk_out`` in mode A (1,325.2 ps in mode B); release 1.1 read 450.7, 649.0, 932.6 and
+456.5 ps of ``isp_clk`` in mode A (656.3 ps in mode B) and 926.1 ps of
+``axi_clk_out`` in mode A (1,326.1 ps in mode B); release 1.1 read 450.7, 649.0, 932.6 and
 1,332.6 ps. The neighbours' minimum pulse
 widths must allow it.
 
@@ -83,9 +83,9 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      370.9 ps         433.1 ps     +62.2 ps     448.0 ps         +77.1 ps
-TT      280.1 ps         326.2 ps     +46.1 ps     337.6 ps         +57.5 ps
-FF      231.8 ps         269.1 ps     +37.3 ps     277.3 ps         +45.5 ps
+SS      423.1 ps         493.8 ps     +70.7 ps     486.5 ps         +63.4 ps
+TT      319.1 ps         368.1 ps     +49.0 ps     366.4 ps         +47.3 ps
+FF      262.3 ps         299.1 ps     +36.8 ps     299.8 ps         +37.5 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
 Pins and budgets
@@ -336,14 +336,14 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.1, whose layout is release 1.0's final layout with
-the functional ECO of the store bank rule (``make eco``). ``make eco-handoff``
-builds the views of the block from that layout, from a clean checkout, into
-``build/eco/handoff/``, and checks them. ``make eco-handoff-commit`` copies the
-abstract and the timing views into the committed folder ``handoff/``, where
-sign-off compares them with the ones just built. ``make handoff`` does the same for
-release 1.0's layout in ``build/flow/handoff/``, and its sign-off compares those with
-the same committed views, which the ECO changed only in small figures. The pin tables are committed with the design rather than built, and every
+The block ships as release 1.2, the mainline layout of back-end run 27 with the register
+group clock gates and the derived outline. ``make handoff`` builds the views of the block from
+that layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies
+the abstract and the timing views into the committed folder ``handoff/``, where sign-off
+compares them with the ones just built. The views of releases 1.0 and 1.1 are at their release
+commits, and ``make release-1.0`` and ``make release-1.1`` build them again. Release 1.2 moved
+every pin along its edge, so a top built on release 1.1's views must take release 1.2's
+abstract and pin tables. The pin tables are committed with the design rather than built, and every
 final layout is checked against them.
 
 =====================================  ==============================================================
@@ -386,7 +386,7 @@ The top must handle three cases itself:
 * In modes A and B the views have no arc to ``axi_clk_out``. Its latency from the
   PLL pin is given under Forwarded clocks, and the view check writes the layout
   tool's own figure (the lines that begin with ``forwarded`` in
-  ``build/eco/handoff_work/checks/figures.*.txt``).
+  ``build/flow/handoff_work/checks/figures.*.txt``).
 * The views hold the recovery checks of ``rst_n``, ``rx_rst_n`` and ``ts_rst_n``,
   but not their bound of one pll_a period, which the top must keep.
 

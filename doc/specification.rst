@@ -629,10 +629,12 @@ the tree holds 355 gates.
 
 The cells on the pll_a path to the root test mux, whose masters set the root phase, are found
 again by the phase search on the new layout. Release 1.1's masters left the phase at 472.92 ps
-at SS on it, and a weak root mux into a BUFx10 root buffer had cost release 1.1 23 ps of
-insertion. The search gives an ICGx2 slvt switch gate, a NOR3x2, an slvt NOR2x1 root mux and
-an slvt BUFx12f root buffer, at 473.22 ps and with core_clk's insertion at 312.2 ps at SS in
-the timer (release 1.2 layout record).
+at SS on it, and its weak root mux had cost release 1.1 23 ps of insertion. A search on back-end
+run 26 gave a stronger root mux and root buffer (473.22 ps and 312.2 ps in the timer), which
+left 472.98 ps at FF once the chains had moved (run 30). The search on run 30 gives an lvt ICGx2
+switch gate, a NOR3x2, an slvt NOR2x1 root mux and release 1.1's BUFx10 root buffer, at
+473.14 ps and with core_clk's insertion at 334.7 ps at SS in the timer (release 1.2 layout
+record).
 
 Shift
 -----

@@ -2,7 +2,7 @@ Layout of release 1.2
 =====================
 
 Release 1.2 has release 1.1's function with 335 more clock gates on register groups
-(*Capture aligner specification*, section Power and area recovery). Back-end runs 20 to 27
+(*Capture aligner specification*, section Power and area recovery). Back-end runs 20 to 31
 took that RTL to a layout that meets the insertion, phase, skew and hold budgets with the
 goals of the release. Each run is ``make final THREADS=8`` in the working tree from the stage
 that changed; runs 25 and the tree experiments were judged at the tree or the final
@@ -15,9 +15,9 @@ activity of ``workload_a``.
 Runs
 ----
 
-===  =================================================  ======================  ==========  =============  ===============  ===============
+===  =================================================  ======================  ==========  =============  ===============  =================
 Run  Change                                             Area um2                Hold cells  Clock buffers  Setup func_a SS  Insertion SS
-===  =================================================  ======================  ==========  =============  ===============  ===============
+===  =================================================  ======================  ==========  =============  ===============  =================
 1.1  release 1.1 (ECO layout)                           9,661.0                 3,246       458            +81.3 ps         344.3 ps
 20   release 1.1's RTL folded in, mainline flow         n/a                     n/a         n/a            +53.9 ps         not measured
 21   register file and lane gates, release 1.1 outline  9,310.1                 4,962       762            +41.4 ps         not measured
@@ -26,8 +26,12 @@ Run  Change                                             Area um2                
 24   gates sized by fanout, slvt shift chains           8,999.6                 4,381       1,051          +107.9 ps        366.8 ps (fail)
 25   as 26, and gates with buffers below moved up       9,626.9                 13,698      1,068          +92.5 ps         395.2 ps (fail)
 26   leaves of 40 registers within 60 um                9,062.7                 5,433       1,067          +87.3 ps         349.3 ps
-27   pll_a path masters from the phase search           see the release record
-===  =================================================  ======================  ==========  =============  ===============  ===============
+27   pll_a path masters from the phase search           9,071.3                 5,576       1,434          +86.5 ps         313.7 ps
+28   no chain start on a synchronizer's first stage     n/a                     n/a         n/a            +121.8 ps        311.9 ps
+29   no tree change after a first stage                 n/a                     n/a         n/a            +82.6 ps         not measured
+30   no tree change after any synchronizer flop         n/a                     n/a         n/a            +61.0 ps         phase fails at FF
+31   pll_a path masters from the search on run 30       see the release record                                              333.5 ps
+===  =================================================  ======================  ==========  =============  ===============  =================
 
 Run 22 drew 35.31 mW in a sign-off power run alone (``--only power``) against release 1.1's
 46.46 mW, so the clock gates gave more than the plan's estimate, and power was not in question
@@ -134,7 +138,42 @@ ICGx2 slvt, NOR3x1 slvt, NOR2xp67 slvt, BUFx12f rvt            473.18 ps    330.
 =============================================================  ===========  ===============
 
 The stronger root mux and root buffer give back the 23 ps that release 1.1's phase fix had
-cost, and more. Run 27 takes the third row in the eco stage (``flow/settings/eco.tcl``).
+cost, and more. Run 27 took the third row in the eco stage (``flow/settings/eco.tcl``), and met
+the phase at 473.19, 473.12 and 473.06 ps at SS, TT and FF.
+
+The chain fixes of runs 28 to 30 (below) moved the flops near the root, and run 30 missed the
+phase at FF with run 27's masters::
+
+  FAIL root_phase pll_a func_a FF: shortest 472.98 ps (at least 473) of 947.0 ps ...
+  late rise 54.17 ps fall 54.69 ps high 474.02 ps low 472.98 ps
+
+The same search on run 30's extracted wires gave two combinations over 473.10 ps, release 1.1's
+masters (473.17 ps, 353.0 ps of insertion at SS) and an lvt ICGx2, a NOR3x2, an slvt NOR2x1 and
+release 1.1's BUFx10 root buffer (473.14 ps, 334.7 ps); run 27's masters read 472.975 ps there,
+as the check did. Run 31 takes the second in the eco stage and measures 473.30, 473.14 and
+473.15 ps at SS, TT and FF, with core_clk's insertion at 333.5 ps at SS.
+
+Scan chains and the synchronizers
+---------------------------------
+
+The release run of commit 2ad311e (run 27's layout) failed the crossings check on three
+chains::
+
+  FAIL  crossings    12 of 13 items passed, 233 s
+        fail synchroniser/g_cam[*].u_lane.u_ingress_fifo.write_gray: ... stage 1 of 2
+        (g_cam[4].u_lane.u_ingress_fifo.u_read_sync.stages[2]) must feed one flip-flop of its
+        own clock and nothing else, and feeds g_cam[4].u_lane.u_ingress_fifo.u_read_sync.stages[6],
+        scan_lockup_1_3, ...
+
+A synchronizer's first stage stood before a change of tree in the chain, so its output fed
+the lockup latch as well as the second stage. The new chain starts moved the places where a
+chain changes trees, and the stitch had kept first stages only off the chain ends. Run 28
+kept them off the chain starts, and two of the three went. Run 29 also swapped a first stage
+at any segment end with the nearest flop of its segment, by the stitch's rule for a first
+stage (a flop fed by a constant, a port or another tree); the check then failed on
+``u_read_alive.stages[0]``, which is fed through logic from its own clock's reset
+synchronizer. Run 30 keeps every synchronizer flop, found by the wrappers' ``stages``
+register, off the chain starts and the segment ends.
 
 What was not run
 ----------------
