@@ -308,21 +308,21 @@ with the run that settled each (*Release 1.2* run record).
    * - P3
      - Cell area: run 22 summed to 9,189.8 um2, over the 9,100 um2 goal. The plan left out the tree's growth (427 to 1,078 buffers, 20 to 355 gates) and the hold cells that the registers without feedback muxes need.
      - high
-     - The gates sized to drive their registers took most of the buffers below them out, and the trees met in shift took hold cells out (run 24: 8,999.6 um2).
+     - The gates sized to drive their registers took most of the buffers below them out, and the trees met in shift took hold cells out (run 31: 9,056.8 um2).
      - Sign-off ``cell_area_um2`` and its goal
-     - Run 27: 9,071.3 um2, within the goal
+     - Run 31: 9,056.8 um2, within the goal
    * - P4
      - The power estimate left out the tree above the gates, which always runs, while clock buffers grew from 427 to over 1,000 and clock wire from 19.5 to 35 mm.
      - medium
      - Sign-off power was run on the gated layout before going on: 35.31 mW on run 22.
      - Sign-off power with ``workload_a``
-     - 35.31 mW on run 22 and 35.40 mW on run 27
+     - 35.31 mW on run 22 and 35.62 mW on run 31
    * - P5
      - The shift delay chains were sized at FF only and in rvt, which slows more than the slvt tree from FF to SS. On run 23 input ports into the receive FIFO missed hold in shift at the tree stage by up to 86 ps at SS, and core to receive paths could turn short.
      - medium
      - The chains are slvt, like the tree's buffers, so that they track it over the corners.
      - Sign-off shift hold at SS and FF, and the hold census
-     - Run 27 meets hold in shift at SS and FF; 468 hold cells are short in shift only (census)
+     - Run 31 meets hold in shift at SS and FF; 635 hold cells are short in shift only (census)
    * - P6
      - The chain's first flop was the nearest core_clk flop, which can sit behind a gate and so come late against ``scan_clk``'s mean arrival.
      - low

@@ -37,7 +37,9 @@ back end run 23      GDS (ECO)   +126.6 ps   0          +12.9 ps     n/a       0
 back end run 24      GDS (ECO)   +107.9 ps   0          +11.8 ps     n/a       0      61,160     n/a         release_1_2_layout
 back end run 25      GDS (ECO)   +92.5 ps    0          +12.5 ps     n/a       0      70,972     n/a         release_1_2_layout
 back end run 26      GDS (ECO)   +87.3 ps    0          +12.9 ps     n/a       0      62,156     n/a         release_1_2_layout
-back end run 27      GDS (ECO)   +86.5 ps    0          +9.9 ps      n/a       0      62,299     n/a         release_1_2
+back end run 27      GDS (ECO)   +86.5 ps    0          +9.9 ps      n/a       0      62,299     n/a         release_1_2_layout
+back end run 28      GDS (ECO)   +127.5 ps   0          +9.3 ps      n/a       0      62,539     n/a         release_1_2_layout
+back end run 31      GDS (ECO)   +72.1 ps    0          +11.0 ps     n/a       0      61,978     n/a         release_1_2
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -66,8 +68,9 @@ commit 87c368a (store_bank_eco, release_1_1). Run 14 stopped in the tree stage o
 stopped after the tree stage, whose hold repair showed the cost of the divider's readers
 (hold_repair).
 Runs 21 to 27 carry release 1.2's gated RTL; runs 21 to 26 give the flow's final extracted
-setup and hold (run 22's hold is shift at FF on output ports), and run 27 gives sign-off's from
-the recording run of its figures (release_1_2). Run 20, release 1.1's RTL folded into the
+setup and hold (run 22's hold is shift at FF on output ports), and runs 27, 28 and 31 give
+sign-off's from recording runs of their figures (release_1_2). Runs 29 and 30 changed only the
+chains' order and are in the layout record. Run 20, release 1.1's RTL folded into the
 mainline and built by the mainline flow, reached GDS with +53.9 ps and +10.3 ps by the flow's
 figures and is not a row. Their cells count logic cells without taps, decaps and fillers.
 
