@@ -273,16 +273,16 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the
-layout of release 1.1 (run 19 with the ECO) sign-off measured it with ideal
-supplies at the M9 pin shapes, at TT with the activity of ``workload_a``
-(46.46 mW). Release 1.0 read 2.56% and 2.68% at 46.49 mW.
+layout of release 1.2 (back-end run 31) sign-off measured it with ideal supplies at the M9 pin
+shapes, at TT with the activity of ``workload_a`` (35.62 mW), in the release run of commit
+685ca9b. Release 1.1 read 2.56% and 2.67% at 46.46 mW.
 
-=====  ===============  ================  ================================
-Rail   Block's drop     Left to the chip  Worst point (a core_clk buffer)
-=====  ===============  ================  ================================
-VDD    2.56% (17.9 mV)  0.44% (3.1 mV)    88.18, 110.97 um
-VSS    2.67% (18.7 mV)  0.33% (2.3 mV)    88.18, 111.24 um
-=====  ===============  ================  ================================
+=====  ===============  ================  ======================================
+Rail   Block's drop     Left to the chip  Worst point
+=====  ===============  ================  ======================================
+VDD    1.74% (12.2 mV)  1.26% (8.8 mV)    109.35, 172.53 um (a core_clk buffer)
+VSS    1.95% (13.6 mV)  1.05% (7.4 mV)    281.37, 216.54 um (a line bank register)
+=====  ===============  ================  ======================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
 figures of the third column from its supply to the block's pins, at this power.
