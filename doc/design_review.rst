@@ -328,7 +328,7 @@ with the run that settled each (*Release 1.2* run record).
      - low
      - The first flop is the nearest core_clk flop that no gate clocks.
      - Scan shift simulation, shift hold at the scan ports
-     - see P6 in the run record
+     - The scan shift simulation passes on run 31's final netlist, and crossings passes in its release run
    * - P7
      - The outline's rule is the specification's, but the floorplan check measures the placed layout, and the south band's guard moved from 50 to 45 um without a reason. The Floorplan section and the Budgets table still gave the old outline, and the pin orders change for both neighbours.
      - low

@@ -12,9 +12,9 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of release 1.1: back-end run 19 with the functional ECO
-of the store bank rule (`make eco-picture`, which renders `build/eco/final.def` with
-`flow/picture.tcl`; signal routing on M3 and above, no rails). The eight line banks stand
+The picture is the final layout of release 1.2, back-end run 31 (`make doc-picture`, which
+renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and above, no
+rails). The eight line banks stand
 in the northeast as four back-to-back pairs, the store banks against the array's west side,
 the camera lanes in the west region, and the bank interfaces at the channel bottoms along
 the south band. The placed design is in [doc/images/layout_placed.png](doc/images/layout_placed.png).
@@ -27,179 +27,200 @@ and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/
 
 ## Targets and results
 
-Release 1.1 is the design that ships. Its figures come from the ECO layout, run 19's final
-database through the ECO of the store bank rule. A clean checkout of commit 87c368a built it
-with `make signoff` (release 1.0's back end to GDS, the ECO, the ECO's hand-off views, the
-whole sign-off with `signoff/capture_aligner_eco.toml` and `--record`, the own checks with
-their spoiled cases and the simulations on the ECO layout and the patched RTL), and a clean
-checkout of commit 877506b, which adds the record and the ECO's views, built it again and
-passed the same `make signoff` with the release bars (`--release`). The records are
-[runs/store_bank_eco.rst](runs/store_bank_eco.rst), [runs/release_1_1.rst](runs/release_1_1.rst)
-and the runs table. Figures that rest on the SRAMs' typical-only view are estimates.
+Release 1.2 is the design that ships, not yet signed off (Status). Its figures come from back-end run 31, the mainline
+flow on the gated RTL to GDS. The figures that sign-off records (power, area, slack, wire
+length) come from a recording run of those checks (`--record`) on run 31 in a clean checkout
+of commit 50cdccc, the own checks from `make final-checks` on the same layout in the working
+tree, and DRC, LVS and IR drop from the release run of commit 685ca9b in that checkout
+([runs/release_1_2.rst](runs/release_1_2.rst)). Figures that rest on the SRAMs' typical-only
+view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +81.3 ps worst (func_a, SS, `scan_in[8]` to a trigger register's scan input, as on release 1.0; the new bank select's path has more) | sign-off slack, ECO layout |
-| Hold, every mode and corner | met | +11.9 ps worst (func_a and func_b, FF, a scan hop into a line bank register) | sign-off slack, ECO layout |
-| Slew and capacitance | Liberty's limits | met, the scan enable's tree included | sign-off electrical, ECO layout |
-| core_clk insertion from pll_a | at most 350 ps | 344.3 ps at SS, 262.5 at TT, 218.8 at FF | `make eco-checks`, ECO layout |
-| axi_clk insertion | at most 420 ps | 363.0 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 39.1 ps, axi_clk 11.5 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.29 ps from pll_a at SS, 473.13 at TT, 473.15 at FF; 473.5 ps in the switching simulation | `make eco-checks`; switching simulation on the patched RTL and the ECO netlist |
-| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (140 switches on the RTL, 100 on the ECO netlist) | switching simulation |
-| Outline (goal) | die at most 70,000 um2 | 311.7 x 223.8 um, 69,765 um2 | sign-off goals |
-| Outline and utilization | about 1.4:1, 54% at start | core 307.4 x 219.5 um (1.40:1), 54% at the floorplan, 56.9% final | `make eco-checks` |
-| Placed cells | set by the FIFO depth, 8 to 32 (specification: 65,165 placed, 69,069 at the end of run 19) | 65,165 placed at depth 8; 69,069 logic cells at the end of run 19, 69,015 after the ECO | run 19; `make eco-checks` |
-| SLVT share | at most 25% | 2.2% of 69,015 logic cells | same |
-| Scan chains | 16, within 5% | 16 chains of 843 to 849 flops (0.4%), each ending on a core_clk flop | same; scan shift simulation |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations | ECO stage |
-| Power | with the workload's activity | 46.46 mW (`workload_a`, func_a, TT), against 46.49 mW on release 1.0 | sign-off power, ECO layout |
-| Static IR drop | at most 3% per rail | 2.56% (VDD) and 2.67% (VSS) | sign-off ir, ECO layout |
-| DRC and LVS | no error beyond a stock block's | DRC passes (258 rules on 148 of the die's 736 windows; 50,512 markers in 16 rules that stock blocks break too are not judged); LVS passes (0 shorts, 0 of 69,831 nets open) | sign-off drc and lvs, ECO layout |
-| Line and branch coverage | at least 90% | 99.10% and 97.94% of the patched RTL | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 (1 proved equivalent), 19 of 20 (3 equivalent, 1 set aside) | sign-off mutants |
-| ECO: cells added, removed, moved; nets routed again (goals) | at most 40, 80, 0 and 300 | 13, 67, 0 and 240; ports, pins, pin order, outline, placement and clock tree unchanged but for the 67 listed removals | sign-off frozen and goals |
-
-Cells at each stage of run 19 and of the ECO, taps, decaps and fillers left out:
+| Setup, every mode and corner | met | +72.1 ps worst (func_a, SS) | sign-off slack, run 31 |
+| Hold, every mode and corner | met | +11.0 ps worst (FF) | sign-off slack, run 31 |
+| Slew and capacitance | Liberty's limits | met | sign-off electrical, run 31 |
+| core_clk insertion from pll_a | at most 350 ps | 333.5 ps at SS, 254.1 at TT, 212.3 at FF (func_a) | `make final-checks`, run 31 |
+| axi_clk insertion | at most 420 ps | 391.7 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 28.6 ps, axi_clk 19.4 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 473.30 ps from pll_a at SS, 473.14 at TT, 473.15 at FF; 473.5 ps in the switching simulation | `make final-checks`; switching simulation on the final netlist |
+| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (100 switches on the final netlist) | switching simulation |
+| Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2 | sign-off goals |
+| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1) derived at 54% from the synthesized netlist, 56.8% placed, 57.7% final | `make check`, `make final-checks` |
+| Power (goal) | at most 42.0 mW, with the workload's activity | 35.62 mW (`workload_a`, func_a, TT) | sign-off power and goals, run 31 |
+| Cell area (goal) | at most 9,100 um2 | 9,056.8 um2 | sign-off placement and goals, run 31 |
+| SLVT share | at most 25% | 3.6% of 61,978 logic cells | `make final-checks` |
+| Scan chains | 16, within 5% | 16 chains of 846 to 847 flops (0.1%), each starting on an ungated core_clk flop and ending on a core_clk flop | same; scan shift simulation |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
+| Static IR drop | at most 3% per rail | 1.74% (VDD) and 1.95% (VSS) | sign-off ir, release run |
+| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run |
+| Line and branch coverage | at least 90% | 99.15% and 97.98% of the gated RTL | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 16 of 20; of the six survivors two change the ports and the lockstep bench catches them, four leave the ports unchanged (tools/README.rst) | sign-off mutants; `make lockstep-mutants` |
 
 | Stage | Cells |
 |---|---|
-| Synthesized | 60,586 (13,596 registers) |
-| Placed, scan stitched | 65,165 |
-| Clock tree built | 66,152 |
-| After the tree's repair | 66,709 |
-| After the repair on global routes | 68,514 |
-| Final, after the eco stage (release 1.0) | 69,069 (3,250 of them hold cells) |
-| After the ECO of release 1.1 | 69,015 (13 added, 67 removed) |
+| Synthesized | 51,230 (13,572 registers, 355 clock gates) |
+| Placed, scan stitched | 55,315 |
+| Final, after the eco stage | 61,978 (5,213 of them hold cells) |
+
+## Release 1.2 against release 1.1
+
+Release 1.1's figures are those of its ECO layout (its sign-off, and the analysis record of
+its layout); release 1.2's are run 31's. Power is sign-off's at TT with the activity of
+`workload_a`, split by `make power-groups`, and the hold cells are the project's census
+(`make cell-classes`), not a sign-off figure.
+
+| Figure | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| Power, total | 46.46 mW | 35.62 mW | sign-off power |
+| Macros (Liberty dynamic, and the 26.0 mW adder) | 1.68 + 26.00 mW | 1.68 + 26.00 mW | `make power-groups` |
+| Clock tree | 5.54 mW | 3.07 mW | same |
+| Register clock pins | 11.18 mW | 2.84 mW | same |
+| Other register power | 0.21 mW | 0.25 mW | same |
+| Logic | 0.52 mW | 0.41 mW | same |
+| Leakage, cells and macros | 1.33 mW | 1.37 mW | same |
+| Cell area | 9,661.0 um2 | 9,056.8 um2 | sign-off placement |
+| Enable muxes | 11,054 cells, 1,014.2 um2 | 1,139 cells, 113.1 um2 | `make cell-classes` |
+| Clock tree cells | 458, 112.6 um2 | 1,461, 316.1 um2 | same |
+| Logic cells | 69,015 | 61,978 | same |
+| Hold cells (short in shift only) | 3,246 (1,750) | 5,213 (635) | census |
+| Wire length | 506,898 um | 444,365 um | sign-off routing |
+| Setup, worst | +81.3 ps | +72.1 ps | sign-off slack |
+| Hold, worst | +11.9 ps | +11.0 ps | sign-off slack |
+| core_clk insertion at SS | 344.3 ps | 333.5 ps | `make final-checks` |
+| axi_clk insertion at SS | 363.0 ps | 391.7 ps | same |
+| Root phase at SS, TT, FF | 473.29, 473.13, 473.15 ps | 473.30, 473.14, 473.15 ps | same |
+| Die | 311.7 x 223.8 um | 307.1 x 220.6 um | sign-off placement |
+
+The clock gates took 8.3 mW out of the register clock pins and 2.5 mW out of the clock tree,
+whose gated branches stand still with their registers. The feedback muxes went, but the tree
+gained 1,003 cells for the gated branches, and the registers without a mux on their data path
+need more hold cells: 1,646 on endpoints short in a functional mode against 565. The trees met
+in shift took the shift-only hold cells from 1,750 to 635.
 
 ## Status
 
-The block is signed off in modes func_a, func_b and shift on one layout. Release 1.1,
-commit 877506b, is the design that ships: release 1.0's layout with a functional ECO that
-fixes the store bank after an embedded line cut short. The sign-off command gave SIGNOFF
-PASS on the ECO layout with `signoff/capture_aligner_eco.toml` and the release bars
-(31 checks passed, the frozen table, the ECO's goals, the rebuilt views and the record's 16 figures among them). The recording run
-before it passed every check but `rebuilt`, since `handoff/` still held release 1.0's views,
-which differ in a few port arcs; the ECO's views were then committed. Every own check,
-spoiled case and simulation of `make signoff` passed on the ECO layout and the patched RTL.
-Release 1.0, commit ed9327c, keeps its own configuration, `signoff/capture_aligner.toml`
-(`make signoff-1.0`), and its views in `handoff/release_1_0/`. `signoff/pending` is gone,
-since nothing is open. [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of
-both.
+Release 1.2, commit 685ca9b, is the design that ships: release 1.1's function in a new
+layout with 23.3% less power and 6.3% less cell area, on a smaller die. It is not signed off. The release run of commit 685ca9b from a clean checkout
+gave SIGNOFF FAIL with 29 checks passed (lock, rebuilt views, the record's 16 figures, the
+goals, DRC, LVS, IR, gatesim, mutants and crossings among them) and the `rtl` check failed:
+it stops before it compares, because the ingress FIFO's storage, now with one clock gate an
+entry, elaborates as a memory (`$mem_v2`) that the check cannot read, where release 1.1's
+read as registers. That row stands in [signoff/pending](signoff/pending). The equivalence of
+the placed netlist with the RTL (`make equivalence`, in CI) and sign-off's equivalence of the
+final netlist with the synthesized one pass, and the lockstep bench shows release 1.1's
+behaviour at every port; the fix is to write that storage so that it elaborates as
+registers, which needs another release run.
+Release 1.1 (commit 877506b) and release 1.0 (commit ed9327c) stay buildable:
+`make release-1.1` and `make release-1.0` take each release commit's files from git into a
+folder of its own under `build/` and run that commit's `make signoff` with its own
+configuration and the release bars. From a clean checkout of commit 810eaa6,
+`make release-1.1` gave SIGNOFF PASS for release 1.1 (30 checks passed, its rebuilt views
+7 of 7 and its recorded figures 16 of 16 among them; lock not applicable in that folder,
+which has no locked files to compare), and every own check, spoiled case and simulation of
+that commit's `make signoff` passed, in 113 minutes. `make release-1.0` was not run.
+[runs/signoff.csv](runs/signoff.csv)
+holds the recorded figures of release 1.2.
 
-Run 18 missed the phase at the root test mux by 0.04 ps at FF. The phase failed on the
-spread between the early and the late arrivals, which the timer takes with the smallest
-and the largest pin capacitance of each Liberty range. Most of it came from the root
-NOR2 driving a BUFx24 root buffer. Run 19 is run 18's routed database through the eco
-stage with five masters on the pll_a path found by a timer search
-(`scripts/root_phase_search.tcl`): a NOR2xp67 root mux into a BUFx10 root buffer, an rvt NOR3 and an lvt pll pin buffer.
-The eco stage now swaps masters before its hold repair and places and routes a master
-of another footprint again. See [runs/clock_insertion.rst](runs/clock_insertion.rst).
+Earlier history: run 19's root phase fix (runs/clock_insertion.rst), the hold repair at its
+causes (runs/hold_repair.rst), and RTL freeze at commit 20f7f48 with the three RTL changes
+after it (the design review).
 
-The flow repairs hold at its causes: a census of run 12's 14,241 hold cells by path
-class showed two thirds of them on scan hops with 23 to 26 ps of slack before repair,
-added by a blanket 30 ps margin. The margins now follow the measured change from global
-routes to the extracted layout, and the eco stage repairs hold again on the extracted
-layout. See [runs/hold_repair.rst](runs/hold_repair.rst).
+## Release 1.2
 
-RTL freeze was declared at commit 20f7f48. Three RTL changes followed, each for a failing
-test: the seven core_clk registers that axi_clk registers read now hold across the
-shared core/axi edges (a bound check in every testbench run, `make -f tools/sim.mk
-sim-edge`), a re-enabled camera's open frame now ends short instead of losing the bank's
-state, and the core_clk readers of the axi phase read a copy of the divider clocked at a
-leaf (design review C1 and C3, and the hold record). The outline is fixed in rows and
-sites at the freeze's size, so that the pins stay where their tables put them.
+Release 1.2 has the function of release 1.1 in a new layout with less power and cell area.
+
+**The store bank rule in the mainline.** The store bank patch of release 1.1 is folded
+into `rtl/`, `model/` and `tb/`, whose testbench and model equal the locked copies.
+
+**Clock gates on register groups.** The power analysis of release 1.1
+([runs/power_area_analysis.rst](runs/power_area_analysis.rst)) found 11.18 mW of the
+standard cells' 17.49 mW in register clock pins, nearly every register clocked at every
+edge under `workload_a`, and 1,014 um2 of feedback muxes on 11,054 registers with an
+enable. 335 new gates, each through the `clock_gate` wrapper with `scan_en` on its test
+enable, now clock 11,000 registers in groups that change only under one condition:
+configuration and status registers, counters, timestamps, store and line words, FIFO
+entries, the merger's row fields, the time base, the servo and the triggers. Their
+enables carry the groups' resets and clears, and the registers lose their enables in the
+RTL. No gate stands behind another: a lane group takes core_clk with the camera gate's
+enable in its own. The plan, with each group's enable and expected saving, is in the
+specification (Power and area recovery).
+
+**The tree around the gates.** The group gates take slvt masters sized by their fanout
+before the tree, and the tree's leaves hold at most 40 registers within 60 um. A phase search
+on the new layout chose the cells on the pll_a path to the root: a stronger switch gate and
+root mux take back part of the insertion that release 1.1's phase fix had cost (333.5 ps at
+SS against 344.3). In shift, buffer chains on the `scan_clk` inputs of the receive, time base
+and axi test muxes bring those trees to the core_clk tree's arrival, and every chain starts
+on an ungated core_clk flop, with no synchronizer flop before a change of tree, so most of
+the hold cells that only shift needed between the trees are gone. See [runs/release_1_2_layout.rst](runs/release_1_2_layout.rst).
+
+**The outline.** The gated netlist filled 52.4% of release 1.1's core, under the 54%
+starting utilization less its point of tolerance, so the outline was derived again by
+the specification's rule: a core of 302.78 x 216.27 um in a die of 307.10 x 220.59 um.
+Every pin kept its edge, layer and order, the pin tables in `doc/pins` were written
+again from the final layout, and the integration notes give the new pins. Release 1.2
+does not drop in for release 1.1 at chip level: its neighbours must take the new tables.
+
+**Checks.** A lockstep bench (`make lockstep`, `tb/lockstep/`) runs release 1.1's RTL
+and the gated RTL side by side on one stimulus and compares every output at every edge of
+its clock: 0 mismatches in about 51 million compares a seed. Two survivors of the mutant
+check on the gated RTL change the ports, and `make lockstep-mutants` requires the bench to
+catch each; the four others leave the ports unchanged, with their reasons in
+[tools/README.rst](tools/README.rst). A reviewer who had no part in the plan read it with
+the RTL and the back-end changes, and its nine findings, two of them high (the insertion
+delay and the area goal on run 22), are section *Power and area recovery of release 1.2*
+of the design review.
 
 ## Release 1.1
 
-Release 1.1 is commit 877506b: release 1.0's RTL, model, testbench, constraints and back-end
-scripts, unchanged and under the lock, with the store bank patch and the ECO on top.
-
-**The change.** In release 1.0 each parser kept a frame parity that chose its camera's
-store bank. An embedded line cut short by an rx reset or a disable kept its words in its
-bank and left `STORE_STATUS` alone, so the next frame wrote the bank that software was
-told to read. Now a camera's line is written to the bank that `STORE_STATUS` bit c does
-not name, and bit c moves to it when word 31 is written. After any line, complete or cut
-short, the named bank holds the camera's last complete line, and software has until the
-camera's next start of frame after `store_done` to read it (interface, Embedded store
-window and Concurrent requests). A reviewer who had only the specification, the
-interface and the change worked the cases through before the patch; its seven findings
-and their fixes are section S of the design review.
-
-**The patch and the ECO.** `eco/store_bank.patch` changes one line of the store's port and
-removes the parity, the parser's bank output and the store's held bank. It also carries
-the model and six cut lines in the `store_parity` run, which fail on release 1.0's RTL.
-`make eco` applies it to a copy under `build/eco/src`, synthesizes that copy with release
-1.0's script, and runs `eco/eco.tcl` on run 19's final database: the one changed cone (11
-cells) goes in, 24 registers and 43 cells of their logic come out, the scan chains are
-closed over the removed flops, and only the new cells and touched nets are repaired and
-routed again. No cell of run 19 moved, and the ports, pins, outline and clock tree are run
-19's but for the 24 removed clock sinks, as the sign-off's frozen check shows. See [runs/store_bank_eco.rst](runs/store_bank_eco.rst).
-
-| Run | Commit | Result |
-|---|---|---|
-| `make signoff SIGNOFF_FLAGS="-j 8 --record"` | 87c368a, clean checkout | The back end, the ECO and its views rebuilt; sign-off 29 checks passed and `rebuilt` failed on release 1.0's committed views (a few port arcs 0.6 to 2.2 ps apart); record written; own checks, spoiled cases and simulations pass |
-| `make signoff SIGNOFF_FLAGS="-j 8 --release"` | 877506b, clean checkout | SIGNOFF PASS, 31 checks, the rebuilt views and the record's 16 figures among them; own checks, spoiled cases and simulations pass |
-| `make handoff` (release 1.0's views) | 877506b, same checkout | Views rebuilt from release 1.0's layout; the abstract and view checks pass, and each fails on its spoiled view. `signoff run signoff/capture_aligner.toml --only rebuilt,lock,design` then passes against `handoff/release_1_0/` |
-
-Open items and weaknesses of release 1.1 (those of release 1.0 below stand, but for the
-store bank):
-
-- The ECO planner finds the changed cones by comparing values over random patterns,
-  and takes a net of the layout as equal to a new one on the same test. A difference
-  that no pattern shows would be missed there; the sign-off's equivalence of the ECO
-  netlist with the resynthesized one (13,584 registers' next states, every output and
-  macro input) is the proof, and it passed.
-- The model fills a short embedded line's missing words with zero at once, where the
-  RTL takes up to 32 core_clk cycles. An rx reset or a disable inside that window cuts
-  the line in the RTL while the model counts it complete; no run reaches that case.
-- The ECO layout's forwarded clocks (`make forwarded-clocks` on `build/eco/final.def`)
-  read the same as run 19's to 0.1 ps, and its pin check passes, so the integration
-  notes' tables stand; the pin tables themselves were not written again.
-- Mutant 113 of the draw still survives, for the reason given under release 1.0.
+Release 1.1 is commit 877506b: release 1.0's layout (back-end run 19) with a functional
+ECO that writes a camera's embedded line to the bank that `STORE_STATUS` bit c does not
+name, so that an embedded line cut short by an rx reset or a disable no longer leaves the
+named bank to be overwritten. At that commit the patch, the ECO stage and its planner lived
+in `eco/`, and `signoff/capture_aligner_eco.toml` signed it off with a [frozen] table and the
+ECO's goals (13 cells added, 67 removed, 0 moved, 240 nets routed again). Its sign-off gave
+46.46 mW, 9,661 um2, setup +81.3 ps and hold +11.9 ps, core_clk insertion 344.3 ps at SS
+and the root phase at 473.29, 473.13 and 473.15 ps. `make release-1.1` rebuilds it (see
+Status). The records are [runs/store_bank_eco.rst](runs/store_bank_eco.rst) and
+[runs/release_1_1.rst](runs/release_1_1.rst), and section S of the design review holds
+the reviewer's findings on its rule.
 
 ## Release 1.0
 
-Release 1.0 is commit ed9327c: the RTL, constraints and flow of commit f52ad1a, its
-recorded sign-off figures and the documents. Its hand-off views, those of run 19, are now
-in [handoff/release_1_0/](handoff/release_1_0/), and `make handoff` rebuilds them with the
-GDS, netlists, SPEF, SDC, database and switching report (see the integration notes). The
-runs behind it:
+Release 1.0 is commit ed9327c: back-end run 19, signed off with that commit's
+`signoff/capture_aligner.toml` (SIGNOFF PASS, 30 checks, from a clean checkout), with its
+hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with that commit's
+`make signoff`; it was not run in this release. See [runs/release_1_0.rst](runs/release_1_0.rst).
 
-| Run | Commit | Result |
-|---|---|---|
-| `make signoff`, its sign-off command then run alone with `--record` | f52ad1a, clean checkout | SIGNOFF PASS, 29 checks; own checks, spoiled cases and simulations pass |
-| `make handoff` | ed9327c, clean checkout | views rebuilt, abstract and view checks and their spoiled cases pass |
-| `signoff run ... --release` | ed9327c, same checkout | SIGNOFF PASS, 30 checks, the record's 16 figures among them |
-| Own checks, spoiled cases and simulations of `make signoff` | ed9327c, same checkout | pass |
+## Open items and weaknesses
 
-Open items and weaknesses:
-
-- core_clk's insertion at SS is 344.3 ps against 350, since the root mux and root
-  buffer were sized for the phase. The phase has 0.13 ps to spare at TT.
-- 1,636 of run 17's 4,130 hold cells served functional paths that only shift times,
-  between the receive, time base and axi trees and the core_clk tree, which scan_clk
-  reaches 80 to 135 ps apart at FF. Aligning the trees in shift broke hold at the scan
-  inputs (run 15) and was taken out; a shift-mode exception on the scan flops' D inputs
-  was not taken.
-- The planned double-width rule of the clock trunk is not in the layout: the router
-  writes such wires at least width without the extra spacing on this kit.
-- The layout has about 69,000 logic cells, where the first plan had 50,000. The
-  specification now plans the measured size, with its reasons (Budgets).
-- Mutants that survive sign-off's draw: the AXI read register loaded in idle cycles
-  (looks equivalent at the ports; its proof in `make mutant-proofs` gave no answer within
-  its budget), and the servo's schedule offset loaded while no setting is valid. The
-  second only delays each offset write by one ts_clk cycle, which shows only for a
-  timestamp that reaches the servo in that cycle. The interface leaves the order free
-  there (table of concurrent requests), so no test within the specification tells it
-  apart, and it stays a survivor.
-- In release 1.0 an embedded line cut short by an rx reset or a disable kept its words in
-  its bank without moving `STORE_STATUS`, so the next frame overwrote the bank that
-  software is told to read. Release 1.1 fixes this.
-- The south band east of the bank array is nearly empty after placement, where the
-  plan put the row merger; the merger sits at the bank channel bottoms instead.
+- The root phase has 0.14 ps to spare at TT and 0.15 ps at FF on the final layout. It
+  moves with any change near the root: run 27's masters met it at 473.06 ps at FF, and after
+  the chain fixes of runs 28 to 30 they left 472.98 ps, so the search ran again on run 30. Any
+  change to the root cells, their wires or the flops beside them needs the phase search
+  (`scripts/root_phase_search.tcl`) again.
+- axi_clk's insertion at SS is 391.7 ps against 420, 28.7 ps more than release 1.1's:
+  the axi tree's registers now sit behind 39 group gates.
+- Hold cells rose from 3,246 to 5,213. Registers without a feedback mux have shorter
+  data paths (1,646 cells on endpoints short in a functional mode after the tree, against
+  565), and 2,932 serve endpoints short in no mode after the tree, which the margins on
+  global routes and the repair on the extracted layout add. The shift-only ones fell to 635.
+- Release 1.2 does not drop in for release 1.1 at chip level: the derived outline moved
+  every pin along its edge, and both neighbours must take the new pin tables.
+- Four mutants of the draw on the gated RTL survive as equivalent at the ports, with
+  written reasons; their proofs (`make mutant-proofs`) gave no answer within 600 s, as did
+  the older `read_word_idle` proof.
+- Unchanged from earlier releases: no run cuts the first embedded line after a core reset,
+  none places a cut between word 31's forming and its write, and the model fills a short
+  line's zeros at once while the RTL takes up to 32 cycles. Mutant 113 of release 1.1's
+  draw survived there. The router drops the trunk's double-width rule. The rtl check rests
+  a few hundred compare points on random simulation (its note).
+- The plan's power estimate (38.5 mW) came out above sign-off's 35.62 mW, and its area
+  estimate (8,950 um2) below the 9,056.8 um2 measured, because the tree's growth and the
+  hold cells were left out of it (design review P3 and P4).
 
 ## Ingress FIFO depth
 
@@ -219,9 +240,7 @@ It installs the system packages it needs and runs `make -j 4 ci`, which does the
 following, the function checks beside the flow:
 
 - `signoff run signoff/capture_aligner.toml --only lock,design,bench,coverage,mutants`
-  on release 1.0's RTL and testbench
-- the same checks with `signoff/capture_aligner_eco.toml` on the patched copy of the
-  RTL, model and testbench that `make eco-source` writes (`make eco-function`)
+  on the RTL and testbench
 - synthesis, floorplan and placement with the checks that stop the flow on a
   constraint that matches nothing, an unconstrained endpoint, an illegal macro or
   an unconnected supply (`make flow-cases` shows each one stopping it)
@@ -230,42 +249,33 @@ following, the function checks beside the flow:
 - the equivalence of the placed netlist with the RTL, in two chained proofs
 - `signoff run ... --early` on the placed DEF
 
-The ECO itself, its layout checks and its simulations run only in `make signoff`,
-because they need release 1.0's routed database, which CI does not build. On a fresh
-clone of commit 569d701, alone on the machine, `.ci/run` took 21 min 57 s. The two
-mutant runs side by side set that time (1,314 s for release 1.0's configuration, 1,169 s
-for the ECO's); the flow steps end well before them.
+The function checks of release 1.1's configuration now belong to its rebuild (`make
+release-1.1`), not to CI. On a fresh clone of commit 685ca9b with a scrubbed environment, beside the release run's sign-off, `.ci/run` passed in 20 min 50 s (commit 2ad311e: 14 min 44 s beside its flow). The mutant run sets that time. The lockstep bench, which takes release 1.1's RTL from the history, runs in `make
+signoff`.
 
-`make signoff` (outside CI, about two hours on 8 threads) signs off release 1.1. It runs
-release 1.0's back end to GDS (synthesis, floorplan, placement, clock tree, route, the
-eco stage and the final database), the ECO on it (`make eco`), the ECO's hand-off views,
-the whole sign-off with `signoff/capture_aligner_eco.toml`, the project's own checks of
-the ECO layout and of its views with their spoiled cases (`make eco-checks`), and the
-shared-edge, switching, scan shift and four-state simulations on the patched RTL and the
-ECO netlist (`make eco-sims`). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews
-`runs/signoff.csv`. A release run (`--release`) compares its figures with that record,
-so it runs at a commit that holds the record, never together with `--record`.
-`make signoff-1.0` does the same for release 1.0's layout with
-`signoff/capture_aligner.toml`.
-
-`make eco-handoff` writes the views of release 1.1 for chip integration from the ECO
-layout to `build/eco/handoff/` and checks the abstract and the timing views against the
-layout, and `make eco-handoff-commit` copies the abstract and the timing views to
-`handoff/`. `make handoff` does the same for release 1.0's layout in
-`build/flow/handoff/`. The views are listed in the hand-off section of the integration
-notes.
+`make signoff` (outside CI, about two hours on 8 threads) signs off release 1.2. It runs the
+back end to GDS (synthesis, floorplan, placement, clock tree, route, the eco stage and the
+final database), the hand-off views, the whole sign-off with `signoff/capture_aligner.toml`,
+the project's own checks of the layout and of its views with their spoiled cases, the
+shared-edge, switching, scan shift and four-state simulations, and the lockstep bench with
+its two mutants (`make lockstep lockstep-mutants`, which takes release 1.1's RTL from the
+history). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews `runs/signoff.csv`, and a
+release run (`--release`) compares its figures with that record, so it runs at a commit
+that holds the record. `make handoff` writes the views for chip integration to
+`build/flow/handoff/` and checks them, and `make handoff-commit` copies the abstract and the
+timing views to `handoff/`. `make release-1.0` and `make release-1.1` rebuild the earlier
+releases (see Status). `make power-groups`, `make cell-classes` and `make density-map` give
+the analysis tables of a sign-off folder and a final layout (`ANALYSIS_*` variables).
 
 ## Tools
 
-The machine's `signoff` command is the project's sign-off and is required. It is
-configured in `signoff/capture_aligner_eco.toml` for release 1.1 and in
-`signoff/capture_aligner.toml` for release 1.0. Both include the specification's
-locked limits in `signoff/capture_aligner.limits.toml` and the modes, macros, ports and
-crossings in `signoff/capture_aligner.common.toml`. The synthesis, layout,
+The machine's `signoff` command is the project's sign-off and is required. It is configured
+in `signoff/capture_aligner.toml`, which includes the specification's locked limits in
+`signoff/capture_aligner.limits.toml` and the modes, macros, ports and crossings in
+`signoff/capture_aligner.common.toml`, and holds release 1.2's goals. The synthesis, layout,
 equivalence and simulation tools, their versions and the step each one runs are in
-[tools/README.rst](tools/README.rst); OpenROAD draws the pictures and runs the
-project's own checks, and KLayout merges the GDS. Verilator runs the testbench under
-sign-off.
+[tools/README.rst](tools/README.rst); OpenROAD draws the pictures and runs the project's own
+checks, and KLayout merges the GDS. Verilator runs the testbench under sign-off.
 
 ## Repository
 
@@ -273,14 +283,13 @@ sign-off.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | reference model used by the testbench |
-| tb/ | top-level testbench and the project's own SRAM models (tb/models) |
+| tb/ | top-level testbench, the project's own SRAM models (tb/models) and the lockstep bench against release 1.1 (tb/lockstep) |
 | tests/ | switching, scan shift and four-state simulations (tests/switch), and the spoiled inputs that the own checks must fail on (tests/cases) |
 | constraints/ | the SDC of each mode, arranged by clock and interface |
-| flow/ | Tcl flow library, one script per stage (floorplan, place, cts, route, eco, finish), settings per stage |
-| eco/ | release 1.1: the store bank patch, the ECO stage and its planner, its make targets and settings |
-| scripts/ | the project's own checks of the layout |
+| flow/ | Tcl flow library, one script per stage (floorplan, place, cts, route, eco, finish), settings per stage, the hand-off and the release rebuilds |
+| scripts/ | the project's own checks of the layout and the analysis tables |
 | signoff/ | sign-off configuration and locked limits; a pending list when something is open |
-| tools/ | tool command lines, synthesis script, layout hooks and tool notes |
-| doc/ | specification, interface, design review and integration notes |
-| handoff/ | the block's abstract and timing views of release 1.1, written by `make eco-handoff` and copied by `make eco-handoff-commit` |
+| tools/ | tool command lines, synthesis script, layout hooks, mutant proofs and tool notes |
+| doc/ | specification, interface, design review, integration notes and pin tables |
+| handoff/ | the block's abstract and timing views of release 1.2, written by `make handoff` and copied by `make handoff-commit` |
 | runs/ | runs table, run records and the recorded sign-off figures (signoff.csv) |
