@@ -57,8 +57,8 @@ command, the own checks with their spoiled cases and the simulations.
 
 Release 1.2 is not signed off. The ``rtl`` check stops before it compares: the ingress FIFO's
 storage, written one entry a clock gate, elaborates as a memory that the check cannot read,
-where release 1.1's FIFO, loaded under one enable, read as registers. The row stands in
-``signoff/pending``. The placed netlist's equivalence with the RTL (``make equivalence``) and
+where release 1.1's FIFO, loaded under one enable, read as registers. It is listed here and in the README, not in a pending file, since the sign-off command takes one list
+of open items and the project's is the locked ``tb/pending``. The placed netlist's equivalence with the RTL (``make equivalence``) and
 sign-off's equiv of the final netlist with the synthesized one pass. Static IR drop is 1.74%
 (VDD) and 1.95% (VSS). The own checks, spoiled cases and simulations of that ``make signoff``
 were still running when this record was written. The same steps on run 31's identical layout

@@ -108,7 +108,7 @@ gave SIGNOFF FAIL with 29 checks passed (lock, rebuilt views, the record's 16 fi
 goals, DRC, LVS, IR, gatesim, mutants and crossings among them) and the `rtl` check failed:
 it stops before it compares, because the ingress FIFO's storage, now with one clock gate an
 entry, elaborates as a memory (`$mem_v2`) that the check cannot read, where release 1.1's
-read as registers. That row stands in [signoff/pending](signoff/pending). The equivalence of
+read as registers. It is listed here and in the release record, not in a pending file: the sign-off command takes one list of open items, and the project's is the locked tb/pending. The equivalence of
 the placed netlist with the RTL (`make equivalence`, in CI) and sign-off's equivalence of the
 final netlist with the synthesized one pass, and the lockstep bench shows release 1.1's
 behaviour at every port; the fix is to write that storage so that it elaborates as
