@@ -34,7 +34,7 @@ module ingress_fifo #(
 
   localparam int AW = address_width(DEPTH);
 
-  logic [25:0]   mem [DEPTH];
+  logic [DEPTH-1:0][25:0] words;
 
   logic          write_rst_n;
   logic          read_alive;
@@ -94,9 +94,11 @@ module ingress_fifo #(
     end
   end
 
-  // storage, each entry clocked only by its own write
+  // storage, each entry a register of its own clocked only by its own write, so that the
+  // entries elaborate as registers and not as a memory
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [25:0] word;
 
     clock_gate u_clock_gate (
       .clk         (rx_clk),
@@ -106,8 +108,10 @@ module ingress_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      mem[i] <= {cam_tlast, cam_tuser, cam_tdata};
+      word <= {cam_tlast, cam_tuser, cam_tdata};
     end
+
+    assign words[i] = word;
   end
 
   sync_bits #(
@@ -156,7 +160,7 @@ module ingress_fifo #(
 
   always_ff @(posedge core_clk) begin
     if (pop) begin
-      {out_last, out_user, out_data} <= mem[read_bin[AW-1:0]];
+      {out_last, out_user, out_data} <= words[read_bin[AW-1:0]];
     end
   end
 

@@ -24,8 +24,8 @@ module line_bank (
 
   // two-entry write queue, entry 0 is the head
   logic [1:0]       queue_valid;
-  logic [38:0]      queue_word [2];
-  logic             queue_last [2];
+  logic [1:0][38:0] queue_word;
+  logic [1:0]       queue_last;
   logic [1:0]       queue_first;
   logic [1:0]       queue_end;
 

@@ -88,7 +88,7 @@ reason = "ingress FIFO pointers in Gray code, and the read side's reset seen by 
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_cam[*].u_lane.u_ingress_fifo.mem"]
+from = ["g_cam[*].u_lane.u_ingress_fifo.g_entry[*].word"]
 to = ["g_cam[*].u_lane.u_ingress_fifo.out_data", "g_cam[*].u_lane.u_ingress_fifo.out_user", "g_cam[*].u_lane.u_ingress_fifo.out_last"]
 reason = "ingress FIFO words, read only after the synchronized write pointer shows them written"
 
