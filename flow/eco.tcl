@@ -61,10 +61,51 @@ proc root_buffer {block} {
   return [lindex $buffers 0]
 }
 
+# The buffer that the repair put on test_mode ahead of the switch NOR3 takes its name from
+# the repair, so the settings name it by its place too: the driver of the NOR3's test_mode pin.
+# The timer gives the NOR3's output the slowest slew of all its arcs, test_mode's among them
+# though it is held, so that buffer's strength moves the phase at the root.
+proc test_mode_buffer {block} {
+  set iterm [[$block findInst u_clock_reset.u_switch_or.u_or] findITerm A]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![string match -nocase *test_mode* [[test_mode_source $net] getName]]} {
+    error "eco: the switch NOR3's pin A is not on test_mode"
+  }
+  set drivers {}
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![regexp {^(BUF|HB)} [[[lindex $drivers 0] getMaster] getName]]} {
+    error "eco: test_mode at the switch NOR3 has no buffer of its own to size"
+  }
+  return [lindex $drivers 0]
+}
+
+# the port or the net at the start of a chain of buffers
+proc test_mode_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [lindex [$net getBTerms] 0]
+}
+
 set swapped_nets {}
 foreach {name master_name} $eco_masters {
   if {$name eq "core_root_buffer"} {
     set inst [root_buffer $block]
+  } elseif {$name eq "switch_test_mode_buffer"} {
+    set inst [test_mode_buffer $block]
   } else {
     set inst [$block findInst $name]
   }
