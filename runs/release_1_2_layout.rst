@@ -2,7 +2,7 @@ Layout of release 1.2
 =====================
 
 Release 1.2 has release 1.1's function with 335 more clock gates on register groups
-(*Capture aligner specification*, section Power and area recovery). Back-end runs 20 to 31
+(*Capture aligner specification*, section Power and area recovery). Back-end runs 20 to 33
 took that RTL to a layout that meets the insertion, phase, skew and hold budgets with the
 goals of the release. Each run is ``make final THREADS=8`` in the working tree from the stage
 that changed; runs 25 and the tree experiments were judged at the tree or the final
@@ -31,6 +31,8 @@ Run  Change                                             Area um2                
 29   no tree change after a first stage                 n/a                     n/a         n/a            +82.6 ps         not measured
 30   no tree change after any synchronizer flop         n/a                     n/a         n/a            +61.0 ps         phase fails at FF
 31   pll_a path masters from the search on run 30       see the release record                                              333.5 ps
+32   FIFO entries and bank queue written as registers   n/a                     n/a         n/a            +79.5 ps         phase fails at SS
+33   buffer on test_mode at the switch NOR3 sized       see the release record                                              339.8 ps
 ===  =================================================  ======================  ==========  =============  ===============  =================
 
 Run 22 drew 35.31 mW in a sign-off power run alone (``--only power``) against release 1.1's
@@ -153,6 +155,41 @@ release 1.1's BUFx10 root buffer (473.14 ps, 334.7 ps); run 27's masters read 47
 as the check did. Run 31 takes the second in the eco stage and measures 473.30, 473.14 and
 473.15 ps at SS, TT and FF, with core_clk's insertion at 333.5 ps at SS.
 
+Run 32 (the storage written as registers, below) moved the cells near the root, and missed
+the phase at every corner of func_a with run 31's masters::
+
+  FAIL root_phase pll_a func_a SS: shortest 472.13 ps (at least 473) of 947.0 ps ...
+  early rise 76.19 ps fall 76.20 ps ..., late rise 97.29 ps fall 98.66 ps high 474.87 ps low 472.13 ps
+
+The early arrivals were balanced; the late fall came 1.37 ps after the late rise. The timer
+gives the switch NOR3's output the slowest slew of all its arcs, test_mode's among them
+though case analysis holds it (runs/clock_insertion.rst). On run 32 the hold and slew repair
+had put an HB1xp67 on test_mode next to the NOR3, whose pin A then saw 173 ps of late slew,
+against 38 ps from run 31's BUFx5; the NOR3's late output slew rose from 24.6 to 40.3 ps at SS.
+``scripts/root_phase_search.tcl`` on run 32's extracted wires, with that buffer in the cell
+list and the other masters kept, gave at SS, TT and FF (fall less rise, early and late, ps):
+
+=====================  ================  ================  ================
+Buffer on test_mode    SS                TT                FF
+=====================  ================  ================  ================
+HB1xp67 rvt (run 32)   +0.01 / +1.37     -0.42 / +0.69     -0.46 / +0.86
+BUFx2 rvt              +0.01 / +0.64     -0.42 / +0.37     -0.45 / +0.42
+BUFx3 rvt              +0.06 / +0.19     -0.36 / +0.00     -0.33 / +0.22
+BUFx4 rvt              +0.13 / +0.15     -0.33 / -0.04     -0.31 / +0.15
+BUFx4f rvt             +0.25 / -0.24     -0.26 / -0.20     -0.26 / +0.03
+BUFx5 rvt              +0.28 / -0.23     -0.24 / -0.23     -0.26 / -0.01
+BUFx4f lvt             +0.38 / -0.54     -0.18 / -0.35     -0.23 / -0.05
+BUFx6f rvt             +0.43 / -0.65     -0.12 / -0.47     -0.20 / -0.17
+BUFx8 rvt              +0.41 / -0.50     -0.14 / -0.42     -0.21 / -0.15
+=====================  ================  ================  ================
+
+The phase is half the period less the largest of these figures, so the BUFx4f rvt, at most
+0.26 ps, gives 473.24 ps. The eco stage now finds that buffer by its place, as the driver of
+the NOR3's test_mode pin, and swaps it with the other masters (``flow/eco.tcl``,
+``flow/settings/eco.tcl``). Run 33 measures 473.23, 473.25 and 473.25 ps at SS, TT and FF in
+func_a and 672.96 ps or more in func_b, with core_clk's insertion at 339.8 ps at SS
+(``make final-checks``, 14 of 14 runs passed).
+
 Scan chains and the synchronizers
 ---------------------------------
 
@@ -174,6 +211,23 @@ stage (a flop fed by a constant, a port or another tree); the check then failed 
 ``u_read_alive.stages[0]``, which is fed through logic from its own clock's reset
 synchronizer. Run 30 keeps every synchronizer flop, found by the wrappers' ``stages``
 register, off the chain starts and the segment ends.
+
+Storage written as registers
+----------------------------
+
+The release run of commit 685ca9b failed the ``rtl`` check before it compared (release
+record). The ingress FIFO's sixteen entries, each written under its own clock gate, and the
+line bank's two-entry write queue, whose head and tail have gates of their own, were
+unpacked arrays. Read with ``read_slang`` and taken through ``proc``, ``flatten`` and
+``memory`` by hand on that commit, the design kept 24 ``$mem_v2`` cells, one for each lane's
+FIFO and two for each lane's queue. Release 1.1's commit 877506b, whose queue was packed and
+whose FIFO was written under one enable, keeps none after the same steps. Commit 1c74ada gives each FIFO entry a register of its own in the
+generate loop, read through a packed vector, and the queue a packed array, as release 1.1 had;
+the same steps then leave no memory cell. The crossing rule for the FIFO's words names the
+entries' registers (``g_entry[*].word``). On run 32, ``signoff run ... --only rtl,crossings,equiv``
+passed: rtl 7 of 7 (733 of 41,413 compare points rest on random cycles, against 883 in
+release 1.1), crossings 13 of 13, equiv 6 of 6. The bench and the lockstep bench (3 seeds,
+about 52 M compares each, 0 mismatches) passed on that RTL.
 
 What was not run
 ----------------
