@@ -281,7 +281,8 @@ budgets. The reviewer ran no flow or simulation, and read the layouts of back-en
 and 23 and their own checks. The reviewer found the RTL change sound in every unit, the
 registers whose values changed in idle cycles unread there, every gate's reset in its enable,
 no partial pulse at the clock switch, and every gate open in shift. The findings are below,
-with the run that settled each (*Release 1.2* run record).
+with the run that settled each (*Release 1.2* run record). Rows P10 and P11 were found later,
+by the first release run and by the phase check on run 32, and not by the reviewer.
 
 .. list-table::
    :header-rows: 1
@@ -298,43 +299,43 @@ with the run that settled each (*Release 1.2* run record).
      - high
      - Group gates take slvt masters sized by their fanout before the tree, so most drive their registers as a leaf would, and the tree's leaves hold at most 40 registers within 60 um. A phase search chose a stronger switch gate and root mux. Moving the gates that still had buffers below them up a level, as the bank gates are moved, added 8,000 hold cells on run 25 and was taken out.
      - Insertion and skew check at SS, TT and FF in both functional modes
-     - Passes on run 31: 333.5 ps at SS in func_a and 326.3 ps in func_b, skew 28.6 ps
+     - Passes on run 31: 333.5 ps at SS in func_a and 326.3 ps in func_b, skew 28.6 ps; on run 33 (the release layout): 339.8 and 333.2 ps, skew 44.3 ps
    * - P2
      - axi_clk insertion at SS rose from 363.0 to 407.1 ps on run 22, with the latest sink behind the gate of ``frame_height``, leaving 12.9 ps to the 420 ps limit. The plan did not say so.
      - medium
      - The same gate sizing and tree settings as P1.
      - Insertion and skew check
-     - Passes on run 31: 391.7 ps at SS
+     - Passes on run 31: 391.7 ps at SS; run 33: 397.4 ps
    * - P3
      - Cell area: run 22 summed to 9,189.8 um2, over the 9,100 um2 goal. The plan left out the tree's growth (427 to 1,078 buffers, 20 to 355 gates) and the hold cells that the registers without feedback muxes need.
      - high
-     - The gates sized to drive their registers took most of the buffers below them out, and the trees met in shift took hold cells out (run 31: 9,056.8 um2).
+     - The gates sized to drive their registers took most of the buffers below them out, and the trees met in shift took hold cells out (run 31: 9,056.8 um2; run 33: 9,027.0 um2).
      - Sign-off ``cell_area_um2`` and its goal
-     - Run 31: 9,056.8 um2, within the goal
+     - Run 31: 9,056.8 um2 and run 33: 9,027.0 um2, within the goal
    * - P4
      - The power estimate left out the tree above the gates, which always runs, while clock buffers grew from 427 to over 1,000 and clock wire from 19.5 to 35 mm.
      - medium
      - Sign-off power was run on the gated layout before going on: 35.31 mW on run 22.
      - Sign-off power with ``workload_a``
-     - 35.31 mW on run 22 and 35.62 mW on run 31
+     - 35.31 mW on run 22, 35.62 mW on run 31 and 35.10 mW on run 33
    * - P5
      - The shift delay chains were sized at FF only and in rvt, which slows more than the slvt tree from FF to SS. On run 23 input ports into the receive FIFO missed hold in shift at the tree stage by up to 86 ps at SS, and core to receive paths could turn short.
      - medium
      - The chains are slvt, like the tree's buffers, so that they track it over the corners.
      - Sign-off shift hold at SS and FF, and the hold census
-     - Run 31 meets hold in shift at SS and FF; 635 hold cells are short in shift only (census)
+     - Runs 31 and 33 meet hold in shift at SS and FF; 635 and 433 hold cells are short in shift only (census)
    * - P6
      - The chain's first flop was the nearest core_clk flop, which can sit behind a gate and so come late against ``scan_clk``'s mean arrival.
      - low
      - The first flop is the nearest core_clk flop that no gate clocks.
      - Scan shift simulation, shift hold at the scan ports
-     - The scan shift simulation passes on run 31's final netlist, and crossings passes in its release run
+     - The scan shift simulation passes on the final netlists of runs 31 and 33, and crossings passes in their release runs
    * - P7
      - The outline's rule is the specification's, but the floorplan check measures the placed layout, and the south band's guard moved from 50 to 45 um without a reason. The Floorplan section and the Budgets table still gave the old outline, and the pin orders change for both neighbours.
      - low
      - The specification gives the rule's trigger (a netlist under 53% of the core), the new outline, band and west region. The band guard's reason is in the floorplan settings. The pin tables are written again from the final layout and the integration notes give the new pins.
      - Floorplan and scan check, pin check
-     - The pin check passes on run 31 with all 492 ports
+     - The pin check passes on runs 31 and 33 with all 492 ports
    * - P8
      - The rule for core_clk registers read at a shared edge (*Transfers from core_clk to axi_clk*) said nothing of gate enables, which a gate's latch takes at the edge as a register would. ``store_rd_done`` reaches the enable of the gate of ``axi_rdata``.
      - low
@@ -347,3 +348,15 @@ with the run that settled each (*Release 1.2* run record).
      - The specification splits the total into the macros' Liberty power, leakage and adder (3.0 mW a line bank, 1.0 mW a store bank) and 17.49 mW of standard cells.
      - Reading of the specification
      - Done
+   * - P10
+     - Found by the release run of commit 685ca9b, not by the review: the ingress FIFO's entries, each written under its own gate, and the line bank's write queue, with gates for its head and tail, were unpacked arrays, which elaborate as memories whose write ports have different clocks. The rtl check then stopped before it compared (``$mem_v2`` in no Liberty file), so the gated RTL had no rtl check.
+     - high
+     - Each FIFO entry is a register of its own in the generate loop, read through a packed vector, and the queue is a packed array (commit 1c74ada). The crossing rule names the entries' registers.
+     - Sign-off rtl and crossings; the lockstep bench against release 1.1
+     - Run 32: rtl 7 of 7, crossings 13 of 13, lockstep 0 mismatches on 3 seeds; run 33's release run: see the release record
+   * - P11
+     - Found by the phase check on run 32, not by the review: the repair put an HB1xp67 on ``test_mode`` beside the switch NOR3, whose held arc gives the NOR3's output its late slew in the timer, and the phase at the root fell to 472.13 ps at SS.
+     - medium
+     - The eco stage finds that buffer by its place and gives it a BUFx4f, chosen by the phase search on run 32's wires.
+     - Root phase check at SS, TT and FF
+     - Run 33: 473.23, 473.25 and 473.25 ps

@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.2 (back-end run 31),
+pin. The table gives the rising edge on the final layout of release 1.2 (back-end run 33),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      320.1 ps     393.8 ps     +73.6 ps     386.5 ps    446.8 ps         +60.3 ps
-A     TT      240.2 ps     291.7 ps     +51.5 ps     286.8 ps    328.9 ps         +42.1 ps
-A     FF      197.1 ps     236.0 ps     +38.9 ps     231.7 ps    262.8 ps         +31.1 ps
-B     SS      312.9 ps     386.6 ps     +73.6 ps     379.3 ps    439.6 ps         +60.3 ps
-B     TT      236.2 ps     287.7 ps     +51.5 ps     282.8 ps    324.8 ps         +42.1 ps
-B     FF      194.8 ps     233.7 ps     +38.9 ps     229.4 ps    260.5 ps         +31.1 ps
+A     SS      313.8 ps     376.7 ps     +62.9 ps     390.9 ps    451.7 ps         +60.7 ps
+A     TT      233.7 ps     277.9 ps     +44.2 ps     290.6 ps    332.1 ps         +41.5 ps
+A     FF      190.3 ps     224.1 ps     +33.7 ps     234.9 ps    265.2 ps         +30.2 ps
+B     SS      307.3 ps     370.2 ps     +62.9 ps     384.4 ps    445.1 ps         +60.7 ps
+B     TT      230.3 ps     274.5 ps     +44.2 ps     287.2 ps    328.7 ps         +41.5 ps
+B     FF      188.6 ps     222.4 ps     +33.7 ps     233.2 ps    263.5 ps         +30.2 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -69,8 +69,8 @@ full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
 which stretches the high phase. On release 1.2 the shortest low phase at SS is
-456.5 ps of ``isp_clk`` in mode A (656.3 ps in mode B) and 926.1 ps of
-``axi_clk_out`` in mode A (1,326.1 ps in mode B); release 1.1 read 450.7, 649.0, 932.6 and
+460.1 ps of ``isp_clk`` in mode A (659.9 ps in mode B) and 926.8 ps of
+``axi_clk_out`` in mode A (1,326.8 ps in mode B); release 1.1 read 450.7, 649.0, 932.6 and
 1,332.6 ps. The neighbours' minimum pulse
 widths must allow it.
 
@@ -83,10 +83,15 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      423.1 ps         493.8 ps     +70.7 ps     486.5 ps         +63.4 ps
-TT      319.1 ps         368.1 ps     +49.0 ps     366.4 ps         +47.3 ps
-FF      262.3 ps         299.1 ps     +36.8 ps     299.8 ps         +37.5 ps
+SS      378.8 ps         441.0 ps     +62.1 ps     441.8 ps         +63.0 ps
+TT      285.1 ps         328.5 ps     +43.5 ps     333.5 ps         +48.4 ps
+FF      233.6 ps         266.8 ps     +33.2 ps     273.4 ps         +39.8 ps
 ======  ===============  ===========  ===========  ===============  ===============
+
+Against the layout of back-end run 31, which release 1.2 first carried, ``scan_clk`` reaches
+the registers 44.3 ps earlier at SS (423.1 ps there) and ``isp_clk`` leaves its port 52.8 ps
+earlier in shift; in mode A ``isp_clk`` leaves 17.1 ps earlier and its phase fell from +73.6
+to +62.9 ps at SS (``make forwarded-clocks`` on both layouts).
 
 Pins and budgets
 ================

@@ -634,7 +634,10 @@ run 26 gave a stronger root mux and root buffer (473.22 ps and 312.2 ps in the t
 left 472.98 ps at FF once the chains had moved (run 30). The search on run 30 gives an lvt ICGx2
 switch gate, a NOR3x2, an slvt NOR2x1 root mux and release 1.1's BUFx10 root buffer, at
 473.14 ps and with core_clk's insertion at 334.7 ps at SS in the timer (release 1.2 layout
-record).
+record). The switch NOR3's held ``test_mode`` input counts too, since the timer gives the NOR3's
+output the slowest slew of all its arcs: the buffer that the repair puts on ``test_mode``
+there takes a BUFx4f, which the search on run 32 chose (473.24 ps in the timer against
+472.13 ps with run 32's HB1xp67).
 
 Shift
 -----

@@ -40,6 +40,8 @@ back end run 26      GDS (ECO)   +87.3 ps    0          +12.9 ps     n/a       0
 back end run 27      GDS (ECO)   +86.5 ps    0          +9.9 ps      n/a       0      62,299     n/a         release_1_2_layout
 back end run 28      GDS (ECO)   +127.5 ps   0          +9.3 ps      n/a       0      62,539     n/a         release_1_2_layout
 back end run 31      GDS (ECO)   +72.1 ps    0          +11.0 ps     n/a       0      61,978     n/a         release_1_2
+back end run 32      GDS (ECO)   +79.5 ps    0          +14.3 ps     n/a       0      61,736     n/a         release_1_2_layout
+back end run 33      GDS (ECO)   +87.8 ps    0          +13.3 ps     n/a       0      61,736     n/a         release_1_2
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -69,7 +71,9 @@ stopped after the tree stage, whose hold repair showed the cost of the divider's
 (hold_repair).
 Runs 21 to 27 carry release 1.2's gated RTL; runs 21 to 26 give the flow's final extracted
 setup and hold (run 22's hold is shift at FF on output ports), and runs 27, 28 and 31 give
-sign-off's from recording runs of their figures (release_1_2). Runs 29 and 30 changed only the
+sign-off's from recording runs of their figures (release_1_2). Runs 32 and 33 carry the
+storage written as registers; run 32 gives the flow's final extracted figures and missed the
+root phase, and run 33 gives sign-off's from its recording run (release_1_2). Runs 29 and 30 changed only the
 chains' order and are in the layout record. Run 20, release 1.1's RTL folded into the
 mainline and built by the mainline flow, reached GDS with +53.9 ps and +10.3 ps by the flow's
 figures and is not a row. Their cells count logic cells without taps, decaps and fillers.

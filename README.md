@@ -12,7 +12,7 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of release 1.2, back-end run 31 (`make doc-picture`, which
+The picture is the final layout of release 1.2, back-end run 33 (`make doc-picture`, which
 renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and above, no
 rails). The eight line banks stand
 in the northeast as four back-to-back pairs, the store banks against the array's west side,
@@ -27,31 +27,31 @@ and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/
 
 ## Targets and results
 
-Release 1.2 is the design that ships, not yet signed off (Status). Its figures come from back-end run 31, the mainline
-flow on the gated RTL to GDS. The figures that sign-off records (power, area, slack, wire
-length) come from a recording run of those checks (`--record`) on run 31 in a clean checkout
-of commit 50cdccc, the own checks from `make final-checks` on the same layout in the working
-tree, and DRC, LVS and IR drop from the release run of commit 685ca9b in that checkout
-([runs/release_1_2.rst](runs/release_1_2.rst)). Figures that rest on the SRAMs' typical-only
+Release 1.2 is the design that ships (Status). Its figures come from back-end run 33, the
+mainline flow on the gated RTL to GDS. The figures that sign-off records (power, area, slack,
+wire length) come from a recording run of those checks (`--record`) on run 33 in the working
+tree at commit 6990be7, whose final DEF and views equal those of a clean checkout of that
+commit; the own checks from `make final-checks` on the same layout; and DRC, LVS and IR drop
+from the release run in a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst)). Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +72.1 ps worst (func_a, SS) | sign-off slack, run 31 |
-| Hold, every mode and corner | met | +11.0 ps worst (FF) | sign-off slack, run 31 |
-| Slew and capacitance | Liberty's limits | met | sign-off electrical, run 31 |
-| core_clk insertion from pll_a | at most 350 ps | 333.5 ps at SS, 254.1 at TT, 212.3 at FF (func_a) | `make final-checks`, run 31 |
-| axi_clk insertion | at most 420 ps | 391.7 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 28.6 ps, axi_clk 19.4 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.30 ps from pll_a at SS, 473.14 at TT, 473.15 at FF; 473.5 ps in the switching simulation | `make final-checks`; switching simulation on the final netlist |
+| Setup, every mode and corner | met | +87.8 ps worst (func_a, SS) | sign-off slack, run 33 |
+| Hold, every mode and corner | met | +13.3 ps worst (FF) | sign-off slack, run 33 |
+| Slew and capacitance | Liberty's limits | met | sign-off electrical, run 33 |
+| core_clk insertion from pll_a | at most 350 ps | 339.8 ps at SS, 251.8 at TT, 204.4 at FF (func_a) | `make final-checks`, run 33 |
+| axi_clk insertion | at most 420 ps | 397.4 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 44.3 ps, axi_clk 20.5 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 473.23 ps from pll_a at SS, 473.25 at TT, 473.25 at FF; 473.5 ps in the switching simulation | `make final-checks`; switching simulation on the final netlist |
 | Clock switch completion | within 16 pll_b cycles | 9.79 cycles (100 switches on the final netlist) | switching simulation |
 | Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2 | sign-off goals |
 | Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1) derived at 54% from the synthesized netlist, 56.8% placed, 57.7% final | `make check`, `make final-checks` |
-| Power (goal) | at most 42.0 mW, with the workload's activity | 35.62 mW (`workload_a`, func_a, TT) | sign-off power and goals, run 31 |
-| Cell area (goal) | at most 9,100 um2 | 9,056.8 um2 | sign-off placement and goals, run 31 |
-| SLVT share | at most 25% | 3.6% of 61,978 logic cells | `make final-checks` |
+| Power (goal) | at most 42.0 mW, with the workload's activity | 35.10 mW (`workload_a`, func_a, TT) | sign-off power and goals, run 33 |
+| Cell area (goal) | at most 9,100 um2 | 9,027.0 um2 | sign-off placement and goals, run 33 |
+| SLVT share | at most 25% | 3.4% of 61,736 logic cells | `make final-checks` |
 | Scan chains | 16, within 5% | 16 chains of 846 to 847 flops (0.1%), each starting on an ungated core_clk flop and ending on a core_clk flop | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
 | Static IR drop | at most 3% per rail | 1.74% (VDD) and 1.95% (VSS) | sign-off ir, release run |
@@ -62,43 +62,43 @@ view are estimates.
 | Stage | Cells |
 |---|---|
 | Synthesized | 51,230 (13,572 registers, 355 clock gates) |
-| Placed, scan stitched | 55,315 |
-| Final, after the eco stage | 61,978 (5,213 of them hold cells) |
+| Placed, scan stitched | 55,496 |
+| Final, after the eco stage | 61,736 (4,823 of them hold cells) |
 
 ## Release 1.2 against release 1.1
 
 Release 1.1's figures are those of its ECO layout (its sign-off, and the analysis record of
-its layout); release 1.2's are run 31's. Power is sign-off's at TT with the activity of
+its layout); release 1.2's are run 33's. Power is sign-off's at TT with the activity of
 `workload_a`, split by `make power-groups`, and the hold cells are the project's census
 (`make cell-classes`), not a sign-off figure.
 
 | Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
-| Power, total | 46.46 mW | 35.62 mW | sign-off power |
+| Power, total | 46.46 mW | 35.10 mW | sign-off power |
 | Macros (Liberty dynamic, and the 26.0 mW adder) | 1.68 + 26.00 mW | 1.68 + 26.00 mW | `make power-groups` |
-| Clock tree | 5.54 mW | 3.07 mW | same |
-| Register clock pins | 11.18 mW | 2.84 mW | same |
-| Other register power | 0.21 mW | 0.25 mW | same |
-| Logic | 0.52 mW | 0.41 mW | same |
+| Clock tree | 5.54 mW | 2.56 mW | same |
+| Register clock pins | 11.18 mW | 2.83 mW | same |
+| Other register power | 0.21 mW | 0.24 mW | same |
+| Logic | 0.52 mW | 0.42 mW | same |
 | Leakage, cells and macros | 1.33 mW | 1.37 mW | same |
-| Cell area | 9,661.0 um2 | 9,056.8 um2 | sign-off placement |
-| Enable muxes | 11,054 cells, 1,014.2 um2 | 1,139 cells, 113.1 um2 | `make cell-classes` |
-| Clock tree cells | 458, 112.6 um2 | 1,461, 316.1 um2 | same |
-| Logic cells | 69,015 | 61,978 | same |
-| Hold cells (short in shift only) | 3,246 (1,750) | 5,213 (635) | census |
-| Wire length | 506,898 um | 444,365 um | sign-off routing |
-| Setup, worst | +81.3 ps | +72.1 ps | sign-off slack |
-| Hold, worst | +11.9 ps | +11.0 ps | sign-off slack |
-| core_clk insertion at SS | 344.3 ps | 333.5 ps | `make final-checks` |
-| axi_clk insertion at SS | 363.0 ps | 391.7 ps | same |
-| Root phase at SS, TT, FF | 473.29, 473.13, 473.15 ps | 473.30, 473.14, 473.15 ps | same |
+| Cell area | 9,661.0 um2 | 9,027.0 um2 | sign-off placement |
+| Enable muxes | 11,054 cells, 1,014.2 um2 | 1,118 cells, 111.0 um2 | `make cell-classes` |
+| Clock tree cells | 458, 112.6 um2 | 1,387, 302.0 um2 | same |
+| Logic cells | 69,015 | 61,736 | same |
+| Hold cells (short in shift only) | 3,246 (1,750) | 4,823 (433) | census |
+| Wire length | 506,898 um | 444,229 um | sign-off routing |
+| Setup, worst | +81.3 ps | +87.8 ps | sign-off slack |
+| Hold, worst | +11.9 ps | +13.3 ps | sign-off slack |
+| core_clk insertion at SS | 344.3 ps | 339.8 ps | `make final-checks` |
+| axi_clk insertion at SS | 363.0 ps | 397.4 ps | same |
+| Root phase at SS, TT, FF | 473.29, 473.13, 473.15 ps | 473.23, 473.25, 473.25 ps | same |
 | Die | 311.7 x 223.8 um | 307.1 x 220.6 um | sign-off placement |
 
-The clock gates took 8.3 mW out of the register clock pins and 2.5 mW out of the clock tree,
+The clock gates took 8.4 mW out of the register clock pins and 3.0 mW out of the clock tree,
 whose gated branches stand still with their registers. The feedback muxes went, but the tree
-gained 1,003 cells for the gated branches, and the registers without a mux on their data path
-need more hold cells: 1,646 on endpoints short in a functional mode against 565. The trees met
-in shift took the shift-only hold cells from 1,750 to 635.
+gained 929 cells for the gated branches, and the registers without a mux on their data path
+need more hold cells: 1,480 on endpoints short in a functional mode against 565. The trees met
+in shift took the shift-only hold cells from 1,750 to 433.
 
 ## Status
 
@@ -151,8 +151,11 @@ specification (Power and area recovery).
 **The tree around the gates.** The group gates take slvt masters sized by their fanout
 before the tree, and the tree's leaves hold at most 40 registers within 60 um. A phase search
 on the new layout chose the cells on the pll_a path to the root: a stronger switch gate and
-root mux take back part of the insertion that release 1.1's phase fix had cost (333.5 ps at
-SS against 344.3). In shift, buffer chains on the `scan_clk` inputs of the receive, time base
+root mux take back part of the insertion that release 1.1's phase fix had cost (339.8 ps at
+SS against 344.3). The eco stage also sizes the buffer that the repair puts on `test_mode` at
+the switch NOR3, since the timer gives the NOR3's output the slowest slew of all its arcs,
+the held `test_mode` arc among them: a weak buffer there took the phase to 472.13 ps on
+run 32. In shift, buffer chains on the `scan_clk` inputs of the receive, time base
 and axi test muxes bring those trees to the core_clk tree's arrival, and every chain starts
 on an ungated core_clk flop, with no synchronizer flop before a change of tree, so most of
 the hold cells that only shift needed between the trees are gone. See [runs/release_1_2_layout.rst](runs/release_1_2_layout.rst).
@@ -164,6 +167,11 @@ Every pin kept its edge, layer and order, the pin tables in `doc/pins` were writ
 again from the final layout, and the integration notes give the new pins. Release 1.2
 does not drop in for release 1.1 at chip level: its neighbours must take the new tables.
 
+**Storage as registers.** The ingress FIFO's entries, each under its own gate, and the line
+bank's write queue, whose head and tail have gates of their own, are written as one register
+an entry, not as arrays, so that the rtl check reads them as registers and not as memories
+(release record).
+
 **Checks.** A lockstep bench (`make lockstep`, `tb/lockstep/`) runs release 1.1's RTL
 and the gated RTL side by side on one stimulus and compares every output at every edge of
 its clock: 0 mismatches in about 51 million compares a seed. Two survivors of the mutant
@@ -172,7 +180,8 @@ catch each; the four others leave the ports unchanged, with their reasons in
 [tools/README.rst](tools/README.rst). A reviewer who had no part in the plan read it with
 the RTL and the back-end changes, and its nine findings, two of them high (the insertion
 delay and the area goal on run 22), are section *Power and area recovery of release 1.2*
-of the design review.
+of the design review, with two later faults that the first release run and the phase check
+on run 32 found (P10, P11).
 
 ## Release 1.1
 
@@ -197,17 +206,21 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
 
 ## Open items and weaknesses
 
-- The root phase has 0.14 ps to spare at TT and 0.15 ps at FF on the final layout. It
+- The root phase has 0.23 ps to spare at SS and 0.25 ps at TT and FF on the final layout. It
   moves with any change near the root: run 27's masters met it at 473.06 ps at FF, and after
-  the chain fixes of runs 28 to 30 they left 472.98 ps, so the search ran again on run 30. Any
-  change to the root cells, their wires or the flops beside them needs the phase search
-  (`scripts/root_phase_search.tcl`) again.
-- axi_clk's insertion at SS is 391.7 ps against 420, 28.7 ps more than release 1.1's:
-  the axi tree's registers now sit behind 39 group gates.
-- Hold cells rose from 3,246 to 5,213. Registers without a feedback mux have shorter
-  data paths (1,646 cells on endpoints short in a functional mode after the tree, against
-  565), and 2,932 serve endpoints short in no mode after the tree, which the margins on
-  global routes and the repair on the extracted layout add. The shift-only ones fell to 635.
+  the chain fixes of runs 28 to 30 they left 472.98 ps; run 32's RTL change left 472.13 ps at
+  SS through the buffer on `test_mode` at the switch NOR3. Any change to the root cells, their
+  wires, the buffers on their held inputs or the flops beside them needs the phase search
+  (`scripts/root_phase_search.tcl`) again. The fix rests on how the timer merges slews at
+  the NOR3 (runs/clock_insertion.rst), not on a change of the circuit's edges.
+- axi_clk's insertion at SS is 397.4 ps against 420, 34.4 ps more than release 1.1's:
+  the axi tree's registers now sit behind 39 group gates. core_clk's skew at SS rose from
+  28.6 ps on run 31 to 44.3 ps on run 33 (limit 80), with the line bank queue's registers
+  the earliest.
+- Hold cells rose from 3,246 to 4,823. Registers without a feedback mux have shorter
+  data paths (1,480 cells on endpoints short in a functional mode after the tree, against
+  565), and 2,910 serve endpoints short in no mode after the tree, which the margins on
+  global routes and the repair on the extracted layout add. The shift-only ones fell to 433.
 - Release 1.2 does not drop in for release 1.1 at chip level: the derived outline moved
   every pin along its edge, and both neighbours must take the new pin tables.
 - Four mutants of the draw on the gated RTL survive as equivalent at the ports, with
@@ -217,9 +230,9 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   none places a cut between word 31's forming and its write, and the model fills a short
   line's zeros at once while the RTL takes up to 32 cycles. Mutant 113 of release 1.1's
   draw survived there. The router drops the trunk's double-width rule. The rtl check rests
-  a few hundred compare points on random simulation (its note).
-- The plan's power estimate (38.5 mW) came out above sign-off's 35.62 mW, and its area
-  estimate (8,950 um2) below the 9,056.8 um2 measured, because the tree's growth and the
+  733 of 41,413 compare points on random simulation (its note).
+- The plan's power estimate (38.5 mW) came out above sign-off's 35.10 mW, and its area
+  estimate (8,950 um2) below the 9,027.0 um2 measured, because the tree's growth and the
   hold cells were left out of it (design review P3 and P4).
 
 ## Ingress FIFO depth
