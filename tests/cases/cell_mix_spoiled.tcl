@@ -19,13 +19,17 @@ set top [expr {[$core yMin] + 2 * [$core dy] / 3}]
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $top]
 
 # the first chain that starts on a scan flop cut after that flop, which then drives its
-# scan output; buffers and hold cells on the way are passed
-proc chain_input {net} {
+# scan output; buffers and hold cells on the way are passed. What follows that flop may be a
+# scan flop (pin SI), a reset register, whose chain input is the A1 pin of its scan mux, or a
+# lockup latch where the chain changes trees (pin D).
+proc chain_input {net {any_element 0}} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set next NULL
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ($any_element && $pin eq "A1" && [string match *.scan_mux [$inst getName]])
+          || ($any_element && $pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
         return $iterm
       }
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -43,8 +47,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
     break
   }
 }
+if {$first eq ""} {
+  error "spoil: no chain starts on a scan flop"
+}
 set first_out [[[$first getInst] findITerm QN] getNet]
-[chain_input $first_out] disconnect
+set next [chain_input $first_out 1]
+if {$next eq ""} {
+  error "spoil: no chain element follows [[$first getInst] getName]"
+}
+$next disconnect
 set scan_out [$block findBTerm "scan_out\[$chain\]"]
 $scan_out disconnect
 $scan_out connect $first_out
