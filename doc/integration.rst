@@ -278,21 +278,25 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the
-layout of release 1.2 (back-end run 31) sign-off measured it with ideal supplies at the M9 pin
-shapes, at TT with the activity of ``workload_a`` (35.62 mW), in the release run of commit
-685ca9b. Release 1.1 read 2.56% and 2.67% at 46.46 mW.
+layout of release 1.2 (back-end run 33) sign-off measured it with ideal supplies at the M9 pin
+shapes, at TT with the activity of ``workload_a`` (35.10 mW), in the second release run of
+commit dc88254. Release 1.1 read 2.56% and 2.67% at 46.46 mW, and run 31, the first layout of
+release 1.2, 1.74% and 1.95% at 35.62 mW.
 
 =====  ===============  ================  ======================================
 Rail   Block's drop     Left to the chip  Worst point
 =====  ===============  ================  ======================================
-VDD    1.74% (12.2 mV)  1.26% (8.8 mV)    109.35, 172.53 um (a core_clk buffer)
-VSS    1.95% (13.6 mV)  1.05% (7.4 mV)    281.37, 216.54 um (a line bank register)
+VDD    1.90% (13.3 mV)  1.10% (7.7 mV)    282.29, 216.27 um (a repair buffer)
+VSS    2.23% (15.6 mV)  0.77% (5.4 mV)    282.29, 216.54 um (the same buffer)
 =====  ===============  ================  ======================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
 figures of the third column from its supply to the block's pins, at this power.
 The drop is an estimate, because each macro's power is its Liberty power plus
 the specification's 3.0 mW per line bank and 1.0 mW per store bank.
+The worst points lie in the top row at the north-east, among the egress pipeline's
+``isp_tdata`` registers, 28 um north of the last M8 strap, where run 31 had a line bank's
+register; the drop there rose on run 33 although the power fell.
 
 Neighbours
 ==========

@@ -1,44 +1,101 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 685ca9b: release 1.1's function with clock gates on 11,000 registers
-and the outline derived again, in back-end run 31 (*Layout of release 1.2*), with its
-recorded sign-off figures and its hand-off views. Later commits change documents only.
+Release 1.2 is release 1.1's function with clock gates on 11,000 registers and the outline
+derived again, in back-end run 33 (*Layout of release 1.2*), with its recorded sign-off
+figures and its hand-off views at commit f823b47. Later commits change documents only.
 
-Recording run
--------------
+Recording run of run 33
+-----------------------
 
-A clean checkout of commit 50cdccc (the flow of run 31) built the layout with ``make final``,
-which gave a final DEF identical to the working tree's run 31, and its hand-off views with
-``make handoff-views``. The checks whose figures the record holds then ran there, with the
-release's goals in the configuration and the crossings check, which had failed on run 27::
+Run 33 is ``make final`` in the working tree at commit 6990be7 (the storage written as
+registers and the buffer on ``test_mode`` sized, layout record). A clean checkout of 6990be7
+in its own build folder gave a final DEF, a final netlist and hand-off views identical to the
+working tree's (``cmp``). Its own checks (``make final-checks``) passed all 14 runs. The checks
+whose figures the record holds then ran in the working tree, with the rtl and crossings checks
+that the release runs of commits 685ca9b and 2ad311e had failed::
 
-  signoff run signoff/capture_aligner.toml --only bench,size,placement,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,power,goals,crossings --record -j 8
+  signoff run signoff/capture_aligner.toml --only bench,size,placement,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,power,goals,crossings,rtl --record -j 8 --out build/record33
 
 ::
 
-  PASS  crossings    13 of 13 items passed, 246 s
-  PASS  slack        66 of 66 items passed, 322 s
-  PASS  power        6 of 6 items passed, 916 s
+  PASS  crossings    13 of 13 items passed, 352 s
+  PASS  slack        66 of 66 items passed, 483 s
+  PASS  power        6 of 6 items passed, 1053 s
+  PASS  rtl          7 of 7 items passed, 1159 s
   PASS  goals        4 of 4 items passed, 0 s
   N/A   record       14 figures were written to runs/signoff.csv, not compared
   figures: bench_row_cycles=5120 synth_cells=51220 die_area_um2=67743 core_area_um2=65482
-  cell_area_um2=9056.8 wire_length_um=4.4436e+05 power_mw=35.624 period_ns=0.947
-  setup_slack_ns=0.072141 hold_slack_ns=0.011009 timed_endpoints=84131 exceptions=26
-  excepted_endpoints=2318 max_delays_ns=2.294
+  cell_area_um2=9027 wire_length_um=4.4423e+05 power_mw=35.095 period_ns=0.947
+  setup_slack_ns=0.087756 hold_slack_ns=0.013327 timed_endpoints=84131 exceptions=26
+  excepted_endpoints=2322 max_delays_ns=2.294
 
-All 15 of its checks passed. Commit 685ca9b adds that record and those views. In the working
-tree, run 31's own checks (``make final-checks``) passed all 14 runs.
+All 16 of its checks passed. Commit f823b47 adds that record and the views.
 
 Release run
 -----------
 
-The same checkout, brought to commit 685ca9b (the record and the views, which equal its
-build), ran the whole ``make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"`` on 8 threads. Its
-flow and views were already built from the same files, so the make went on to the sign-off
-command, the own checks with their spoiled cases and the simulations.
+A clean checkout of commit 7506306 (the record and views of f823b47, and the layout record)
+in ``/work/rel7``, whose build folder already held run 33's layout and views from commit 6990be7
+(the same files), ran the whole ``make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"`` on 8
+threads, beside the CI run of commit d6ba7ba for its first 28 minutes. The flow and the views
+were up to date, so the make went on to the sign-off command, the own checks with their
+spoiled cases and the simulations. It took 122 minutes::
 
-::
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      7 of 7 items passed, 4 s
+  PASS  crossings    13 of 13 items passed, 399 s
+  PASS  lvs          7 of 7 items passed, 509 s
+  PASS  slack        66 of 66 items passed, 514 s
+  PASS  power        6 of 6 items passed, 2243 s
+  PASS  rtl          7 of 7 items passed, 3338 s
+        note: not a full proof: 733 of 41413 compare points rest on 20000 random cycles ...
+  PASS  ir           2 of 2 items passed, 3833 s
+  PASS  drc          3 of 3 items passed, 5829 s
+        note: the deck ran on 143 of the die's 713 windows; --seed draws others
+  PASS  gatesim      24 of 24 items passed, 6001 s
+  PASS  mutants      2 of 2 items passed, 6780 s
+        note: survivor 20 (all): rtl/clock_root_mux.sv:23: u_clock_reset.u_core_mux.clk1_n stuck at 0 ...
+        note: survivor 98 (control): rtl/frame_parser.sv:122: '!embedded_done' stuck at 1 ...
+        note: survivor 110 (control): rtl/axi_regs.sv:979: 'axi_arready && axi_arvalid' stuck at 1 ...
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS capture_aligner: 30 passed; not applicable: frozen, antenna, levels, faults
+
+In the same make, ``make final-checks`` passed all 14 runs (the phase at 473.23, 473.25 and
+473.25 ps), the shared-edge, switching (140 switches on the RTL, 100 on the final netlist),
+scan shift (16 chains intact) and four-state simulations passed with their spoiled cases, and
+the lockstep bench passed 3 seeds with 0 mismatches and killed its two mutants. The spoiled
+case of the cell mix check failed::
+
+  Error: cell_mix_check.tcl, 5 Empty command name ""
+  the check missed the spoiled slvt_share
+
+The spoil script cuts the first chain that starts on a scan flop after that flop, and looked
+only for a scan flop's SI pin after it. On run 33 the first flop of chain 1 is followed by a
+lockup latch, so the script found nothing and stopped, and the check never measured. Make then
+started no further target of that step, so not all the other spoiled cases and hand-off checks
+ran, and it exited 1.
+Commit dc88254 lets the spoil script cut at a scan flop, a reset register's scan mux or a
+lockup latch; the check itself is unchanged. In the working tree, on run 33's identical layout,
+``make final-check-cases handoff-checks handoff-cases`` then passed: each of the four spoiled
+cases failed as it must (cell mix: slvt_share 35.6%, utilization 86.5%, chains of 1 to 847
+flops), the hand-off checks passed 7 of 7 runs, and both of their spoiled cases failed as they
+must.
+
+Second release run
+------------------
+
+The same checkout, brought to commit dc88254, ran the whole ``make -j 4 signoff
+SIGNOFF_FLAGS="-j 8 --release"`` again. Its IR check passed at 1.90% on VDD and 2.23% on VSS
+(the worst points in the top row at 282.29, 216.27 um and 282.29, 216.54 um). The rest was still
+running when this record was written.
+
+Earlier release run of commit 685ca9b
+-------------------------------------
+
+A clean checkout of commit 685ca9b (run 31's layout, record and views) ran the whole
+``make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"``::
 
   PASS  lock         3 of 3 items passed, 0 s
   PASS  rebuilt      7 of 7 items passed, 4 s
@@ -55,38 +112,37 @@ command, the own checks with their spoiled cases and the simulations.
   SIGNOFF FAIL capture_aligner (not signed off): 29 passed; failed: rtl; not applicable:
   frozen, antenna, levels, faults
 
-Release 1.2 is not signed off. The ``rtl`` check stops before it compares: the ingress FIFO's
-storage, written one entry a clock gate, elaborates as a memory that the check cannot read,
-where release 1.1's FIFO, loaded under one enable, read as registers. It is listed here and in the README, not in a pending file, since the sign-off command takes one list
-of open items and the project's is the locked ``tb/pending``. The placed netlist's equivalence with the RTL (``make equivalence``) and
-sign-off's equiv of the final netlist with the synthesized one pass. Static IR drop is 1.74%
-(VDD) and 1.95% (VSS). The own checks, spoiled cases and simulations of that ``make signoff``
-were still running when this record was written. The same steps on run 31's identical layout
-in the working tree passed: ``make final-checks`` (14 runs), the spoiled cases, the shared-edge,
-switching, scan shift and four-state simulations, the lockstep bench and its two mutants, and
-the hand-off checks.
+The ``rtl`` check stopped before it compared: the ingress FIFO's entries and the line bank's
+write queue, written one entry a clock gate as unpacked arrays, elaborated as memories that
+the check cannot read (the layout record's section *Storage written as registers* and design
+review P10). Run 31's recorded figures were 35.62 mW, 9,056.8 um2, setup +72.1 ps and hold
++11.0 ps, with the root phase at 473.30, 473.14 and 473.15 ps.
 
 Analysis of the layout
 ----------------------
 
-``make power-groups cell-classes`` on run 31, with the power and placement of a sign-off run of
-those two checks alone (35.624 mW and 9,056.8 um2, as recorded):
+``make power-groups cell-classes`` on run 33, with the power and placement of its recording
+run (``ANALYSIS_SIGNOFF=build/record33``, 35.095 mW and 9,027.0 um2, as recorded; each total
+equals sign-off's):
 
 ::
 
-  clock tree                                 1461 cells  316.1 um2   3.066 mW
-  register clock pins                       13606 cells              2.842 mW
-  other register power                                               0.254 mW
-  logic                                     46534 cells              0.406 mW
-  leakage, all cells and macros                                      1.372 mW
-  enable muxes                               1139 cells  113.1 um2
-  hold cells, short in functional modes      1646 cells  109.2 um2
-  hold cells, short in neither               2932 cells  172.7 um2
-  hold cells, short in shift only             635 cells   41.7 um2
-  total                                     61978 cells 9056.8 um2  35.624 mW
+  clock tree                                 1387 cells  302.0 um2   2.557 mW
+  register clock pins                       13606 cells              2.826 mW
+  other register power                                               0.243 mW
+  logic                                     46366 cells              0.416 mW
+  leakage, all cells and macros                                      1.369 mW
+  enable muxes                               1118 cells  111.0 um2
+  hold cells, short in functional modes      1480 cells   96.6 um2
+  hold cells, short in neither               2910 cells  173.3 um2
+  hold cells, short in shift only             433 cells   31.2 um2
+  total                                     61736 cells 9027.0 um2  35.095 mW
 
-Earlier release run
--------------------
+Run 31, by the same targets: clock tree 1,461 cells and 3.066 mW, register clock pins
+2.842 mW, hold cells 1,646, 2,932 and 635, 61,978 cells, 9,056.8 um2 and 35.624 mW.
+
+First release run
+-----------------
 
 The first release run, from a clean checkout of commit 2ad311e (run 27's layout and record),
 was stopped after 85 minutes. By then it had passed lock, rebuilt, placement, size, structure,
@@ -114,6 +170,9 @@ project's tree. The release's own checks, spoiled cases and simulations passed.
 CI
 --
 
-``.ci/run`` passed on a fresh clone of commit 2ad311e with a scrubbed environment in 884 s
+``.ci/run`` passed on a fresh clone of commit d6ba7ba without HOME in 1,693 s (28 min 13 s),
+beside the release run of commit 7506306. An earlier try with an emptied environment stopped
+in synthesis, which needs the flow's home in the environment as the machine sets it. It
+passed on a fresh clone of commit 2ad311e with a scrubbed environment in 884 s
 (14 min 44 s), beside the release run's flow, and on a fresh clone of commit 685ca9b in 1,250 s (20 min 50 s), beside the release run's
 sign-off. The mutant run sets that time.

@@ -48,16 +48,16 @@ view are estimates.
 | core_clk phase at the root test mux | at least 473 ps | 473.23 ps from pll_a at SS, 473.25 at TT, 473.25 at FF; 473.5 ps in the switching simulation | `make final-checks`; switching simulation on the final netlist |
 | Clock switch completion | within 16 pll_b cycles | 9.79 cycles (100 switches on the final netlist) | switching simulation |
 | Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2 | sign-off goals |
-| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1) derived at 54% from the synthesized netlist, 56.8% placed, 57.7% final | `make check`, `make final-checks` |
+| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1) derived at 54% from the synthesized netlist, 56.9% placed, 57.7% final | `make check`, `make final-checks` |
 | Power (goal) | at most 42.0 mW, with the workload's activity | 35.10 mW (`workload_a`, func_a, TT) | sign-off power and goals, run 33 |
 | Cell area (goal) | at most 9,100 um2 | 9,027.0 um2 | sign-off placement and goals, run 33 |
 | SLVT share | at most 25% | 3.4% of 61,736 logic cells | `make final-checks` |
 | Scan chains | 16, within 5% | 16 chains of 846 to 847 flops (0.1%), each starting on an ungated core_clk flop and ending on a core_clk flop | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
-| Static IR drop | at most 3% per rail | 1.74% (VDD) and 1.95% (VSS) | sign-off ir, release run |
+| Static IR drop | at most 3% per rail | 1.90% (VDD) and 2.23% (VSS) | sign-off ir, second release run |
 | DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run |
 | Line and branch coverage | at least 90% | 99.15% and 97.98% of the gated RTL | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 16 of 20; of the six survivors two change the ports and the lockstep bench catches them, four leave the ports unchanged (tools/README.rst) | sign-off mutants; `make lockstep-mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20; of the three survivors two change the ports and the lockstep bench catches them, one (`read_word_idle`) leaves them unchanged (tools/README.rst) | sign-off mutants; `make lockstep-mutants` |
 
 | Stage | Cells |
 |---|---|
@@ -102,17 +102,23 @@ in shift took the shift-only hold cells from 1,750 to 433.
 
 ## Status
 
-Release 1.2, commit 685ca9b, is the design that ships: release 1.1's function in a new
-layout with 23.3% less power and 6.3% less cell area, on a smaller die. It is not signed off. The release run of commit 685ca9b from a clean checkout
-gave SIGNOFF FAIL with 29 checks passed (lock, rebuilt views, the record's 16 figures, the
-goals, DRC, LVS, IR, gatesim, mutants and crossings among them) and the `rtl` check failed:
-it stops before it compares, because the ingress FIFO's storage, now with one clock gate an
-entry, elaborates as a memory (`$mem_v2`) that the check cannot read, where release 1.1's
-read as registers. It is listed here and in the release record, not in a pending file: the sign-off command takes one list of open items, and the project's is the locked tb/pending. The equivalence of
-the placed netlist with the RTL (`make equivalence`, in CI) and sign-off's equivalence of the
-final netlist with the synthesized one pass, and the lockstep bench shows release 1.1's
-behaviour at every port; the fix is to write that storage so that it elaborates as
-registers, which needs another release run.
+Release 1.2 is the design that ships and is signed off: release 1.1's function in a new
+layout (back-end run 33) with 24.5% less power and 6.6% less cell area, on a smaller die.
+Commit f823b47 holds its recorded figures and hand-off views; later commits change documents,
+the tool notes and one spoiled case of the own checks. A clean checkout of commit 7506306
+under the project's tree ran `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"`: SIGNOFF PASS,
+30 checks passed (lock 3 of 3, rebuilt views 7 of 7, the record's 16 figures, the goals 4 of 4,
+rtl, crossings, DRC, LVS, IR, gatesim and mutants among them). In the same make the own checks
+of the layout (14 runs), the shared-edge, switching, scan shift and four-state simulations and
+the lockstep bench with its two mutants passed, but the spoiled case of the cell mix check
+failed, because its spoil script stopped where the flop after the first chain start is a
+lockup latch, so that make exited 1. Commit dc88254 mends the spoil script, not the check;
+on run 33's identical layout in the working tree the four spoiled cases of the layout checks and
+the hand-off checks with their two spoiled cases then passed. A second whole release make from
+the same clean checkout at commit dc88254 was running when this was written (its IR check
+passed).
+The first release run of release 1.2, at commit 685ca9b on run 31, failed the rtl check,
+which could not read the gated FIFO and queue storage as registers (design review P10).
 Release 1.1 (commit 877506b) and release 1.0 (commit ed9327c) stay buildable:
 `make release-1.1` and `make release-1.0` take each release commit's files from git into a
 folder of its own under `build/` and run that commit's `make signoff` with its own
@@ -221,6 +227,10 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   data paths (1,480 cells on endpoints short in a functional mode after the tree, against
   565), and 2,910 serve endpoints short in no mode after the tree, which the margins on
   global routes and the repair on the extracted layout add. The shift-only ones fell to 433.
+- Static IR drop rose from run 31's 1.74% and 1.95% to 1.90% and 2.23% on run 33, at a lower
+  power, with the worst point in the top row at the north-east, 28 um north of the last M8
+  strap. It leaves the chip's grid 0.77% on VSS (integration notes). The cause was not
+  looked into further.
 - Release 1.2 does not drop in for release 1.1 at chip level: the derived outline moved
   every pin along its edge, and both neighbours must take the new pin tables.
 - Four mutants of the draw on the gated RTL survive as equivalent at the ports, with
@@ -263,7 +273,7 @@ following, the function checks beside the flow:
 - `signoff run ... --early` on the placed DEF
 
 The function checks of release 1.1's configuration now belong to its rebuild (`make
-release-1.1`), not to CI. On a fresh clone of commit 685ca9b with a scrubbed environment, beside the release run's sign-off, `.ci/run` passed in 20 min 50 s (commit 2ad311e: 14 min 44 s beside its flow). The mutant run sets that time. The lockstep bench, which takes release 1.1's RTL from the history, runs in `make
+release-1.1`), not to CI. On a fresh clone of commit d6ba7ba without HOME, beside the release run's sign-off, `.ci/run` passed in 28 min 13 s (commit 685ca9b: 20 min 50 s and commit 2ad311e: 14 min 44 s, each beside a release run); alone it took under 20 minutes at earlier commits. The mutant run sets that time. The lockstep bench, which takes release 1.1's RTL from the history, runs in `make
 signoff`.
 
 `make signoff` (outside CI, about two hours on 8 threads) signs off release 1.2. It runs the

@@ -16,8 +16,10 @@ again with their own sign-off.
 | `capture_aligner.lef` | Abstract of the block: signal pins on M4 and M5 at the die edges, M1 to M7 obstructed over the die, and the VDD and VSS straps on M8 and M9 as pins |
 | `capture_aligner.MODE.CORNER.lib` | Timing view of the block in mode `func_a`, `func_b` or `shift` at the SS or FF corner, from the routed layout with extracted parasitics |
 
-The timing views were written with the constraints of their mode as the block is timed after
-the tree, without the driving cells of the inputs. Clock uncertainty is not in them. Their
+These views come from back-end run 33. Each timing view is written in a session of its own,
+with one mode and one corner loaded, since with two corners loaded the fast view took the slow
+corner's clock-to-output delays. The timing views were written with the constraints of their
+mode as the block is timed after the tree, without the driving cells of the inputs. Clock uncertainty is not in them. Their
 setup and hold arcs include the block's on-chip variation derates, and their delay arcs do not,
 since the top derates those as it derates a cell. The header of each view says whether any port
 arc reaches a line bank or a store bank, whose Liberty view is typical-only. `axi_clk_out` has no
