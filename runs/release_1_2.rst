@@ -3,7 +3,8 @@ Release 1.2
 
 Release 1.2 is release 1.1's function with clock gates on 11,000 registers and the outline
 derived again, in back-end run 33 (*Layout of release 1.2*), with its recorded sign-off
-figures and its hand-off views at commit f823b47. Later commits change documents only.
+figures and its hand-off views at commit f823b47. It is signed off by the second release run
+below, of commit dc88254 from a clean checkout. Later commits change documents only.
 
 Recording run of run 33
 -----------------------
@@ -87,36 +88,35 @@ Second release run
 ------------------
 
 The same checkout, brought to commit dc88254, ran the whole ``make -j 4 signoff
-SIGNOFF_FLAGS="-j 8 --release"`` again. Its IR check passed at 1.90% on VDD and 2.23% on VSS
-(the worst points in the top row at 282.29, 216.27 um and 282.29, 216.54 um). The rest was still
-running when this record was written.
+SIGNOFF_FLAGS="-j 8 --release"`` again on 8 threads, alone on the machine. The flow and views
+were up to date. It exited 0 after 110 minutes::
 
-Earlier release run of commit 685ca9b
--------------------------------------
-
-A clean checkout of commit 685ca9b (run 31's layout, record and views) ran the whole
-``make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"``::
-
-  PASS  lock         3 of 3 items passed, 0 s
-  PASS  rebuilt      7 of 7 items passed, 4 s
-  PASS  crossings    13 of 13 items passed, 501 s
-  ERROR rtl          0 of 1 items passed, 356 s
-        error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
-        read_verilog: yosys exited with 1: rtl/ingress_fifo.sv:32: ERROR: syntax error, ...
-  PASS  ir           2 of 2 items passed, 3340 s
-  PASS  drc          3 of 3 items passed, 5377 s
-  PASS  gatesim      24 of 24 items passed, 5409 s
-  PASS  mutants      2 of 2 items passed, 5833 s
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  rebuilt      7 of 7 items passed, 3 s
+  PASS  crossings    13 of 13 items passed, 303 s
+  PASS  lvs          7 of 7 items passed, 324 s
+  PASS  coverage     3 of 3 items passed, 2020 s
+  PASS  bench        19 of 19 items passed, 2095 s
+  PASS  ir           2 of 2 items passed, 2714 s
+        note: static, with ideal supplies: VDD over its 21 pin shapes on M9; VSS over its 21 pin shapes on M9
+  PASS  drc          3 of 3 items passed, 5114 s
+  PASS  gatesim      24 of 24 items passed, 5785 s
+  PASS  mutants      2 of 2 items passed, 6333 s
   PASS  goals        4 of 4 items passed, 0 s
   PASS  record       16 of 16 items passed, 0 s
-  SIGNOFF FAIL capture_aligner (not signed off): 29 passed; failed: rtl; not applicable:
-  frozen, antenna, levels, faults
+  SIGNOFF PASS capture_aligner: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The ``rtl`` check stopped before it compared: the ingress FIFO's entries and the line bank's
-write queue, written one entry a clock gate as unpacked arrays, elaborated as memories that
-the check cannot read (the layout record's section *Storage written as registers* and design
-review P10). Run 31's recorded figures were 35.62 mW, 9,056.8 um2, setup +72.1 ps and hold
-+11.0 ps, with the root phase at 473.30, 473.14 and 473.15 ps.
+Its items: rtl proved 102 of 102 outputs, 12,860 of 13,593 registers' next states, every
+register's clock, edge and reset and all 574 macro inputs, with 0 differences in 64 random runs
+of 20,000 cycles for the rest; coverage 99.145% of lines and 97.981% of branches; mutants 29 of
+30 (2 more proved equivalent) and 18 of 20 (4 proved equivalent, 1 set aside), the survivors
+20, 98 and 110 (tool notes). IR drop was 1.90% on VDD and 2.23% on VSS, the worst points in
+the top row at 282.29, 216.27 um and 282.29, 216.54 um. Then ``make final-checks`` passed all 14
+runs, its four spoiled cases and the hand-off checks' two failed as they must, the hand-off
+checks passed 7 of 7 runs, the shared-edge (12 tests), switching (7 runs and 140 switches on
+the RTL, 5 and 100 on the final netlist), scan shift and four-state simulations passed with
+their five spoiled cases, and the lockstep bench passed 3 seeds with 0 mismatches and killed
+both of its mutants.
 
 Analysis of the layout
 ----------------------

@@ -32,7 +32,7 @@ mainline flow on the gated RTL to GDS. The figures that sign-off records (power,
 wire length) come from a recording run of those checks (`--record`) on run 33 in the working
 tree at commit 6990be7, whose final DEF and views equal those of a clean checkout of that
 commit; the own checks from `make final-checks` on the same layout; and DRC, LVS and IR drop
-from the release run in a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst)). Figures that rest on the SRAMs' typical-only
+from the second release run in a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst)). Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 | Target | Limit | Result | Run |
@@ -112,11 +112,10 @@ rtl, crossings, DRC, LVS, IR, gatesim and mutants among them). In the same make 
 of the layout (14 runs), the shared-edge, switching, scan shift and four-state simulations and
 the lockstep bench with its two mutants passed, but the spoiled case of the cell mix check
 failed, because its spoil script stopped where the flop after the first chain start is a
-lockup latch, so that make exited 1. Commit dc88254 mends the spoil script, not the check;
-on run 33's identical layout in the working tree the four spoiled cases of the layout checks and
-the hand-off checks with their two spoiled cases then passed. A second whole release make from
-the same clean checkout at commit dc88254 was running when this was written (its IR check
-passed).
+lockup latch, so that make exited 1. Commit dc88254 mends the spoil script, not the check. The whole release make then ran again
+from the same clean checkout at commit dc88254 and exited 0 after 110 minutes: SIGNOFF PASS
+with 30 checks, and every own check, spoiled case, simulation and lockstep run passed
+([runs/release_1_2.rst](runs/release_1_2.rst)). Later commits change documents only.
 The first release run of release 1.2, at commit 685ca9b on run 31, failed the rtl check,
 which could not read the gated FIFO and queue storage as registers (design review P10).
 Release 1.1 (commit 877506b) and release 1.0 (commit ed9327c) stay buildable:
