@@ -353,7 +353,7 @@ by the first release run and by the phase check on run 32, and not by the review
      - high
      - Each FIFO entry is a register of its own in the generate loop, read through a packed vector, and the queue is a packed array (commit 1c74ada). The crossing rule names the entries' registers.
      - Sign-off rtl and crossings; the lockstep bench against release 1.1
-     - Run 32: rtl 7 of 7, crossings 13 of 13, lockstep 0 mismatches on 3 seeds; run 33's release run: see the release record
+     - Run 32: rtl 7 of 7, crossings 13 of 13, lockstep 0 mismatches on 3 seeds; run 33: rtl 7 of 7 and crossings 13 of 13 in its recording run and both its release runs
    * - P11
      - Found by the phase check on run 32, not by the review: the repair put an HB1xp67 on ``test_mode`` beside the switch NOR3, whose held arc gives the NOR3's output its late slew in the timer, and the phase at the root fell to 472.13 ps at SS.
      - medium
