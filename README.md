@@ -272,7 +272,7 @@ following, the function checks beside the flow:
 - `signoff run ... --early` on the placed DEF
 
 The function checks of release 1.1's configuration now belong to its rebuild (`make
-release-1.1`), not to CI. On a fresh clone of commit d6ba7ba without HOME, beside the release run's sign-off, `.ci/run` passed in 28 min 13 s (commit 685ca9b: 20 min 50 s and commit 2ad311e: 14 min 44 s, each beside a release run); alone it took under 20 minutes at earlier commits. The mutant run sets that time. The lockstep bench, which takes release 1.1's RTL from the history, runs in `make
+release-1.1`), not to CI. On a fresh clone of commit d6ba7ba without HOME, beside the release run's sign-off, `.ci/run` passed in 28 min 13 s, and alone on a fresh clone of commit ad7d7b8 in 23 min 26 s (commit 685ca9b: 20 min 50 s and commit 2ad311e: 14 min 44 s, each beside a release run). The mutant run sets that time. The lockstep bench, which takes release 1.1's RTL from the history, runs in `make
 signoff`.
 
 `make signoff` (outside CI, about two hours on 8 threads) signs off release 1.2. It runs the
