@@ -9,3 +9,9 @@ proc mend_route_markers {} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Repair to the margins, and no further: without -hold_missed_only the repair also pads ends
+# that already meet the hold margin, which on release 1.2 took 2,910 hold cells
+proc repair_timing_to_margin {args} {
+  repair_timing {*}$args -hold_missed_only
+}
