@@ -80,7 +80,7 @@ $(FLOORPLAN)/done: $(FLOORPLAN)/inputs.sha
 	  FLOW_NETLIST=$(SYNTH)/$(DESIGN_TOP).v FLOW_SDC=$(MAIN_SDC) $(call layout_command,flow/floorplan.tcl))
 
 $(PLACE)/inputs.sha: $(FLOORPLAN)/done FORCE
-	$(call hash_inputs,$(FLOORPLAN)/floorplan.odb $(MAIN_SDC) $(FLOW_FILES) $(call STAGE_SETTINGS,place scan) flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl,$(THREADS))
+	$(call hash_inputs,$(FLOORPLAN)/floorplan.odb $(MAIN_SDC) $(FLOW_FILES) $(call STAGE_SETTINGS,floorplan cts place scan spares) flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl flow/spares.tcl,$(THREADS))
 
 $(PLACE)/done: $(PLACE)/inputs.sha
 	$(call run_stage,global placement$(comma) scan stitch and detailed placement,\
@@ -112,7 +112,13 @@ $(BUILD)/layout.png: $(PLACE)/done flow/picture.tcl
 check: $(PLACE)/done
 	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(PLACE)/placed.def \
 	  $(call viewer_command,scripts/check_floorplan.tcl) > $(BUILD)/check.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|note)' $(BUILD)/check.log; \
+	  CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(PLACE)/placed.def CHECK_CORNER=SS \
+	  $(call viewer_command,scripts/spare_check.tcl) > $(BUILD)/spare_check.log 2>&1; \
+	  spare_status=$$?; grep -E '^(PASS|FAIL|note)' $(BUILD)/spare_check.log; \
+	  [ $$spare_status -eq 0 ] || grep -q '^FAIL' $(BUILD)/spare_check.log || \
+	    echo "FAIL the spare check did not run: $$(grep -h -m1 -i error $(BUILD)/spare_check.log)"; \
+	  [ $$status -eq 0 ] && [ $$spare_status -eq 0 ]
 
 check-case: $(PLACE)/done
 	@CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(PLACE)/placed.def CHECK_SPOIL=tests/cases/floorplan_spoiled.tcl \
@@ -122,7 +128,15 @@ check-case: $(PLACE)/done
 	    grep -q "^FAIL $$name:" $(BUILD)/check_case.log || { echo "the check missed the spoiled $$name"; exit 1; }; \
 	  done; \
 	  [ $$status -ne 0 ] || { echo "the check passed a spoiled design"; exit 1; }; \
-	  echo "the check failed the spoiled design, as it must"
+	  echo "the check failed the spoiled design, as it must"; \
+	  CHECK_SETTINGS=$(SETTINGS) CHECK_DEF=$(PLACE)/placed.def CHECK_CORNER=SS CHECK_SPOIL=tests/cases/spare_spoiled.tcl \
+	  $(call viewer_command,scripts/spare_check.tcl) > $(BUILD)/spare_check_case.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|spoiled)' $(BUILD)/spare_check_case.log; \
+	  for name in spare_counts spare_ties spare_outputs spare_clock spare_keep_out spare_rows spare_spread spare_scan; do \
+	    grep -q "^FAIL $$name:" $(BUILD)/spare_check_case.log || { echo "the spare check missed the spoiled $$name"; exit 1; }; \
+	  done; \
+	  [ $$status -ne 0 ] || { echo "the spare check passed a spoiled design"; exit 1; }; \
+	  echo "the spare check failed the spoiled design, as it must"
 
 # the flow must stop on each of these spoiled inputs, with its own message
 FLOW_CASES := flow_unmatched:match.nothing flow_open_output:unconstrained.endpoint \
@@ -181,7 +195,9 @@ $(BUILD)/final_layout.png: $(BUILD)/final.def flow/picture.tcl
 	@convert $(BUILD)/final_layout_full.png -resize 1200x $@ 2>/dev/null || cp $(BUILD)/final_layout_full.png $@
 	@echo "picture: $@"
 
-doc-picture: $(BUILD)/layout.png $(BUILD)/final_layout.png
+doc-picture: $(BUILD)/layout.png $(BUILD)/final_layout.png scripts/spare_picture.py
 	@convert $(BUILD)/layout_full.png -resize 900x doc/images/layout_placed.png
 	@convert $(BUILD)/final_layout_full.png -resize 900x doc/images/layout_final.png
-	@echo "pictures: doc/images/layout_placed.png doc/images/layout_final.png"
+	@python3 scripts/spare_picture.py $(PLACE)/placed.def $(BUILD)/layout_full.png $(BUILD)/layout_spares_full.png
+	@convert $(BUILD)/layout_spares_full.png -resize 900x doc/images/layout_placed_spares.png
+	@echo "pictures: doc/images/layout_placed.png doc/images/layout_placed_spares.png doc/images/layout_final.png"

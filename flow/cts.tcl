@@ -333,7 +333,7 @@ report_flavours tree
 write_stage tree
 
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_to_margin -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

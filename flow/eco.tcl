@@ -154,7 +154,7 @@ foreach {name master_name} $eco_masters {
 }
 
 set nets_before [net_pins $block]
-repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
+repair_timing_to_margin -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
 puts "eco: [hold_input_ports $eco_port_hold_margin $port_hold_rounds {}] port hold cells"
 detailed_placement
 foreach inst $kept {

@@ -12,4 +12,12 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.12 {*}$options $::env(FLOW_PICTURE)
+# the die exactly, so that marks can be drawn on the picture from layout coordinates
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area {}
+foreach side {xMin yMin xMax yMax} {
+  lappend area [expr {[$die $side] / double($dbu)}]
+}
+save_image -area $area -resolution 0.12 {*}$options $::env(FLOW_PICTURE)

@@ -11,6 +11,7 @@ check_endpoints
 write_stage global_place
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 estimate_parasitics -placement
 repair_design
@@ -18,7 +19,7 @@ detailed_placement
 check_placement -verbose
 report_design_area
 
-# the stitch's latches and the repair's buffers join the supplies here
+# the stitch's latches, the spares and the repair's buffers join the supplies here
 global_connect
 check_supplies
 

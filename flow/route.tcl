@@ -19,7 +19,7 @@ write_stage global_route
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_to_margin -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Hold buffers far from their loads break the slew limit once wired, so the limits are
 # repaired again behind hold, with a margin for extraction. The trees of the constant

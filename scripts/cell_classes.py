@@ -15,6 +15,7 @@ import layout_netlist  # noqa: E402
 REGISTER_MASTER = re.compile(r"^(SDFH|SDFL|DFF|ASYNC_DFF|DHL|DLL)")
 REGISTER_TYPE = re.compile(r"\$_([A-Z]+)_")
 CLOCK_PORTS = ("pll_a", "pll_b", "rx_clk", "ts_clk", "scan_clk")
+SPARE = re.compile(r"^spare_\d+_")
 AREA_TOLERANCE = 0.005
 SHORT_PS = 10.0
 
@@ -104,12 +105,15 @@ def main():
     registers = {}
     for name, cell in layout.cells.items():
         master = layout.master_of(cell)
-        if REGISTER_MASTER.match(master.name) and not name.startswith("scan_lockup"):
+        if REGISTER_MASTER.match(master.name) and not name.startswith("scan_lockup") and not SPARE.match(name):
             match = REGISTER_TYPE.search(name)
             registers[name] = match.group(1) if match else "no type in the name"
     muxes = enable_muxes(layout, registers)
     clock = clock_cells(layout)
     units = layout_netlist.attribute_units(layout)
+    for name in layout.cells:
+        if SPARE.match(name):
+            units[name] = ("spare cells", "")
 
     classes = collections.OrderedDict()
     mux_units = collections.Counter()
@@ -120,6 +124,8 @@ def main():
             continue
         if master.kind.startswith("BLOCK"):
             klass = "macros (not in the cell area)"
+        elif SPARE.match(name):
+            klass = "spare cells"
         elif name in registers:
             klass = f"registers, {registers[name]}"
         elif name.endswith(".scan_mux"):

@@ -54,6 +54,18 @@ judge utilization [expr {$outline_ok && $utilization_ok}] \
     [expr {100 * $utilization}] $width $height [expr {100 * $core_utilization}] \
     [expr {100 * $placed_utilization_max}] $aspect $core_aspect]
 
+# spare cells, counted as cells above
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr spare_count
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+puts [format "note: %d spare cells (%.1f um2) are counted in slvt_share and utilization" $spare_count $spare_area]
+
 # scan chains, from scan_in[i] through the scan flops' SI and output and the lockup
 # latches to scan_out[i]
 set repeaters {}
@@ -132,6 +144,7 @@ proc muxed_flop {mux} {
 
 set lengths {}
 set faults {}
+set stitched [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
@@ -157,6 +170,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
           break
         }
         dict set flops $flop 1
+        dict set stitched $flop 1
         set net [driven_net $flop]
       }
     }
@@ -165,6 +179,28 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend faults "chain $chain ends at $end after [dict size $flops] flops"
   }
   lappend lengths [dict size $flops]
+}
+
+# flops off every chain: scan flops and reset registers are faults, spare flops and flops
+# without a scan input (the clock switch) are counted apart
+set unstitched {}
+set spare_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} $master] || [dict exists $stitched $inst]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[$inst findITerm SI] ne "NULL" || [string match DFFASRHQN* $master]} {
+    lappend unstitched [$inst getName]
+  } else {
+    incr plain_flops
+  }
+}
+if {[llength $unstitched] > 0} {
+  lappend faults "[llength $unstitched] scan flops on no chain ([join [lrange $unstitched 0 2] {, }])"
 }
 
 set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
@@ -176,7 +212,8 @@ if {[llength $faults] > 0} {
   set fault_text ", [join $faults {, }]"
 }
 judge scan_chains [expr {[llength $faults] == 0 && $spread <= $scan_balance}] \
-  [format "%d chains of %d to %d flops, at most %.1f%% from the mean of %.1f (at most %.0f%%)%s" \
-    $scan_chain_count $shortest $longest [expr {100 * $spread}] $mean [expr {100 * $scan_balance}] $fault_text]
+  [format "%d chains of %d to %d flops, at most %.1f%% from the mean of %.1f (at most %.0f%%), %d spare flops and %d without scan input apart%s" \
+    $scan_chain_count $shortest $longest [expr {100 * $spread}] $mean [expr {100 * $scan_balance}] \
+    $spare_flops $plain_flops $fault_text]
 
 finish

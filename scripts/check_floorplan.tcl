@@ -66,6 +66,18 @@ verdict utilization [expr {$utilization >= $core_utilization - 0.01 && $utilizat
   [format "%.1f%% (from %.0f%% at the floorplan, at most %.0f%% placed)" \
     [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $placed_utilization_max}]]
 
+# spare cells, counted in the utilization
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr spare_count
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "note: %d spare cells (%.1f um2) are counted in utilization" $spare_count $spare_area]
+
 # macro orientation and the bank array
 set line_banks [lsort -command {apply {{a b} {expr {[camera_index $a] - [camera_index $b]}}}} [macros_of $line_bank_master]]
 set wrong {}
@@ -241,6 +253,24 @@ proc scan_loads {net} {
   return $next
 }
 
+# the reset register that a scan mux feeds, through buffers
+proc muxed_flop {mux} {
+  set nets [list [[$mux findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [$load findITerm QN] ne "NULL"} {
+        return $load
+      }
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && ![$iterm isOutputSignal]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 proc scan_output_net {kind inst} {
   switch $kind {
     flop {
@@ -250,18 +280,9 @@ proc scan_output_net {kind inst} {
       return [[$inst findITerm Q] getNet]
     }
     mux {
-      set nets [list [[$inst findITerm Y] getNet]]
-      while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-          set load [$iterm getInst]
-          if {[[$iterm getMTerm] getName] eq "D" && [$load findITerm QN] ne "NULL"} {
-            return [[$load findITerm QN] getNet]
-          }
-          if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && ![$iterm isOutputSignal]} {
-            lappend nets [[$load findITerm Y] getNet]
-          }
-        }
+      set flop [muxed_flop $inst]
+      if {$flop ne "NULL"} {
+        return [[$flop findITerm QN] getNet]
       }
     }
   }
@@ -270,6 +291,7 @@ proc scan_output_net {kind inst} {
 
 set lengths {}
 set broken {}
+set stitched [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [$bterm getNet]
@@ -287,6 +309,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     if {$kind ne "latch"} {
       incr length
+      dict set stitched [expr {$kind eq "mux" ? [muxed_flop $object] : $object}] 1
     }
     set net [scan_output_net $kind $object]
   }
@@ -295,12 +318,33 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   lappend lengths $length
 }
+
+# flops off every chain: scan flops and reset registers count as unstitched, spare flops
+# and flops without a scan input (the clock switch) are counted apart
+set unstitched {}
+set spare_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} $master] || [dict exists $stitched $inst]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[$inst findITerm SI] ne "NULL" || [string match DFFASRHQN* $master]} {
+    lappend unstitched [$inst getName]
+  } else {
+    incr plain_flops
+  }
+}
+
 set mean [expr {double([tcl::mathop::+ {*}$lengths]) / $scan_chain_count}]
 set spread [expr {$mean > 0 ? max([tcl::mathfunc::max {*}$lengths] - $mean, $mean - [tcl::mathfunc::min {*}$lengths]) / $mean : 1.0}]
-verdict scan_chains [expr {[llength $broken] == 0 && $spread <= $scan_balance}] \
-  [format "%d chains of %s cells, %.1f%% from the mean (at most %.0f%%), broken: %s" \
+set unstitched_text [expr {[llength $unstitched] ? "[llength $unstitched] ([join [lrange $unstitched 0 2] {, }])" : "none"}]
+verdict scan_chains [expr {[llength $broken] == 0 && [llength $unstitched] == 0 && $spread <= $scan_balance}] \
+  [format "%d chains of %s cells, %.1f%% from the mean (at most %.0f%%), broken: %s, unstitched: %s, apart: %d spare flops, %d without scan input" \
     $scan_chain_count [lsort -integer -unique $lengths] [expr {100 * $spread}] [expr {100 * $scan_balance}] \
-    [expr {[llength $broken] ? $broken : "none"}]]
+    [expr {[llength $broken] ? $broken : "none"}] $unstitched_text $spare_flops $plain_flops]
 
 if {$failures > 0} {
   puts "FAIL $failures check(s)"

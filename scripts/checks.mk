@@ -50,16 +50,16 @@ define case_verdict
 	@echo "the check failed the spoiled design, as it must"
 endef
 
-.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check pin-tables forwarded-clocks
-.PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case pin-case
+.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check spare-check pin-tables forwarded-clocks
+.PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case pin-case spare-case
 
 FINAL_CHECK_LOGS := $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log) $(CHECK_RUNS:%=$(CHECKS)/root_phase.%.log) \
-  $(CHECKS)/cell_mix.log $(CHECKS)/pins.log
+  $(CHECKS)/cell_mix.log $(CHECKS)/pins.log $(CHECKS)/spares.log
 
 final-checks: $(FINAL_CHECK_LOGS)
 	$(call check_verdict,$^)
 
-final-check-cases: clock-tree-case root-phase-case cell-mix-case pin-case
+final-check-cases: clock-tree-case root-phase-case cell-mix-case pin-case spare-case
 
 # insertion delay and skew per domain, in both functional modes at every corner
 clock-tree-check: $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log)
@@ -88,6 +88,16 @@ pin-check: $(CHECKS)/pins.log
 
 $(CHECKS)/pins.log: $(FINAL_DEF) scripts/pin_check.tcl $(PIN_EDGES:%=$(PIN_TABLES)/%.csv)
 	$(call run_check,scripts/pin_check.tcl,func_a,SS)
+
+# spare groups: counts, ties, open outputs, clock and scan nets, keep-outs, rows and spread
+SPARE_CHECK_FILES := scripts/spare_check.tcl scripts/layout_read.tcl \
+  $(call STAGE_SETTINGS,floorplan scan cts spares)
+
+spare-check: $(CHECKS)/spares.log
+	$(call check_verdict,$^)
+
+$(CHECKS)/spares.log: $(FINAL_DEF) $(SPARE_CHECK_FILES)
+	$(call run_check,scripts/spare_check.tcl,func_a,SS)
 
 # the pin tables rewritten from the final layout, only when the pins are meant to move
 pin-tables: $(FINAL_DEF) scripts/pin_table.tcl
@@ -144,6 +154,12 @@ pin-case: $(CHECKS)/cases/pins.log
 
 $(CHECKS)/cases/pins.log: $(FINAL_DEF) scripts/pin_check.tcl $(PIN_EDGES:%=$(PIN_TABLES)/%.csv) tests/cases/pin_spoiled.tcl
 	$(call run_check,scripts/pin_check.tcl,func_a,SS,tests/cases/pin_spoiled.tcl)
+
+spare-case: $(CHECKS)/cases/spares.log
+	$(call case_verdict,$<,spare_counts$(comma)spare_ties$(comma)spare_outputs$(comma)spare_clock$(comma)spare_keep_out$(comma)spare_rows$(comma)spare_spread$(comma)spare_scan)
+
+$(CHECKS)/cases/spares.log: $(FINAL_DEF) $(SPARE_CHECK_FILES) tests/cases/spare_spoiled.tcl
+	$(call run_check,scripts/spare_check.tcl,func_a,SS,tests/cases/spare_spoiled.tcl)
 
 # power by group and unit, cells and area by class, and placement density of a final layout,
 # from its sign-off folder; release 1.1's rebuild by default

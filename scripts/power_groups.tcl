@@ -83,7 +83,13 @@ if {[catch {
   # registers again, with only the clock pin toggling; the duty is kept for the leakage.
   # Every duty is read before any activity is set, because each read after a change
   # propagates the activity of the whole design again.
-  set registers [all_registers -cells]
+  # the spare flops are tied, so they stay out of the register group
+  set registers {}
+  foreach inst [all_registers -cells] {
+    if {![regexp {^spare_\d+_} [plain_name $inst]]} {
+      lappend registers $inst
+    }
+  }
   set quiet {}
   foreach inst $registers {
     foreach pin [get_pins -quiet -of_objects $inst] {
@@ -122,6 +128,8 @@ if {[catch {
       set group macro
     } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* $cell]} {
       set group filler
+    } elseif {[regexp {^spare_\d+_} $name]} {
+      set group spare
     } elseif {[dict exists $clock_cells $name]} {
       set group clock_tree
     } elseif {[dict exists $clock_only $name]} {

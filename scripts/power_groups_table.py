@@ -52,10 +52,17 @@ def main():
     counts = collections.Counter()
     adder = 0.0
     clock_pins = 0.0
+    # sign-off's groups take the spare flops as registers and the other spares as logic
+    spare_parts = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, cell, group, internal, switching, leak, total, clock_only in rows:
         counts[group] += 1
         dynamic[group] += internal + switching
         leakage[group] += leak
+        if group == "spare":
+            part = spare_parts["register" if cell_classes.REGISTER_MASTER.match(cell) else "logic"]
+            part[0] += 1
+            part[1] += internal + switching
+            part[2] += leak
         if group == "macro":
             if cell not in adder_per_macro:
                 sys.exit(f"macro {name} ({cell}) has no locked power in {sys.argv[3]}")
@@ -78,16 +85,22 @@ def main():
     print(f"register clock pins\t{counts['register']}\t{clock_pins:.3f}")
     print(f"other register power\t{counts['register']}\t{dynamic['register'] - clock_pins:.3f}")
     print(f"logic\t{role_counts['logic']}\t{roles['logic']:.3f}")
+    print(f"spare cells\t{counts['spare']}\t{dynamic['spare']:.3f}")
     print(f"leakage, all cells and macros\t{sum(counts.values()) - counts['filler']}\t{sum(leakage.values()):.3f}")
     print(f"total with the adder\t\t{liberty_total + adder:.3f}")
 
     print("\nsign-off group\tcells\tleakage mW\tdynamic and leakage mW\tsign-off mW")
     for group, figure in SIGNOFF_GROUPS:
-        mine = dynamic[group] + leakage[group] + (adder if group == "macro" else 0.0)
-        print(f"{group}\t{counts[group]}\t{leakage[group]:.3f}\t{mine:.3f}\t{figures[figure]:.3f}")
+        spare_count, spare_dynamic, spare_leakage = spare_parts[group]
+        mine = dynamic[group] + leakage[group] + spare_dynamic + spare_leakage + (adder if group == "macro" else 0.0)
+        print(f"{group}\t{counts[group] + spare_count}\t{leakage[group] + spare_leakage:.3f}\t{mine:.3f}\t"
+              f"{figures[figure]:.3f}")
 
     # units: registers by name, every other cell with the named cells that it drives
     units = layout_netlist.attribute_units(layout)
+    for name in layout.cells:
+        if cell_classes.SPARE.match(name):
+            units[name] = ("spare cells", "")
     unit_rows = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0])
     for name, cell, group, internal, switching, leak, total, clock_only in rows:
         if group in ("filler", "macro"):

@@ -15,7 +15,7 @@ $bank setOrient R0
 # a cell dropped next to the bank, inside its halo
 set box [$bank getBBox]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set flop $inst
     break
   }
