@@ -163,8 +163,11 @@ $(EQUIVALENCE)/done: $(PLACE)/done $(SYNTH)/done tools/tools.mk
 
 # the specification's function checks on the rtl and its testbench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# the mutant check sets the time of a landing, and the flow beside it ends within about
+# three minutes, so the function checks take more cores than the flow's threads
+FUNCTION_JOBS ?= 14
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/function
 
 # the whole sign-off: the flow to the final layout, its hand-off views, then the sign-off
 # command, the own checks and their spoiled cases, and the simulations; every part runs, and
