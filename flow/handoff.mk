@@ -24,7 +24,7 @@ HANDOFF_UNMODELLED_func_a := axi_clk_out
 HANDOFF_UNMODELLED_func_b := axi_clk_out
 HANDOFF_UNMODELLED_shift :=
 
-.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-commit
+.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-commit dropin-check dropin-case
 
 handoff: handoff-views handoff-checks handoff-cases
 
@@ -78,9 +78,11 @@ $(HANDOFF)/switching/report.txt: $(HANDOFF_FROM)/final.v $(SWITCH_BENCH) tools/s
 	@mv $@.run $@
 	@cat $@
 
-# the abstract's pins and obstructions against the final DEF, and each timing view's port arcs
-# against the block's own timing from the routed database and the corner's parasitics
-HANDOFF_CHECK_LOGS := $(HANDOFF_CHECKS)/abstract.log $(HANDOFF_RUNS:%=$(HANDOFF_CHECKS)/view.%.log)
+# the abstract's pins and obstructions against the final DEF, each timing view's port arcs
+# against the block's own timing from the routed database and the corner's parasitics, and
+# the abstract's outline and pins against release 1.2's
+HANDOFF_CHECK_LOGS := $(HANDOFF_CHECKS)/abstract.log $(HANDOFF_RUNS:%=$(HANDOFF_CHECKS)/view.%.log) \
+  $(HANDOFF_CHECKS)/dropin.log
 
 handoff-checks: $(HANDOFF_CHECK_LOGS)
 	$(call check_verdict,$^)
@@ -89,6 +91,22 @@ $(HANDOFF_CHECKS)/abstract.log: $(HANDOFF_WORK)/views.done $(HANDOFF_FROM)/final
 	@mkdir -p $(@D)
 	@python3 scripts/handoff_abstract_check.py $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF_FROM)/final.def \
 	  $(HANDOFF_SUPPLY_LAYERS) > $@.run 2>&1; echo "exit $$?" >> $@.run
+	@mv $@.run $@
+
+# the abstract against release 1.2's from the history, for a block that drops in for it
+DROPIN_RELEASED := $(HANDOFF_CHECKS)/release_1_2.lef
+
+dropin-check: $(HANDOFF_CHECKS)/dropin.log
+	$(call check_verdict,$^)
+
+$(HANDOFF_CHECKS)/dropin.log: $(HANDOFF_WORK)/views.done scripts/dropin_check.py flow/releases.mk
+	@mkdir -p $(@D)
+	@( git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "FAIL read: commit $(RELEASE_1_2_COMMIT) of release 1.2 is not in this checkout"; exit 1; }; \
+	  git show $(RELEASE_1_2_COMMIT):handoff/$(DESIGN_TOP).lef > $(DROPIN_RELEASED) \
+	    || { echo "FAIL read: no handoff/$(DESIGN_TOP).lef at commit $(RELEASE_1_2_COMMIT)"; exit 1; }; \
+	  python3 scripts/dropin_check.py $(HANDOFF)/$(DESIGN_TOP).lef $(DROPIN_RELEASED); \
+	) > $@.run 2>&1; echo "exit $$?" >> $@.run
 	@mv $@.run $@
 
 # $(1): view, $(2): mode, $(3): corner, $(4): log, $(5): figures. The log ends with the exit status.
@@ -109,14 +127,29 @@ $(HANDOFF_CHECKS)/view.%.log: $(HANDOFF)/$(DESIGN_TOP).%.lib scripts/handoff_tim
 	$(call view_check,$<,$(basename $*),$(subst .,,$(suffix $*)),$@,$(HANDOFF_CHECKS)/figures.$*.txt)
 
 # each check seen to fail on a spoiled copy of a view
-handoff-cases: $(HANDOFF_CHECKS)/cases/abstract.log $(HANDOFF_CHECKS)/cases/view.log
+DROPIN_CASE_ITEMS := macro$(comma)foreign$(comma)class$(comma)size$(comma)origin$(comma)symmetry$(comma)site$(comma)pins$(comma)direction$(comma)use$(comma)signal shapes$(comma)supply shapes
+
+handoff-cases: $(HANDOFF_CHECKS)/cases/abstract.log $(HANDOFF_CHECKS)/cases/view.log $(HANDOFF_CHECKS)/cases/dropin.log
 	$(call case_verdict,$(HANDOFF_CHECKS)/cases/abstract.log,offset isp_tready$(comma)layer axi_arvalid$(comma)supply VSS$(comma)obstructions)
 	$(call case_verdict,$(HANDOFF_CHECKS)/cases/view.log,setup isp_tready$(comma)hold axi_arvalid$(comma)delay axi_irq)
+	$(call case_verdict,$(HANDOFF_CHECKS)/cases/dropin.log,$(DROPIN_CASE_ITEMS))
+
+dropin-case: $(HANDOFF_CHECKS)/cases/dropin.log
+	$(call case_verdict,$<,$(DROPIN_CASE_ITEMS))
 
 $(HANDOFF_CHECKS)/cases/abstract.log: $(HANDOFF_CHECKS)/abstract.log tests/cases/abstract_spoiled.tcl
 	@mkdir -p $(@D)
 	@{ tclsh tests/cases/abstract_spoiled.tcl $(HANDOFF)/$(DESIGN_TOP).lef $(@D)/spoiled.lef \
 	  && python3 scripts/handoff_abstract_check.py $(@D)/spoiled.lef $(HANDOFF_FROM)/final.def $(HANDOFF_SUPPLY_LAYERS); \
+	} > $@.run 2>&1; echo "exit $$?" >> $@.run
+	@mv $@.run $@
+
+# the spoiled abstract is judged against the abstract that it was made from, so that every
+# failure comes from a spoil and not from a change since release 1.2
+$(HANDOFF_CHECKS)/cases/dropin.log: $(HANDOFF_CHECKS)/dropin.log tests/cases/dropin_spoiled.tcl
+	@mkdir -p $(@D)
+	@{ tclsh tests/cases/dropin_spoiled.tcl $(HANDOFF)/$(DESIGN_TOP).lef $(@D)/dropin_spoiled.lef \
+	  && python3 scripts/dropin_check.py $(@D)/dropin_spoiled.lef $(HANDOFF)/$(DESIGN_TOP).lef; \
 	} > $@.run 2>&1; echo "exit $$?" >> $@.run
 	@mv $@.run $@
 

@@ -50,7 +50,7 @@ define case_verdict
 	@echo "the check failed the spoiled design, as it must"
 endef
 
-.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check spare-check pin-tables forwarded-clocks
+.PHONY: final-checks clock-tree-check root-phase-check cell-mix-check pin-check spare-check pin-tables spare-map forwarded-clocks
 .PHONY: final-check-cases clock-tree-case root-phase-case cell-mix-case pin-case spare-case
 
 FINAL_CHECK_LOGS := $(CHECK_RUNS:%=$(CHECKS)/clock_tree.%.log) $(CHECK_RUNS:%=$(CHECKS)/root_phase.%.log) \
@@ -98,6 +98,10 @@ spare-check: $(CHECKS)/spares.log
 
 $(CHECKS)/spares.log: $(FINAL_DEF) $(SPARE_CHECK_FILES)
 	$(call run_check,scripts/spare_check.tcl,func_a,SS)
+
+# the spare map for the chip team, from the final layout and the placement's group table
+spare-map: $(FINAL_DEF) $(PLACE)/spares.tsv scripts/spare_map.py
+	@python3 scripts/spare_map.py $(FINAL_DEF) $(PLACE)/spares.tsv doc/spares.csv
 
 # the pin tables rewritten from the final layout, only when the pins are meant to move
 pin-tables: $(FINAL_DEF) scripts/pin_table.tcl
