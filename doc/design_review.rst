@@ -360,3 +360,74 @@ by the first release run and by the phase check on run 32, and not by the review
      - The eco stage finds that buffer by its place and gives it a BUFx4f, chosen by the phase search on run 32's wires.
      - Root phase check at SS, TT and FF
      - Run 33: 473.23, 473.25 and 473.25 ps
+
+Spare cells of release 1.3
+==========================
+
+Before release 1.3's layout was settled, a reviewer who had no part in the plan was given the
+requirements, the specification with its plan (*Spare cells and metal-only changes*) and the
+flow changes, and hunted faults in ordinary operation, at the resets, the clock switch and scan
+entry and exit, and against the phase, chain, pin, spread and area budgets. The reviewer read
+back-end run 34's layouts, ran the spare check and the phase check on them, recomputed the
+count, area and spread distance from the kit's LEF and Liberty, and ran a small equivalence
+case with tied spare flops and gates, which passed. The findings are below, with the run that
+settled each (*Release 1.3 layout* run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - The plan centred M8 for the IR drop and said that the pins stayed because M9 did. The hand-off abstract makes every M8 and M9 strap a supply pin, so on run 34 all ten VSS M8 pin shapes stood 8.80 um higher than in release 1.2's LEF, and release 1.3 would not drop in. No check compares the supply pins.
+     - high
+     - M8 stays at release 1.2's offset (run 36 on). Run 34's sign-off also measured 3.02% on VDD with M8 centred, over the limit, at a clock buffer that the move left 22 um from its pair.
+     - Sign-off rebuilt (the hand-off LEF against the committed one) and ir
+     - Runs 36 and 37 keep release 1.2's grid
+   * - R2
+     - The clock stage packs the clock switch and the flops that the pll pins clock at the southwest corner, but the placement stage placed the switch's group where those flops stood during global placement. On run 34, 25 switch flops were 51.5 to 58.3 um from the nearest group, and the spare check failed its spread on the final layout.
+     - medium
+     - The placement stage takes the switch's cells and the flops that the pll pins clock at the corner, as the clock stage will place them.
+     - Spare check on the placed design in CI and on the final layout
+     - Run 37: every register within 28.3 um of each kind on the final layout
+   * - R3
+     - The spread rule is per kind, but the placement measured to group centres. A group is 8.59 um wide, so on run 34 the tie cells of the nearest group were 32.8 um from a register while its centre was 28.9 um away. The placement stage never read the limit.
+     - medium
+     - 14 reach groups, each placed against the groups already placed; kinds with one cell in the middle of the group and the pairs on either side; the placement stage measures each kind's cells and stops beyond the limit.
+     - Spare check on the placed design and the final layout
+     - Run 37: 26.8 um at most on the placed design, 28.3 um on the final layout
+   * - R4
+     - The spread distance took about 25 ps for the spare and an x1 driver on the leg out. The kit's SS Liberty gives 44 ps for ``AO22x1`` and 40 ps for ``XOR2x1`` at a light load, and a third of the block's cells are xp5, for which a 30 um leg adds 66 ps. A mux2 at 30 um behind an xp5 driver costs 137 ps, not 95.
+     - medium
+     - The specification derives the detour of each kind at 30 um with x1 and xp5 drivers from Liberty (63 to 137 ps) and sets it against sign-off's setup slack: on run 34, 50 of 28,060 func_a endpoints at SS have less than 137 ps. A fix there takes the group's buffer for the leg out, or a nearer group.
+     - Reading of the specification
+     - Done
+   * - R5
+     - The plan listed the clock switch among the reset flop's uses. A switch flop is clocked from the pll pin's buffer ahead of the switch gate, whose load sets the root phase; 16 spare flop clocks hung on that net took the phase on run 34 from 473.11 to 472.75 ps at SS.
+     - medium
+     - The clock switch is not a metal-only fix on this base; the specification says so, and the reset flop serves FIFO pointers, handshakes and reset synchronizers.
+     - Reading of the specification; root phase check
+     - Done
+   * - R6
+     - A used reset flop cannot join a chain as the plan said, because ``DFFASRHQNx1`` has no scan input, and the *Cells and scan* section still said every flop but the switch's is on a chain.
+     - low
+     - A used reset flop is scanned as the function's reset registers are, through the group's mux2 with an inverter; *Cells and scan* names the unused spare flops.
+     - Scan shift simulation on the patched chain table, with the first change
+     - Open until the first change
+   * - R7
+     - The plan joined a used spare flop to the chain hop next to it, but the nearest hop can hang on another tree: next to group 05 the nearest chain flops are camera 4's FIFO entries on rx_clk, and a core_clk flop joined there crosses trees without a lockup latch.
+     - low
+     - A used spare flop joins the nearest hop whose two flops hang on its own tree.
+     - Scan shift simulation and the chain check on the patched layout, with the first change
+     - Open until the first change
+   * - R8
+     - The goals had no margin: the area goal equalled the plan's own outcome, and the power goal stood 4.9 uW above release 1.2's figure, while two layouts of one RTL differed by 0.51 mW.
+     - low
+     - The goals may not rise above release 1.2's figures plus the spares' area and leakage, so the power goal stays at 35.10 mW. The area goal follows the plan of 58 groups (9,075 um2); both are judged by the release run, and a miss stays listed.
+     - Sign-off goals
+     - See the release record

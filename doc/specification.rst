@@ -554,7 +554,7 @@ Cells and scan
 Cells use RVT and LVT. SLVT is allowed only where timing needs it, and at most
 25% of cells. All flops are on 16 scan chains, balanced within 5% of
 their mean length, except the clock switch's flops, which run on the PLL clocks
-directly and not through a root test mux. With about 11,000 flops a chain is about 690 flops.
+directly and not through a root test mux, and the unused spare flops of release 1.3. With about 11,000 flops a chain is about 690 flops.
 The trial synthesis count sets the actual length. Chains are stitched by
 location and order, and cross from one clock tree to another only through a
 lockup latch. Each chain starts on the ungated core_clk flop nearest its scan input and
@@ -680,6 +680,193 @@ Goals
 first layout: ``power_mw`` at most 42.0 mW (release 1.1: 46.46) and ``cell_area_um2`` at most
 9,100 um2 (release 1.1: 9,661), each over 5% below release 1.1's.
 
+Spare cells and metal-only changes
+==================================
+
+Release 1.3 is release 1.2's RTL in a new base layout with the same die, core and pins, so
+that it drops in for release 1.2. The new base carries spare cells, so that a functional fix
+found after the base layers are released is made as a metal-only change: the patch's gates
+are taken from spares near the logic that it changes, and only metal and vias are drawn
+again.
+
+Spare groups
+------------
+
+Every group holds the same sixteen cells, all RVT, in one row: the kinds with one cell in the
+middle, and the two cells of each pair on either side. The kit has no 2:1 mux cell, so a mux
+is an ``AO22x1`` with one of the group's inverters on its select.
+
+============  ==========================  =====  ===================================================
+Kind          Master                      Count  Fix it serves in this RTL
+============  ==========================  =====  ===================================================
+nand2         ``NAND2x1_ASAP7_75t_R``     2      a qualified enable (a group gate's enable with a new
+                                                 condition), a term of a counter compare
+nor2          ``NOR2x1_ASAP7_75t_R``      2      the clear of a status or interrupt bit, a synchronous
+                                                 reset on a spare flop's D
+inv           ``INVx2_ASAP7_75t_R``       2      a polarity, the complement of a mux select
+buf           ``BUFx4f_ASAP7_75t_R``      1      a long route across a channel, a new select to the
+                                                 bits of a field
+aoi21         ``AOI21x1_ASAP7_75t_R``     1      a set-and-hold term of a status bit, an enable with
+                                                 priority
+oai21         ``OAI21x1_ASAP7_75t_R``     1      the same in the other polarity
+mux2          ``AO22x1_ASAP7_75t_R``      1      a 2:1 mux, such as a register's source select
+xor2          ``XOR2x1_ASAP7_75t_R``      1      one bit of a counter compare, a toggle
+flop          ``SDFHx1_ASAP7_75t_R``      2      a pipeline stage, a status or interrupt bit, with a
+                                                 synchronous reset through a nor2 or aoi21
+reset_flop    ``DFFASRHQNx1_ASAP7_75t_R`` 1      a bit in logic with an asynchronous reset: FIFO
+                                                 pointers, handshakes, reset synchronizers
+tie_low       ``TIELOx1_ASAP7_75t_R``     1      holds the group's inputs, a constant 0 for a fix
+tie_high      ``TIEHIx1_ASAP7_75t_R``     1      holds the reset flop's set and reset, a constant 1
+============  ==========================  =====  ===================================================
+
+A group is 8.59 um wide in one row and 2.32 um2. Its three flops take a fix of a few bits of
+state in one region, and the groups of a unit together take a fix of a field.
+
+Count and area
+--------------
+
+Spares are planned at 1 to 2% of the standard-cell area, 90 to 180 um2 of release 1.2's
+9,027.0 um2. The block gets 58 groups: 928 cells, 134.4 um2 (1.49%) and 174 flops, of which
+58 have an asynchronous reset. At TT they leak 0.13 uW in all, from the kit's Liberty, and
+they never switch, because every input is tied.
+
+Placement
+---------
+
+44 groups go to the units in proportion to their cells in release 1.2's census, each unit at
+least one, and 14 more go where the first 44 reach worst:
+
+===================  ======  =====  ==================================================================
+Unit                 Cells   Groups Region
+===================  ======  =====  ==================================================================
+Camera lanes         24,301  17     west region, and the bank interfaces at the channel bottoms
+Trigger generators   10,254  7      north part of the west region
+Register file        9,062   7      north part of the west region, next to the north pins
+Genlock servo        7,996   6      north part of the west region
+Row merger           3,958   3      south band and the egress at the east
+Embedded store       2,882   2      next to the store banks
+Time base bridge     2,667   1      north part of the west region
+Clock and reset      292     1      near the clock and reset logic, outside the root's corner
+Reach groups                 14     on the registers farthest from every group
+===================  ======  =====  ==================================================================
+
+The placement stage places the groups after the scan stitch, on the globally placed design.
+A unit's groups go to the centres that k-means finds among the unit's registers, found by
+their names. Each reach group then goes to the register farthest from every group. The clock
+switch's registers count as standing at the southwest core corner, where the clock stage
+packs them after the placement. Each
+group stands in one row at the legal place nearest its centre, fixed, outside every macro's
+2 um halo and every placement blockage, and outside a 20 um square at the southwest core
+corner, because the clock stage packs the clock switch and the root test muxes there
+(release 1.2's root cells lie within 6 um of the corner, and the root phase had 0.23 ps to
+spare). The detailed placement then moves the other cells out of the groups' way.
+
+Spread distance
+---------------
+
+A fix that takes a spare adds a detour to one path: a wire leg from the logic to the nearest
+group, the spare, and a leg back. At SS a signal wire has 0.173 fF per um in the flow's wire
+model, so a 30 um leg is 5.2 fF. The cost of each kind at that distance, from the kit's SS
+Liberty at a 20 ps input slew, is the spare's delay into the leg back plus what the leg out
+adds to the existing driver:
+
+==========  ================  ====================  =================================
+Kind        Light load        Into a 30 um leg      Detour, x1 / xp5 driver on the leg
+==========  ================  ====================  =================================
+inv         12.9 ps           28.8 ps               63 / 95 ps
+buf         28.5 ps           36.1 ps               70 / 102 ps
+nor2        20.2 ps           50.9 ps               85 / 117 ps
+aoi21       21.3 ps           52.1 ps               86 / 118 ps
+oai21       21.4 ps           52.0 ps               86 / 118 ps
+nand2       22.2 ps           53.3 ps               87 / 119 ps
+xor2        39.6 ps           63.4 ps               97 / 129 ps
+mux2        43.8 ps           70.7 ps               104 / 137 ps
+==========  ================  ====================  =================================
+
+The leg out adds 33.7 ps to an x1 driver (``NAND2x1``) and 65.9 ps to an xp5 one
+(``OAI22xp5``), and a third of the block's logic cells are xp5. No register may therefore
+lie farther than 30 um (Manhattan) from the nearest spare of each kind, which holds the
+costliest detour to 137 ps. In back-end run 34's sign-off timing of func_a at SS, 50 of the
+28,060 setup endpoints have less slack than that and 2 less than 100 ps. A fix on one of
+those takes the nearest group's buffer to drive the leg out, or a nearer group. Every group
+has every kind, and a kind's cells lie up to 4.3 um from the group's centre. On run 34's
+placement, with the clock switch's registers at the corner, 8 reach groups left a register
+32.8 um from the nearest tie cells. With 14 reach groups, each placed against the groups
+already placed, and the kinds with one cell in the middle of the group, back-end run 37
+has every register within 26.8 um of each kind on its placement and within 28.3 um on its
+final layout. The placement stage stops when a register lies beyond the limit.
+
+Connection
+----------
+
+Each group's inputs are tied through its own tie cells: the tie-low cell holds every input,
+the tie-high cell holds the reset flop's set and reset, so that it stays out of reset.
+Outputs are left open. The logic spares, the tie cells and the tie nets are dont_touch, so
+that no repair sizes, buffers or removes them. The spare flops are not, because a dont_touch
+flop stops the tree builder. Their clock pins are tied low, so no clock tree reaches them
+and no step times them, and they are placed after the stitch, so they are on no scan chain
+and the chains, the shift simulation and the shift timing stay as release 1.2's. Every
+spare is RVT, so the SLVT share does not rise.
+
+Metal-only changes on this base
+-------------------------------
+
+A later fix changes M1 and the layers above it, with their vias. The cells stay where they
+are, spares and fill included, and no cell is added or removed. Each gate of the patch is
+mapped by function onto a spare of the nearest group within the spread distance (an AND as
+a nand2 and an inv, a mux as a mux2 with an inv on its select), the tie connections of the
+inputs that it uses are cut, and its pins are wired to the patch's nets. A spare flop that
+is used takes its clock from the output of the nearest leaf buffer of its domain's tree
+within the tree's 60 um leaf diameter, so that it sees a leaf's arrival, and the clock tree
+script then checks insertion and skew again. It joins the nearest chain hop whose two flops
+hang on its own tree (the previous flop's QN to its SI and its QN to the next flop's SI),
+with SE from the scan enable net of that hop, since a hop between trees needs a lockup latch
+and the groups have none. That keeps the chains within 5%, and the scan shift simulation runs
+on the new chain table. A reset flop has no scan input, so it is scanned as the function's
+reset registers are, through the group's mux2 with an inverter on ``scan_en``. The clock
+switch's own flops run on the pll nets ahead of the switch gates, whose load sets the root
+phase (0.38 ps to spare at SS on back-end run 38), so a fix in the switch itself is not a
+metal-only change on this base. The change's own sign-off configuration will carry a [frozen] table against
+release 1.3's final layout, with ports, pins, pin_order, outline and base_layers kept, and
+the clock tree kept except for the used spare flops, and goals of 0 cells added, 0 removed
+and 0 moved. The scripts of such a change come with the first one.
+
+Paying for the spares
+---------------------
+
+Release 1.2's reports show two causes to mend. The hold cells pay for the spares, and the IR
+drop could not be mended without moving the supply pins.
+
+Hold cells. 2,910 of release 1.2's 4,823 hold cells serve endpoints that were short in no
+mode after the tree. The repair log of its eco stage names the cause: it found one endpoint
+under its 8 ps margin on the extracted layout and still added 1,714 hold cells, ending at
+14.3 ps, because the router's repair also pads ends that already meet the margin, unless it
+is told to repair only the ends that miss it. The scan hops inside one tree took 2,058 of
+these cells, and their endpoints stood at a median of 15.2 ps on the extracted layout before
+that repair (none under 8.8 ps) and at 28.6 ps after it. The clock, route and eco stages
+therefore repair hold only at the ends under their margins, which stay 0, 10 and 8 ps. The
+plan counts on half of the 2,910 cells going, about 87 um2.
+
+Static IR drop. Release 1.2's worst drop, 2.23% on VSS, lies in the top row of the eastmost
+channel, 28 um north of the last M8 pair. The M8 pairs stand at a 43.2 um pitch from 10.8 um
+above the core's bottom, which leaves the top rows 30 um from a pair, against 21.6 um at
+most in the middle of a pitch. Back-end run 34 centred M8 on the core (offset 19.6 um), which
+put the top and bottom rows 20.4 um from their pair. Its sign-off then measured 3.02% on VDD,
+over the limit, at a clock buffer in the west region that the move left 22 um from its pair
+(83.4, 130.4 um), because the drop follows where the large currents are as much as the rows'
+distance. The hand-off abstract also makes every M8 strap a supply pin, so the move shifted
+all ten M8 pin shapes by 8.8 um and release 1.3 would not have dropped in (design review R1).
+Release 1.3 therefore keeps release 1.2's grid. A denser grid in the top rows would take M7
+tracks that the channels' read buses use, and release 1.2 leaves 0.77% to the chip on VSS.
+
+Goals
+-----
+
+``signoff/capture_aligner.toml`` holds release 1.3's goals, set from this plan before its
+first sign-off: ``power_mw`` at most 35.10 mW, release 1.2's, since the spares leak 0.13 uW
+and never switch, and ``cell_area_um2`` at most 9,075 um2, release 1.2's 9,027.0 um2 with the
+spares' 134.4 um2 and less the 87 um2 of hold cells that the plan counts on.
+
 Budgets
 =======
 
@@ -783,6 +970,9 @@ Insertion delay and skew script                 core_clk and axi_clk in both mod
 Scan balance script                             16 chains within 5% of their mean, in CI.
 Floorplan and scan target script                Utilization, keep-outs, pin sides, macro orientation, chains and
                                                 routing layers on the placed design, in CI.
+Spare cell script                               Spares by kind, tied inputs, open outputs, no spare on a clock
+                                                net, in a halo or keep-out, or on a chain, and the spread
+                                                distance, on the placed design in CI and the final layout.
 ==============================================  ===============================================================
 
 The block is flat, so no timing across a hierarchy is needed. The results are

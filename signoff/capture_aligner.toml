@@ -17,13 +17,13 @@ committed = "handoff/*.lib"
 built = "build/flow/handoff/*.lib"
 
 
-# release 1.2's goals, set from the plan of the change (specification, Power and area recovery)
-# before its first layout: release 1.1 gave 46.46 mW and 9,661 um2, and the plan estimates
-# about 38.5 mW and 8,950 um2
+# release 1.3's goals, set from the plan of its spares (specification, Spare cells and metal-only
+# changes) before its first sign-off: release 1.2 gave 35.10 mW and 9,027.0 um2, the spares add
+# 134.4 um2 and 0.13 uW, and the hold repair to the margins is planned to take out 87 um2
 [[goal]]
 figure = "power_mw"
-max = 42.0
+max = 35.10
 
 [[goal]]
 figure = "cell_area_um2"
-max = 9100
+max = 9075
