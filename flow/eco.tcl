@@ -153,7 +153,83 @@ foreach {name master_name} $eco_masters {
   puts "eco: [$inst getName] [$old getName] -> $master_name[expr {$resized ? ", placed and routed again" : ""}]"
 }
 
+# Leaf buffers of the tree in lvt, of the same footprint, so that their wires stay. They
+# draw less than the slvt ones, but each adds up to eco_leaf_delay_added to the sinks below
+# it. A leaf that drives no other buffer takes lvt only where the latest late arrival at SS
+# among its sinks, through any gates below it, lies that much before the latest sink of its
+# clock, so that no sink comes later than before.
+proc sink_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene func_a_slow -digits 3 [get_pins $pin]}
+  foreach clock {core_clk axi_clk} {
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      return [list $clock $late]
+    }
+  }
+  return {}
+}
+
+# the clock pins below a net, through gates, and whether a buffer lies on the way
+proc clock_sinks {net} {
+  set pins {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master_name]} {
+      set buffered 1
+    } elseif {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [clock_sinks [[$inst findITerm GCLK] getNet]] below below_buffered
+      set pins [concat $pins $below]
+      set buffered [expr {$buffered || $below_buffered}]
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  list $pins $buffered
+}
+
+set candidates {}
+set latest {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || ![string match *_SL [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_sinks [[$inst findITerm Y] getNet]] pins buffered
+  set leaf_clock ""
+  set leaf_latest -1
+  foreach pin $pins {
+    set arrival [sink_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign $arrival clock late
+    set leaf_clock $clock
+    set leaf_latest [expr {max($leaf_latest, $late)}]
+    if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
+      dict set latest $clock $late
+    }
+  }
+  if {$leaf_clock ne "" && !$buffered} {
+    lappend candidates [list $inst $leaf_clock $leaf_latest]
+  }
+}
+set leaves 0
+foreach entry $candidates {
+  lassign $entry inst clock late
+  if {$late + $eco_leaf_delay_added <= [dict get $latest $clock]} {
+    regsub {_SL$} [[$inst getMaster] getName] "_$eco_leaf_flavour" leaf_name
+    $inst swapMaster [[ord::get_db] findMaster $leaf_name]
+    incr leaves
+  }
+}
+puts "eco: $leaves of [llength $candidates] last leaf buffers of core_clk and axi_clk to $eco_leaf_flavour,\
+  latest sinks at [dict map {clock late} $latest {format %.1f $late}] ps"
+
 set nets_before [net_pins $block]
+
 repair_timing_to_margin -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
 puts "eco: [hold_input_ports $eco_port_hold_margin $port_hold_rounds {}] port hold cells"
 detailed_placement

@@ -2,6 +2,14 @@
 # Sign-off's hold slack at FF read 2 to 4 ps below the flow's extracted figure on run 12
 # (SRAM data and address inputs).
 set eco_hold_margin 8
+
+# threshold flavour of the tree's leaf buffers
+# Release 1.3's first layout (run 38) drew 35.124 mW against its 35.10 mW goal, 45 uW more
+# in its clock tree than release 1.2 after the placement had changed it; the tree leaked
+# 62 uW, nearly all in slvt buffers, and core_clk's insertion had 15.7 ps to spare at SS.
+# All 771 leaves in lvt took the power to 34.986 mW and core_clk's insertion to 356.1 ps (run 41).
+set eco_leaf_flavour L
+set eco_leaf_delay_added 25
 set eco_port_hold_margin 8
 
 # Masters swapped on the routed layout, instance and master. The cells on the pll_a path to
