@@ -1,15 +1,15 @@
 name,figure,value
 capture_aligner,bench_row_cycles,5120
-capture_aligner,cell_area_um2,9026.96
+capture_aligner,cell_area_um2,8973.17
 capture_aligner,core_area_um2,65481.8
 capture_aligner,die_area_um2,67742.7
 capture_aligner,excepted_endpoints,2322
 capture_aligner,exceptions,26
-capture_aligner,hold_slack_ns,0.013327
+capture_aligner,hold_slack_ns,0.005896
 capture_aligner,max_delays_ns,2.294
 capture_aligner,period_ns,0.947
-capture_aligner,power_mw,35.0951
-capture_aligner,setup_slack_ns,0.087756
+capture_aligner,power_mw,35.0754
+capture_aligner,setup_slack_ns,0.059559
 capture_aligner,synth_cells,51220
 capture_aligner,timed_endpoints,84131
-capture_aligner,wire_length_um,444229
+capture_aligner,wire_length_um,442774
