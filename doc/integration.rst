@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.2 (back-end run 33),
+pin. The table gives the rising edge on the final layout of release 1.3 (back-end run 43),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,28 +51,26 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      313.8 ps     376.7 ps     +62.9 ps     390.9 ps    451.7 ps         +60.7 ps
-A     TT      233.7 ps     277.9 ps     +44.2 ps     290.6 ps    332.1 ps         +41.5 ps
-A     FF      190.3 ps     224.1 ps     +33.7 ps     234.9 ps    265.2 ps         +30.2 ps
-B     SS      307.3 ps     370.2 ps     +62.9 ps     384.4 ps    445.1 ps         +60.7 ps
-B     TT      230.3 ps     274.5 ps     +44.2 ps     287.2 ps    328.7 ps         +41.5 ps
-B     FF      188.6 ps     222.4 ps     +33.7 ps     233.2 ps    263.5 ps         +30.2 ps
+A     SS      312.1 ps     373.6 ps     +61.5 ps     383.9 ps    437.9 ps         +53.9 ps
+A     TT      234.6 ps     278.5 ps     +43.9 ps     286.2 ps    323.0 ps         +36.8 ps
+A     FF      193.2 ps     227.3 ps     +34.1 ps     231.9 ps    258.4 ps         +26.4 ps
+B     SS      312.7 ps     374.2 ps     +61.5 ps     384.5 ps    438.5 ps         +53.9 ps
+B     TT      235.3 ps     279.2 ps     +43.9 ps     286.9 ps    323.7 ps         +36.8 ps
+B     FF      193.8 ps     227.9 ps     +34.1 ps     232.5 ps    259.0 ps         +26.4 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
-both. The early and the late arrivals at the ports lie within 9% of the figures
-in the table. At the ISP and the AXI4-Lite master the later edge adds to the
+both. At the ISP and the AXI4-Lite master the later edge adds to the
 setup margin of paths from the block and takes the same from their hold margin,
 and the other way round for paths into the block. The timing views count every
 arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On release 1.2 the shortest low phase at SS is
-460.1 ps of ``isp_clk`` in mode A (659.9 ps in mode B) and 926.8 ps of
-``axi_clk_out`` in mode A (1,326.8 ps in mode B); release 1.1 read 450.7, 649.0, 932.6 and
-1,332.6 ps. The neighbours' minimum pulse
-widths must allow it.
+which stretches the high phase. On release 1.3 the shortest low phase at SS is
+457.9 ps of ``isp_clk`` in mode A (657.9 ps in mode B) and 926.3 ps of
+``axi_clk_out`` in mode A (1,326.3 ps in mode B); release 1.2 read 460.1, 659.9, 926.8 and
+1,326.8 ps. The neighbours' minimum pulse widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
 every data port is timed against ``scan_clk``. The phase is taken against
@@ -83,15 +81,14 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      378.8 ps         441.0 ps     +62.1 ps     441.8 ps         +63.0 ps
-TT      285.1 ps         328.5 ps     +43.5 ps     333.5 ps         +48.4 ps
-FF      233.6 ps         266.8 ps     +33.2 ps     273.4 ps         +39.8 ps
+SS      387.0 ps         447.3 ps     +60.3 ps     433.2 ps         +46.2 ps
+TT      292.0 ps         335.3 ps     +43.2 ps     327.7 ps         +35.6 ps
+FF      240.1 ps         274.1 ps     +34.0 ps     268.6 ps         +28.5 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
-Against the layout of back-end run 31, which release 1.2 first carried, ``scan_clk`` reaches
-the registers 44.3 ps earlier at SS (423.1 ps there) and ``isp_clk`` leaves its port 52.8 ps
-earlier in shift; in mode A ``isp_clk`` leaves 17.1 ps earlier and its phase fell from +73.6
-to +62.9 ps at SS (``make forwarded-clocks`` on both layouts).
+Against release 1.2 (back-end run 33), ``isp_clk`` leaves its port 3.1 ps earlier in mode A at
+SS and ``axi_clk_out`` 13.8 ps earlier, since run 43's slvt pin buffer and switch gate are
+faster, and its lvt leaf buffers stand only where the insertion has room.
 
 Pins and budgets
 ================
@@ -258,13 +255,13 @@ resets must be held high.
 Placement and power
 ===================
 
-The core is 307.4 x 219.5 um inside the die. Signals use M1 to M7, and M8 and
-M9 carry power only. The supply pins are the main straps of the grid. Every M9
-strap runs the full height of the die and is a pin over its whole length, and
-every M8 strap runs its full width and is a pin at its ends on the west and east
-edges. The abstract gives the straps of both layers as pins. The table is read
-from the final DEF of back-end run 18, with centres measured from the west end
-(M9) or the south end (M8) of the die.
+The die is 307.10 x 220.59 um and the core 302.78 x 216.27 um inside it, in releases 1.2 and
+1.3. Signals use M1 to M7, and M8 and M9 carry power only. The supply pins are the main straps
+of the grid. Every M9 strap runs the full height of the die and is a pin over its whole length,
+and every M8 strap runs its full width and is a pin at its ends on the west and east edges.
+The abstract gives the straps of both layers as pins. The table gives their centres from the
+west end (M9) or the south end (M8) of the die; release 1.3's drop-in check compares every
+one of these shapes with release 1.2's abstract.
 
 =====  =====  ======  ===========  ========  ========  ====================
 Net    Layer  Straps  Direction    Width     Pitch     Centres
@@ -345,15 +342,53 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.2, the mainline layout of back-end run 27 with the register
-group clock gates and the derived outline. ``make handoff`` builds the views of the block from
-that layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies
-the abstract and the timing views into the committed folder ``handoff/``, where sign-off
-compares them with the ones just built. The views of releases 1.0 and 1.1 are at their release
-commits, and ``make release-1.0`` and ``make release-1.1`` build them again. Release 1.2 moved
-every pin along its edge, so a top built on release 1.1's views must take release 1.2's
-abstract and pin tables. The pin tables are committed with the design rather than built, and every
-final layout is checked against them.
+The block ships as release 1.3, back-end run 38: release 1.2's function, die, core and pins
+in a new base layout with spare cells. ``make handoff`` builds the views of the block from that
+layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
+abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
+them with the ones just built. The views of releases 1.0, 1.1 and 1.2 are at their release
+commits, and ``make release-1.0``, ``make release-1.1`` and ``make release-1.2`` build them
+again.
+
+Release 1.3 drops in for release 1.2. The hand-off checks compare its abstract with release
+1.2's from the history (``scripts/dropin_check.py``): the size, class and site, every pin with
+its direction and use, and every signal and supply pin shape, exactly. The obstructions are not
+compared, since they follow the new routing inside the die. The pin tables are unchanged, and
+every final layout is checked against them. Release 1.2 had moved every pin along its edge
+against release 1.1, so a top built on release 1.1's views must take the newer abstract and
+pin tables.
+
+Spare cells
+===========
+
+Release 1.3 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
+group stands in one row and holds two NAND2x1, two NOR2x1, two INVx2, a BUFx4f, an AOI21x1, an
+OAI21x1, an AO22x1 (a 2:1 mux with an inverter on its select), an XOR2x1, two SDFHx1 flops, a
+DFFASRHQNx1 flop with asynchronous set and reset, and a TIELOx1 and a TIEHIx1, all RVT. Each
+group's tie cells hold its inputs (the reset flop's set and reset high, every other input low),
+its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
+or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
+the unit that the group serves, its kind, master, origin and orientation, written by ``make
+spare-map`` (``scripts/spare_map.py``) from run 38's final layout.
+
+====================  ======  ==============================================================
+Unit                  Groups  Where
+====================  ======  ==============================================================
+Camera lanes          17      west region, the line bank channels and their bottoms
+Trigger generators    7       north part of the west region
+Register file         7       north part of the west region
+Genlock servo         6       north part of the west region
+Row merger            3       south band and the egress at the east
+Embedded store        2       next to the store banks
+Time base bridge      1       north part of the west region
+Clock and reset       1       west region, outside the 20 um square at the southwest corner
+Reach groups          14      on the registers that were farthest from the other groups
+====================  ======  ==============================================================
+
+Every register lies within 30 um (Manhattan) of a spare of each kind (28.3 um at most on run
+38), which the spare check holds on every final layout. A fix inside the clock switch is not a
+metal-only change, because a spare clocked from a pll net moves the root phase; the
+specification says how a change uses the spares, their clocks and the scan chains.
 
 =====================================  ==============================================================
 File                                   Contents

@@ -659,7 +659,9 @@ Sizing and threshold recovery
 
 None is planned. The standard cells leak 0.04 mW at TT, 0.026 mW of it in the SLVT clock
 buffers that the insertion delay needs, and the logic switches 0.52 mW, so neither a
-threshold swap nor downsizing on paths with slack can save a measurable share.
+threshold swap nor downsizing on paths with slack can save a measurable share. Release 1.3
+takes lvt for the last leaf buffers of the tree whose sinks have 25 ps of insertion to spare
+(*Spare cells and metal-only changes*, Goals).
 
 Floorplan
 ---------
@@ -866,6 +868,16 @@ Goals
 first sign-off: ``power_mw`` at most 35.10 mW, release 1.2's, since the spares leak 0.13 uW
 and never switch, and ``cell_area_um2`` at most 9,075 um2, release 1.2's 9,027.0 um2 with the
 spares' 134.4 um2 and less the 87 um2 of hold cells that the plan counts on.
+
+The first layout that met every target (back-end run 38) drew 35.124 mW. The hold cells that
+went saved 13 uW in the logic, but the tree that the clock stage built on the new placement
+drew 47 uW more than release 1.2's, in larger buffers, all slvt. The eco stage therefore gives
+lvt masters of the same footprint to the last leaf buffers of core_clk and axi_clk, those that
+drive no other buffer, where the latest sink below the leaf, through any gate, arrives at SS at
+least 25 ps before the latest sink of its clock. An lvt leaf adds up to 22 ps to its sinks
+(every leaf in lvt took the insertion from 334.3 to 356.1 ps on run 41), so no sink comes later
+than before, and the lvt leaves draw less in both leakage and internal power. On run 43, 229 of
+515 such leaves took lvt, and the block drew 35.075 mW with core_clk's insertion at 334.1 ps.
 
 Budgets
 =======

@@ -42,6 +42,13 @@ back end run 28      GDS (ECO)   +127.5 ps   0          +9.3 ps      n/a       0
 back end run 31      GDS (ECO)   +72.1 ps    0          +11.0 ps     n/a       0      61,978     n/a         release_1_2
 back end run 32      GDS (ECO)   +79.5 ps    0          +14.3 ps     n/a       0      61,736     n/a         release_1_2_layout
 back end run 33      GDS (ECO)   +87.8 ps    0          +13.3 ps     n/a       0      61,736     n/a         release_1_2
+back end run 34      GDS (ECO)   +89.8 ps    0          +6.2 ps      n/a       0      n/a        n/a         release_1_3_layout
+back end run 36      GDS (ECO)   +92.2 ps f  0          +6.3 ps f    n/a       0      n/a        n/a         release_1_3_layout
+back end run 37      GDS (ECO)   +61.1 ps    0          +5.3 ps      n/a       0      n/a        n/a         release_1_3_layout
+back end run 38      GDS (ECO)   +61.1 ps    0          +5.3 ps      n/a       0      59,511     8,973.1     release_1_3_layout
+back end run 41      GDS (ECO)   +51.9 ps    0          +6.1 ps      n/a       0      n/a        n/a         release_1_3_layout
+back end run 42      GDS (ECO)   +51.9 ps    0          +5.4 ps      n/a       0      n/a        n/a         release_1_3_layout
+back end run 43      GDS (ECO)   +59.6 ps    0          +5.9 ps      n/a       0      {CELLS43}     {AREA43}     release_1_3
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -77,4 +84,10 @@ root phase, and run 33 gives sign-off's from its recording run (release_1_2). Ru
 chains' order and are in the layout record. Run 20, release 1.1's RTL folded into the
 mainline and built by the mainline flow, reached GDS with +53.9 ps and +10.3 ps by the flow's
 figures and is not a row. Their cells count logic cells without taps, decaps and fillers.
+Runs 34 to 43 carry release 1.3's spare cells, and their cells count the 832 or 928 spares.
+Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
+flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
+Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply
+pins, and runs 39 and 40 changed only the eco stage's power recovery, which resized 2 cells;
+all three are in the layout record.
 
