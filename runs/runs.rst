@@ -48,7 +48,7 @@ back end run 37      GDS (ECO)   +61.1 ps    0          +5.3 ps      n/a       0
 back end run 38      GDS (ECO)   +61.1 ps    0          +5.3 ps      n/a       0      59,511     8,973.1     release_1_3_layout
 back end run 41      GDS (ECO)   +51.9 ps    0          +6.1 ps      n/a       0      n/a        n/a         release_1_3_layout
 back end run 42      GDS (ECO)   +51.9 ps    0          +5.4 ps      n/a       0      n/a        n/a         release_1_3_layout
-back end run 43      GDS (ECO)   +59.6 ps    0          +5.9 ps      n/a       0      {CELLS43}     {AREA43}     release_1_3
+back end run 43      GDS (ECO)   +59.6 ps    0          +5.9 ps      n/a       0      59,512     8,973.2     release_1_3
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
