@@ -387,8 +387,8 @@ settled each (*Release 1.3 layout* run record).
      - The plan centred M8 for the IR drop and said that the pins stayed because M9 did. The hand-off abstract makes every M8 and M9 strap a supply pin, so on run 34 all ten VSS M8 pin shapes stood 8.80 um higher than in release 1.2's LEF, and release 1.3 would not drop in. No check compares the supply pins.
      - high
      - M8 stays at release 1.2's offset (run 36 on). Run 34's sign-off also measured 3.02% on VDD with M8 centred, over the limit, at a clock buffer that the move left 22 um from its pair.
-     - Sign-off rebuilt (the hand-off LEF against the committed one) and ir
-     - Runs 36 and 37 keep release 1.2's grid
+     - The drop-in check in the hand-off checks (every signal and supply pin shape against release 1.2's abstract) and sign-off ir
+     - Run 43's abstract equals release 1.2's, and the drop-in check passes 12 of 12 items
    * - R2
      - The clock stage packs the clock switch and the flops that the pll pins clock at the southwest corner, but the placement stage placed the switch's group where those flops stood during global placement. On run 34, 25 switch flops were 51.5 to 58.3 um from the nearest group, and the spare check failed its spread on the final layout.
      - medium
@@ -430,4 +430,4 @@ settled each (*Release 1.3 layout* run record).
      - low
      - The goals may not rise above release 1.2's figures plus the spares' area and leakage, so the power goal stays at 35.10 mW. The area goal follows the plan of 58 groups (9,075 um2); both are judged by the release run, and a miss stays listed.
      - Sign-off goals
-     - See the release record
+     - Run 38 missed the power goal (35.124 mW); run 43, with lvt leaf buffers where the insertion has room, meets both (35.075 mW, 8,973.2 um2) in its recording run
