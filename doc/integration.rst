@@ -274,26 +274,26 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
-levels. The block's share is its drop from its supply pins to its cells. On the
-layout of release 1.2 (back-end run 33) sign-off measured it with ideal supplies at the M9 pin
-shapes, at TT with the activity of ``workload_a`` (35.10 mW), in the second release run of
-commit dc88254. Release 1.1 read 2.56% and 2.67% at 46.46 mW, and run 31, the first layout of
-release 1.2, 1.74% and 1.95% at 35.62 mW.
+levels. The block's share is its drop from its supply pins to its cells. On the layout of
+release 1.3 (back-end run 43) sign-off measured it with ideal supplies at the M9 pin shapes, at
+TT with the activity of ``workload_a`` (35.08 mW), in the release run. Release 1.2 read 1.90%
+and 2.23% at 35.10 mW, and release 1.1 2.56% and 2.67% at 46.46 mW.
 
-=====  ===============  ================  ======================================
+=====  ===============  ================  ============================================
 Rail   Block's drop     Left to the chip  Worst point
-=====  ===============  ================  ======================================
-VDD    1.90% (13.3 mV)  1.10% (7.7 mV)    282.29, 216.27 um (a repair buffer)
-VSS    2.23% (15.6 mV)  0.77% (5.4 mV)    282.29, 216.54 um (the same buffer)
-=====  ===============  ================  ======================================
+=====  ===============  ================  ============================================
+VDD    1.92% (13.5 mV)  1.08% (7.6 mV)    281.29, 216.27 um (a filler in the top row)
+VSS    2.18% (15.3 mV)  0.82% (5.7 mV)    281.80, 216.54 um (an ``isp_tdata`` register)
+=====  ===============  ================  ============================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
 figures of the third column from its supply to the block's pins, at this power.
 The drop is an estimate, because each macro's power is its Liberty power plus
 the specification's 3.0 mW per line bank and 1.0 mW per store bank.
 The worst points lie in the top row at the north-east, among the egress pipeline's
-``isp_tdata`` registers, 28 um north of the last M8 strap, where run 31 had a line bank's
-register; the drop there rose on run 33 although the power fell.
+``isp_tdata`` registers, 28 um north of the last M8 strap. Centring the M8 straps to bring
+them nearer (back-end run 34) moved the worst point to a clock buffer in the west region at
+3.02% and moved every M8 supply pin, so release 1.3 keeps release 1.2's grid.
 
 Neighbours
 ==========
@@ -342,7 +342,7 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.3, back-end run 38: release 1.2's function, die, core and pins
+The block ships as release 1.3, back-end run 43: release 1.2's function, die, core and pins
 in a new base layout with spare cells. ``make handoff`` builds the views of the block from that
 layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
 abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
@@ -369,7 +369,7 @@ group's tie cells hold its inputs (the reset flop's set and reset high, every ot
 its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
 or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
 the unit that the group serves, its kind, master, origin and orientation, written by ``make
-spare-map`` (``scripts/spare_map.py``) from run 38's final layout.
+spare-map`` (``scripts/spare_map.py``) from run 43's final layout.
 
 ====================  ======  ==============================================================
 Unit                  Groups  Where
@@ -386,7 +386,7 @@ Reach groups          14      on the registers that were farthest from the other
 ====================  ======  ==============================================================
 
 Every register lies within 30 um (Manhattan) of a spare of each kind (28.3 um at most on run
-38), which the spare check holds on every final layout. A fix inside the clock switch is not a
+43), which the spare check holds on every final layout. A fix inside the clock switch is not a
 metal-only change, because a spare clocked from a pll net moves the root phase; the
 specification says how a change uses the spares, their clocks and the scan chains.
 

@@ -827,7 +827,7 @@ and the groups have none. That keeps the chains within 5%, and the scan shift si
 on the new chain table. A reset flop has no scan input, so it is scanned as the function's
 reset registers are, through the group's mux2 with an inverter on ``scan_en``. The clock
 switch's own flops run on the pll nets ahead of the switch gates, whose load sets the root
-phase (0.38 ps to spare at SS on back-end run 38), so a fix in the switch itself is not a
+phase (0.30 ps to spare at TT on back-end run 43), so a fix in the switch itself is not a
 metal-only change on this base. The change's own sign-off configuration will carry a [frozen] table against
 release 1.3's final layout, with ports, pins, pin_order, outline and base_layers kept, and
 the clock tree kept except for the used spare flops, and goals of 0 cells added, 0 removed

@@ -12,12 +12,13 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of release 1.2, back-end run 33 (`make doc-picture`, which
+The picture is the final layout of release 1.3, back-end run 43 (`make doc-picture`, which
 renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and above, no
-rails). The eight line banks stand
-in the northeast as four back-to-back pairs, the store banks against the array's west side,
-the camera lanes in the west region, and the bank interfaces at the channel bottoms along
-the south band. The placed design is in [doc/images/layout_placed.png](doc/images/layout_placed.png).
+rails). The eight line banks stand in the northeast as four back-to-back pairs, the store
+banks against the array's west side, the camera lanes in the west region, and the bank
+interfaces at the channel bottoms along the south band. The placed design with its 58 spare
+groups marked is in [doc/images/layout_placed_spares.png](doc/images/layout_placed_spares.png),
+and without marks in [doc/images/layout_placed.png](doc/images/layout_placed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the design review table is
@@ -27,115 +28,161 @@ and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/
 
 ## Targets and results
 
-Release 1.2 is the design that ships (Status). Its figures come from back-end run 33, the
-mainline flow on the gated RTL to GDS. The figures that sign-off records (power, area, slack,
-wire length) come from a recording run of those checks (`--record`) on run 33 in the working
-tree at commit 6990be7, whose final DEF and views equal those of a clean checkout of that
-commit; the own checks from `make final-checks` on the same layout; and DRC, LVS and IR drop
-from the second release run in a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst)). Figures that rest on the SRAMs' typical-only
-view are estimates.
+Release 1.3 is the design that ships (Status). Its figures come from back-end run 43, the
+mainline flow to GDS with the spare cells. The figures that sign-off records (power, area, slack,
+wire length) come from a recording run of those checks (`--record`) on run 43 in the working
+tree at commit f419da6, whose final DEF equals that of the clean checkout of the release run (`cmp`); the own checks from `make final-checks` on the same layout; and DRC, LVS and IR
+drop from the release run in a clean checkout ([runs/release_1_3.rst](runs/release_1_3.rst)).
+Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +87.8 ps worst (func_a, SS) | sign-off slack, run 33 |
-| Hold, every mode and corner | met | +13.3 ps worst (FF) | sign-off slack, run 33 |
-| Slew and capacitance | Liberty's limits | met | sign-off electrical, run 33 |
-| core_clk insertion from pll_a | at most 350 ps | 339.8 ps at SS, 251.8 at TT, 204.4 at FF (func_a) | `make final-checks`, run 33 |
-| axi_clk insertion | at most 420 ps | 397.4 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 44.3 ps, axi_clk 20.5 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.23 ps from pll_a at SS, 473.25 at TT, 473.25 at FF; 473.5 ps in the switching simulation | `make final-checks`; switching simulation on the final netlist |
-| Clock switch completion | within 16 pll_b cycles | 9.79 cycles (100 switches on the final netlist) | switching simulation |
-| Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2 | sign-off goals |
-| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1) derived at 54% from the synthesized netlist, 56.9% placed, 57.7% final | `make check`, `make final-checks` |
-| Power (goal) | at most 42.0 mW, with the workload's activity | 35.10 mW (`workload_a`, func_a, TT) | sign-off power and goals, run 33 |
-| Cell area (goal) | at most 9,100 um2 | 9,027.0 um2 | sign-off placement and goals, run 33 |
-| SLVT share | at most 25% | 3.4% of 61,736 logic cells | `make final-checks` |
-| Scan chains | 16, within 5% | 16 chains of 846 to 847 flops (0.1%), each starting on an ungated core_clk flop and ending on a core_clk flop | same; scan shift simulation |
+| Setup, every mode and corner | met | +59.6 ps worst (func_a, SS) | sign-off slack, run 43 |
+| Hold, every mode and corner | met | +5.9 ps worst (FF) | sign-off slack, run 43 |
+| Slew and capacitance | Liberty's limits | met | sign-off electrical, run 43 |
+| core_clk insertion from pll_a | at most 350 ps | 334.1 ps at SS, 251.0 at TT, 210.6 at FF (func_a) | `make final-checks`, run 43 |
+| axi_clk insertion | at most 420 ps | 389.8 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 39.2 ps, axi_clk 18.9 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 473.38 ps from pll_a at SS, 473.30 at TT, 473.31 at FF | `make final-checks`, run 43 |
+| Clock switch completion and phase | within 16 pll_b cycles, 473 ps | 9.79 pll_b cycles at most over 100 switches on run 43's final netlist; shortest core_clk phase 473.5 ps there | switching simulation (`make handoff`), release run |
+| Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2, release 1.2's | sign-off goals |
+| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1), release 1.2's, 57.1% placed, 57.6% final | `make check`, `make final-checks` |
+| Drop-in for release 1.2 | the same die, core and pins | every signal and supply pin shape of the abstract equal to release 1.2's, the pin tables unchanged | `make handoff` (drop-in check), `make final-checks` (pin check) |
+| Power (goal) | at most 35.10 mW, with the workload's activity | 35.08 mW (`workload_a`, func_a, TT) | sign-off power and goals, run 43 |
+| Cell area (goal) | at most 9,075 um2 | 8,973.2 um2, the spares' 134.5 um2 among it | sign-off placement and goals, run 43 |
+| Spare cells | 58 groups of 16, every register within 30 um of each kind | 928 cells, 28.3 um at most | spare check on the placed design in CI and on run 43 |
+| SLVT share | at most 25% | 2.9% of 59,512 logic cells, the 928 spares among them (RVT) | `make final-checks` |
+| Scan chains | 16, within 5% | 16 chains of 846 to 847 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
-| Static IR drop | at most 3% per rail | 1.90% (VDD) and 2.23% (VSS) | sign-off ir, second release run |
+| Static IR drop | at most 3% per rail | 1.92% (VDD) and 2.18% (VSS), the worst point in the top row at the north-east as on release 1.2 | sign-off ir, release run |
 | DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run |
-| Line and branch coverage | at least 90% | 99.15% and 97.98% of the gated RTL | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20; of the three survivors two change the ports and the lockstep bench catches them, one (`read_word_idle`) leaves them unchanged (tools/README.rst) | sign-off mutants; `make lockstep-mutants` |
+| Line and branch coverage | at least 90% | 99.15% and 97.98% of the RTL | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20; of the three survivors two change the ports and the lockstep bench catches them, one (`read_word_idle`) leaves them unchanged (tools/README.rst) | sign-off mutants (CI); `make lockstep-mutants` |
 
 | Stage | Cells |
 |---|---|
 | Synthesized | 51,230 (13,572 registers, 355 clock gates) |
-| Placed, scan stitched | 55,496 |
-| Final, after the eco stage | 61,736 (4,823 of them hold cells) |
+| Placed, scan stitched, with the spares | 56,424 |
+| Final, after the eco stage | 59,512 (928 spares, 1,653 hold cells) |
 
-## Release 1.2 against release 1.1
+## Release 1.3 against release 1.2
 
-Release 1.1's figures are those of its ECO layout (its sign-off, and the analysis record of
-its layout); release 1.2's are run 33's. Power is sign-off's at TT with the activity of
-`workload_a`, split by `make power-groups`, and the hold cells are the project's census
-(`make cell-classes`), not a sign-off figure.
+Release 1.2's figures are run 33's, release 1.3's run 43's. Power is sign-off's at TT with the
+activity of `workload_a`, split by `make power-groups`, and the cell classes and hold cells are
+the project's census (`make cell-classes`), not sign-off figures.
 
-| Figure | Release 1.1 | Release 1.2 | Run |
+| Figure | Release 1.2 (run 33) | Release 1.3 (run 43) | Run |
 |---|---|---|---|
-| Power, total | 46.46 mW | 35.10 mW | sign-off power |
+| Power, total | 35.10 mW | 35.08 mW | sign-off power |
 | Macros (Liberty dynamic, and the 26.0 mW adder) | 1.68 + 26.00 mW | 1.68 + 26.00 mW | `make power-groups` |
-| Clock tree | 5.54 mW | 2.56 mW | same |
-| Register clock pins | 11.18 mW | 2.83 mW | same |
-| Other register power | 0.21 mW | 0.24 mW | same |
-| Logic | 0.52 mW | 0.42 mW | same |
-| Leakage, cells and macros | 1.33 mW | 1.37 mW | same |
-| Cell area | 9,661.0 um2 | 9,027.0 um2 | sign-off placement |
-| Enable muxes | 11,054 cells, 1,014.2 um2 | 1,118 cells, 111.0 um2 | `make cell-classes` |
-| Clock tree cells | 458, 112.6 um2 | 1,387, 302.0 um2 | same |
-| Logic cells | 69,015 | 61,736 | same |
-| Hold cells (short in shift only) | 3,246 (1,750) | 4,823 (433) | census |
-| Wire length | 506,898 um | 444,229 um | sign-off routing |
-| Setup, worst | +81.3 ps | +87.8 ps | sign-off slack |
-| Hold, worst | +11.9 ps | +13.3 ps | sign-off slack |
-| core_clk insertion at SS | 344.3 ps | 339.8 ps | `make final-checks` |
-| axi_clk insertion at SS | 363.0 ps | 397.4 ps | same |
-| Root phase at SS, TT, FF | 473.29, 473.13, 473.15 ps | 473.23, 473.25, 473.25 ps | same |
-| Die | 311.7 x 223.8 um | 307.1 x 220.6 um | sign-off placement |
+| Clock tree | 2.56 mW | 2.56 mW | same |
+| Register clock pins | 2.83 mW | 2.82 mW | same |
+| Other register power | 0.24 mW | 0.24 mW | same |
+| Logic | 0.42 mW | 0.40 mW | same |
+| Spare cells | none | 0.00 mW (0.13 uW of leakage) | same |
+| Leakage, cells and macros | 1.37 mW | 1.36 mW | same |
+| Cell area | 9,027.0 um2 | 8,973.2 um2, 134.5 um2 of it spares | sign-off placement |
+| Logic cells | 61,736 | 59,512, 928 of them spares | `make cell-classes` |
+| Clock tree cells | 1,387, 302.0 um2 | 1,360, 296.3 um2 (229 leaf buffers lvt) | same |
+| Hold cells (short in functional modes, in shift only, in neither) | 4,823 (1,480, 433, 2,910), 301.1 um2 | 1,653 (1,059, 275, 319), 116.6 um2 | census |
+| Repair buffers (rebuffer, load slew) | 3,753 and 314 | 3,795 and 313 | `make cell-classes` |
+| Wire length | 444,229 um | 442,774 um | sign-off routing |
+| Setup, worst | +87.8 ps | +59.6 ps | sign-off slack |
+| Hold, worst | +13.3 ps | +5.9 ps | sign-off slack |
+| core_clk insertion at SS | 339.8 ps | 334.1 ps | `make final-checks` |
+| axi_clk insertion at SS | 397.4 ps | 389.8 ps | same |
+| Skew at SS, core_clk and axi_clk | 44.3 and 20.5 ps | 39.2 and 18.9 ps | same |
+| Root phase at SS, TT, FF | 473.23, 473.25, 473.25 ps | 473.38, 473.30, 473.31 ps | same |
+| Static IR drop, VDD and VSS | 1.90% and 2.23% | 1.92% and 2.18% | sign-off ir, release runs |
+| Die, core and pins | 307.1 x 220.6 um | equal, abstract's pins equal | drop-in and pin checks |
 
-The clock gates took 8.4 mW out of the register clock pins and 3.0 mW out of the clock tree,
-whose gated branches stand still with their registers. The feedback muxes went, but the tree
-gained 929 cells for the gated branches, and the registers without a mux on their data path
-need more hold cells: 1,480 on endpoints short in a functional mode against 565. The trees met
-in shift took the shift-only hold cells from 1,750 to 433.
+The spares cost 134.5 um2, and the hold repair to the margins took 3,170 hold cells and
+184.5 um2 out, 2,591 of them on endpoints that no mode had short after the tree. The tree that
+the clock stage built on the new placement drew 47 uW more than release 1.2's, and lvt on the
+229 last leaf buffers with room in the insertion took that back. Setup fell to +59.6 ps, on
+the embedded store's write data select from `pointer[0]` to `port_data[17]`, a path of 14
+cells through a fanout of 18 and 12 (about 830 ps of data path at SS on run 37); release 1.2's
+worst path was elsewhere, and this one was not looked into further.
+
 
 ## Status
 
-Release 1.2 is the design that ships and is signed off: release 1.1's function in a new
-layout (back-end run 33) with 24.5% less power and 6.6% less cell area, on a smaller die.
-Commit f823b47 holds its recorded figures and hand-off views; later commits change documents,
-the tool notes and one spoiled case of the own checks. A clean checkout of commit 7506306
-under the project's tree ran `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"`: SIGNOFF PASS,
-30 checks passed (lock 3 of 3, rebuilt views 7 of 7, the record's 16 figures, the goals 4 of 4,
-rtl, crossings, DRC, LVS, IR, gatesim and mutants among them). In the same make the own checks
-of the layout (14 runs), the shared-edge, switching, scan shift and four-state simulations and
-the lockstep bench with its two mutants passed, but the spoiled case of the cell mix check
-failed, because its spoil script stopped where the flop after the first chain start is a
-lockup latch, so that make exited 1. Commit dc88254 mends the spoil script, not the check. The whole release make then ran again
-from the same clean checkout at commit dc88254 and exited 0 after 110 minutes: SIGNOFF PASS
-with 30 checks, and every own check, spoiled case, simulation and lockstep run passed
-([runs/release_1_2.rst](runs/release_1_2.rst)). Later commits change documents only.
-The first release run of release 1.2, at commit 685ca9b on run 31, failed the rtl check,
-which could not read the gated FIFO and queue storage as registers (design review P10).
-Release 1.1 (commit 877506b) and release 1.0 (commit ed9327c) stay buildable:
-`make release-1.1` and `make release-1.0` take each release commit's files from git into a
-folder of its own under `build/` and run that commit's `make signoff` with its own
-configuration and the release bars. From a clean checkout of commit 810eaa6,
-`make release-1.1` gave SIGNOFF PASS for release 1.1 (30 checks passed, its rebuilt views
-7 of 7 and its recorded figures 16 of 16 among them; lock not applicable in that folder,
-which has no locked files to compare), and every own check, spoiled case and simulation of
-that commit's `make signoff` passed, in 113 minutes. `make release-1.0` was not run.
-[runs/signoff.csv](runs/signoff.csv)
-holds the recorded figures of release 1.2.
+Release 1.3 is the design that ships: release 1.2's function, die, core and pins in a new base
+layout (back-end run 43) with 58 spare groups for metal-only changes, so that it drops in for
+release 1.2. Commit f73109f holds its recorded figures and hand-off views; later commits change
+documents. A clean checkout of commit 602b690 under the project's tree
+ran `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"` from an empty build folder: its flow gave
+a final DEF equal to run 43's (`cmp`), and the sign-off gave SIGNOFF PASS with 30 checks passed
+(lock 3 of 3, rebuilt views 7 of 7, the record's 16 figures, the goals 4 of 4, rtl, equiv,
+crossings, DRC, LVS, IR, gatesim and mutants among them). In the same make the own checks of the layout (15 runs, the spare check among them) and of
+its views (8 runs, the drop-in check among them) passed, each spoiled case failed as it must,
+the shared-edge, switching, scan shift and four-state simulations passed, and the lockstep
+bench passed its 3 seeds with 0 mismatches in about 52 million compares each and killed its
+two mutants. The make exited 0 after 125 minutes
+([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.3 is signed off.
+
+Release 1.2 (commit dc88254), release 1.1 (commit 877506b) and release 1.0 (commit ed9327c)
+stay buildable: `make release-1.2`, `make release-1.1` and `make release-1.0` take each release
+commit from git into a folder of its own under `build/` and run that commit's `make signoff`
+with its own configuration and the release bars. Release 1.2's folder is a clone of the
+checkout at its commit, since its lockstep bench takes release 1.1's RTL from the history;
+the others are extracts of the commit's files. Release 1.2 was signed off by two release runs
+from a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst)), and `make release-1.1`
+gave SIGNOFF PASS for release 1.1 from a clean checkout of commit 810eaa6. `make release-1.2`
+and `make release-1.0` have not been run; this session had no cores free for their two hours
+each. [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of release 1.3.
 
 Earlier history: run 19's root phase fix (runs/clock_insertion.rst), the hold repair at its
 causes (runs/hold_repair.rst), and RTL freeze at commit 20f7f48 with the three RTL changes
 after it (the design review).
 
+## Release 1.3
+
+Release 1.3 keeps release 1.2's RTL, constraints, testbench and model, and lays the block out
+again with spare cells, so that a functional fix found after the base layers are released can
+be made in metal alone ([runs/release_1_3_layout.rst](runs/release_1_3_layout.rst)).
+
+**Spare groups.** 58 groups of 16 RVT cells (two NAND2, two NOR2, two inverters, a buffer, an
+AOI21, an OAI21, an AO22 as a 2:1 mux, an XOR2, two scan flops, a flop with asynchronous set and
+reset, and a tie-low and a tie-high cell) stand in one row each: 44 in proportion to the units'
+logic, found by k-means on each unit's registers, and 14 on the registers farthest from the
+others, so that every register lies within 30 um of each kind. A step of the placement stage
+places them after the scan stitch (`flow/spares.tcl`, `flow/settings/spares.tcl`), outside the
+macros' halos and the clock root's corner; their inputs are tied through their own tie cells,
+their outputs open, their flops clocked by nothing and on no chain. The specification derives
+the count, the spread distance from the SS Liberty against sign-off's setup slack, and how a
+metal-only change will take the spares, their clocks and the chains (*Spare cells and
+metal-only changes*). `scripts/spare_check.tcl` checks counts, ties, open outputs, clock and
+chain nets, keep-outs and spread on the placed design in CI and on the final layout, and fails
+on its spoiled case. `doc/spares.csv` is the spare map for the chip team.
+
+**What paid for them.** Release 1.2's eco stage reported one end under its hold margin and still
+added 1,714 hold cells, because the layout tool's repair pads ends that already meet the
+margin. The clock, route and eco stages now repair hold to their margins and no further, which
+took the census from 4,823 to 1,653 hold cells. Release 1.2's worst IR drop lies in the top row,
+30 um from the last M8 pair; centring M8 (run 34) moved the drop's worst point to a clock
+buffer and 3.02%, and moved every M8 supply pin, so the grid stays as it was. The tree that the
+clock stage built on the new placement drew 47 uW more, and lvt masters on the last leaf
+buffers whose sinks have 25 ps of insertion to spare (229 of 515) brought the block to 35.075 mW
+against the goal's 35.10.
+
+**Clock root.** The phase search on run 37's wires chose the slvt pin buffer and switch gate
+that the clock stage gives, with release 1.2's other root masters: 473.38, 473.30 and 473.31 ps
+at SS, TT and FF, and core_clk's insertion at 334.1 ps.
+
+**Drop-in.** The die, core, pin tables and every signal and supply pin of the abstract equal
+release 1.2's; the hand-off checks compare the abstract with release 1.2's from the history
+(`scripts/dropin_check.py`).
+
+**Review.** A reviewer who had no part in the plan found eight faults in it, one high (the M8
+move and the supply pins), in section *Spare cells of release 1.3* of the design review.
+
 ## Release 1.2
 
-Release 1.2 has the function of release 1.1 in a new layout with less power and cell area.
+Release 1.2 (commit dc88254, back-end run 33) has the function of release 1.1 in a new layout
+with less power and cell area; `make release-1.2` rebuilds it.
 
 **The store bank rule in the mainline.** The store bank patch of release 1.1 is folded
 into `rtl/`, `model/` and `tb/`, whose testbench and model equal the locked copies.
@@ -211,38 +258,38 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
 
 ## Open items and weaknesses
 
-- The root phase has 0.23 ps to spare at SS and 0.25 ps at TT and FF on the final layout. It
-  moves with any change near the root: run 27's masters met it at 473.06 ps at FF, and after
-  the chain fixes of runs 28 to 30 they left 472.98 ps; run 32's RTL change left 472.13 ps at
-  SS through the buffer on `test_mode` at the switch NOR3. Any change to the root cells, their
-  wires, the buffers on their held inputs or the flops beside them needs the phase search
-  (`scripts/root_phase_search.tcl`) again. The fix rests on how the timer merges slews at
-  the NOR3 (runs/clock_insertion.rst), not on a change of the circuit's edges.
-- axi_clk's insertion at SS is 397.4 ps against 420, 34.4 ps more than release 1.1's:
-  the axi tree's registers now sit behind 39 group gates. core_clk's skew at SS rose from
-  28.6 ps on run 31 to 44.3 ps on run 33 (limit 80), with the line bank queue's registers
-  the earliest.
-- Hold cells rose from 3,246 to 4,823. Registers without a feedback mux have shorter
-  data paths (1,480 cells on endpoints short in a functional mode after the tree, against
-  565), and 2,910 serve endpoints short in no mode after the tree, which the margins on
-  global routes and the repair on the extracted layout add. The shift-only ones fell to 433.
-- Static IR drop rose from run 31's 1.74% and 1.95% to 1.90% and 2.23% on run 33, at a lower
-  power, with the worst point in the top row at the north-east, 28 um north of the last M8
-  strap. It leaves the chip's grid 0.77% on VSS (integration notes). The cause was not
-  looked into further.
-- Release 1.2 does not drop in for release 1.1 at chip level: the derived outline moved
-  every pin along its edge, and both neighbours must take the new pin tables.
-- Four mutants of the draw on the gated RTL survive as equivalent at the ports, with
-  written reasons; their proofs (`make mutant-proofs`) gave no answer within 600 s, as did
-  the older `read_word_idle` proof.
+- Worst hold at sign-off is +5.9 ps at FF, against +13.3 ps on release 1.2, because the repair
+  no longer pads ends beyond its margins (10 ps on global routes, 8 ps on the extracted
+  layout). The margins cover the 2 to 4 ps by which sign-off read below the flow's extracted
+  figure on earlier layouts; a change that moves the wires needs the eco stage again.
+- Setup fell from +87.8 to +59.6 ps, on the embedded store's write data select; the cause was
+  not looked into.
+- The power goal is met by 25 uW (35.075 mW against 35.10). Run 38 missed it by 24 uW
+  with the same function, because the tree that the clock stage built drew 47 uW more on the
+  new placement, and the margin rests on the lvt leaf buffers of run 43.
+- The store banks' clock insertion moves with the placement: run 36 put one at 355.3 ps
+  (limit 350), and run 37 at 337.3 ps with no change aimed at it. No step holds it.
+- The root phase has 0.30 ps to spare at TT and 0.38 ps at SS. Any change to the root cells,
+  their wires, the buffers on their held inputs or the flops beside them needs the phase search
+  (`scripts/root_phase_search.tcl`) again; the fix rests on how the timer merges slews at the
+  NOR3 (runs/clock_insertion.rst), not on a change of the circuit's edges.
+- Static IR drop stays near release 1.2's, with the worst point in the top rows, because the
+  fix that its cause justified moved the supply pins (design review R1).
+- The spares are untried by a change. The ECO scripts that map a patch onto them, and the
+  scan shift simulation on a patched chain table, come with the first change (design review R6
+  and R7). A fix inside the clock switch is not a metal-only change on this base.
+- Release 1.2 does not drop in for release 1.1; release 1.3 drops in for release 1.2.
+- Three mutants of the draw survive the mutant check (CI of commit f419da6: 20, 98 and 110).
+  Two change the ports and the lockstep bench catches them; `read_word_idle` (110) leaves
+  them unchanged, with a written reason, and its proof (`make mutant-proofs`) gave no answer
+  within 600 s (tools/README.rst).
 - Unchanged from earlier releases: no run cuts the first embedded line after a core reset,
   none places a cut between word 31's forming and its write, and the model fills a short
   line's zeros at once while the RTL takes up to 32 cycles. Mutant 113 of release 1.1's
   draw survived there. The router drops the trunk's double-width rule. The rtl check rests
-  733 of 41,413 compare points on random simulation (its note).
-- The plan's power estimate (38.5 mW) came out above sign-off's 35.10 mW, and its area
-  estimate (8,950 um2) below the 9,027.0 um2 measured, because the tree's growth and the
-  hold cells were left out of it (design review P3 and P4).
+  782 of 41,413 compare points on random simulation on run 43 (its note).
+- CI takes 19 min 48 s alone on a fresh clone, within the 20-minute aim by 12 s; the mutant
+  run sets it.
 
 ## Ingress FIFO depth
 
@@ -271,22 +318,28 @@ following, the function checks beside the flow:
 - the equivalence of the placed netlist with the RTL, in two chained proofs
 - `signoff run ... --early` on the placed DEF
 
-The function checks of release 1.1's configuration now belong to its rebuild (`make
-release-1.1`), not to CI. On a fresh clone of commit d6ba7ba without HOME, beside the release run's sign-off, `.ci/run` passed in 28 min 13 s, and alone on a fresh clone of commit ad7d7b8 in 23 min 26 s (commit 685ca9b: 20 min 50 s and commit 2ad311e: 14 min 44 s, each beside a release run). The mutant run sets that time. The lockstep bench, which takes release 1.1's RTL from the history, runs in `make
-signoff`.
+The function checks of release 1.1's configuration belong to its rebuild (`make
+release-1.1`), not to CI. The function checks run with 14 jobs (`FUNCTION_JOBS`), since the
+flow beside them ends within a few minutes and the mutant run, which sets the time, waits for
+free jobs. On a fresh clone of commit f419da6 without HOME and with nothing else running,
+`.ci/run` passed in 19 min 48 s (real time; the mutant check 1,183 s), against 23 min 26 s for
+commit ad7d7b8 with 8 jobs. No check, mutant or testbench run was dropped. The lockstep bench,
+which takes release 1.1's RTL from the history, runs in `make signoff`.
 
-`make signoff` (outside CI, about two hours on 8 threads) signs off release 1.2. It runs the
+`make signoff` (outside CI, about two hours on 8 threads) signs off release 1.3. It runs the
 back end to GDS (synthesis, floorplan, placement, clock tree, route, the eco stage and the
 final database), the hand-off views, the whole sign-off with `signoff/capture_aligner.toml`,
-the project's own checks of the layout and of its views with their spoiled cases, the
+the project's own checks of the layout (the spare check among them) and of its views (the
+drop-in check among them) with their spoiled cases, the
 shared-edge, switching, scan shift and four-state simulations, and the lockstep bench with
 its two mutants (`make lockstep lockstep-mutants`, which takes release 1.1's RTL from the
 history). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also renews `runs/signoff.csv`, and a
 release run (`--release`) compares its figures with that record, so it runs at a commit
 that holds the record. `make handoff` writes the views for chip integration to
 `build/flow/handoff/` and checks them, and `make handoff-commit` copies the abstract and the
-timing views to `handoff/`. `make release-1.0` and `make release-1.1` rebuild the earlier
-releases (see Status). `make power-groups`, `make cell-classes` and `make density-map` give
+timing views to `handoff/`. `make release-1.0`, `make release-1.1` and `make release-1.2`
+rebuild the earlier releases (see Status). `make spare-map` writes `doc/spares.csv` from the
+final layout. `make power-groups`, `make cell-classes` and `make density-map` give
 the analysis tables of a sign-off folder and a final layout (`ANALYSIS_*` variables).
 
 ## Tools
@@ -294,7 +347,7 @@ the analysis tables of a sign-off folder and a final layout (`ANALYSIS_*` variab
 The machine's `signoff` command is the project's sign-off and is required. It is configured
 in `signoff/capture_aligner.toml`, which includes the specification's locked limits in
 `signoff/capture_aligner.limits.toml` and the modes, macros, ports and crossings in
-`signoff/capture_aligner.common.toml`, and holds release 1.2's goals. The synthesis, layout,
+`signoff/capture_aligner.common.toml`, and holds release 1.3's goals. The synthesis, layout,
 equivalence and simulation tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst); OpenROAD draws the pictures and runs the project's own
 checks, and KLayout merges the GDS. Verilator runs the testbench under sign-off.
@@ -312,6 +365,6 @@ checks, and KLayout merges the GDS. Verilator runs the testbench under sign-off.
 | scripts/ | the project's own checks of the layout and the analysis tables |
 | signoff/ | sign-off configuration and locked limits; a pending list when something is open |
 | tools/ | tool command lines, synthesis script, layout hooks, mutant proofs and tool notes |
-| doc/ | specification, interface, design review, integration notes and pin tables |
-| handoff/ | the block's abstract and timing views of release 1.2, written by `make handoff` and copied by `make handoff-commit` |
+| doc/ | specification, interface, design review, integration notes, pin tables and the spare map |
+| handoff/ | the block's abstract and timing views of release 1.3, written by `make handoff` and copied by `make handoff-commit` |
 | runs/ | runs table, run records and the recorded sign-off figures (signoff.csv) |
