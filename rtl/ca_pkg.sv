@@ -1,6 +1,6 @@
 package ca_pkg;
 
-  localparam int FIFO_DEPTH  = 8;
+  localparam int FIFO_DEPTH  = 8;  // 8, 16 or 32
   localparam int NUM_CAMERAS = 8;
 
   // register offsets (byte addresses)

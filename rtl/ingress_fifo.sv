@@ -34,6 +34,11 @@ module ingress_fifo #(
 
   localparam int AW = address_width(DEPTH);
 
+  // the Gray pointers wrap at a power of two, so no other depth keeps every entry
+  if (DEPTH != 8 && DEPTH != 16 && DEPTH != 32) begin : g_depth_check
+    $error("ingress_fifo: DEPTH is %0d, and must be 8, 16 or 32", DEPTH);
+  end
+
   logic [DEPTH-1:0][25:0] words;
 
   logic          write_rst_n;
