@@ -35,6 +35,7 @@ package ca_model_pkg;
   class camera_frame;
     int serial;
     realtime opened;
+    realtime closed;
     bit [35:0] words [$];
     int lines;
     bit ended;
@@ -43,8 +44,16 @@ package ca_model_pkg;
     function new(int serial);
       this.serial = serial;
       opened = $realtime;
+      closed = 0;
       lines = 0;
       ended = 0;
+    endfunction
+
+    // a frame ends once, by its last line, a start of frame, an rx reset or a re-enable, with or without lines
+    function void close();
+      if (ended) return;
+      ended = 1;
+      closed = $realtime;
     endfunction
   endclass
 
@@ -126,7 +135,7 @@ package ca_model_pkg;
     function void set_enable(bit enable);
       if (enable != enabled) begin
         if (state == EMBEDDED) cut_embedded();
-        if (current != null) current.ended = 1;
+        if (current != null) current.close();
         state = WAIT_SOF;
         beat_count = 0;
         cutting = 0;
@@ -138,7 +147,7 @@ package ca_model_pkg;
     // the rx reset drops the line in progress and ends the frame short
     function void rx_reset();
       if (state == EMBEDDED) cut_embedded();
-      if (state == EMBEDDED || state == ACTIVE) current.ended = 1;
+      if (state == EMBEDDED || state == ACTIVE) current.close();
       state = WAIT_SOF;
       beat_count = 0;
       cutting = 0;
@@ -205,7 +214,7 @@ package ca_model_pkg;
       current.lines++;
       beat_count = 0;
       if (current.lines == height) begin
-        current.ended = 1;
+        current.close();
         state = DROP;
       end
     endfunction
@@ -214,14 +223,14 @@ package ca_model_pkg;
       case (state)
         EMBEDDED: begin
           finish_embedded();
-          current.ended = 1;
+          current.close();
         end
         ACTIVE: begin
           if (!cutting && beat_count > 0) begin
             count_len_error();
             complete_line();
           end
-          current.ended = 1;
+          current.close();
         end
         DROP: begin
           if (!cutting && beat_count > 0) count_height_error();
@@ -312,6 +321,7 @@ package ca_model_pkg;
 
     int output_frames;
     int rows_sent;
+    realtime row_start_time;
     realtime last_row_time;
     bit [15:0] timeouts [NUM_CAMERAS];
     bit [15:0] parity_errors [NUM_CAMERAS];
@@ -437,12 +447,18 @@ package ca_model_pkg;
       return result;
     endfunction
 
-    // an absent camera that opened a frame before the output frame's last row has it drained
+    // The output frame ends when its last row starts to leave, or later when the last camera that is
+    // not absent ends its frame. An absent camera that opened a frame before that has it drained.
     function void finish_frame();
+      realtime frame_end = row_start_time;
+      foreach (slots[i]) begin
+        int c = slots[i];
+        if (!absent[c] && source[c] != null && source[c].closed > frame_end) frame_end = source[c].closed;
+      end
       foreach (slots[i]) begin
         int c = slots[i];
         if (absent[c] && source[c] == null && parsers[c].frames.size() > 0)
-          if (parsers[c].frames[0].opened < last_row_time) void'(parsers[c].take_frame());
+          if (parsers[c].frames[0].opened < frame_end) void'(parsers[c].take_frame());
       end
       in_frame = 0;
       output_frames++;
@@ -486,6 +502,7 @@ package ca_model_pkg;
       end
       c = slots[slot];
       row_first = (round_index == 0 && slot == 0 && beat == 0);
+      if (row_first) row_start_time = $realtime;
       expect_user = (row == 0 && round_index == 0 && beat == 0);
       expect_last = (round_index == ROUNDS - 1 && beat == BURST_BEATS - 1);
       expect_data = '0;

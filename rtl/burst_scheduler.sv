@@ -26,6 +26,7 @@ module burst_scheduler (
 
   logic             tready_q;
   logic [7:0]       camera_q;
+  logic [7:0]       row_cameras;
   logic [3:0]       beat;
   logic [5:0]       round;
   logic             first_row;
@@ -37,6 +38,7 @@ module burst_scheduler (
   logic [7:0]       later;
   logic [7:0]       next_camera;
   logic [7:0]       first_camera;
+  logic [7:0]       row_first_camera;
   logic             burst_end;
   logic             round_end;
   logic             row_end;
@@ -66,9 +68,10 @@ module burst_scheduler (
     end
   end
 
-  assign later        = cameras & above;
-  assign next_camera  = later & ~(later - 8'd1);
-  assign first_camera = cameras & ~(cameras - 8'd1);
+  assign later            = row_cameras & above;
+  assign next_camera      = later & ~(later - 8'd1);
+  assign first_camera     = cameras & ~(cameras - 8'd1);
+  assign row_first_camera = row_cameras & ~(row_cameras - 8'd1);
 
   assign burst_end  = beat == 4'd15;
   assign round_end  = burst_end & (later == 8'd0);
@@ -110,7 +113,8 @@ module burst_scheduler (
     end
   end
 
-  // cameras of the row, taken with the slot
+  // Cameras of the row, taken with the slot. The next output frame can start while
+  // this row is sent, so the row keeps its own copy of the enabled cameras.
   assign stored_load = !core_rst_n | slot_take;
 
   clock_gate u_stored_clock_gate (
@@ -122,9 +126,11 @@ module burst_scheduler (
 
   always_ff @(posedge stored_clk) begin
     if (!core_rst_n) begin
-      row_stored <= '0;
+      row_stored  <= '0;
+      row_cameras <= '0;
     end else begin
-      row_stored <= slot_stored;
+      row_stored  <= slot_stored;
+      row_cameras <= cameras;
     end
   end
 
@@ -141,8 +147,10 @@ module burst_scheduler (
   always_ff @(posedge camera_clk) begin
     if (!core_rst_n) begin
       camera_q <= '0;
-    end else if (slot_take || round_end) begin
+    end else if (slot_take) begin
       camera_q <= first_camera;
+    end else if (round_end) begin
+      camera_q <= row_first_camera;
     end else begin
       camera_q <= next_camera;
     end

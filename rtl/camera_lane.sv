@@ -64,6 +64,8 @@ module camera_lane #(
   logic        px_last;
   logic        px_end;
   logic        px_ready;
+  logic [1:0]  px_frames;
+  logic        packer_hold;
 
   logic        packer_valid;
   logic [38:0] packer_word;
@@ -127,7 +129,7 @@ module camera_lane #(
     .out_data   (fifo_data),
     .out_user   (fifo_user),
     .out_last   (fifo_last),
-    .out_ready  (parser_ready & run),
+    .out_ready  (parser_ready & run & !packer_hold),
     .read_rst_n (read_rst_n)
   );
 
@@ -142,7 +144,7 @@ module camera_lane #(
     .clear            (clear),
     .abort            (reset_seen),
     .cfg_frame_height (cfg_frame_height),
-    .in_valid         (fifo_valid & run),
+    .in_valid         (fifo_valid & run & !packer_hold),
     .in_data          (fifo_data),
     .in_user          (fifo_user),
     .in_last          (fifo_last),
@@ -153,6 +155,7 @@ module camera_lane #(
     .px_last          (px_last),
     .px_end           (px_end),
     .px_ready         (px_ready),
+    .px_frames        (px_frames),
     .st_valid         (parser_st_valid),
     .st_word          (st_word),
     .st_index         (st_index),
@@ -172,7 +175,8 @@ module camera_lane #(
   assign ev_frame_start = parser_frame_start & run;
 
   // On enable the bank keeps its frame, and the end of frame that the packer sends in the flush
-  // ends it short. The merger still sends its stored lines and releases it as usual.
+  // ends it short, or as a frame of no lines if none of its words reached the bank. The merger
+  // still sends its stored lines and releases it as usual.
   line_packer u_line_packer (
     .clk          (camera_clk),
     .core_clk     (core_clk),
@@ -185,7 +189,9 @@ module camera_lane #(
     .in_first     (px_first),
     .in_last      (px_last),
     .in_end       (px_end),
+    .in_frames    (px_frames),
     .in_ready     (px_ready),
+    .in_hold      (packer_hold),
     .out_valid    (packer_valid),
     .out_word     (packer_word),
     .out_first    (packer_first),

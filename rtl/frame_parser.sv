@@ -20,6 +20,7 @@ module frame_parser (
   output logic        px_last,
   output logic        px_end,
   input  logic        px_ready,
+  output logic [1:0]  px_frames,
 
   output logic        st_valid,
   output logic [63:0] st_word,
@@ -51,7 +52,7 @@ module frame_parser (
   logic        fill_to_wait;
   logic        pad_sof;
   logic        cut_drop;
-  logic        has_lines;
+  logic        in_frame;
   logic [9:0]  beat;
   logic [10:0] line;
   logic [10:0] height_last;
@@ -94,6 +95,9 @@ module frame_parser (
   assign merged        = {24'd0, acc} | ({64'd0, in_data} << {acc_bytes, 3'b000});
   assign line_end_beat = beat == LAST_BEAT;
   assign last_line     = line == height_last;
+
+  // frames whose end the packer has not taken yet
+  assign px_frames = {1'b0, in_frame} + {1'b0, px_valid & px_end};
 
   always_comb begin
     case (state)
@@ -246,7 +250,7 @@ module frame_parser (
       fill_to_wait   <= 1'b0;
       pad_sof        <= 1'b0;
       cut_drop       <= 1'b0;
-      has_lines      <= 1'b0;
+      in_frame       <= 1'b0;
       word_index     <= '0;
       embedded_done  <= 1'b0;
       px_valid       <= 1'b0;
@@ -280,10 +284,10 @@ module frame_parser (
             px_first  <= 1'b0;
             px_last   <= 1'b0;
             px_end    <= 1'b1;
-            has_lines <= 1'b0;
+            in_frame  <= 1'b0;
             state     <= WAIT_SOF;
           end
-        end else if (has_lines) begin
+        end else if (in_frame) begin
           state <= FRAME_END;
         end else begin
           state <= WAIT_SOF;
@@ -293,7 +297,8 @@ module frame_parser (
           WAIT_SOF, DROP: begin
             if (take && in_user) begin
               ev_frame_start <= 1'b1;
-              has_lines      <= 1'b0;
+              in_frame       <= 1'b1;
+              after_end      <= WAIT_SOF;
               word_index     <= '0;
               embedded_done  <= 1'b0;
               if (in_last) begin
@@ -320,7 +325,7 @@ module frame_parser (
           EMBEDDED: begin
             if (in_valid && in_user) begin
               if (embedded_done) begin
-                state <= WAIT_SOF;
+                state <= FRAME_END;
               end else begin
                 state        <= FILL;
                 fill_to_wait <= 1'b1;
@@ -360,7 +365,7 @@ module frame_parser (
               word_index <= word_index + 5'd1;
               if (word_index == 5'd31) begin
                 embedded_done <= 1'b1;
-                state         <= fill_to_wait ? WAIT_SOF : ACTIVE;
+                state         <= fill_to_wait ? FRAME_END : ACTIVE;
               end
             end
           end
@@ -372,7 +377,7 @@ module frame_parser (
                 pad_sof    <= 1'b1;
                 ev_len_err <= 1'b1;
               end else begin
-                state     <= has_lines ? FRAME_END : WAIT_SOF;
+                state     <= FRAME_END;
                 after_end <= WAIT_SOF;
               end
             end else if (take) begin
@@ -380,7 +385,6 @@ module frame_parser (
               px_first  <= line == 11'd0 && beat == 10'd0;
               px_last   <= line_end_beat;
               px_end    <= 1'b0;
-              has_lines <= 1'b1;
               if (line_end_beat) begin
                 ev_len_err <= !in_last;
               end else begin
@@ -402,14 +406,15 @@ module frame_parser (
             end
           end
 
+          // the end goes out for every frame, with or without lines
           default: begin
             if (px_free) begin
-              px_valid  <= 1'b1;
-              px_first  <= 1'b0;
-              px_last   <= 1'b0;
-              px_end    <= 1'b1;
-              has_lines <= 1'b0;
-              state     <= after_end;
+              px_valid <= 1'b1;
+              px_first <= 1'b0;
+              px_last  <= 1'b0;
+              px_end   <= 1'b1;
+              in_frame <= 1'b0;
+              state    <= after_end;
             end
           end
         endcase

@@ -28,6 +28,8 @@ module line_bank (
   logic [1:0]       queue_last;
   logic [1:0]       queue_first;
   logic [1:0]       queue_end;
+  logic             push_first;
+  logic             words_pushed;
 
   logic [20:0]      write_pos;
   logic [20:0]      need_q;
@@ -37,6 +39,7 @@ module line_bank (
   logic             first_open;
 
   logic             head_word;
+  logic             head_end;
   logic             head_held;
   logic             open_now;
   logic             write_ok;
@@ -53,13 +56,26 @@ module line_bank (
   assign wr_ready = !queue_valid[1];
   assign push     = wr_valid & wr_ready;
 
+  // An end that follows no word of its frame gets the first flag. It is then a frame of
+  // no lines, which waits for the frame before it like a first word.
+  assign push_first = wr_end ? !words_pushed : wr_first;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      words_pushed <= 1'b0;
+    end else if (push) begin
+      words_pushed <= !wr_end;
+    end
+  end
+
   // head of the queue against the frame hold and the ring guard
   assign head_word = queue_valid[0] & !queue_end[0];
-  assign head_held = head_word & queue_first[0] & !first_open;
+  assign head_end  = queue_valid[0] & queue_end[0];
+  assign head_held = queue_valid[0] & queue_first[0] & !first_open;
   assign open_now  = head_held & !frame_open;
   assign write_ok  = head_word & !head_held & (guard_off_q | !room_short);
   assign write_now = write_ok & !rd_en;
-  assign pop       = (queue_valid[0] & queue_end[0]) | write_now;
+  assign pop       = (head_end & !(head_held & frame_open)) | write_now;
   assign access    = rd_en | write_ok;
 
   always_ff @(posedge core_clk) begin
@@ -84,17 +100,17 @@ module line_bank (
         queue_first[0] <= queue_first[1];
         queue_end[0]   <= queue_end[1];
       end else begin
-        queue_first[0] <= wr_first;
+        queue_first[0] <= push_first;
         queue_end[0]   <= wr_end;
       end
-      queue_first[1] <= wr_first;
+      queue_first[1] <= push_first;
       queue_end[1]   <= wr_end;
     end else if (push) begin
       if (queue_valid[0]) begin
-        queue_first[1] <= wr_first;
+        queue_first[1] <= push_first;
         queue_end[1]   <= wr_end;
       end else begin
-        queue_first[0] <= wr_first;
+        queue_first[0] <= push_first;
         queue_end[0]   <= wr_end;
       end
     end
@@ -162,10 +178,10 @@ module line_bank (
 
       if (open_now) begin
         frame_open   <= 1'b1;
-        frame_ended  <= 1'b0;
+        frame_ended  <= queue_end[0];
         lines_stored <= '0;
         write_pos    <= '0;
-        first_open   <= 1'b1;
+        first_open   <= !queue_end[0];
       end
 
       if (write_now) begin
@@ -176,7 +192,7 @@ module line_bank (
         end
       end
 
-      if (queue_valid[0] && queue_end[0] && frame_open) begin
+      if (head_end && !head_held && frame_open) begin
         frame_ended <= 1'b1;
       end
     end

@@ -11,7 +11,9 @@ module line_packer (
   input  logic        in_first,
   input  logic        in_last,
   input  logic        in_end,
+  input  logic [1:0]  in_frames,
   output logic        in_ready,
+  output logic        in_hold,
 
   output logic        out_valid,
   output logic [38:0] out_word,
@@ -28,6 +30,7 @@ module line_packer (
   logic        held_parity_upper;
   logic        held_parity_lower;
   logic        held_first;
+  logic [1:0]  end_owed;
 
   logic        out_free;
   logic        take;
@@ -41,7 +44,8 @@ module line_packer (
   logic        lower_clk;
   logic        word_clk;
 
-  assign out_free = !out_valid | out_ready;
+  assign out_free = !out_valid | (out_ready & (end_owed == 2'd0));
+  assign in_hold  = end_owed != 2'd0;
   assign in_ready = (phase == 2'd0 && !in_end) || out_free;
   assign take     = in_valid & in_ready;
 
@@ -114,19 +118,25 @@ module line_packer (
       out_first <= 1'b0;
       out_last  <= 1'b0;
       out_end   <= 1'b0;
+      end_owed  <= '0;
     end else if (close) begin
-      // the word waiting here is dropped, and an end of frame takes its place
-      out_valid <= 1'b1;
+      // A waiting word is dropped, and an end of frame takes its place if a frame is
+      // open. A waiting end stays. The ends of the frames still open in the parser follow
+      // it while the parser's input is held.
+      out_valid <= (out_valid && out_end) || in_frames != 2'd0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
       out_end   <= 1'b1;
+      end_owed  <= end_owed + in_frames - 2'(!(out_valid && out_end) && in_frames != 2'd0);
     end else if (emit) begin
       out_valid <= 1'b1;
       out_first <= !in_end && phase == 2'd1 && held_first;
       out_last  <= !in_end && phase == 2'd2 && in_last;
       out_end   <= in_end;
     end else if (out_ready) begin
-      out_valid <= 1'b0;
+      // an owed end takes the place of the one taken
+      out_valid <= end_owed != 2'd0;
+      end_owed  <= end_owed - 2'(end_owed != 2'd0);
     end
   end
 

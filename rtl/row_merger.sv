@@ -60,6 +60,7 @@ module row_merger (
   logic [7:0]       line_ahead;
   logic [7:0]       camera_ready;
   logic [7:0]       camera_stored;
+  logic             row_held;
   logic             row_ready;
   logic             frame_done;
 
@@ -71,13 +72,10 @@ module row_merger (
   logic [7:0]       drain_end;
   logic [7:0]       timed_out;
   logic [7:0]       in_flight;
-  logic [7:0]       hand_back;
   logic             checks_valid;
   logic             end_frame;
   logic             release_row;
   logic             timer_fire;
-  logic [7:0]       owing;
-  logic             timer_hold;
 
   logic             slot_take;
   logic             row_active;
@@ -117,7 +115,7 @@ module row_merger (
 
   // frame events of each camera
   assign checks_valid = busy & (settle == 2'd0);
-  assign end_frame    = checks_valid & frame_done & !slot_valid & !row_active;
+  assign end_frame    = checks_valid & frame_done & !slot_valid;
   assign release_row  = checks_valid & !frame_done & !slot_valid & row_ready;
   assign timer_fire   = checks_valid & !frame_done & !slot_valid & !row_ready & expired;
 
@@ -126,19 +124,9 @@ module row_merger (
       fresh[c]     = state[c] == FREE && open_q[c] && blind[c] == 2'd0;
       timed_out[c] = timer_fire & cameras[c] & !absent[c] & !camera_ready[c];
       in_flight[c] = (row_active & row_stored[c]) | (slot_valid & slot_stored[c]);
-      hand_back[c] = end_frame & (state[c] == USED);
       drain_end[c] = state[c] == DRAIN && blind[c] == 2'd0 && !in_flight[c] && (ended_q[c] || !open_q[c]);
     end
   end
-
-  // cameras that owe a real line for the row, and whether any of them has it
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      owing[c] = cameras[c] & !absent[c] & (delay_left[c] == 2'd0);
-    end
-  end
-
-  assign timer_hold = (camera_ready & owing) == 8'd0;
 
   assign start = !busy & cfg_run & ((cfg_cam_en & fresh) != 8'd0);
 
@@ -149,7 +137,8 @@ module row_merger (
       end else begin
         claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c];
       end
-      drain_begin[c] = fresh[c] & !claim[c];
+      // while idle an enabled camera's frame waits for the next output frame
+      drain_begin[c] = fresh[c] & !claim[c] & (busy | !cfg_cam_en[c]);
     end
   end
 
@@ -180,12 +169,13 @@ module row_merger (
 
       // the timeout starts once one camera holds its line for the next row, so
       // the embedded line and line 0 of a new frame do not count against it
-      if (!busy || slot_take || timer_hold) begin
+      if (!busy || slot_take || !row_held) begin
         timer   <= cfg_row_timeout;
-        expired <= cfg_row_timeout == 24'd0;
+        expired <= 1'b0;
       end else if (!slot_valid && !expired) begin
+        // a timeout of 0 expires after the first counted cycle, as 1 does
         timer   <= timer - 24'd1;
-        expired <= timer == 24'd1;
+        expired <= timer[23:1] == 23'd0;
       end
 
       // settings are taken while idle, so the frame start only sets busy
@@ -262,16 +252,13 @@ module row_merger (
 
         if (claim[c]) begin
           state[c] <= USED;
-        end else if (drain_begin[c] || (timed_out[c] && state[c] == USED)) begin
+        end else if (drain_begin[c] || ((timed_out[c] || end_frame) && state[c] == USED)) begin
+          // a frame that ends while its last row is read is handed back once the reads are done
           state[c] <= DRAIN;
         end else if (drain_end[c]) begin
           state[c]         <= FREE;
           blind[c]         <= SETTLE;
           release_frame[c] <= ended_q[c] & open_q[c];
-        end else if (hand_back[c]) begin
-          state[c]         <= FREE;
-          blind[c]         <= SETTLE;
-          release_frame[c] <= 1'b1;
         end
 
         // positions already issued are no longer needed
@@ -282,7 +269,7 @@ module row_merger (
 
   // oldest position still needed, zero for a free camera
   for (genvar c = 0; c < 8; c++) begin : g_position
-    assign position_load[c] = !core_rst_n | drain_end[c] | hand_back[c] | (round_done & row_stored[c]);
+    assign position_load[c] = !core_rst_n | drain_end[c] | (round_done & row_stored[c]);
 
     clock_gate u_clock_gate (
       .clk         (core_clk),
@@ -292,7 +279,7 @@ module row_merger (
     );
 
     always_ff @(posedge position_clk[c]) begin
-      if (!core_rst_n || drain_end[c] || hand_back[c]) begin
+      if (!core_rst_n || drain_end[c]) begin
         read_pos[c] <= '0;
       end else begin
         read_pos[c] <= read_pos[c] + 21'd16;
@@ -309,6 +296,7 @@ module row_merger (
       line_ahead    <= '0;
       camera_ready  <= '0;
       camera_stored <= '0;
+      row_held      <= 1'b0;
       row_ready     <= 1'b0;
       frame_done    <= 1'b0;
     end else begin
@@ -317,6 +305,7 @@ module row_merger (
       end
       camera_ready  <= ready_next();
       camera_stored <= stored_next();
+      row_held      <= held_next() != 8'd0;
       row_ready     <= ready_next() == 8'hFF;
       frame_done    <= done_next() == 8'hFF;
     end
@@ -333,6 +322,13 @@ module row_merger (
     for (int c = 0; c < 8; c++) begin
       stored_next[c] = cameras[c] && !absent[c] && delay_left[c] == 2'd0
                        && state[c] == USED && line_ahead[c];
+    end
+  endfunction
+
+  // present cameras holding their line max(l, 0), or with their frame ended
+  function automatic logic [7:0] held_next();
+    for (int c = 0; c < 8; c++) begin
+      held_next[c] = cameras[c] && !absent[c] && state[c] == USED && (line_ahead[c] || ended_q[c]);
     end
   endfunction
 

@@ -5,7 +5,12 @@
            name == "parity_count" ||
            name == "enable_in_row" ||
            name == "test_mode_fifo" ||
-           name == "store_count_clear";
+           name == "store_count_clear" ||
+           name == "run_stopped_hold" ||
+           name == "empty_frames" ||
+           name == "row_timeout_zero" ||
+           name == "absent_camera_next_frame" ||
+           name == "delayed_camera_alone";
   endfunction
 
   // all resets, models included
@@ -322,6 +327,11 @@
       "enable_in_row": test_enable_in_row();
       "test_mode_fifo": test_fifo_in_test_mode();
       "store_count_clear": test_store_count_clear();
+      "run_stopped_hold": test_run_stopped_hold();
+      "empty_frames": test_empty_frames();
+      "row_timeout_zero": test_row_timeout_zero();
+      "absent_camera_next_frame": test_absent_camera_next_frame();
+      "delayed_camera_alone": test_delayed_camera_alone();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -329,13 +339,24 @@
   // directed tests after a run's own test
   task automatic run_follow_ups();
     case (test_name)
-      "frame_errors": run_directed("store_backlog");
+      "delays_window": run_directed("delayed_camera_alone");
+      "frame_errors": begin
+        run_directed("store_backlog");
+        run_directed("empty_frames");
+      end
       "store_parity": begin
         run_directed("parity_count");
         run_directed("store_count_clear");
       end
-      "enables": run_directed("enable_in_row");
+      "enables": begin
+        run_directed("enable_in_row");
+        run_directed("run_stopped_hold");
+      end
       "reset_mode_b": run_directed("test_mode_fifo");
+      "lost_frame": begin
+        run_directed("row_timeout_zero");
+        run_directed("absent_camera_next_frame");
+      end
       default: ;
     endcase
   endtask

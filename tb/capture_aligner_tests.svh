@@ -907,7 +907,9 @@
     string outcomes = "";
     int same_cycle = 0;
     realtime step_time = 2 * core_period;
-    set_ctrl(0, 0, 8'(1 << CAMERA));
+
+    // the frames have no lines, and each leaves in an output frame of no rows, so none is held
+    set_ctrl(1, 0, 8'(1 << CAMERA));
     set_period(32'd1000000, 32'd0);
     set_gains(16'h4000, 16'h0800, 31'd100000);
     set_fsync_width(16'd4);
@@ -1321,7 +1323,7 @@
       bench_call(CMD_RX_RESET, what);
     end
 
-    // a frame cut in its embedded line never opens in the line bank
+    // a frame cut in its embedded line has no lines, so its output frame sends no row
     if (parser.frames.size() == 0 || parser.frames[$].lines != 0) fail($sformatf("bench: %s: no cut frame in the model", what));
     else void'(parser.frames.pop_back());
 
@@ -1489,6 +1491,247 @@
     check_drained("lost_frame");
     bench_call(CMD_COUNTERS, "lost_frame");
     bench_call(CMD_TIMESTAMPS, "lost_frame");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // merger rules: frames held while stopped, frames without lines, the row timeout and the frame end
+
+  function automatic frame_spec short_frame(int c, realtime start, int lines);
+    frame_spec spec = queue_frame(c, start, 0, lines, ts_now + 64'(c));
+    spec.embedded_beats = EMBEDDED_BEATS;
+    return spec;
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if ($realtime < moment) #(moment - $realtime);
+  endtask
+
+  task automatic merger_setup(input string what, input int height, input bit [15:0] delays, input int timeout);
+    ready_random = 0;
+    axi_random = 0;
+    closed_loop = '0;
+    tready_watch = '0;
+    egress.allow_timeout = '0;
+    restart_block({what, " start"});
+    set_frame_height(height);
+    set_line_delay(delays);
+    set_row_timeout(timeout);
+  endtask
+
+  task automatic merger_finish(input string what);
+    check_drained(what);
+    bench_call(CMD_COUNTERS, what);
+    egress.allow_timeout = '0;
+    tready_watch = '0;
+    set_row_timeout(22000);
+  endtask
+
+  // Every camera sends one frame while CTRL.run is 0. The frames are held, and leave in one output
+  // frame once run is set; the second frames follow in the next. Then each enabled camera sends two
+  // frames while stopped, so the second stalls and cam_tready falls, and camera 4, disabled, streams
+  // freely.
+  task automatic test_run_stopped_hold();
+    string what = "run_stopped_hold";
+    int frames_before;
+    longint beats_before;
+    realtime first;
+    realtime started;
+    run_limit = $realtime + 200000;
+    merger_setup(what, 1, 16'h0000, 22000);
+    set_ctrl(0, 0, 8'hFF);
+    frames_before = frames_out();
+    beats_before = isp_beats;
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first, 1));
+    wait_sources_idle(20000, what);
+    wait_ns(10000);
+    if (isp_beats != beats_before) fail($sformatf("%s: %0d beats left while CTRL.run was 0", what, isp_beats - beats_before));
+    expect_reg(REG_STATUS, 32'h0, {what, ": STATUS.merger_busy while stopped"}, 32'h4);
+    set_ctrl(1, 0, 8'hFF);
+    started = $realtime;
+    wait_frames_out(frames_before + 1, 20000, {what, " held frames"});
+    wait_until(started + 20000);
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, $realtime + 100, 1));
+    wait_sources_idle(20000, what);
+    wait_frames_out(frames_before + 2, 20000, {what, " second frames"});
+    check_drained(what);
+
+    // two frames behind each other while stopped
+    set_ctrl(0, 0, 8'hEF);
+    frames_before = frames_out();
+    beats_before = isp_beats;
+    tready_fell = '0;
+    tready_watch = 8'hFF;
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      void'(short_frame(c, first, 1));
+      void'(short_frame(c, first, 1));
+    end
+    wait_until(first + 20000);
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      if (c == 4) begin
+        if (tready_fell[c] || source_busy[c]) fail($sformatf("%s: disabled camera %0d stalled while stopped", what, c));
+      end else begin
+        if (!tready_fell[c] || !source_busy[c] || cam_tready[c] !== 1'b0)
+          fail($sformatf("%s: camera %0d did not stall behind its held frame (cam_tready %b)", what, c, cam_tready[c]));
+      end
+    end
+    if (isp_beats != beats_before) fail($sformatf("%s: %0d beats left while CTRL.run was 0", what, isp_beats - beats_before));
+    tready_watch = '0;
+    set_ctrl(1, 0, 8'hEF);
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + 2, 30000, {what, " stalled frames"});
+    merger_finish(what);
+  endtask
+
+  // Camera 0 sends a frame whose embedded line is followed by no active line, ended by its next start of
+  // frame, by an rx reset or by a re-enable, while the others send a frame of one line. Its row is
+  // blank, with no timeout, and its next frame leaves with the others' next frames.
+  task automatic test_empty_frames();
+    string what = "empty_frames";
+    frame_spec spec;
+    realtime first;
+    int frames_before;
+    run_limit = $realtime + 300000;
+    merger_setup(what, 1, 16'h0000, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    for (int part = 0; part < 4; part++) begin
+      string step = $sformatf("%s part %0d", what, part);
+      frames_before = frames_out();
+      first = $realtime + 500;
+      for (int c = 1; c < NUM_CAMERAS; c++) void'(short_frame(c, first, 1));
+      spec = short_frame(0, first, 0);
+      case (part)
+        0: ;
+        1: begin
+          // an embedded line of 120 beats without TLAST
+          spec.stop_line = -1;
+          spec.stop_beat = 120;
+        end
+        default: begin
+          // the embedded line, then a pause before line 0, during which the frame is ended
+          spec.active_lines = 1;
+          spec.line_beats.push_back(LINE_BEATS);
+          spec.pause_line = 0;
+          spec.pause = 6000;
+        end
+      endcase
+      if (part >= 2) begin
+        wait_until(first + 5000);
+        if (egress.parsers[0].current.lines != 0 || egress.parsers[0].current.ended)
+          fail($sformatf("%s: camera 0 is not waiting before its line 0", step));
+        if (part == 2) begin
+          bench_call(CMD_RX_RESET, step);
+        end else begin
+          set_ctrl(1, 0, 8'hFE);
+          set_ctrl(1, 0, 8'hFF);
+        end
+      end
+      wait_until(first + ((part >= 2) ? 12000 : 8000));
+      for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, $realtime, 1));
+      wait_sources_idle(30000, step);
+      wait_frames_out(frames_before + 2, 30000, step);
+      wait_ns(5000);
+    end
+    merger_finish(what);
+  endtask
+
+  // With a row timeout of 0 the timer starts when camera 0, which leads by 2 us, holds its line 0, and
+  // expires at once: the other cameras become absent, and camera 0's two lines leave.
+  task automatic test_row_timeout_zero();
+    string what = "row_timeout_zero";
+    realtime first;
+    int frames_before;
+    run_limit = $realtime + 200000;
+    merger_setup(what, 2, 16'h0000, 0);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'hFE;
+    frames_before = frames_out();
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first + ((c == 0) ? 0.0 : 2000.0), 2));
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + 1, 30000, what);
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == 0) ? 0 : 1))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+
+    // Frames of one line on every camera from the same rx_clk edge: all hold line 0 in the same
+    // cycle, so none becomes absent. Later rows would race with the reads of the row before.
+    wait_ns(5000);
+    egress.allow_timeout = '0;
+    set_frame_height(1);
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first, 1));
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + 2, 30000, what);
+
+    // the next frames leave whole under the default timeout
+    wait_ns(5000);
+    set_frame_height(2);
+    set_row_timeout(22000);
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first + random_range(0, 100), 2));
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + 3, 30000, what);
+    merger_finish(what);
+  endtask
+
+  // Camera 1 sends nothing and is absent in row 0, and it starts a frame 1 us after row 0 starts to
+  // leave. The output frame has ended by then, so that frame leaves in the next output frame, with
+  // the others' next frames 10 us later.
+  task automatic test_absent_camera_next_frame();
+    string what = "absent_camera_next_frame";
+    realtime first;
+    realtime give_up;
+    realtime row_start;
+    int frames_before;
+    longint beats_before;
+    run_limit = $realtime + 200000;
+    merger_setup(what, 1, 16'h0000, 2000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'h02;
+    frames_before = frames_out();
+    beats_before = isp_beats;
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) if (c != 1) void'(short_frame(c, first, 1));
+    give_up = $realtime + 20000;
+    while (isp_beats == beats_before && $realtime < give_up) @(negedge isp_clk);
+    if (isp_beats == beats_before) fail($sformatf("%s: row 0 never started", what));
+    row_start = $realtime;
+    void'(short_frame(1, row_start + 1000, 1));
+
+    // the next output frame waits for the others' frames under the default timeout
+    set_row_timeout(22000);
+    wait_frames_out(frames_before + 1, 20000, what);
+    if (egress.timeouts[1] != 1) fail($sformatf("%s: camera 1 timed out %0d times in row 0, expected once", what, egress.timeouts[1]));
+    egress.allow_timeout = '0;
+    wait_until(row_start + 11000);
+    for (int c = 0; c < NUM_CAMERAS; c++) if (c != 1) void'(short_frame(c, $realtime, 1));
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + 2, 30000, what);
+    if (egress.timeouts[1] != 1) fail($sformatf("%s: camera 1 timed out %0d times, expected once", what, egress.timeouts[1]));
+    merger_finish(what);
+  endtask
+
+  // Only camera 0 runs, at line delay 2, one frame every 30 us. The others become absent after the row
+  // timeout, rows 0 to 2 leave with camera 0's line in row 2, and its later frames follow.
+  task automatic test_delayed_camera_alone();
+    string what = "delayed_camera_alone";
+    realtime first;
+    int frames_before;
+    run_limit = $realtime + 300000;
+    merger_setup(what, 1, 16'h0002, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'hFE;
+    frames_before = frames_out();
+    first = $realtime + 500;
+    for (int k = 0; k < 3; k++) void'(short_frame(0, first + 30000 * k, 1));
+    wait_frames_out(frames_before + 1, 50000, {what, " first frame"});
+    wait_sources_idle(60000, what);
+    wait_frames_out(frames_before + 3, 80000, what);
+    for (int c = 1; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != 3) fail($sformatf("%s: camera %0d timed out %0d times, expected 3", what, c, egress.timeouts[c]));
+    merger_finish(what);
   endtask
 
   // one process per run keeps each compiled body small
