@@ -39,9 +39,23 @@ module ingress_fifo #(
     $error("ingress_fifo: DEPTH is %0d, and must be 8, 16 or 32", DEPTH);
   end
 
+  // a far reset reaches a side in 2 or 3 of its cycles and the write pointer that it clears
+  // reaches the read side in 4 or 5, so the read side is in reset before it can take that jump
+  localparam int POINTER_STAGES = 4;
+
   logic [DEPTH-1:0][25:0] words;
 
+  // side resets
+  logic          write_near_rst_n;
+  logic          write_far_catch_n;
+  logic          write_far_sync_n;
+  logic          write_far_rst_n;
   logic          write_rst_n;
+  logic          read_near_rst_n;
+  logic          read_far_catch_n;
+  logic          read_far_sync_n;
+  logic          read_far_rst_n;
+
   logic          read_alive;
   logic [AW:0]   write_bin;
   logic [AW:0]   write_bin_next;
@@ -59,20 +73,67 @@ module ingress_fifo #(
   logic          consume;
   logic          pop;
 
-  // either reset clears both sides, each side releasing on its own clock
+  // Either reset clears both sides. A far reset lands only on the catch stages' clears, and two
+  // more stages take both of its edges onto the side's own clock.
   reset_sync u_write_reset (
     .clk       (rx_clk),
-    .arst_n    (rx_rst_n & core_rst_n),
+    .arst_n    (rx_rst_n),
     .test_mode (test_mode),
-    .rst_n     (write_rst_n)
+    .rst_n     (write_near_rst_n)
   );
+
+  reset_sync u_write_far_catch (
+    .clk       (rx_clk),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (write_far_catch_n)
+  );
+
+  sync_bits u_write_far_sync (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n),
+    .d     (write_far_catch_n),
+    .q     (write_far_sync_n)
+  );
+
+  clock_mux u_write_far_mux (
+    .clk0    (write_far_sync_n),
+    .clk1    (core_rst_n),
+    .select  (test_mode),
+    .clk_out (write_far_rst_n)
+  );
+
+  assign write_rst_n = write_near_rst_n & write_far_rst_n;
 
   reset_sync u_read_reset (
     .clk       (core_clk),
-    .arst_n    (rx_rst_n & core_rst_n),
+    .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (read_rst_n)
+    .rst_n     (read_near_rst_n)
   );
+
+  reset_sync u_read_far_catch (
+    .clk       (core_clk),
+    .arst_n    (rx_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (read_far_catch_n)
+  );
+
+  sync_bits u_read_far_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (read_far_catch_n),
+    .q     (read_far_sync_n)
+  );
+
+  clock_mux u_read_far_mux (
+    .clk0    (read_far_sync_n),
+    .clk1    (rx_rst_n),
+    .select  (test_mode),
+    .clk_out (read_far_rst_n)
+  );
+
+  assign read_rst_n = read_near_rst_n & read_far_rst_n;
 
   sync_bits u_read_alive (
     .clk   (rx_clk),
@@ -89,13 +150,21 @@ module ingress_fifo #(
 
   always_ff @(posedge rx_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_bin  <= '0;
       write_gray <= '0;
       cam_tready <= 1'b0;
     end else begin
-      write_bin  <= write_bin_next;
       write_gray <= write_gray_next;
       cam_tready <= !full_next & read_alive;
+    end
+  end
+
+  // The binary pointer clears only at an edge, after cam_tready is low. Cleared at once it could
+  // open entry 0's clock gate for an edge, and the read side can still be reading that entry.
+  always_ff @(posedge rx_clk) begin
+    if (!write_rst_n) begin
+      write_bin <= '0;
+    end else begin
+      write_bin <= write_bin_next;
     end
   end
 
@@ -130,7 +199,8 @@ module ingress_fifo #(
 
   // read side, on the ungated clock so that a disabled camera still drains
   sync_bits #(
-    .WIDTH (AW + 1)
+    .WIDTH  (AW + 1),
+    .STAGES (POINTER_STAGES)
   ) u_write_sync (
     .clk   (core_clk),
     .rst_n (read_rst_n),

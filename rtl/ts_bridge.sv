@@ -48,7 +48,24 @@ module ts_bridge (
   output logic             ts_running
 );
 
+  // a far reset reaches an end in 2 or 3 of its cycles and the toggle that it clears in 4 or 5,
+  // so the end is in reset before it can take that toggle, even one that leads by a cycle
+  localparam int TOGGLE_STAGES = 4;
+
+  // link resets
   logic core_link_rst_n;
+  logic core_near_rst_n;
+  logic core_far_catch_n;
+  logic core_far_sync_n;
+  logic core_far_rst_n;
+  logic axi_near_rst_n;
+  logic axi_far_catch_n;
+  logic axi_far_sync_n;
+  logic axi_far_rst_n;
+  logic ts_near_rst_n;
+  logic ts_far_catch_n;
+  logic ts_far_sync_n;
+  logic ts_far_rst_n;
 
   // gated clocks of the held words
   logic        stamp_hold_load;
@@ -94,27 +111,99 @@ module ts_bridge (
   logic        status_req_seen;
   logic        status_ack;
 
-  // link resets: either end's reset holds both ends of a channel, so a lone reset makes no transfer
+  // link resets: either end's reset holds both ends of a channel, so a lone reset makes no
+  // transfer. A far reset lands only on the catch stages' clears, and two more stages take both
+  // of its edges onto the end's own clock.
   reset_sync #(.STAGES(2)) u_core_link_reset (
     .clk       (core_clk),
-    .arst_n    (core_rst_n & ts_rst_n),
+    .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_link_rst_n)
+    .rst_n     (core_near_rst_n)
   );
+
+  reset_sync #(.STAGES(2)) u_core_far_catch (
+    .clk       (core_clk),
+    .arst_n    (ts_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_far_catch_n)
+  );
+
+  sync_bits u_core_far_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (core_far_catch_n),
+    .q     (core_far_sync_n)
+  );
+
+  clock_mux u_core_far_mux (
+    .clk0    (core_far_sync_n),
+    .clk1    (ts_rst_n),
+    .select  (test_mode),
+    .clk_out (core_far_rst_n)
+  );
+
+  assign core_link_rst_n = core_near_rst_n & core_far_rst_n;
 
   reset_sync #(.STAGES(2)) u_axi_link_reset (
     .clk       (axi_clk),
-    .arst_n    (axi_rst_n & ts_rst_n),
+    .arst_n    (axi_rst_n),
     .test_mode (test_mode),
-    .rst_n     (axi_link_rst_n)
+    .rst_n     (axi_near_rst_n)
   );
+
+  reset_sync #(.STAGES(2)) u_axi_far_catch (
+    .clk       (axi_clk),
+    .arst_n    (ts_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (axi_far_catch_n)
+  );
+
+  sync_bits u_axi_far_sync (
+    .clk   (axi_clk),
+    .rst_n (axi_rst_n),
+    .d     (axi_far_catch_n),
+    .q     (axi_far_sync_n)
+  );
+
+  clock_mux u_axi_far_mux (
+    .clk0    (axi_far_sync_n),
+    .clk1    (ts_rst_n),
+    .select  (test_mode),
+    .clk_out (axi_far_rst_n)
+  );
+
+  assign axi_link_rst_n = axi_near_rst_n & axi_far_rst_n;
 
   reset_sync #(.STAGES(2)) u_ts_link_reset (
     .clk       (ts_clk),
-    .arst_n    (ts_rst_n & core_rst_n & axi_rst_n),
+    .arst_n    (ts_rst_n),
     .test_mode (test_mode),
-    .rst_n     (ts_link_rst_n)
+    .rst_n     (ts_near_rst_n)
   );
+
+  reset_sync #(.STAGES(2)) u_ts_far_catch (
+    .clk       (ts_clk),
+    .arst_n    (core_rst_n & axi_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (ts_far_catch_n)
+  );
+
+  // ts_rst_n leaves this one alone, for the held status below
+  sync_bits u_ts_far_sync (
+    .clk   (ts_clk),
+    .rst_n (1'b1),
+    .d     (ts_far_catch_n),
+    .q     (ts_far_sync_n)
+  );
+
+  clock_mux u_ts_far_mux (
+    .clk0    (ts_far_sync_n),
+    .clk1    (core_rst_n & axi_rst_n),
+    .select  (test_mode),
+    .clk_out (ts_far_rst_n)
+  );
+
+  assign ts_link_rst_n = ts_near_rst_n & ts_far_rst_n;
 
   // time base reset state for the register file, low while either side is in reset
   sync_bits u_ts_running_sync (
@@ -180,14 +269,14 @@ module ts_bridge (
     end
   end
 
-  sync_bits u_stamp_ack_sync (
+  sync_bits #(.STAGES(TOGGLE_STAGES)) u_stamp_ack_sync (
     .clk   (core_clk),
     .rst_n (core_link_rst_n),
     .d     (stamp_ack),
     .q     (stamp_ack_seen)
   );
 
-  sync_bits u_stamp_req_sync (
+  sync_bits #(.STAGES(TOGGLE_STAGES)) u_stamp_req_sync (
     .clk   (ts_clk),
     .rst_n (ts_link_rst_n),
     .d     (stamp_req),
@@ -259,14 +348,14 @@ module ts_bridge (
     end
   end
 
-  sync_bits u_setting_ack_sync (
+  sync_bits #(.STAGES(TOGGLE_STAGES)) u_setting_ack_sync (
     .clk   (axi_clk),
     .rst_n (axi_link_rst_n),
     .d     (setting_ack),
     .q     (setting_ack_seen)
   );
 
-  sync_bits u_setting_req_sync (
+  sync_bits #(.STAGES(TOGGLE_STAGES)) u_setting_req_sync (
     .clk   (ts_clk),
     .rst_n (ts_link_rst_n),
     .d     (setting_req),
@@ -319,7 +408,9 @@ module ts_bridge (
     end
   end
 
-  assign status_hold_load = !ts_link_rst_n | (ts_status_valid & ts_status_ready);
+  // ts_clk runs through ts_rst_n, so the held status clears only with the far reset and stays
+  // whole while the register file can still take it
+  assign status_hold_load = !ts_far_rst_n | (ts_status_valid & ts_status_ready);
 
   clock_gate u_status_hold_clock_gate (
     .clk         (ts_clk),
@@ -329,7 +420,7 @@ module ts_bridge (
   );
 
   always_ff @(posedge status_hold_clk) begin
-    if (!ts_link_rst_n) begin
+    if (!ts_far_rst_n) begin
       status_hold <= '0;
     end else begin
       status_hold <= {ts_status_camera_valid, ts_status_camera, ts_status_trim, ts_status_error,
@@ -337,14 +428,14 @@ module ts_bridge (
     end
   end
 
-  sync_bits u_status_ack_sync (
+  sync_bits #(.STAGES(TOGGLE_STAGES)) u_status_ack_sync (
     .clk   (ts_clk),
     .rst_n (ts_link_rst_n),
     .d     (status_ack),
     .q     (status_ack_seen)
   );
 
-  sync_bits u_status_req_sync (
+  sync_bits #(.STAGES(TOGGLE_STAGES)) u_status_req_sync (
     .clk   (axi_clk),
     .rst_n (axi_link_rst_n),
     .d     (status_req),

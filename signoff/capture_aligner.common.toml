@@ -76,14 +76,15 @@ reason = "the core and axi reset from the switch changes only while both gates a
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "ts_rst_n"]
+to = ["u_clock_reset.u_rx_reset_sync.stages", "u_clock_reset.u_ts_reset_sync.stages"]
 modes = ["func_a", "func_b"]
-reason = "asynchronous reset inputs, released through reset synchronizers"
+reason = "each reset port clears only the stages of its own domain's reset synchronizer, which asserts that domain's reset at once and releases it two cycles of the domain's clock later"
 
 # receive clock to core clock
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_cam[*].u_lane.u_ingress_fifo.write_gray", "g_cam[*].u_lane.u_ingress_fifo.read_gray", "g_cam[*].u_lane.u_ingress_fifo.u_read_reset.stages"]
+from = ["g_cam[*].u_lane.u_ingress_fifo.write_gray", "g_cam[*].u_lane.u_ingress_fifo.read_gray", "g_cam[*].u_lane.u_ingress_fifo.u_read_reset.stages", "g_cam[*].u_lane.u_ingress_fifo.u_read_far_sync.stages"]
 reason = "ingress FIFO pointers in Gray code, and the read side's reset seen by the write side"
 
 [[crossing]]
@@ -109,8 +110,9 @@ reason = "handshake data, held from before the request toggles until it is ackno
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_reset.u_core_reset_sync.stages", "u_clock_reset.u_axi_reset_sync.stages", "u_clock_reset.u_rx_reset_sync.stages", "u_clock_reset.u_ts_reset_sync.stages"]
+to = ["u_ts_bridge.u_core_far_catch.stages", "u_ts_bridge.u_axi_far_catch.stages", "u_ts_bridge.u_ts_far_catch.stages", "u_ts_bridge.u_ts_running_sync.stages", "g_cam[*].u_lane.u_ingress_fifo.u_write_far_catch.stages", "g_cam[*].u_lane.u_ingress_fifo.u_read_far_catch.stages"]
 modes = ["func_a", "func_b"]
-reason = "each end of a FIFO or handshake, and the register file for the time base state, takes the far domain's reset through a synchronizer of its own"
+reason = "a far domain's reset reaches only synchronizer flops: the clears of the catch stages at each end of the time base link and at each side of every ingress FIFO, which two more stages take onto that end's or side's clock for both edges, and the input of the register file's time base state synchronizer"
 
 [power]
 workload = "test=workload_a"
