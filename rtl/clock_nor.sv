@@ -5,8 +5,8 @@ module clock_nor (
   output logic clk_out_n
 );
 
-  // The timer keeps one output slew per edge, the worst over every input arc, the held input's
-  // too. On pin A the hold input's arc is no slower than the clocks', so it leaves their slew alone.
+  // the timer keeps one output slew per edge, the slowest of all input arcs, the held input's
+  // too, so the buffer that drives hold moves the clock's slew and phase. The eco stage sizes it.
   NOR3x1_ASAP7_75t_L u_or (
     .A (hold),
     .B (clk0),
