@@ -83,8 +83,9 @@ proc test_mode_buffer {block} {
   return [lindex $drivers 0]
 }
 
-# the port or the net at the start of a chain of buffers
+# the port or the net at the start of a chain of buffers and inverter pairs
 proc test_mode_source {net} {
+  set inverted 0
   while {[llength [$net getBTerms]] == 0} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -92,10 +93,16 @@ proc test_mode_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       return $net
     }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
     set net [[$driver findITerm A] getNet]
+  }
+  if {$inverted} {
+    return $net
   }
   return [lindex [$net getBTerms] 0]
 }

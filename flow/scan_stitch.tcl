@@ -103,6 +103,42 @@ set chain_length [expr {$total / $scan_chain_count}]
 set longer [expr {$total % $scan_chain_count}]
 set tail_length [expr {[llength $tail_cells] / $scan_chain_count}]
 set tail_longer [expr {[llength $tail_cells] % $scan_chain_count}]
+# Each chain's share of the other trees ends its segments on fit flops: a synchronizer flop at
+# a segment's end trades places with the nearest fit flop of its tree that ends no segment.
+set ends {}
+set start 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set length [expr {$chain_length + ($chain < $longer)}]
+  set tail [expr {$tail_length + ($chain < $tail_longer)}]
+  set stop [expr {$start + $length - $tail - 1}]
+  for {set index $start} {$index <= $stop} {incr index} {
+    if {$index == $stop || [lindex $head_cells [expr {$index + 1}] 0] ne [lindex $head_cells $index 0]} {
+      lappend ends $index
+    }
+  }
+  set start [expr {$stop + 1}]
+}
+foreach end $ends {
+  set cell [lindex $head_cells $end]
+  if {!([first_stage [lindex $cell 3]] || [synchronizer_flop [lindex $cell 3]])} {
+    continue
+  }
+  set best -1
+  set index 0
+  foreach other $head_cells {
+    if {[lindex $other 0] eq [lindex $cell 0] && [lsearch -exact -integer $ends $index] < 0 \
+      && !([first_stage [lindex $other 3]] || [synchronizer_flop [lindex $other 3]]) \
+      && ($best < 0 || abs($index - $end) < abs($best - $end))} {
+      set best $index
+    }
+    incr index
+  }
+  if {$best >= 0} {
+    set head_cells [lreplace $head_cells $end $end [lindex $head_cells $best]]
+    set head_cells [lreplace $head_cells $best $best $cell]
+  }
+}
+
 set head_start 0
 set tail_start 0
 set lockups 0
