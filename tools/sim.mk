@@ -63,6 +63,18 @@ sim_pass = $(POPPY) sim $(SIM_OPTIONS) --top $(2) $(4) $(3) > $(SIM_OUT)/$(1).lo
   && echo "$(1): pass" \
   || { echo "$(1): FAIL, see $(SIM_OUT)/$(1).log"; grep -E '^FAIL' $(SIM_OUT)/$(1).log | head -5 | sed 's/^/  /'; exit 1; }
 
+# A setting the design must refuse: the build must stop before the run's first line, which starts
+# with $(5), on an error that names $(6). Errors in the bench's own file do not count.
+sim_refusal = grep -i 'error' $(SIM_OUT)/$(1).log | grep -v '$(2)' | grep -i -m1 '$(6)'
+sim_refused = $(POPPY) sim $(SIM_OPTIONS) --top $(2) $(4) $(3) > $(SIM_OUT)/$(1).log 2>&1; \
+  if grep -q '^$(5) RUN' $(SIM_OUT)/$(1).log; then \
+    echo "$(1): FAIL, elaborated and ran, see $(SIM_OUT)/$(1).log"; grep -E '^FAIL' $(SIM_OUT)/$(1).log | head -5 | sed 's/^/  /'; exit 1; \
+  elif $(sim_refusal) > /dev/null; then \
+    echo "$(1): refused as it must, on \"$$($(sim_refusal))\""; \
+  else \
+    echo "$(1): FAIL, did not run, but not for $(6), see $(SIM_OUT)/$(1).log"; exit 1; \
+  fi
+
 # a bad input: the run must end in failure, with the failure named by $(5)
 sim_must_fail = $(POPPY) sim $(SIM_OPTIONS) --top $(2) $(4) $(3) > $(SIM_OUT)/$(1).log 2>&1 \
   && { echo "$(1): the check passed a bad input"; exit 1; } \
@@ -71,14 +83,15 @@ sim_must_fail = $(POPPY) sim $(SIM_OPTIONS) --top $(2) $(4) $(3) > $(SIM_OUT)/$(
        || { echo "$(1): failed, but not on $(5), see $(SIM_OUT)/$(1).log"; exit 1; }; }
 
 .PHONY: sim-checks sim-edge sim-switch sim-switch-rtl sim-switch-netlist sim-switch-cases sim-scan sim-scan-case \
-  sim-reset sim-reset-rtl sim-reset-netlist sim-reset-case
+  sim-reset sim-reset-rtl sim-reset-netlist sim-reset-case sim-fifo-depths
 
-sim-checks: sim-edge sim-switch sim-scan sim-reset sim-switch-cases sim-scan-case sim-reset-case
+sim-checks: sim-edge sim-switch sim-scan sim-reset sim-switch-cases sim-scan-case sim-reset-case sim-fifo-depths
 
 # Every run of the main testbench again on the RTL, with the shared-edge check bound into the
-# register file. The sign-off runs the testbench without it, because its bench may not reach inside
-# the design.
+# register file and the link reset check into the time base link and the ingress FIFOs. The sign-off runs the testbench
+# without them, because its bench may not reach inside the design.
 EDGE_CHECK ?= tb/core_axi_edge_check.sv
+LINK_CHECK ?= tb/link_reset_check.sv
 BENCH_FILES := $(filter-out $(SIM_MACRO_MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))'))
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
@@ -88,7 +101,7 @@ sim-edge: $(SIM_RTL_CELLS)
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=edge_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
-	  $(POPPY) sim $(SIM_OPTIONS) --top capture_aligner_tb $(SIM_INCLUDE) $(SIM_RTL) $(BENCH_FILES) $(EDGE_CHECK) \
+	  $(POPPY) sim $(SIM_OPTIONS) --top capture_aligner_tb $(SIM_INCLUDE) $(SIM_RTL) $(BENCH_FILES) $(EDGE_CHECK) $(LINK_CHECK) \
 	    $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $(SIM_OUT)/$$name.log 2>&1; \
 	  if [ $$? -eq 0 ] && tail -1 $(SIM_OUT)/$$name.log | grep -q '^BENCH PASS$$'; then \
 	    echo "$$name: pass"; \
@@ -164,3 +177,15 @@ sim-reset-netlist: $(SIM_NETLIST_CELLS) $(SIM_NETLIST)
 # resets held for an eighth of their minimum
 sim-reset-case: $(SIM_RTL_CELLS)
 	@$(call sim_must_fail,reset_x_case_short,reset_x_tb,$(SIM_RTL) $(RESET_BENCH),+bad=short_reset,^FAIL .* is )
+
+# the ingress FIFO alone at each allowed depth, with random traffic across its two clocks, and a
+# depth that elaboration must refuse
+FIFO_BENCH := tests/fifo/fifo_depth_tb.sv
+FIFO_DEPTHS ?= 8 16 32
+FIFO_BAD_DEPTH ?= 12
+
+sim-fifo-depths: $(SIM_RTL_CELLS)
+	@for depth in $(FIFO_DEPTHS); do \
+	  $(call sim_pass,fifo_depth$$depth,fifo_depth_tb,$(SIM_RTL) $(FIFO_BENCH),-GDEPTH=$$depth +seed=$$depth,FIFO) || exit 1; \
+	done
+	@$(call sim_refused,fifo_depth$(FIFO_BAD_DEPTH),fifo_depth_tb,$(SIM_RTL) $(FIFO_BENCH),-GDEPTH=$(FIFO_BAD_DEPTH),FIFO,depth)
