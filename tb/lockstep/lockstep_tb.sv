@@ -59,7 +59,7 @@ module lockstep_tb;
   wire axi_clk_out;
   wire [7:0] fsync;
 
-  // outputs of release 1.1
+  // outputs of release 1.1 with the repairs
   wire [15:0] released_scan_out;
   wire [7:0] released_cam_tready;
   wire released_isp_clk;
@@ -208,7 +208,7 @@ module lockstep_tb;
   );
 
   // the sources and the sink follow the working design's handshakes, which the compare holds
-  // equal to release 1.1's
+  // equal to the reference
   for (genvar c = 0; c < NUM_CAMERAS; c++) begin : g_source
     camera_source u_source (
       .clk(rx_clk),
@@ -333,7 +333,7 @@ module lockstep_tb;
     last_value[port] = value;
     if (value !== reference) begin
       mismatches++;
-      $error("LOCKSTEP MISMATCH on %s at %0.3f ns: working %0h, release 1.1 %0h", port, $realtime, value, reference);
+      $error("LOCKSTEP MISMATCH on %s at %0.3f ns: working %0h, reference %0h", port, $realtime, value, reference);
       summary();
       $finish;
     end
