@@ -24,11 +24,20 @@ LOCKSTEP_OPTIONS := --threads $(LOCKSTEP_THREADS) --build-threads $(LOCKSTEP_THR
 
 lockstep-reference: $(LOCKSTEP_REFERENCE)/done
 
-# release 1.1's rtl from git, every module and package renamed with ref_
-$(LOCKSTEP_REFERENCE)/done: tb/lockstep/rename_modules.py
+# Release 1.1's rtl from git with the later function repairs, one patch per file, every
+# module and package renamed with ref_. The repairs are written in release 1.1's own
+# structure, so that the bench still compares the structure that later releases changed.
+LOCKSTEP_REPAIRS ?= $(sort $(wildcard tb/lockstep/repairs/*.patch))
+
+$(LOCKSTEP_REFERENCE)/done: tb/lockstep/rename_modules.py $(LOCKSTEP_REPAIRS)
 	@rm -rf $(LOCKSTEP_SOURCE) $(LOCKSTEP_REFERENCE)
 	@mkdir -p $(LOCKSTEP_SOURCE)
 	@git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(LOCKSTEP_SOURCE)
+	@for repair in $(LOCKSTEP_REPAIRS); do \
+	  patch -s -d $(LOCKSTEP_SOURCE) -p1 --no-backup-if-mismatch -F0 < $$repair || \
+	    { echo "lockstep: the repair $$repair does not apply to release 1.1's rtl"; exit 1; }; \
+	done
+	@echo "lockstep: $(words $(LOCKSTEP_REPAIRS)) repairs applied to release 1.1's rtl"
 	@cd $(LOCKSTEP_SOURCE) && python3 $(CURDIR)/tb/lockstep/rename_modules.py ref_ $(abspath $(LOCKSTEP_REFERENCE)) \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 	@touch $@
