@@ -164,7 +164,7 @@ foreach {name master_name} $eco_masters {
 # draw less than the slvt ones, but each adds up to eco_leaf_delay_added to the sinks below
 # it. A leaf that drives no other buffer takes lvt only where the latest late arrival at SS
 # among its sinks, through any gates below it, lies that much before the latest sink of its
-# clock, so that no sink comes later than before.
+# clock and eco_leaf_latest_rise more, so that no sink comes later than that.
 proc sink_arrival {pin} {
   with_output_to_variable text {report_arrival -scene func_a_slow -digits 3 [get_pins $pin]}
   foreach clock {core_clk axi_clk} {
@@ -226,7 +226,7 @@ foreach inst [$block getInsts] {
 set leaves 0
 foreach entry $candidates {
   lassign $entry inst clock late
-  if {$late + $eco_leaf_delay_added <= [dict get $latest $clock]} {
+  if {$late + $eco_leaf_delay_added <= [dict get $latest $clock] + $eco_leaf_latest_rise} {
     regsub {_SL$} [[$inst getMaster] getName] "_$eco_leaf_flavour" leaf_name
     $inst swapMaster [[ord::get_db] findMaster $leaf_name]
     incr leaves

@@ -17,13 +17,14 @@ committed = "handoff/*.lib"
 built = "build/flow/handoff/*.lib"
 
 
-# release 1.3's goals, set from the plan of its spares (specification, Spare cells and metal-only
-# changes) before its first sign-off: release 1.2 gave 35.10 mW and 9,027.0 um2, the spares add
-# 134.4 um2 and 0.13 uW, and the hold repair to the margins is planned to take out 87 um2
+# release 1.4's goals (specification, Goals): release 1.3's 35.10 mW and 9,075 um2, set from the
+# plan of its spares before its first sign-off, with the cost of the repair's 185 registers at
+# their clocks' register power in the power census of back-end run 44 (178.8 uW), its row gate
+# (12.7 uW) and its synthesized cells (83 um2, times release 1.3's layout growth of 1.29)
 [[goal]]
 figure = "power_mw"
-max = 35.10
+max = 35.29
 
 [[goal]]
 figure = "cell_area_um2"
-max = 9075
+max = 9180

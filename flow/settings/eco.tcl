@@ -10,6 +10,12 @@ set eco_hold_margin 8
 # All 771 leaves in lvt took the power to 34.986 mW and core_clk's insertion to 356.1 ps (run 41).
 set eco_leaf_flavour L
 set eco_leaf_delay_added 25
+
+# The repair's synchronizer stages of release 1.4 run on the ungated core_clk (about 190 uW),
+# and its tree left only 53 of 515 leaves 25 ps before the latest sink, against 229 on run 43.
+# The latest sink may rise by this much, in ps, which keeps core_clk's insertion at SS (331.1 ps
+# on run 44) under 345 ps.
+set eco_leaf_latest_rise 12
 set eco_port_hold_margin 8
 
 # Masters swapped on the routed layout, instance and master. The cells on the pll_a path to
