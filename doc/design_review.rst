@@ -431,3 +431,71 @@ settled each (*Release 1.3 layout* run record).
      - The goals may not rise above release 1.2's figures plus the spares' area and leakage, so the power goal stays at 35.10 mW. The area goal follows the plan of 58 groups (9,075 um2); both are judged by the release run, and a miss stays listed.
      - Sign-off goals
      - Run 38 missed the power goal (35.124 mW); run 43, with lvt leaf buffers where the insertion has room, meets both (35.075 mW, 8,973.2 um2) in its recording run
+
+Merger, ingress and link repair of release 1.4
+==============================================
+
+Before release 1.4's layout was settled, a reviewer who had no part in the plan was given the
+requirements and the changed passages of the specification, the interface and the integration
+notes (the merger's rules, the reset scheme with its latencies, the FIFO depths), and worked
+cases at the line and frame level, reset sequences of one domain alone and the clock switch
+through them by hand. No simulation was run for the review. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - M1
+     - Software writes CTRL as 0 (run 0, every camera disabled) during row 700 and waits for ``STATUS.merger_busy`` to fall. No camera holds line 700 and none has ended its frame, so the row timeout never starts and the merger waits, with no timeout interrupt. A single enabled camera whose link drops does the same.
+     - high
+     - None in this repair, which adds no rule. The interface now states that the output frame waits until a present camera ends its frame (next start of frame, rx reset, re-enable), and the concurrency row on a disable says that it times out only while another camera still sends.
+     - Not covered by a test
+     - Open
+   * - M2
+     - Camera 0's frame ends at an rx reset before its line 0, while cameras 1 to 7 start 2,000 cycles later. The frame of 0 lines opens at once, starts the output frame, and as an ended frame starts row 0's timeout, so cameras 1 to 7, which hold line 0 only at about 22,600 cycles, time out and their frames are drained.
+     - medium
+     - None in this repair: a frame of 0 lines is an ended frame like any other, as the interface's timeout rule takes it. A skew of the others beyond ``ROW_TIMEOUT`` after such a frame costs them the frame.
+     - Not covered by a test (``empty_frames`` starts the cameras together)
+     - Open
+   * - M3
+     - Camera 7 is enabled during an output frame that did not take it. "A frame of a camera whose cam_en bit is 0 is drained" reads either as the live bit, so the frame is kept and later starts an output frame alone, or as the output frame's copy, so it is drained.
+     - medium
+     - The interface now states the copy: while an output frame is in progress, a frame of a camera outside its ``CTRL.cam_en`` is drained, and a frame that a camera of the output frame opens after its frame there has ended waits for the next one. This is what the RTL does.
+     - Not covered by a test of its own
+     - Text corrected
+   * - M4
+     - The clock stop at a switch from A to B would be 6.3 ns on ``isp_clk`` and 6.7 ns on ``axi_clk_out`` if side B's synchronizer could take the old enable at the third pll_b edge.
+     - none
+     - No fault: a change just before an edge that the first stage misses is taken at the next edge, so the synchronizer's uncertainty is one pll_b period, which the interface's 2.1 to 5.4 ns includes (3 to 4 pll_b periods, less half a pll_a period on ``isp_clk``). 1,600 switches of the RTL in simulation stayed inside it.
+     - Switching simulation
+     - No change
+   * - M5
+     - After ``rst_n`` software writes ``SCHED_OFFSET[c]`` at the eighth ``axi_clk_out`` edge, while the register file resends the settings. The interface said only that the write reaches the ts side within a bound of its response, and not that the write waits.
+     - medium
+     - The interface now states that a setting or ``SERVO_CTRL`` write is accepted only once the link can take it, behind the previous one and after a reset behind the resend, whose bounds the reset sections give.
+     - Not covered by a test of its own
+     - Text corrected
+   * - M6
+     - After an rx reset in line 500 the camera goes on with lines 500 to 1535. "The lines that follow are dropped, and each increments ``HEIGHT_ERR``" would count them, where Camera ingress discards them uncounted.
+     - low
+     - The height rule now applies only to lines after the ``FRAME_HEIGHT``-th, and an rx reset or re-enable refers to the discard rule of Camera ingress.
+     - Not covered by a test of its own
+     - Text corrected
+   * - M7
+     - With d(0) = 0 and d(1) = 2, "released once the reads of its last row are done" reads as camera 0's own last row (row 0) or the output frame's (row 2), and the release time differs by two rows.
+     - low
+     - The interface now says that each frame is released when the output frame ends, once the last row's reads of it are done.
+     - Not covered by a test of its own
+     - Text corrected
+   * - M8
+     - ``ts_rst_n`` pulses while ``rst_n`` is low and axi_clk is stopped. Whether ``ts_lost`` is set after the release, and when, is not stated.
+     - low
+     - Not examined in this repair.
+     - ``reset_all`` runs the overlap without a ``ts_lost`` expectation
+     - Open

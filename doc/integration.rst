@@ -25,7 +25,7 @@ The block selects pll_a (mode A) or pll_b (mode B) itself, through ``CTRL.mode``
 It forwards two clocks from leaves of its trees:
 
 * ``isp_clk`` is core_clk. The ISP must be clocked by it, because core_clk stops
-  for 3 to 5 ns at each mode switch and while ``rst_n`` is low, and the egress
+  at each mode switch (interface, *Status*) and while ``rst_n`` is low, and the egress
   is timed against it.
 * ``axi_clk_out`` is core_clk divided by 2 (528 or 371.25 MHz). The AXI4-Lite
   master must be clocked by it, for the same reason.
@@ -327,8 +327,10 @@ the pin tables. The list below adds what the block expects of each beyond them.
        ``axi_irq`` as a level.
    * - Time base, north
      - Drives ``ts_clk`` and ``ts_rst_n``
-     - Gives ``ts_time`` in ns on ``ts_clk``, free running. A step forward by a
-       frame period or more disarms the servo, and software must arm it again.
+     - Gives ``ts_time`` in ns on ``ts_clk``, free running. A step forward that
+       leaves a trigger a frame period or more late disarms the servo, and
+       software must arm it again. Once every trigger has fired after the
+       arm, every step of two periods plus ``TRIM_LIMIT`` or more does.
    * - PLL, southwest
      - Drives ``pll_a`` and ``pll_b``
      - Keeps both clocks running in every functional mode and while ``rst_n``

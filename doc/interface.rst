@@ -129,11 +129,14 @@ stream. Word 0 is the exposure-start timestamp in ns of the vehicle time base.
 Words 0 to 31, which end in the 86th beat, go to the embedded store. Beats
 after the 86th are ignored.
 
-An embedded line shorter than 86 beats is a length error. Its missing words are
-written to the store as zero. If it has fewer than 3 beats, the frame has no
+An embedded line shorter than 86 beats is a length error. The word that its
+last beat fills in part keeps the received bits, with zeros above them, and the
+missing words are written to the store as zero. If it has fewer than 3 beats, the frame has no
 timestamp, and neither ``TS_LO[c]``, ``TS_HI[c]`` nor the servo gets one.
 Otherwise the timestamp is latched for ``TS_LO[c]`` and ``TS_HI[c]`` and sent to
-the servo.
+the servo. With the camera's FIFO not backed up, it reaches the servo within 57
+ts_clk cycles of the embedded line's third beat being taken, also when all eight
+cameras send theirs at once.
 
 Active lines
 ------------
@@ -146,10 +149,13 @@ Each wrong line increments ``LEN_ERR[c]`` once and sets the ``len_err``
 interrupt bit. The embedded line counts in the same way.
 
 A frame ends at the next start of frame or when ``FRAME_HEIGHT`` active lines
-have been received. The lines that follow are dropped until the next start of
-frame, and each dropped line increments ``HEIGHT_ERR[c]`` and sets the
-``height_err`` interrupt bit. A frame that ends early at a start of frame is
-not counted as an error, and its missing rows are blank. ``FRAME_CNT[c]``
+have been received. The lines that follow the last of them are dropped until the
+next start of frame, and each dropped line increments ``HEIGHT_ERR[c]``, sets
+the ``height_err`` interrupt bit and is not checked for length. An rx reset and
+a re-enable also end the frame, and the beats before the next start of frame
+are discarded (*Camera ingress*). A frame that ends early is not counted as an
+error, and its missing rows are blank. A frame that ends before the first word
+of its line 0 is a frame of 0 lines, whose rows are all blank. ``FRAME_CNT[c]``
 increments at each start of frame.
 
 Enables
@@ -180,12 +186,18 @@ first ingress beat. A line is 640 words. A blank line is 640 words of zero.
 Output frames
 -------------
 
-An output frame starts when ``CTRL.run`` is 1 and some enabled camera has an
-open frame. ``LINE_DELAY`` and ``CTRL.cam_en`` are taken at that moment and hold
-for the whole output frame. While ``CTRL.run`` is 0, no output frame starts,
-and the one in progress finishes. An enabled camera's frame is then never
-released, so its packer stalls at the latest at the first word of its next
-frame, and ``cam_tready[c]`` falls once the FIFO is full.
+A camera's frame opens once the second beat of its active line 0 has been
+taken, or line 0 has ended, and the camera's previous frame has been released.
+A frame that ends before that opens when it ends. An output frame starts when
+``CTRL.run`` is 1 and some enabled camera has an open frame. ``LINE_DELAY`` and
+``CTRL.cam_en`` are taken at that moment and hold for the whole output frame.
+While ``CTRL.run`` is 0, no output frame starts, and the one in progress
+finishes. A frame that an enabled camera opens while no output frame is in
+progress is held, neither sent nor released, and goes out in the next output
+frame. The frames behind it wait, so its packer stalls at the latest at the
+first word of a later frame, and ``cam_tready[c]`` falls once the FIFO is full.
+While no output frame is in progress, a frame of a camera whose ``CTRL.cam_en``
+bit is 0 is drained.
 
 The rows of an output frame are numbered r = 0, 1 and so on. Let d(c) be camera
 c's line delay (``LINE_DELAY`` field value 3 acts as 2) and l = r - d(c). For
@@ -196,23 +208,35 @@ row r, an enabled camera that is present supplies:
 * otherwise nothing yet, and the row waits.
 
 The row timeout counts ``ROW_TIMEOUT`` core_clk cycles while row r is the next
-row to send, from the first cycle in which a present camera with l >= 0 holds
-its line l or has ended its frame. When it expires, each enabled camera that still holds the row up becomes absent for
+row to send, from the first cycle in which a present camera holds its line
+max(l, 0) or has ended its frame. A ``ROW_TIMEOUT`` of 0 acts as 1. When it
+expires, each enabled camera that still holds the row up becomes absent for
 the rest of the output frame. Its ``TIMEOUT_CNT[c]`` increments and the
 ``timeout`` interrupt bit is set. An absent camera sends blank lines. If its
 frame was open, the frame's remaining lines are discarded as they arrive until
 it ends.
 
-Let N_c be the number of lines in camera c's frame. The output frame ends once
-each enabled camera is absent or has ended its frame, and the last row, the
-largest N_c + d(c) - 1 among the cameras that are not absent, has started to
-leave. Each camera's frame is then released, and an absent camera's open frame
-is drained and released when it ends. A frame that an absent camera opens
+Let N_c be the number of lines in camera c's frame. The output frame ends, and
+``STATUS.merger_busy`` falls, once each enabled camera is absent or has ended
+its frame, and the last row, the largest N_c + d(c) - 1 among the cameras that
+are not absent, has been taken for sending, no later than its first beat. If
+every enabled camera is absent, the output frame ends without sending the row
+that timed out. Each camera's frame is then released, once the last row's reads
+of it are done, and an absent camera's open frame is drained and released when it
+ends. The next output frame can start meanwhile, and its row 0 follows the last
+beat of that row. While an output frame is in progress, a frame that a camera
+outside that frame's ``CTRL.cam_en`` opens is drained, and a frame that a camera
+of the output frame opens after its frame there has ended waits for the next
+output frame. If every present camera stops sending before it has ended its
+frame (all disabled, or their links down), the output frame waits, with no
+timeout, until one of them ends its frame at its next start of frame, an rx
+reset or a re-enable. A frame that an absent camera opens
 before the output frame ends is drained too, so a camera that loses one start
 of frame can lose the next frame as well if that frame starts before the
 output frame ends. The vertical blanking (64 lines in mode A, 45 in mode B)
 keeps this from happening in normal operation. ``STATUS.merger_busy`` is 1 while an output frame is in
-progress.
+progress. An output frame in which no camera has a row leaves nothing on
+``isp_*``.
 
 Row order
 ---------
@@ -322,9 +346,19 @@ Status
 
 ``STATUS.mode_now`` is the mode whose PLL clock core_clk runs on.
 ``STATUS.switching`` is 1 from a change of ``CTRL.mode`` until the switch has
-completed, within 16 pll_b cycles. During the switch ``axi_clk_out`` stops for
-3 to 5 ns, and the AXI master stops with it. ``STATUS.armed`` is the ts side's
+completed, within 16 pll_b cycles. During the switch ``isp_clk`` and
+``axi_clk_out`` stay low for 2.1 to 5.4 ns between the old clock's last falling
+edge and the new clock's first rising edge, and the AXI master stops with
+``axi_clk_out``. ``STATUS.armed`` is the ts side's
 armed state as last reported to the register file.
+
+The ts side reports to the register file over one link. ``STATUS.armed`` and
+the ``start_late`` and ``ts_lost`` bits show an arm, a disarm, a rejected arm or
+a loss within 11 ts_clk cycles. ``TRIM[c]`` and ``SERVO_ERR[c]`` show a servo
+update within 25 ts_clk cycles, also when all eight cameras update together.
+After an accepted arm every camera is reported again, and camera c's report
+reaches the register file within 67 ts_clk cycles, or 131 if servo updates
+come during those reports.
 
 Embedded store window
 ---------------------
@@ -373,8 +407,10 @@ at its rising edges. P is the frame period, ``PERIOD_NS`` + ``PERIOD_FRAC`` /
 fraction. Comparisons with ``ts_time`` use the integer part. Each setting
 (``PERIOD_NS``, ``PERIOD_FRAC``, ``KP``, ``KI``, ``TRIM_LIMIT``,
 ``FSYNC_WIDTH``, ``START_LO``, ``START_HI``, ``SCHED_OFFSET[c]``) and each write
-of ``SERVO_CTRL`` reaches the ts side in order of writing, within 20 ts_clk
-cycles of the write.
+of ``SERVO_CTRL`` reaches the ts side in order of writing, within 7 ts_clk
+cycles of the write's response. Such a write is accepted only once the link can
+take it, so it waits behind the previous one, and after a reset until all
+settings have been sent again.
 
 Arm and disarm
 --------------
@@ -383,8 +419,10 @@ Software writes ``START_LO`` and ``START_HI`` and then writes ``SERVO_CTRL.arm``
 as 1. When the arm arrives, the ts side compares START with ``ts_time``. If
 START > ``ts_time``, it sets the schedule S to START with a zero fraction, each
 trigger time T_c to START + ``SCHED_OFFSET[c]``, all integrators I_c and trims
-to 0, and becomes armed. Otherwise the arm is rejected, the servo is left
-disarmed, and the ``start_late`` interrupt bit is set. Writing
+to 0, and becomes armed, and reports ``TRIM[c]`` and ``SERVO_ERR[c]`` of every
+camera as 0, unless camera c's first update comes before its report. Otherwise the arm is rejected and the ``start_late`` interrupt bit
+is set. The servo keeps its state, armed or disarmed, except that an update in
+progress is abandoned. Writing
 ``SERVO_CTRL.disarm`` as 1 disarms the servo, also when ``arm`` is written as 1
 in the same write. The servo is disarmed after reset.
 
@@ -436,9 +474,11 @@ while the logic behind it is in reset.
 ---------
 
 While ``rst_n`` is low, ``isp_clk`` and ``axi_clk_out`` stop low after a full
-high phase, with no short pulse. ``cam_tready``, ``isp_tvalid``,
+high phase, with no short pulse. From at most 32 pll_b cycles after ``rst_n``
+falls, its minimum length, until its release, ``cam_tready``, ``isp_tvalid``,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
-``axi_rvalid`` and ``axi_irq`` are low. ``fsync`` is not affected, and no
+``axi_rvalid`` and ``axi_irq`` are low. A beat or access taken before then is
+cleared by the reset. ``fsync`` is not affected, and no
 phantom timestamp or setting reaches the ts side.
 
 After release, ``isp_clk`` and ``axi_clk_out`` restart in mode A and all
@@ -451,8 +491,10 @@ sides of the FIFO are out of reset, and the first accepted beat is handled as
 any other. ``isp_tvalid`` stays low until the first output frame, which needs
 ``CTRL.run`` to be written as 1. The ts side stays armed. It runs on its
 previous settings until the register file has sent all settings again at their
-reset values, and on those values after that. ``STATUS.armed`` shows the ts
-side's state once it has been reported again.
+reset values, and on those values after that. Every setting has been sent again
+within 103 ts_clk cycles of the release, or 120 if software switches to mode B
+meanwhile. ``STATUS.armed`` shows the ts side's state once it has been reported
+again.
 
 ``rx_rst_n``
 ------------
@@ -469,9 +511,10 @@ The AXI4-Lite slave, the egress and ``fsync`` are not reset.
 
 While ``ts_rst_n`` is low, ``fsync`` is low. The servo is disarmed, and
 ``TRIM[c]``, ``SERVO_ERR[c]`` and ``STATUS.armed`` read 0 until the ts side
-reports new values. The ``ts_lost``
-interrupt bit is set. After release the register file sends all settings
-again, and settings written later follow in order of writing. ``fsync`` stays
+reports new values. They are cleared and the ``ts_lost`` interrupt bit is set
+within 4 axi_clk cycles of the fall of ``ts_rst_n``. After release the register
+file sends all settings again, within 115 ts_clk cycles, and settings written
+later follow in order of writing. ``fsync`` stays
 low until software arms the servo with a future start time. The AXI4-Lite slave,
 the ingress and the egress are not reset, and a timestamp in flight is dropped,
 never delivered twice.
@@ -516,18 +559,18 @@ Concurrent requests
    * - A write of ``ROW_TIMEOUT`` during a row's wait
      - Order free for that row. Later rows use the new value.
    * - A write of ``LINE_DELAY`` or ``CTRL.cam_en`` during an output frame
-     - The merger uses the new values from the next output frame. The ingress follows ``cam_en`` at once, so a camera disabled during an output frame stops and times out as absent.
+     - The merger uses the new values from the next output frame. The ingress follows ``cam_en`` at once, so a camera disabled during an output frame stops and, while another present camera still sends, times out as absent.
    * - ``CTRL.cam_en[c]`` changes from 0 to 1 while the merger still sends lines that camera c has stored for the output frame in progress
      - Camera c's open frame ends short at the re-enable, as at ``rx_rst_n``. Its rows in that output frame carry the lines already stored and blank lines after them, with every row's beat count and ``isp_tdest`` order as usual and no timeout. The line bank keeps the frame until the merger releases it at the end of the output frame. The parser and packer are cleared at once and wait for a start of frame, and a frame that starts before the release waits in the packer and goes out in a later output frame.
    * - A servo update of camera c in the ts_clk cycle of its trigger
      - Order free. T_c advances with the old or the new trim.
    * - A timestamp of camera c reaches the servo while a write of ``SCHED_OFFSET[c]`` is on its way to the ts side
-     - Order free. The update uses the old or the new offset. A timestamp that reaches the servo 20 ts_clk cycles or more after the write's response uses the new offset.
+     - Order free. The update uses the old or the new offset. A timestamp that reaches the servo 7 ts_clk cycles or more after the write's response uses the new offset.
    * - A timestamp of camera c reaches the servo in the ts_clk cycle in which an arm is accepted
      - If the servo was armed, the error is taken against S, ``SCHED_OFFSET[c]`` and ``PERIOD_NS`` as they were before the arm. The update is then applied after the arm has cleared the integrators and trims, as camera c's first update of the new arming, and ``SERVO_ERR[c]`` and ``TRIM[c]`` show it. If the servo was disarmed, the timestamp is ignored. A timestamp that reaches the servo in an earlier cycle is cleared by the arm, also while its update is in progress, and one in a later cycle is taken against the new schedule.
    * - A read of ``TRIM[c]``, ``SERVO_ERR[c]`` or ``STATUS.armed`` after ``rst_n`` alone, before the ts side reports again
      - Not specified. The ts side keeps its state, and the registers show it again from its next report of that camera. Software reads them after an update.
-   * - A read of ``SERVO_ERR[c]`` after an arm, before camera c's first update
-     - Not specified. It holds a value from before the arm.
+   * - A read of ``TRIM[c]`` or ``SERVO_ERR[c]`` after an arm, before camera c's first update
+     - Order free until camera c's report after the arm has reached the register file (Status), then 0 or camera c's first update.
    * - Settings written while the ts side is in reset, or while the register file resends them
      - The settings are sent again after release, and later writes follow in order of writing.

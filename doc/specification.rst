@@ -82,8 +82,9 @@ own, fed by core_clk with that enable in theirs (*Power and area recovery*). Eac
 synchronizers run on the ungated core_clk. While a camera is disabled, its FIFO
 read side pops and discards all entries.
 
-The ingress FIFO depth is the package parameter ``ca_pkg::FIFO_DEPTH``, allowed
-from 8 to 32. The trial synthesis set it to 8, which comes nearest the planned
+The ingress FIFO depth is the package parameter ``ca_pkg::FIFO_DEPTH``, which
+must be 8, 16 or 32, because the FIFO's Gray-coded pointers wrap at a power of
+two. Elaboration stops with an error at any other value. The trial synthesis set it to 8, which comes nearest the planned
 cell count. A bank write can wait for one 16-beat read burst of the merger,
 during which at most six beats arrive at the full rx_clk rate (mode B), and the
 bank's two-word write queue and the FIFO's eight entries hold them. The README gives the counts for each
@@ -103,9 +104,9 @@ output frame and sends blank lines from then on. The full rules are in the
 Each packer writes its bank as a ring. The merger reports to each packer the
 oldest linear position R that it still needs, and the packer writes position W
 only if W < R + 2048. A stall backs up into the FIFO and then lowers
-``cam_tready``. Before the first word of a new frame the packer also waits
-until the merger has released the camera's previous frame, so a bank never
-holds lines of two frames. The vertical blanking (64 lines in mode A, 45 in
+``cam_tready``. Before the first word of a new frame, or the end of a frame
+of 0 lines, the packer also waits until the merger has released the camera's
+previous frame, so a bank never holds lines of two frames. The vertical blanking (64 lines in mode A, 45 in
 mode B) is far longer than this wait in normal operation.
 
 Arrival window
@@ -137,8 +138,10 @@ two lines more. Once a row is released, the merger reads the camera nearly
 twice as fast as it writes, so the first word of the row is the tight point.
 
 The row timeout bounds the window from the other side. It starts once one
-present camera that owes a line for the row holds that line or has ended its
-frame, so the embedded line and line 0 of a new frame do not count against it.
+present camera holds its line for the row (its line 0 while the row comes before
+its first line) or has ended its frame, so the embedded line and line 0 of a new
+frame do not count against it, and a stopped camera is declared absent whatever
+the delays of the cameras still running.
 The default ``ROW_TIMEOUT`` of 22,000 cycles (two line times) lets a camera lag
 the first by two lines. A camera that has stopped is then declared absent
 before the leading cameras fill their rings, so they do not stall. Software
@@ -283,9 +286,8 @@ restarts with the switch and no beat is taken twice. core_clk and axi_clk are
 synchronous, and all paths between them are timed. No multicycle path and no
 false path inside a clock is planned.
 
-The 473 ps phase limit is only 0.48 ps below pll_a's half period. The ICGs,
-the OR and the root test mux are LVT cells, and the phase is measured at the
-root test mux output. The OR is a NOR3 (its third input holds it low in test
+The 473 ps phase limit is only 0.48 ps below pll_a's half period. The phase is
+measured at the root test mux output. The OR is a NOR3 (its third input holds it low in test
 mode) and the root test mux a NOR2, so the two are inverting stages in a pair
 and the rise and fall difference of one takes away from that of the other. NOR
 cells are used because their arcs do not depend on the state of another input,
@@ -352,7 +354,7 @@ from B to A is the mirror image.
 #. ``STATUS.mode_now`` changes to B and ``STATUS.switching`` returns to 0.
 
 A switch takes about 7 ns, about three cycles of each PLL clock, and core_clk
-stops for 3 to 5 ns. The limit is 16 pll_b cycles (21.5 ns). A write to
+stops for the time that the interface gives (*Status*). The limit is 16 pll_b cycles (21.5 ns). A write to
 ``CTRL.mode`` during a switch is taken after the switch in progress has
 completed, as a further switch if the bit then differs from the mode reached.
 A gate is never turned on while the other is on.
@@ -372,20 +374,33 @@ output valid, the AXI ready and valid outputs, ``axi_irq``, ``fsync``, the mode
 bit, the request and acknowledge toggle flops of each handshake, and the Gray
 pointers of each FIFO with their synchronizers.
 
-Each end of a handshake takes the far end's reset through a synchronizer. An
-end's effective reset is its own reset or the far end's synchronized reset, so
-the near end stays in reset until the far end is out and no transfer is taken
-during either end's reset. In ``test_mode`` a mux inside ``reset_sync`` replaces
-each synchronizer's output with its reset port, and the resets are held high
-during shift.
+Each end of a handshake or FIFO takes its own domain's reset through its
+``reset_sync``, and a far domain's reset only on its own clock. The far reset
+clears the two catch flops of a ``reset_sync`` at that end, and a ``sync_bits``
+of two flops takes their output onto the end's clock, so both its assertion and
+its release reach the end's logic at clock edges. The synchronized far reset
+asserts at the second or third edge of the end's clock after the far reset
+asserts, and releases at the fourth or fifth after it releases. An end's
+effective reset is its own reset or the synchronized far reset, so the near end
+stays in reset until the far end is out and no transfer is taken during either
+end's reset. Each request and acknowledge toggle of the time base handshakes,
+and each FIFO's write pointer, is taken through four flops, so a toggle or
+pointer change that a far reset causes arrives after the end is in reset, also
+when it leads the far reset by up to one cycle of the end's clock. The held
+status word at the ts end is cleared only by the core and axi reset, so a
+status message that the register file can still take stays whole through
+``ts_rst_n``. In ``test_mode`` a mux inside ``reset_sync``, and one after each
+far-reset ``sync_bits``, replaces the synchronizer's output with its reset
+port, and the resets are held high during shift.
 
 =============  ==========================  ======================================  ========================================
 Reset          Domains                     Minimum low time                        Reason for the minimum
 =============  ==========================  ======================================  ========================================
 ``rst_n``      core, axi, clock switch     32 pll_b cycles (43.1 ns), with pll_a   The sequence below needs about 10
                                            and pll_b running                       pll_b cycles, and the rest is margin
-``rx_rst_n``   rx                          8 rx_clk cycles (32 ns)                 Two synchronizer stages at each FIFO
-                                                                                   end, with margin for a core_clk stop
+``rx_rst_n``   rx                          8 rx_clk cycles (32 ns)                 The FIFO's core side takes it 2 or 3
+                                                                                   core_clk cycles after it asserts,
+                                                                                   with margin for a core_clk stop
                                                                                    during a switch
 ``ts_rst_n``   ts                          8 ts_clk cycles (64 ns)                 Synchronizers at the axi and core ends
                                                                                    of the ts handshakes
@@ -419,7 +434,10 @@ A reset of one domain alone
   the core and axi reset through synchronizers, and the pending handshakes at
   both ends are cleared without a phantom timestamp or setting. After release
   the register file sends all servo and trigger settings again, at their reset
-  values. All FIFOs flush, and the parsers wait for a start of frame.
+  values. All FIFOs flush, and the parsers wait for a start of frame. The ts
+  end enters its link reset at most 3 ts_clk cycles (24 ns) after the core
+  reset asserts, so the core and axi resets must stay low longer than that. At
+  the minimum ``rst_n`` they stay low about 42 ns in mode B and 45 ns in mode A.
 
 ``rx_rst_n`` alone
   Each FIFO clears both sides, with the core side taking the reset through a
@@ -441,8 +459,10 @@ Crossings
 =========================  ===================================================  ===========================================
 From, to                   Signals                                              Scheme
 =========================  ===================================================  ===========================================
-rx_clk to core_clk         FIFO words and pointers, one FIFO per camera         Gray pointers, 2-flop synchronizers, words
-                                                                                read only behind the synchronized pointer
+rx_clk to core_clk         FIFO words and pointers, one FIFO per camera         Gray pointers, a 4-flop synchronizer for the
+                                                                                write pointer and a 2-flop one for the read
+                                                                                pointer, words read only behind the
+                                                                                synchronized pointer
 core_clk to ts_clk         timestamps, 64 bits, one handshake per camera        toggle handshake, data qualified by it
 axi_clk to ts_clk          servo and trigger settings, arm and disarm, in       toggle handshake, data qualified by it
                            order of writing
@@ -452,8 +472,10 @@ axi_clk to pll_a, pll_b    mode bit                                             
 pll_a to pll_b and back    gate enables                                         2-flop synchronizer in each switch side
 ``rst_n`` to pll_a, pll_b  reset assertion                                      2-flop synchronizer, assertion taken
                                                                                 synchronously
-every reset                its own domain and the far ends of its handshakes    ``reset_sync``, asynchronous assertion,
+every reset                its own domain                                       ``reset_sync``, asynchronous assertion,
                                                                                 synchronous release
+every reset                the far ends of its handshakes and FIFOs             catch flops, then a 2-flop synchronizer,
+                                                                                assertion and release synchronous
 =========================  ===================================================  ===========================================
 
 core_clk and axi_clk come from one root and are not a crossing. Settings that
@@ -628,16 +650,11 @@ at most 40 registers within 60 um. With the camera gates, the bank gates and the
 the tree holds 355 gates.
 
 The cells on the pll_a path to the root test mux, whose masters set the root phase, are found
-again by the phase search on the new layout. Release 1.1's masters left the phase at 472.92 ps
-at SS on it, and its weak root mux had cost release 1.1 23 ps of insertion. A search on back-end
-run 26 gave a stronger root mux and root buffer (473.22 ps and 312.2 ps in the timer), which
-left 472.98 ps at FF once the chains had moved (run 30). The search on run 30 gives an lvt ICGx2
-switch gate, a NOR3x2, an slvt NOR2x1 root mux and release 1.1's BUFx10 root buffer, at
-473.14 ps and with core_clk's insertion at 334.7 ps at SS in the timer (release 1.2 layout
-record). The switch NOR3's held ``test_mode`` input counts too, since the timer gives the NOR3's
-output the slowest slew of all its arcs: the buffer that the repair puts on ``test_mode``
-there takes a BUFx4f, which the search on run 32 chose (473.24 ps in the timer against
-472.13 ps with run 32's HB1xp67).
+by a timer search over their combinations on the routed wires (release 1.3 layout record). It
+gives an slvt BUFx16f pin buffer, an slvt ICGx2 switch gate, an lvt NOR3x2 as the OR, an slvt
+NOR2x1 root test mux and an rvt BUFx10 root buffer. The switch NOR3's held ``test_mode`` input
+counts too, since the timer gives the NOR3's output the slowest slew of all its arcs, so the
+buffer that the repair puts on ``test_mode`` there takes a BUFx4f.
 
 Shift
 -----
@@ -864,10 +881,20 @@ tracks that the channels' read buses use, and release 1.2 leaves 0.77% to the ch
 Goals
 -----
 
-``signoff/capture_aligner.toml`` holds release 1.3's goals, set from this plan before its
-first sign-off: ``power_mw`` at most 35.10 mW, release 1.2's, since the spares leak 0.13 uW
-and never switch, and ``cell_area_um2`` at most 9,075 um2, release 1.2's 9,027.0 um2 with the
-spares' 134.4 um2 and less the 87 um2 of hold cells that the plan counts on.
+``signoff/capture_aligner.toml`` holds release 1.4's goals: release 1.3's, which were set
+from this plan before its first sign-off, with the cost of the repair of release 1.4 added.
+Release 1.3's were ``power_mw`` at most 35.10 mW, release 1.2's, since the spares leak
+0.13 uW and never switch, and ``cell_area_um2`` at most 9,075 um2, release 1.2's 9,027.0 um2
+with the spares' 134.4 um2 and less the 87 um2 of hold cells that the plan counts on.
+
+The repair adds 185 registers, 111 of them synchronizer stages on the ungated core_clk, and
+holds the merger's row group gate open about one row longer in each output frame. Priced at the
+clock pin power that each register draws on its clock in the power census of back-end run 44
+(1.28 uW on core_clk, 0.65 on axi_clk, 0.31 on rx_clk and 0.16 on ts_clk at TT with the
+workload's activity), that is 178.8 uW, and the row gate 12.7 uW, so ``power_mw`` is at most
+35.29 mW. Synthesis gives the repair 83 um2 of cells, and release 1.3's layout grew its
+synthesized cell area by a factor of 1.29, so ``cell_area_um2`` is at most 9,180 um2. Neither
+goal counts a change of the clock tree that a new placement brings.
 
 The first layout that met every target (back-end run 38) drew 35.124 mW. The hold cells that
 went saved 13 uW in the logic, but the tree that the clock stage built on the new placement
@@ -885,7 +912,7 @@ Budgets
 ===================================  ======================================  ==========================
 Item                                 Plan                                    Limit
 ===================================  ======================================  ==========================
-Placed cells                         65,165 placed, 69,069 at the end        set by FIFO depth, 8 to 32
+Placed cells                         65,165 placed, 69,069 at the end        set by FIFO depth (8, 16 or 32)
 Flops                                about 11,000, about 690 per chain       16 chains within 5%
 Outline                              303 x 216 um (release 1.2)              54% starting utilization
 Egress row                           5,120 beats, about 5,130 cycles         under 5,500 cycles
