@@ -955,16 +955,21 @@ Run                             What it exercises
                                 with mixed line delays.
 ``delays_window``               Unequal schedule offsets inside the arrival window (lines aligned, no stall) and
                                 beyond it (the stall stated above), and delay 2 with a camera offset near the
-                                window.
+                                window. Then ``delayed_camera_alone``: camera 0 at delay 2 alone, the others
+                                stopped, three frames 30 us apart.
 ``frame_errors``                Dropped TUSER, short and long lines, short and long frames, TUSER in mid-line.
                                 Then ``store_backlog``: camera 5 pads a short line while its next frame waits
                                 in the FIFO, so the embedded line's beats 1 and 2 come in consecutive cycles.
+                                Then ``empty_frames``: camera 0's frame ends with no active line at its next
+                                start of frame, in a 120-beat embedded line, at an rx reset and at a re-enable.
 ``enables``                     Reset with a camera disabled, then enabled in mid-traffic. A disabled camera
                                 that streams keeps ``cam_tready`` high and leaves nothing stale. A camera
                                 disabled and enabled again while the merger sends its stored lines, with its
                                 next frame at once, and with its frame still open, which then ends short.
                                 Then ``enable_in_row``: camera 0 disabled and enabled again early in the last
                                 row of an output frame, which still goes out whole with no row timeout.
+                                Then ``run_stopped_hold``: frames sent while ``CTRL.run`` is 0 are held and
+                                leave once it is set, and two frames queued while stopped stall the cameras.
 ``reset_each``                  Each reset alone in mid-traffic, then timestamps, trims, FSYNC, and the first
                                 AXI access and first beat after each reset.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
@@ -986,7 +991,9 @@ Run                             What it exercises
                                 ``STORE_STATUS`` bit 3 names bank 1, and later an rx reset between frames,
                                 each with the next embedded line read from the bank not named before it.
 ``lost_frame``                  Camera 0 loses one start of frame, a camera that stops, and a frame height that
-                                is not a multiple of 16 with a lagging camera.
+                                is not a multiple of 16 with a lagging camera. Then ``row_timeout_zero``
+                                (``ROW_TIMEOUT`` 0) and ``absent_camera_next_frame`` (a frame that an absent
+                                camera opens after its output frame has ended).
 ==============================  ===============================================================================
 
 Sign-off checks the testbench on RTL and netlists, with coverage and mutants,
@@ -996,8 +1003,9 @@ and the layout. The project's own checks cover the rest.
 Check                                           Design and runs
 ==============================================  ===============================================================
 Shared-edge check                               Every testbench run again on the RTL, with
-                                                ``core_axi_edge_check`` bound into the register file, which
-                                                the sign-off's testbench may not do.
+                                                ``core_axi_edge_check`` bound into the register file and
+                                                ``link_reset_check`` into the time base link and the
+                                                ingress FIFOs, which the sign-off's testbench may not do.
 Switching testbench                             An ISP model clocked by ``isp_clk`` checks each beat across 20
                                                 switches under traffic, and core_clk's phases and each switch's
                                                 time are measured. RTL and final netlist.
@@ -1012,6 +1020,9 @@ Floorplan and scan target script                Utilization, keep-outs, pin side
 Spare cell script                               Spares by kind, tied inputs, open outputs, no spare on a clock
                                                 net, in a halo or keep-out, or on a chain, and the spread
                                                 distance, on the placed design in CI and the final layout.
+FIFO depth testbench                            The ingress FIFO alone at depths 8, 16 and 32 with random
+                                                traffic across its clocks, and depth 12 refused at
+                                                elaboration.
 ==============================================  ===============================================================
 
 The block is flat, so no timing across a hierarchy is needed. The results are
