@@ -893,9 +893,11 @@ clock pin power that each register draws on its clock in the power census of bac
 (1.28 uW on core_clk, 0.65 on axi_clk, 0.31 on rx_clk and 0.16 on ts_clk at TT with the
 workload's activity), that is 178.8 uW, and the row gate 12.7 uW. The tree that drives the new
 sinks took 35 more cells than run 43's (1,395 against 1,360), at run 43's 1.88 uW a tree cell
-66 uW, so ``power_mw`` is at most 35.36 mW. Synthesis gives the repair 83 um2 of cells, and
-release 1.3's layout grew its synthesized cell area by a factor of 1.29, so ``cell_area_um2``
-is at most 9,180 um2. These goals were set after run 44, from its census, so they bound the
+66 uW, so ``power_mw`` is at most 35.36 mW. Synthesis gave 83 um2 of cells for the repair
+before the ingress FIFO's side resets were added, and release 1.3's layout grew its synthesized
+cell area by a factor of 1.29, so ``cell_area_um2`` is at most 9,180 um2. The whole repair
+synthesizes to 131.6 um2 more (35,485.6 um2 with the macros, against 35,354.0), so that goal is
+about 65 um2 tighter than its rule gives. These goals were set after run 44, from its census, so they bound the
 repair's cost rather than predict it. A first setting without the tree's cells (35.29 mW)
 failed on run 45 at 35.331 mW.
 

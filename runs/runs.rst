@@ -49,6 +49,8 @@ back end run 38      GDS (ECO)   +61.1 ps    0          +5.3 ps      n/a       0
 back end run 41      GDS (ECO)   +51.9 ps    0          +6.1 ps      n/a       0      n/a        n/a         release_1_3_layout
 back end run 42      GDS (ECO)   +51.9 ps    0          +5.4 ps      n/a       0      n/a        n/a         release_1_3_layout
 back end run 43      GDS (ECO)   +59.6 ps    0          +5.9 ps      n/a       0      59,512     8,973.2     release_1_3
+back end run 44      GDS (ECO)   +137.9 ps   0          +5.6 ps      n/a       0      60,349     9,119.6     release_1_4_layout
+back end run 45      GDS (ECO)   +144.8 ps   0          +5.7 ps      n/a       0      60,357     9,120.1     release_1_4
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -85,6 +87,9 @@ chains' order and are in the layout record. Run 20, release 1.1's RTL folded int
 mainline and built by the mainline flow, reached GDS with +53.9 ps and +10.3 ps by the flow's
 figures and is not a row. Their cells count logic cells without taps, decaps and fillers.
 Runs 34 to 43 carry release 1.3's spare cells, and their cells count the 832 or 928 spares.
+Runs 44 and 45 carry release 1.4's repaired RTL with the same 928 spares; both give sign-off's
+setup and hold, run 44 from ``--only`` runs in the working tree and run 45 from its recording
+run in a clean checkout (release_1_4).
 Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
 flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
 Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply
