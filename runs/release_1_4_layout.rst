@@ -73,4 +73,5 @@ now counts them (35.36 mW).
 Run 45's figures are those of its recording run in a clean checkout, whose eco and finish
 stages ran again from the working tree's routed database. That eco stage gave the same cells,
 with two hold buffers named the other way round and some wires moved, so the DEF differs from
-the working tree's run 45, and the own checks gave the same figures on both.
+the working tree's run 45, and the own checks gave the same figures on both. The release run's
+clean checkout, built from an empty folder, gave a DEF equal to the recording run's (``cmp``).
