@@ -85,13 +85,14 @@ Coverage 99.35% of lines and 98.31% of branches; mutants 27 of 30 and 18 of 20; 
 VSS; setup +144.8 ps and hold +5.7 ps. The hand-off step's switching simulation on the final
 netlist passed 100 switches, the longest 9.71 pll_b cycles, the shortest core_clk phase 473.5 ps.
 
-The make went on with the own checks of the layout and views, their spoiled cases, the
-simulations and the lockstep bench; they were still running when this record was written, and
-their results are not recorded here. On run 45 in the working tree the same checks had passed:
-15 layout checks, 8 view checks with every spoiled case failing, the 12 shared-edge runs with
-the link reset check, the FIFO depth runs, the scan shift through all 16 chains and the
-four-state simulation of the netlist; the lockstep bench passed its 3 seeds and killed both of
-its mutants on the same RTL.
+In the same make the own checks of the layout passed their 15 runs and those of the views their
+8 runs, each spoiled case failed as it must, the 12 shared-edge runs with the link reset check
+passed, the switching simulation passed on the RTL and the netlist with its spoiled cases
+failing, the scan shift passed through all 16 chains and its broken-chain case failed, the
+four-state simulation passed on the RTL and netlist and its short-reset case failed, the FIFO
+depth runs passed with depth 12 refused, and the lockstep bench passed seeds 1 to 3 with 0
+mismatches (50.3, 52.4 and 51.1 million compares) and killed both of its mutants. The make
+exited 0 after 136 minutes.
 
 Survivors 17 and 19 are new on the repaired RTL (README, open items). ``.ci/run`` on a fresh
 clone of commit af5c37e passed in 34 min 36 s beside this run at the lowest priority.

@@ -110,15 +110,13 @@ release 1.3's die, core, pins, grid and spare plan, so that it drops in for rele
 SIGNOFF_FLAGS="-j 8 --release"` from an empty build folder: its flow gave a final DEF equal to
 the recording run's (`cmp`), and the sign-off gave SIGNOFF PASS with 30 checks passed (lock 3
 of 3, rebuilt views 7 of 7, the record's 16 figures, the goals 4 of 4 with 35.331 mW and
-9,120.1 um2, rtl, equiv, crossings, DRC, LVS, IR, gatesim 24 of 24 and mutants among them), 130
-minutes after the start ([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.4 is signed
-off. The same make's own checks of the layout and views, spoiled cases, simulations and lockstep
-runs were still running at the end of this session and their results are not recorded; on run 45
-in the working tree and its recording checkout, the 15 layout checks, the 8 view checks with
-their spoiled cases, the 12 shared-edge runs with the link reset check, the FIFO depth runs,
-the scan shift through all 16 chains and the four-state simulation of the final netlist passed,
-the switching simulation passed in the release run's hand-off step (100 switches), and the
-lockstep bench passed its 3 seeds and killed its 2 mutants on the same RTL. Commits after
+9,120.1 um2, rtl, equiv, crossings, DRC, LVS, IR, gatesim 24 of 24 and mutants among them), 129
+minutes after the start ([runs/release_1_4.rst](runs/release_1_4.rst)). In the same make the own
+checks of the layout (15 runs) and of its views (8 runs, the drop-in check among them) passed,
+each spoiled case failed as it must, the shared-edge runs with the link reset check, the
+switching, scan shift, four-state and FIFO depth simulations passed (depth 12 refused), and the
+lockstep bench passed its 3 seeds with 0 mismatches in 50 to 52 million compares each and
+killed its two mutants. The make exited 0 after 136 minutes. Release 1.4 is signed off. Commits after
 0c299ab change documents and a comment of the sign-off configuration only.
 
 Release 1.3 (commit 602b690), release 1.2 (commit dc88254), release 1.1 (commit 877506b) and
