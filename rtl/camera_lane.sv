@@ -31,6 +31,7 @@ module camera_lane #(
   output logic        ev_len_err,
   output logic        ev_height_err,
   output logic        ev_frame_start,
+  output logic        frame_started,
 
   output logic        ts_valid,
   output logic [63:0] ts_value,
@@ -165,7 +166,8 @@ module camera_lane #(
     .ts_value         (ts_value),
     .ev_len_err       (parser_len_err),
     .ev_height_err    (parser_height_err),
-    .ev_frame_start   (parser_frame_start)
+    .ev_frame_start   (parser_frame_start),
+    .frame_begin      (frame_started)
   );
 
   assign st_valid       = parser_st_valid & run;

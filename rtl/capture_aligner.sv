@@ -86,6 +86,7 @@ module capture_aligner
   logic [7:0]       ev_len_err;
   logic [7:0]       ev_height_err;
   logic [7:0]       ev_frame_start;
+  logic [7:0]       frame_started;
   logic [7:0]       ev_par_err;
   logic [7:0]       ev_timeout;
   logic             merger_busy;
@@ -207,6 +208,7 @@ module capture_aligner
       .ev_len_err       (ev_len_err[c]),
       .ev_height_err    (ev_height_err[c]),
       .ev_frame_start   (ev_frame_start[c]),
+      .frame_started    (frame_started[c]),
       .ts_valid         (ts_valid[c]),
       .ts_value         (ts_value[c]),
       .st_valid         (st_valid[c]),
@@ -228,6 +230,7 @@ module capture_aligner
     .lines_stored      (lines_stored),
     .frame_open        (frame_open),
     .frame_ended       (frame_ended),
+    .frame_started     (frame_started),
     .release_frame     (release_frame),
     .guard_off         (guard_off),
     .need_pos          (need_pos),

@@ -33,7 +33,8 @@ module frame_parser (
 
   output logic        ev_len_err,
   output logic        ev_height_err,
-  output logic        ev_frame_start
+  output logic        ev_frame_start,
+  output logic        frame_begin
 );
 
   localparam logic [2:0] WAIT_SOF  = 3'd0;
@@ -123,6 +124,7 @@ module frame_parser (
 
   // step conditions of the gated groups
   assign frame_start   = (state == WAIT_SOF | state == DROP) & take & in_user;
+  assign frame_begin   = frame_start;
   assign embedded_beat = (state == EMBEDDED) & take & !embedded_done;
   assign fill_step     = (state == FILL) & st_free & !abort;
   assign store_load    = !clear & ((embedded_beat & word_full) | fill_step);

@@ -11,6 +11,7 @@ module row_merger (
   input  logic [7:0][10:0] lines_stored,
   input  logic [7:0]       frame_open,
   input  logic [7:0]       frame_ended,
+  input  logic [7:0]       frame_started,
   output logic [7:0]       release_frame,
   output logic [7:0]       guard_off,
   output logic [7:0][20:0] need_pos,
@@ -54,6 +55,11 @@ module row_merger (
   logic [1:0]       settle;
   logic [23:0]      timer;
   logic             expired;
+  logic             leading;
+  logic             led;
+  logic [7:0][2:0]  pending;
+  logic [7:0]       owed;
+  logic [7:0]       had;
   logic             slot_valid;
   logic [7:0]       slot_stored;
 
@@ -61,6 +67,7 @@ module row_merger (
   logic [7:0]       camera_ready;
   logic [7:0]       camera_stored;
   logic             row_held;
+  logic             row_empty;
   logic             row_ready;
   logic             frame_done;
 
@@ -70,6 +77,7 @@ module row_merger (
   logic [7:0]       claim;
   logic [7:0]       drain_begin;
   logic [7:0]       drain_end;
+  logic [7:0]       taken;
   logic [7:0]       timed_out;
   logic [7:0]       in_flight;
   logic             checks_valid;
@@ -93,6 +101,8 @@ module row_merger (
   logic             slot_clk;
   logic [7:0]       position_load;
   logic [7:0]       position_clk;
+  logic             count_load;
+  logic             count_clk;
 
   // camera status, registered on arrival
   always_ff @(posedge core_clk) begin
@@ -128,17 +138,20 @@ module row_merger (
     end
   end
 
-  assign start = !busy & cfg_run & ((cfg_cam_en & fresh) != 8'd0);
+  assign start = !busy & cfg_run & ((cfg_cam_en & fresh & ~owed) != 8'd0);
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       if (start) begin
-        claim[c] = fresh[c] & cfg_cam_en[c];
+        claim[c] = fresh[c] & cfg_cam_en[c] & !owed[c];
       end else begin
-        claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c];
+        claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c] & !owed[c];
       end
-      // while idle an enabled camera's frame waits for the next output frame
-      drain_begin[c] = fresh[c] & !claim[c] & (busy | !cfg_cam_en[c]);
+      // An absent camera drains one frame for the output frame, and later ones wait for the
+      // next, as does an enabled camera's frame while idle.
+      drain_begin[c] = fresh[c] & !claim[c]
+                       & ((busy & (!cameras[c] | !had[c])) | (!busy & !cfg_cam_en[c]) | owed[c]);
+      taken[c]       = claim[c] | drain_begin[c];
     end
   end
 
@@ -151,6 +164,8 @@ module row_merger (
       settle     <= '0;
       timer      <= '0;
       expired    <= 1'b0;
+      leading    <= 1'b0;
+      led        <= 1'b0;
       slot_valid <= 1'b0;
       ev_timeout <= '0;
     end else begin
@@ -167,15 +182,32 @@ module row_merger (
         slot_valid <= 1'b0;
       end
 
-      // the timeout starts once one camera holds its line for the next row, so
-      // the embedded line and line 0 of a new frame do not count against it
-      if (!busy || slot_take || !row_held) begin
+      // The timeout starts once one camera holds its line for the next row, so the embedded
+      // line and line 0 of a new frame do not count against it. A frame of no lines says
+      // nothing of where the others are, so it starts the count only after a lead of one
+      // timeout, or when a camera comes to hold its line, whichever is first.
+      if (!busy || slot_take || !(row_held || row_empty)) begin
         timer   <= cfg_row_timeout;
         expired <= 1'b0;
+        leading <= 1'b0;
+        led     <= 1'b0;
       end else if (!slot_valid && !expired) begin
-        // a timeout of 0 expires after the first counted cycle, as 1 does
-        timer   <= timer - 24'd1;
-        expired <= timer[23:1] == 23'd0;
+        if (row_held && leading) begin
+          timer   <= cfg_row_timeout;
+          leading <= 1'b0;
+          led     <= 1'b1;
+        end else if (row_held || led) begin
+          // a timeout of 0 expires after the first counted cycle, as 1 does
+          timer   <= timer - 24'd1;
+          expired <= timer[23:1] == 23'd0;
+        end else if (timer[23:1] == 23'd0) begin
+          timer   <= cfg_row_timeout;
+          leading <= 1'b0;
+          led     <= 1'b1;
+        end else begin
+          timer   <= timer - 24'd1;
+          leading <= 1'b1;
+        end
       end
 
       // settings are taken while idle, so the frame start only sets busy
@@ -287,6 +319,42 @@ module row_merger (
     end
   end
 
+  // Frames started and not yet taken, at most six: an open one, two in the bank's queue, the
+  // packer's word and the parser's end and frame. A camera made absent before any frame of it
+  // was taken in the output frame owes the frame it had started by then. That frame is drained
+  // when it opens, also after the output frame, so the camera's next frame joins the next one.
+  assign count_load = !core_rst_n | start | timer_fire | (frame_started != 8'd0) | (taken != 8'd0);
+
+  clock_gate u_count_clock_gate (
+    .clk         (core_clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!core_rst_n) begin
+      pending <= '0;
+      owed    <= '0;
+      had     <= '0;
+    end else begin
+      if (start) begin
+        had <= claim;
+      end else if (busy) begin
+        had <= had | taken;
+      end
+
+      for (int c = 0; c < 8; c++) begin
+        pending[c] <= pending[c] + 3'(frame_started[c]) - 3'(taken[c]);
+        if (timed_out[c] && state[c] != USED && pending[c] != 3'(taken[c])) begin
+          owed[c] <= 1'b1;
+        end else if (taken[c]) begin
+          owed[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   assign need_pos    = read_pos;
   assign merger_busy = busy;
 
@@ -297,6 +365,7 @@ module row_merger (
       camera_ready  <= '0;
       camera_stored <= '0;
       row_held      <= 1'b0;
+      row_empty     <= 1'b0;
       row_ready     <= 1'b0;
       frame_done    <= 1'b0;
     end else begin
@@ -306,6 +375,7 @@ module row_merger (
       camera_ready  <= ready_next();
       camera_stored <= stored_next();
       row_held      <= held_next() != 8'd0;
+      row_empty     <= empty_next() != 8'd0;
       row_ready     <= ready_next() == 8'hFF;
       frame_done    <= done_next() == 8'hFF;
     end
@@ -325,10 +395,18 @@ module row_merger (
     end
   endfunction
 
-  // present cameras holding their line max(l, 0), or with their frame ended
+  // present cameras holding their line max(l, 0), or with a frame of lines ended
   function automatic logic [7:0] held_next();
     for (int c = 0; c < 8; c++) begin
-      held_next[c] = cameras[c] && !absent[c] && state[c] == USED && (line_ahead[c] || ended_q[c]);
+      held_next[c] = cameras[c] && !absent[c] && state[c] == USED
+                     && (line_ahead[c] || (ended_q[c] && lines_q[c] != 11'd0));
+    end
+  endfunction
+
+  // present cameras with a frame of no lines
+  function automatic logic [7:0] empty_next();
+    for (int c = 0; c < 8; c++) begin
+      empty_next[c] = cameras[c] && !absent[c] && state[c] == USED && ended_q[c] && lines_q[c] == 11'd0;
     end
   endfunction
 
