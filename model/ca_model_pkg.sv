@@ -448,7 +448,8 @@ package ca_model_pkg;
     endfunction
 
     // The output frame ends when its last row starts to leave, or later when the last camera that is
-    // not absent ends its frame. An absent camera that opened a frame before that has it drained.
+    // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending, or
+    // if it had none, its first frame that started before that. Its later frames wait for the next.
     function void finish_frame();
       realtime frame_end = row_start_time;
       foreach (slots[i]) begin

@@ -43,6 +43,7 @@ module camera_source (
     int beats;
     bit last_on_end;
     bit stop;
+    realtime line_start;
     stop = 0;
     for (int line = -1; line < spec.active_lines && !stop; line++) begin
       if (spec.line_time > 0) begin
@@ -63,10 +64,16 @@ module camera_source (
         last_on_end = 0;
         stop = 1;
       end
-      for (int b = 0; b < beats; b++)
+      line_start = $realtime;
+      for (int b = 0; b < beats; b++) begin
+        if (spec.beat_time > 0 && $realtime < line_start + b * spec.beat_time) begin
+          #(line_start + b * spec.beat_time - $realtime);
+          @(negedge clk);
+        end
         send_beat((line < 0) ? spec.embedded_beat(b) : spec.active_beat(line, b),
                   line < 0 && b == 0 && !spec.drop_tuser,
                   last_on_end && b == beats - 1);
+      end
     end
   endtask
 

@@ -10,7 +10,9 @@
            name == "empty_frames" ||
            name == "row_timeout_zero" ||
            name == "absent_camera_next_frame" ||
-           name == "delayed_camera_alone";
+           name == "delayed_camera_alone" ||
+           name == "absent_camera_drain" ||
+           name == "empty_frame_timeout";
   endfunction
 
   // all resets, models included
@@ -332,33 +334,27 @@
       "row_timeout_zero": test_row_timeout_zero();
       "absent_camera_next_frame": test_absent_camera_next_frame();
       "delayed_camera_alone": test_delayed_camera_alone();
+      "absent_camera_drain": test_absent_camera_drain();
+      "empty_frame_timeout": test_empty_frame_timeout();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
 
-  // directed tests after a run's own test
+  // Directed tests after a run's own test. run_directed has one call site, because the compiled
+  // bench holds a copy of every directed test for each call.
   task automatic run_follow_ups();
+    string names [$];
     case (test_name)
-      "delays_window": run_directed("delayed_camera_alone");
-      "frame_errors": begin
-        run_directed("store_backlog");
-        run_directed("empty_frames");
-      end
-      "store_parity": begin
-        run_directed("parity_count");
-        run_directed("store_count_clear");
-      end
-      "enables": begin
-        run_directed("enable_in_row");
-        run_directed("run_stopped_hold");
-      end
-      "reset_mode_b": run_directed("test_mode_fifo");
-      "lost_frame": begin
-        run_directed("row_timeout_zero");
-        run_directed("absent_camera_next_frame");
-      end
+      "backpressure": names = '{"absent_camera_drain"};
+      "delays_window": names = '{"delayed_camera_alone", "empty_frame_timeout"};
+      "frame_errors": names = '{"store_backlog", "empty_frames"};
+      "store_parity": names = '{"parity_count", "store_count_clear"};
+      "enables": names = '{"enable_in_row", "run_stopped_hold"};
+      "reset_mode_b": names = '{"test_mode_fifo"};
+      "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame"};
       default: ;
     endcase
+    foreach (names[i]) run_directed(names[i]);
   endtask
 
   initial begin

@@ -146,8 +146,9 @@
     axi_unlock();
   endtask
 
+  realtime rx_released = 0;
+
   task automatic rx_reset_pulse(input string what);
-    realtime released;
     align_to_rx();
     rx_rst_n = 1'b0;
     for (int c = 0; c < NUM_CAMERAS; c++) egress.parsers[c].rx_reset();
@@ -156,10 +157,10 @@
     #(RX_RST_MIN - 1.0);
     if (cam_tready !== 8'h00) fail($sformatf("%s: cam_tready %02h during rx reset", what, cam_tready));
     rx_rst_n = 1'b1;
-    released = $realtime;
-    while (cam_tready !== 8'hFF && $realtime < released + 200) @(negedge rx_clk);
+    rx_released = $realtime;
+    while (cam_tready !== 8'hFF && $realtime < rx_released + 200) @(negedge rx_clk);
     if (cam_tready !== 8'hFF) fail($sformatf("%s: cam_tready %02h 200 ns after rx reset", what, cam_tready));
-    else note($sformatf("%s: cam_tready back %0.1f ns after rx_rst_n rose", what, $realtime - released));
+    else note($sformatf("%s: cam_tready back %0.1f ns after rx_rst_n rose", what, $realtime - rx_released));
   endtask
 
   // the register file is not reset by the time base reset, so a read goes through while it is low
@@ -1732,6 +1733,140 @@
     for (int c = 1; c < NUM_CAMERAS; c++)
       if (egress.timeouts[c] != 3) fail($sformatf("%s: camera %0d timed out %0d times, expected 3", what, c, egress.timeouts[c]));
     merger_finish(what);
+  endtask
+
+  // Camera k sends its start of frame and embedded line and nothing more, so it is absent in row 0 while
+  // the others send frames of two lines. Its frame is drained, and released when its next start of frame
+  // ends it. With that start 25 us after the last beat, once the output frame has ended, every camera's
+  // next two frames leave together, the second 12 us or 30 us after the first. With it 20 us after the
+  // last beat, before the output frame ends, the same holds, because an absent camera drains one frame.
+  task automatic test_absent_camera_drain();
+    string what = "absent_camera_drain";
+    realtime first;
+    realtime give_up;
+    int frames_before;
+    int serial;
+    run_limit = $realtime + 400000;
+    for (int part = 0; part < 3; part++) begin
+      int camera = (part == 1) ? 6 : 3;
+      bit early = part == 2;
+      realtime gap = (part == 1) ? 30000 : 12000;
+      string step = $sformatf("%s part %0d", what, part);
+      merger_setup(step, 2, 16'h0000, 22000);
+      set_ctrl(1, 0, 8'hFF);
+      egress.allow_timeout = 8'(1 << camera);
+      frames_before = frames_out();
+      first = $realtime + 500;
+      for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first, (c == camera) ? 0 : 2));
+      wait_sources_idle(20000, step);
+      serial = egress.parsers[camera].serial;
+      first = $realtime + (early ? 20000 : 25000);
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        void'(short_frame(c, first, 2));
+        void'(short_frame(c, first + gap, 2));
+      end
+      wait_frames_out(frames_before + 1, 40000, step);
+      if (egress.timeouts[camera] != 1)
+        fail($sformatf("%s: camera %0d timed out %0d times in output frame 0, expected once", step, camera, egress.timeouts[camera]));
+      egress.allow_timeout = '0;
+      if ((egress.row_start_time < first) == early)
+        fail($sformatf("bench: %s: output frame 0 ended at %0.0f ns and frame n + 1 starts at %0.0f ns, so the case is not reached",
+                       step, egress.row_start_time, first));
+
+      // camera k's frame in output frames 1 and 2, counted from frame n, -1 for none
+      for (int k = 1; k <= 2; k++) begin
+        int expected = k;
+        int carried;
+        give_up = $realtime + 40000;
+        while (!(egress.in_frame && egress.output_frames == frames_before + k) && $realtime < give_up) #100;
+        carried = (egress.source[camera] == null) ? -1 : egress.source[camera].serial - serial;
+        if (!egress.in_frame || egress.output_frames != frames_before + k)
+          fail($sformatf("%s: output frame %0d never started", step, k));
+        else if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries camera %0d's frame n + %0d, expected n + %0d", step, k, camera, carried, expected));
+      end
+      wait_sources_idle(30000, step);
+      wait_frames_out(frames_before + 3, 30000, step);
+      merger_finish(step);
+      if (frames_out() != frames_before + 3)
+        fail($sformatf("%s: %0d output frames, expected 3", step, frames_out() - frames_before));
+      for (int c = 0; c < NUM_CAMERAS; c++)
+        if (egress.timeouts[c] != ((c != camera) ? 0 : 1))
+          fail($sformatf("%s: camera %0d timed out %0d times", step, c, egress.timeouts[c]));
+    end
+  endtask
+
+  // a line every 11,000 cycles and a beat every 10, with an embedded line of 960 beats
+  function automatic frame_spec sensor_frame(int c, realtime start, int lines);
+    frame_spec spec = queue_frame(c, start, line_time(), lines, ts_now + 64'(c));
+    spec.embedded_beats = LINE_BEATS;
+    spec.beat_time = 10 * core_period;
+    return spec;
+  endfunction
+
+  // Camera 0 sends its embedded line at the sensor rate, and an rx reset 100 ns after its last beat
+  // ends that frame with no lines. A frame of no lines starts the row timeout only ROW_TIMEOUT cycles
+  // after it holds the row, so the rows of cameras 1 to 7, which start 3,000 cycles after the release
+  // and hold line 0 about 23,600 cycles after it, leave with no timeout. In part 1 camera 1 stops in its
+  // line 0 beside such a frame, the others disabled: it must still time out, 2 x ROW_TIMEOUT cycles
+  // after the frame of no lines holds row 0, which is no earlier than the fall of rx_rst_n, and the
+  // output frame end with no beat.
+  task automatic test_empty_frame_timeout();
+    string what = "empty_frame_timeout";
+    frame_spec spec;
+    realtime give_up;
+    realtime waited;
+    int frames_before;
+    longint beats_before;
+    run_limit = $realtime + 400000;
+    for (int part = 0; part < 2; part++) begin
+      string step = $sformatf("%s part %0d", what, part);
+      merger_setup(step, 2, 16'h0000, 22000);
+      set_ctrl(1, 0, (part == 0) ? 8'hFF : 8'h03);
+      enable_irq(7'h08);
+      frames_before = frames_out();
+      beats_before = isp_beats;
+      void'(sensor_frame(0, $realtime + 500, 0));
+      while (frame_queue[0].size() != 0) @(negedge rx_clk);
+      wait_ns(98);
+      bench_call(CMD_RX_RESET, step);
+
+      if (part == 0) begin
+        for (int c = 1; c < NUM_CAMERAS; c++) void'(sensor_frame(c, rx_released + 3000 * core_period, 2));
+        wait_sources_idle(60000, step);
+        wait_frames_out(frames_before + 1, 30000, step);
+      end else begin
+        spec = sensor_frame(1, rx_released + 3000 * core_period, 2);
+        spec.stop_line = 0;
+        spec.stop_beat = 480;
+        give_up = rx_released + 46000 * core_period;
+        while (axi_irq !== 1'b1 && $realtime < give_up) @(negedge axi_clk_out);
+        waited = ($realtime - rx_released + RX_RST_MIN) / core_period;
+        if (axi_irq !== 1'b1) fail($sformatf("%s: no timeout %0.0f cycles after rx_rst_n fell", step, waited));
+        else if (waited < 44000) fail($sformatf("%s: camera 1 timed out %0.0f cycles after rx_rst_n fell, before 2 x ROW_TIMEOUT", step, waited));
+        else note($sformatf("%s: camera 1 timed out %0.0f cycles after rx_rst_n fell", step, waited));
+        #500;
+        expect_reg(REG_STATUS, 32'h0, {step, ": STATUS.merger_busy after the timeout"}, 32'h4);
+        expect_reg(timeout_cnt_reg(1), 32'd1, {step, ": TIMEOUT_CNT[1]"});
+        if (isp_beats != beats_before) fail($sformatf("%s: %0d beats left with no row to send", step, isp_beats - beats_before));
+
+        // no beat leaves, so the model's output frame is closed here
+        void'(egress.parsers[0].take_frame());
+        void'(egress.parsers[1].take_frame());
+        egress.mark_absent(1);
+
+        // camera 1's stopped frame ends at its next start of frame, and the next frames leave whole
+        for (int c = 0; c < 2; c++) void'(short_frame(c, $realtime + 500, 2));
+        wait_sources_idle(20000, step);
+        wait_frames_out(frames_before + 1, 20000, step);
+      end
+      merger_finish(step);
+      for (int c = 0; c < NUM_CAMERAS; c++)
+        if (egress.timeouts[c] != ((part == 1 && c == 1) ? 1 : 0))
+          fail($sformatf("%s: camera %0d timed out %0d times", step, c, egress.timeouts[c]));
+      enable_irq(7'h00);
+      bench_call(CMD_CLEAR_IRQ, "", 7'h7F);
+    end
   endtask
 
   // one process per run keeps each compiled body small
