@@ -12,7 +12,9 @@
            name == "absent_camera_next_frame" ||
            name == "delayed_camera_alone" ||
            name == "absent_camera_drain" ||
-           name == "empty_frame_timeout";
+           name == "empty_frame_timeout" ||
+           name == "absent_camera_early_start" ||
+           name == "absent_camera_reenable";
   endfunction
 
   // all resets, models included
@@ -336,6 +338,8 @@
       "delayed_camera_alone": test_delayed_camera_alone();
       "absent_camera_drain": test_absent_camera_drain();
       "empty_frame_timeout": test_empty_frame_timeout();
+      "absent_camera_early_start": test_absent_camera_early_start();
+      "absent_camera_reenable": test_absent_camera_reenable();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -350,7 +354,9 @@
       "frame_errors": names = '{"store_backlog", "empty_frames"};
       "store_parity": names = '{"parity_count", "store_count_clear"};
       "enables": names = '{"enable_in_row", "run_stopped_hold"};
+      "reset_each": names = '{"absent_camera_early_start"};
       "reset_mode_b": names = '{"test_mode_fifo"};
+      "servo": names = '{"absent_camera_reenable"};
       "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame"};
       default: ;
     endcase

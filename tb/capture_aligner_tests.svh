@@ -1869,6 +1869,135 @@
     end
   endtask
 
+  // output frame frame_index carries frame serial[c] + offset of every camera
+  task automatic expect_in_step(input string what, input int frame_index, input int serial [NUM_CAMERAS], input int offset);
+    realtime give_up = $realtime + 40000;
+    int carried;
+    while (!(egress.in_frame && egress.output_frames == frame_index) && $realtime < give_up) #100;
+    if (!egress.in_frame || egress.output_frames != frame_index) begin
+      fail($sformatf("%s: output frame %0d never started", what, frame_index));
+      return;
+    end
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      carried = (egress.source[c] == null) ? -1 : egress.source[c].serial - serial[c];
+      if (carried != offset)
+        fail($sformatf("%s: output frame %0d carries camera %0d's frame %0d, expected %0d", what, frame_index, c, carried, offset));
+    end
+  endtask
+
+  // Every camera sends frames of two lines every 20 us under a frame height of 3, so each frame ends at
+  // the camera's next start of frame, and camera 5 starts its frames 150 ns before the others. In frame 0
+  // camera 5 stops after line 0 and is made absent in row 1. Its frame 1 starts while output frame 0 is
+  // still in progress, but only frame 0 is drained for it, so frame 1 and the later ones leave with the
+  // others' frames. The last frames have three lines, so they end without a next start of frame.
+  task automatic test_absent_camera_early_start();
+    string what = "absent_camera_early_start";
+    localparam int CAMERA = 5;
+    localparam int FRAMES = 5;
+    frame_spec spec;
+    realtime first;
+    realtime give_up;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit [31:0] status;
+    run_limit = $realtime + 200000;
+    merger_setup(what, 3, 16'h0000, 5000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'(1 << CAMERA);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) serial[c] = egress.parsers[c].serial;
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = short_frame(c, first + 20000 * k + ((c == CAMERA) ? 0.0 : 150.0), (k == FRAMES - 1) ? 3 : 2);
+        if (k == 0 && c == CAMERA) begin
+          spec.stop_line = 1;
+          spec.stop_beat = 0;
+        end
+      end
+
+    for (int k = 0; k < FRAMES; k++) begin
+      if (k == 1) begin
+        // camera 5's start of frame 1 is taken before output frame 0 ends
+        give_up = $realtime + 30000;
+        while (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 && $realtime < give_up) @(negedge rx_clk);
+        read_reg(REG_STATUS, status);
+        if (!status[2])
+          fail($sformatf("bench: %s: STATUS.merger_busy was 0 when camera %0d started frame 1, so the case is not reached", what, CAMERA));
+      end
+      expect_in_step(what, frames_before + k, serial, k + 1);
+      if (k == 1) begin
+        if (egress.timeouts[CAMERA] != 1)
+          fail($sformatf("%s: camera %0d timed out %0d times in output frame 0, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+        egress.allow_timeout = '0;
+      end
+    end
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + FRAMES, 30000, what);
+    merger_finish(what);
+    if (frames_out() != frames_before + FRAMES)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+  endtask
+
+  // Camera 3 sends its start of frame and embedded line and nothing more, so it is made absent in row 0
+  // and its frame, still not open, is the one it drains. It is disabled for one output frame of the
+  // others and enabled again while CTRL.run is 0. The re-enable ends the frame with no lines, and the
+  // frame must be drained then, not start an output frame of camera 3 alone once run is set. The next
+  // two frames of every camera then leave together.
+  task automatic test_absent_camera_reenable();
+    string what = "absent_camera_reenable";
+    localparam int CAMERA = 3;
+    localparam bit [7:0] OTHERS = ~(8'd1 << CAMERA);
+    realtime first;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    run_limit = $realtime + 200000;
+    merger_setup(what, 2, 16'h0000, 5000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'(1 << CAMERA);
+    frames_before = frames_out();
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first, (c == CAMERA) ? 0 : 2));
+    wait_sources_idle(20000, what);
+    wait_frames_out(frames_before + 1, 30000, what);
+    if (egress.timeouts[CAMERA] != 1)
+      fail($sformatf("%s: camera %0d timed out %0d times in output frame 0, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+    egress.allow_timeout = '0;
+
+    // one output frame without camera 3
+    set_ctrl(1, 0, OTHERS);
+    first = $realtime + 500;
+    for (int c = 0; c < NUM_CAMERAS; c++) if (OTHERS[c]) void'(short_frame(c, first, 2));
+    wait_sources_idle(20000, what);
+    wait_frames_out(frames_before + 2, 30000, what);
+    wait_ns(2000);
+    expect_reg(REG_STATUS, 32'h0, {what, ": STATUS.merger_busy before the re-enable"}, 32'h4);
+
+    // re-enabled while stopped
+    set_ctrl(0, 0, OTHERS);
+    set_ctrl(0, 0, 8'hFF);
+    set_ctrl(1, 0, 8'hFF);
+    wait_ns(2000);
+    expect_reg(REG_STATUS, 32'h0, {what, ": STATUS.merger_busy with no frame but camera 3's frame of no lines"}, 32'h4);
+
+    for (int c = 0; c < NUM_CAMERAS; c++) serial[c] = egress.parsers[c].serial;
+    first = $realtime + 500;
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) void'(short_frame(c, first + 25000 * k, 2));
+    for (int k = 0; k < 2; k++) expect_in_step(what, frames_before + 2 + k, serial, k + 1);
+    wait_sources_idle(30000, what);
+    wait_frames_out(frames_before + 4, 30000, what);
+    merger_finish(what);
+    if (frames_out() != frames_before + 4)
+      fail($sformatf("%s: %0d output frames, expected 4", what, frames_out() - frames_before));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+  endtask
+
   // one process per run keeps each compiled body small
   initial begin
     #1;
