@@ -460,9 +460,9 @@ through them by hand. No simulation was run for the review. The findings are bel
    * - M2
      - Camera 0's frame ends at an rx reset before its line 0, while cameras 1 to 7 start 2,000 cycles later. The frame of 0 lines opens at once, starts the output frame, and as an ended frame starts row 0's timeout, so cameras 1 to 7, which hold line 0 only at about 22,600 cycles, time out and their frames are drained.
      - medium
-     - None in this repair: a frame of 0 lines is an ended frame like any other, as the interface's timeout rule takes it. A skew of the others beyond ``ROW_TIMEOUT`` after such a frame costs them the frame.
-     - Not covered by a test (``empty_frames`` starts the cameras together)
-     - Open
+     - Fixed in release 1.5: a frame of 0 lines starts the count only ``ROW_TIMEOUT`` cycles after it, or when a camera comes to hold its line (interface, *Output frames*).
+     - ``empty_frame_timeout`` (after ``delays_window``)
+     - Passes on release 1.5; failed on release 1.4
    * - M3
      - Camera 7 is enabled during an output frame that did not take it. "A frame of a camera whose cam_en bit is 0 is drained" reads either as the live bit, so the frame is kept and later starts an output frame alone, or as the output frame's copy, so it is drained.
      - medium
@@ -498,4 +498,63 @@ through them by hand. No simulation was run for the review. The findings are bel
      - low
      - Not examined in this repair.
      - ``reset_all`` runs the overlap without a ``ts_lost`` expectation
+     - Open
+
+Merger repair of release 1.5
+============================
+
+Before release 1.5's layout was settled, the changed passages of the interface (*Output frames*)
+and the specification (*Arrival window*) and the merger's RTL were reviewed by a reader who had
+no part in the repair. The review worked cases through the text and the RTL and ran short
+directed simulations of its own on the RTL of the first form of the repair, which drained every
+frame that an absent camera had started before its output frame ended. It also bounded the
+merger's count of frames started and not yet taken at six (the bank's open frame, two entries
+of its write queue, and three in the packer and the parser), against a 3-bit counter. The
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - N1
+     - Frames end only at their next start of frame (mode B's 1,080 lines under the reset ``FRAME_HEIGHT`` of 1,536). Camera 5 stops after line 0 of one frame and times out. Its next frame starts before the output frame ends, because the others' frames end only at their own next start of frame, so it is drained too, and so is every later one (``TIMEOUT_CNT[5]`` 6 in six output frames).
+     - high
+     - An absent camera drains exactly one frame for the output frame, and its later frames are held for the next (interface, *Output frames*).
+     - ``absent_camera_early_start`` (after ``reset_each``)
+     - Passes; failed on the first form
+   * - N2
+     - Camera 3 is made absent with its frame started, is then disabled for one output frame, and is enabled again with ``CTRL.run`` 0. The first form forgot the owed frame at the end of the output frame without camera 3, so its frame of 0 lines started an output frame alone, and the other seven cameras timed out in the next.
+     - medium
+     - The owed frame stays owed until it is taken.
+     - ``absent_camera_reenable`` (after ``servo``)
+     - Passes; failed on the first form
+   * - N3
+     - Camera k sends only its start of frame and embedded line (frame n) beside two-line frames at full rate, and every camera's frame n+1 starts 20 us after the others' last beat. Camera k's frame n+1 opens 1.5 us before output frame 0 has taken its last row, and the rule of release 1.4 drained every frame that an absent camera opened before the output frame ended, so camera k lost frame n+1 as well and timed out again in output frame 2.
+     - medium
+     - As N1: only one frame is drained, and frame n+1 is held and leaves with the others'.
+     - ``absent_camera_drain`` part 2 (after ``backpressure``)
+     - Passes
+   * - N4
+     - A frame that ends at an rx reset inside line 0 stores no line, and the merger treats it as a frame of 0 lines, but the interface defined a frame of 0 lines only as one that ends before the first word of line 0.
+     - low
+     - The definition now covers every frame that ends before any of its lines is stored.
+     - Not covered by a test of its own
+     - Text corrected
+   * - N5
+     - "While only frames of 0 lines hold the row" used "hold" for frames that hold nothing, said "one timeout of their own" where the other cameras have up to twice ``ROW_TIMEOUT``, and did not say that the lead is counted for each row.
+     - low
+     - The timeout paragraph now states the lead, its end when a camera comes to hold its line, its repetition for each row, and the two timeouts.
+     - ``empty_frame_timeout`` part 1 checks the two timeouts
+     - Text corrected
+   * - N6
+     - A camera that has lost its start of frame, leads the others by more than its embedded line, and has frames that end at their next start of frame opens its next frame before each output frame ends. Having started no frame when it was made absent, it drains that one, and it is absent in every output frame until the lead or the frame height changes.
+     - low
+     - None in this repair: the first frame that such a camera opens before the output frame ends is the only one it can be given. A matching ``FRAME_HEIGHT`` ends each frame at its last line, and the vertical blanking then keeps the next frame after the output frame's end.
+     - Not covered by a test
      - Open

@@ -154,8 +154,9 @@ next start of frame, and each dropped line increments ``HEIGHT_ERR[c]``, sets
 the ``height_err`` interrupt bit and is not checked for length. An rx reset and
 a re-enable also end the frame, and the beats before the next start of frame
 are discarded (*Camera ingress*). A frame that ends early is not counted as an
-error, and its missing rows are blank. A frame that ends before the first word
-of its line 0 is a frame of 0 lines, whose rows are all blank. ``FRAME_CNT[c]``
+error, and its missing rows are blank. A frame that ends before any of its lines
+is stored (before the first word of its line 0, or at an rx reset or re-enable
+inside line 0) is a frame of 0 lines, whose rows are all blank. ``FRAME_CNT[c]``
 increments at each start of frame.
 
 Enables
@@ -194,8 +195,9 @@ A frame that ends before that opens when it ends. An output frame starts when
 While ``CTRL.run`` is 0, no output frame starts, and the one in progress
 finishes. A frame that an enabled camera opens while no output frame is in
 progress is held, neither sent nor released, and goes out in the next output
-frame. The frames behind it wait, so its packer stalls at the latest at the
-first word of a later frame, and ``cam_tready[c]`` falls once the FIFO is full.
+frame, unless it is the frame that an absent camera drains (see below). The frames behind it
+wait, so its packer stalls at the latest at the first word of a later frame,
+and ``cam_tready[c]`` falls once the FIFO is full.
 While no output frame is in progress, a frame of a camera whose ``CTRL.cam_en``
 bit is 0 is drained.
 
@@ -209,7 +211,14 @@ row r, an enabled camera that is present supplies:
 
 The row timeout counts ``ROW_TIMEOUT`` core_clk cycles while row r is the next
 row to send, from the first cycle in which a present camera holds its line
-max(l, 0) or has ended its frame. A ``ROW_TIMEOUT`` of 0 acts as 1. When it
+max(l, 0) or has ended a frame of one or more lines. A frame of 0 lines gives
+no such time. While a present camera has ended a frame of 0 lines and no camera
+holds its line for the row, the count starts ``ROW_TIMEOUT`` cycles after the
+first such cycle, or earlier in the cycle in which a camera comes to hold its
+line, and this lead is counted again for each row. The other cameras' embedded
+lines and lines 0 therefore have up to twice ``ROW_TIMEOUT`` after a frame of 0
+lines, and a camera that stops is still declared absent when every other frame
+of the output frame has 0 lines. A ``ROW_TIMEOUT`` of 0 acts as 1. When it
 expires, each enabled camera that still holds the row up becomes absent for
 the rest of the output frame. Its ``TIMEOUT_CNT[c]`` increments and the
 ``timeout`` interrupt bit is set. An absent camera sends blank lines. If its
@@ -230,13 +239,22 @@ of the output frame opens after its frame there has ended waits for the next
 output frame. If every present camera stops sending before it has ended its
 frame (all disabled, or their links down), the output frame waits, with no
 timeout, until one of them ends its frame at its next start of frame, an rx
-reset or a re-enable. A frame that an absent camera opens
-before the output frame ends is drained too, so a camera that loses one start
-of frame can lose the next frame as well if that frame starts before the
-output frame ends. The vertical blanking (64 lines in mode A, 45 in mode B)
-keeps this from happening in normal operation. ``STATUS.merger_busy`` is 1 while an output frame is in
+reset or a re-enable. ``STATUS.merger_busy`` is 1 while an output frame is in
 progress. An output frame in which no camera has a row leaves nothing on
 ``isp_*``.
+
+An absent camera drains exactly one frame for the output frame, which is
+released when it ends. It is the frame that the camera was sending when it was
+made absent. If none of its frames had been taken in the output frame, it is the
+frame that the camera had started by then (its TUSER beat taken from the FIFO),
+drained when it opens, also after the output frame has ended. A camera that
+stops after its embedded line therefore has that frame drained when it ends at
+its next start of frame. If the camera had started no frame, it is the first
+frame that the camera opens before the output frame ends, so a camera that
+loses one start of frame can lose the next frame as well. The vertical blanking
+(64 lines in mode A, 45 in mode B) keeps this from happening in normal
+operation. The camera's later frames are held for the next output frame, as a
+frame opened while no output frame is in progress is.
 
 Row order
 ---------

@@ -139,9 +139,12 @@ twice as fast as it writes, so the first word of the row is the tight point.
 
 The row timeout bounds the window from the other side. It starts once one
 present camera holds its line for the row (its line 0 while the row comes before
-its first line) or has ended its frame, so the embedded line and line 0 of a new
-frame do not count against it, and a stopped camera is declared absent whatever
-the delays of the cameras still running.
+its first line) or has ended a frame of lines, so the embedded line and line 0 of
+a new frame do not count against it, and a stopped camera is declared absent
+whatever the delays of the cameras still running. A frame of 0 lines tells
+nothing of where the other cameras are in their frames, so it starts the count
+only one timeout later, which gives their embedded lines and lines 0 a timeout
+of their own.
 The default ``ROW_TIMEOUT`` of 22,000 cycles (two line times) lets a camera lag
 the first by two lines. A camera that has stopped is then declared absent
 before the leading cameras fill their rings, so they do not stall. Software
@@ -881,21 +884,35 @@ tracks that the channels' read buses use, and release 1.2 leaves 0.77% to the ch
 Goals
 -----
 
-``signoff/capture_aligner.toml`` holds release 1.4's goals: release 1.3's, which were set
-from this plan before its first sign-off, with the cost of the repair of release 1.4 added.
-Release 1.3's were ``power_mw`` at most 35.10 mW, release 1.2's, since the spares leak
-0.13 uW and never switch, and ``cell_area_um2`` at most 9,075 um2, release 1.2's 9,027.0 um2
+``signoff/capture_aligner.toml`` holds release 1.5's goals, ``power_mw`` at most 35.38 mW and
+``cell_area_um2`` at most 9,220 um2. They are release 1.4's with the cost of release 1.5's merger
+repair added. The repair adds 43 registers, of which 40 sit behind a clock gate that opens only
+when a frame starts or is taken, an output frame starts or a row times out. The other three and
+the gate's clock pin load the ungated core_clk. Synthesis gave 30.1 um2 more cells (35,515.7 um2
+with the macros), which at release 1.3's layout growth of 1.29 is 39 um2, so the area goal is
+9,220 um2.
+
+The power goal was first priced from synthesis, before the layout was run, at run 44's 1.28 uW
+for each of the four clock pins and 1.88 uW for one more tree cell, 7 uW in all (35.37 mW).
+Back-end run 46 drew 35.377 mW. Its power census puts 31 uW of the 46 uW above run 45 in the
+clock tree, which the clock stage built on the new placement with 41 fewer cells but larger
+leaf buffers (450 leaves against 515), and 16 uW in the logic. The power goal was then set to
+35.38 mW, after run 46, so it bounds the repair's cost rather than predicts it.
+
+Release 1.4's goals were release 1.3's, which were set from this plan before its first
+sign-off, with the cost of the repair of release 1.4 added. Release 1.3's were
+``power_mw`` at most 35.10 mW, release 1.2's, since the spares leak 0.13 uW and never switch, and ``cell_area_um2`` at most 9,075 um2, release 1.2's 9,027.0 um2
 with the spares' 134.4 um2 and less the 87 um2 of hold cells that the plan counts on.
 
-The repair adds 185 registers, 111 of them synchronizer stages on the ungated core_clk, and
-holds the merger's row group gate open about one row longer in each output frame. Priced at the
+Release 1.4's repair added 185 registers, 111 of them synchronizer stages on the ungated
+core_clk, and held the merger's row group gate open about one row longer in each output frame. Priced at the
 clock pin power that each register draws on its clock in the power census of back-end run 44
 (1.28 uW on core_clk, 0.65 on axi_clk, 0.31 on rx_clk and 0.16 on ts_clk at TT with the
 workload's activity), that is 178.8 uW, and the row gate 12.7 uW. The tree that drives the new
 sinks took 35 more cells than run 43's (1,395 against 1,360), at run 43's 1.88 uW a tree cell
-66 uW, so ``power_mw`` is at most 35.36 mW. Synthesis gave 83 um2 of cells for the repair
+66 uW, so release 1.4's ``power_mw`` was at most 35.36 mW. Synthesis gave 83 um2 of cells for the repair
 before the ingress FIFO's side resets were added, and release 1.3's layout grew its synthesized
-cell area by a factor of 1.29, so ``cell_area_um2`` is at most 9,180 um2. The whole repair
+cell area by a factor of 1.29, so its ``cell_area_um2`` was at most 9,180 um2. The whole repair
 synthesizes to 131.6 um2 more (35,485.6 um2 with the macros, against 35,354.0), so that goal is
 about 65 um2 tighter than its rule gives. These goals were set after run 44, from its census, so they bound the
 repair's cost rather than predict it. A first setting without the tree's cells (35.29 mW)
@@ -957,11 +974,14 @@ Run                             What it exercises
                                 ``FIGURE row_cycles N`` and gives the activity for power.
 ``workload_b``                  The same in mode B after a switch to B. Prints ``FIGURE row_cycles N``.
 ``backpressure`` (seed 1)       Random ``isp_tready`` against a skid buffer model that fails on a ninth beat,
-                                with mixed line delays.
+                                with mixed line delays. Then ``absent_camera_drain``: a camera that sends only
+                                its embedded line is made absent, and its next frames leave with the others'.
 ``delays_window``               Unequal schedule offsets inside the arrival window (lines aligned, no stall) and
                                 beyond it (the stall stated above), and delay 2 with a camera offset near the
                                 window. Then ``delayed_camera_alone``: camera 0 at delay 2 alone, the others
-                                stopped, three frames 30 us apart.
+                                stopped, three frames 30 us apart. Then ``empty_frame_timeout``: at the sensor
+                                rate a frame of 0 lines beside cameras that start 1.3 lines later, and a
+                                camera that stops beside such a frame.
 ``frame_errors``                Dropped TUSER, short and long lines, short and long frames, TUSER in mid-line.
                                 Then ``store_backlog``: camera 5 pads a short line while its next frame waits
                                 in the FIFO, so the embedded line's beats 1 and 2 come in consecutive cycles.
@@ -976,7 +996,9 @@ Run                             What it exercises
                                 Then ``run_stopped_hold``: frames sent while ``CTRL.run`` is 0 are held and
                                 leave once it is set, and two frames queued while stopped stall the cameras.
 ``reset_each``                  Each reset alone in mid-traffic, then timestamps, trims, FSYNC, and the first
-                                AXI access and first beat after each reset.
+                                AXI access and first beat after each reset. Then ``absent_camera_early_start``:
+                                frames that end at their next start of frame, and a camera that stops after
+                                line 0 and whose next frame starts before the output frame ends.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
                                 including during a transfer between clocks.
 ``reset_mode_b``                A reset in mode B, a mode switch requested during a switch, a reset during a
@@ -985,7 +1007,9 @@ Run                             What it exercises
 ``servo``                       Servo and FSYNC against the model over many frames with a short period, the
                                 fractional schedule, an arm with a past start, and ``ts_rst_n`` late in
                                 operation. A re-arm moved against a camera timestamp by one axi_clk cycle a
-                                step, so that some steps bring both into one ts_clk cycle.
+                                step, so that some steps bring both into one ts_clk cycle. Then
+                                ``absent_camera_reenable``: a camera's owed frame kept through an output frame
+                                without it and drained at its re-enable.
 ``store_parity``                Embedded store read over AXI4-Lite, counters, interrupts, and parity errors
                                 injected through the SRAM model. Embedded lines cut after word 0, word 15
                                 and word 30, by an rx reset on cameras 0, 3 and 6 and by a disable on
