@@ -34,24 +34,36 @@ package ca_model_pkg;
   // one camera frame as the parser delivers it to the line bank and the store
   class camera_frame;
     int serial;
-    realtime opened;
+    realtime started;
+    realtime open_time;
     realtime closed;
     bit [35:0] words [$];
     int lines;
+    bit is_open;
     bit ended;
     bit [38:0] corruption [int];
 
     function new(int serial);
       this.serial = serial;
-      opened = $realtime;
+      started = $realtime;
+      open_time = 0;
       closed = 0;
       lines = 0;
+      is_open = 0;
       ended = 0;
+    endfunction
+
+    // a frame opens at the second beat of line 0, at the end of line 0, or when it ends
+    function void open();
+      if (is_open) return;
+      is_open = 1;
+      open_time = $realtime;
     endfunction
 
     // a frame ends once, by its last line, a start of frame, an rx reset or a re-enable, with or without lines
     function void close();
       if (ended) return;
+      open();
       ended = 1;
       closed = $realtime;
     endfunction
@@ -212,6 +224,7 @@ package ca_model_pkg;
         beat_count++;
       end
       current.lines++;
+      current.open();
       beat_count = 0;
       if (current.lines == height) begin
         current.close();
@@ -266,6 +279,7 @@ package ca_model_pkg;
           end else begin
             push_pixels(data);
             beat_count++;
+            if (current.lines == 0 && beat_count == 2) current.open();
             if (tlast) begin
               if (beat_count != LINE_BEATS) count_len_error();
               complete_line();
@@ -312,6 +326,7 @@ package ca_model_pkg;
     int frame_delay [NUM_CAMERAS];
     camera_frame source [NUM_CAMERAS];
     bit absent [NUM_CAMERAS];
+    realtime absent_time [NUM_CAMERAS];
     int row_line [NUM_CAMERAS];
     int slots [$];
     int row;
@@ -378,6 +393,7 @@ package ca_model_pkg;
 
     function void mark_absent(int c);
       absent[c] = 1;
+      absent_time[c] = $realtime;
       timeouts[c] = saturating_increment(timeouts[c]);
       irq_events[IRQ_TIMEOUT] = 1;
       timeout_events++;
@@ -448,8 +464,9 @@ package ca_model_pkg;
     endfunction
 
     // The output frame ends when its last row starts to leave, or later when the last camera that is
-    // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending, or
-    // if it had none, its first frame that started before that. Its later frames wait for the next.
+    // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending,
+    // else the frame it had started when made absent, else its first frame that opened before the end.
+    // Its later frames wait for the next output frame.
     function void finish_frame();
       realtime frame_end = row_start_time;
       foreach (slots[i]) begin
@@ -458,8 +475,11 @@ package ca_model_pkg;
       end
       foreach (slots[i]) begin
         int c = slots[i];
-        if (absent[c] && source[c] == null && parsers[c].frames.size() > 0)
-          if (parsers[c].frames[0].opened < frame_end) void'(parsers[c].take_frame());
+        if (absent[c] && source[c] == null && parsers[c].frames.size() > 0) begin
+          camera_frame next = parsers[c].frames[0];
+          if (next.started < absent_time[c] || (next.is_open && next.open_time < frame_end))
+            void'(parsers[c].take_frame());
+        end
       end
       in_frame = 0;
       output_frames++;

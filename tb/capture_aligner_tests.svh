@@ -578,10 +578,10 @@
 
     wait_sources_idle(80000, "enables open frame");
     wait_frames_out(frames_before + 2, 60000, "enables open frame");
-    if (egress.source[5] == null || egress.source[5].opened >= release_time)
+    if (egress.source[5] == null || egress.source[5].started >= release_time)
       fail("enables open frame: camera 5's next frame did not start before the release");
     else
-      note($sformatf("enables open frame: camera 5's next frame started at %0.0f ns", egress.source[5].opened));
+      note($sformatf("enables open frame: camera 5's next frame started at %0.0f ns", egress.source[5].started));
     check_drained("enables open frame");
     bench_call(CMD_COUNTERS, "enables open frame");
   endtask
