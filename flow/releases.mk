@@ -7,8 +7,10 @@
 #                         signoff/capture_aligner.toml of that commit
 #   release 1.3  602b690  back-end run 43, release 1.2's rtl with 58 spare groups,
 #                         signoff/capture_aligner.toml of that commit
+#   release 1.4  0c299ab  back-end run 45, the merger, ingress and link repair,
+#                         signoff/capture_aligner.toml of that commit
 # The commit's files are taken from git (the checkout must hold its history), so that the
-# rebuild sees exactly what was released. Release 1.2's and 1.3's make signoff run the lockstep bench,
+# rebuild sees exactly what was released. Release 1.2's to 1.4's make signoff run the lockstep bench,
 # which takes release 1.1's rtl from the history with git archive. build/ may be a link out
 # of the checkout, where git finds no repository, so those releases' folders are clones of the
 # checkout at its commit rather than an extract of the commit's files. RELEASE_FLAGS go to
@@ -19,14 +21,15 @@ RELEASE_1_0_COMMIT := ed9327c
 RELEASE_1_1_COMMIT := 877506b
 RELEASE_1_2_COMMIT := dc88254
 RELEASE_1_3_COMMIT := 602b690
-RELEASE_CLONED := 1.2 1.3
+RELEASE_1_4_COMMIT := 0c299ab
+RELEASE_CLONED := 1.2 1.3 1.4
 RELEASE_FLAGS ?= -j $(THREADS) --release
 RELEASE_JOBS ?= 4
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.0-source release-1.1-source release-1.2-source \
-  release-1.3-source
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.0-source release-1.1-source \
+  release-1.2-source release-1.3-source release-1.4-source
 
-release-1.0-source release-1.1-source release-1.2-source release-1.3-source: release-%-source:
+release-1.0-source release-1.1-source release-1.2-source release-1.3-source release-1.4-source: release-%-source:
 	@commit=$(RELEASE_$(subst .,_,$*)_COMMIT); dir=build/release_$(subst .,_,$*); \
 	git cat-file -e $$commit^{commit} || { echo "release $*: commit $$commit is not in this checkout"; exit 1; }; \
 	if [ "$$(cat $$dir/commit 2>/dev/null)" != "$$(git rev-parse $$commit)" ]; then \
@@ -38,7 +41,7 @@ release-1.0-source release-1.1-source release-1.2-source release-1.3-source: rel
 	fi; \
 	echo "release $*: commit $$commit in $$dir/src"
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%: release-%-source
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%: release-%-source
 	@dir=build/release_$(subst .,_,$*); start=$$(date +%s); \
 	$(MAKE) -C $$dir/src -j $(RELEASE_JOBS) signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(RELEASE_FLAGS)" \
 	  > $$dir/signoff.log 2>&1; status=$$?; \
