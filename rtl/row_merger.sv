@@ -80,6 +80,7 @@ module row_merger (
   logic [7:0]       taken;
   logic [7:0]       timed_out;
   logic [7:0]       in_flight;
+  logic             lined;
   logic             checks_valid;
   logic             end_frame;
   logic             release_row;
@@ -138,6 +139,14 @@ module row_merger (
     end
   end
 
+  // a present camera still holds a line for the output frame, or a row of lines is in flight
+  always_comb begin
+    lined = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      lined |= (cameras[c] & !absent[c] & state[c] == USED & line_ahead[c]) | in_flight[c];
+    end
+  end
+
   assign start = !busy & cfg_run & ((cfg_cam_en & fresh & ~owed) != 8'd0);
 
   always_comb begin
@@ -148,9 +157,11 @@ module row_merger (
         claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c] & !owed[c];
       end
       // An absent camera drains one frame for the output frame, and later ones wait for the
-      // next, as does an enabled camera's frame while idle.
+      // next, as does an enabled camera's frame while idle. One that had started no frame drains
+      // only a frame that opens while lines are left to send. A frame that opens after the last
+      // line has gone is the camera's next, since it leads the others, so it waits as well.
       drain_begin[c] = fresh[c] & !claim[c]
-                       & ((busy & (!cameras[c] | !had[c])) | (!busy & !cfg_cam_en[c]) | owed[c]);
+                       & ((busy & (!cameras[c] | (!had[c] & lined))) | (!busy & !cfg_cam_en[c]) | owed[c]);
       taken[c]       = claim[c] | drain_begin[c];
     end
   end
