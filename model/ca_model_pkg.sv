@@ -338,6 +338,7 @@ package ca_model_pkg;
     int rows_sent;
     realtime row_start_time;
     realtime last_row_time;
+    realtime line_row_time;
     bit [15:0] timeouts [NUM_CAMERAS];
     bit [15:0] parity_errors [NUM_CAMERAS];
     int timeout_events;
@@ -448,6 +449,7 @@ package ca_model_pkg;
       end
       in_frame = 1;
       row = 0;
+      line_row_time = 0;
       return start_row();
     endfunction
 
@@ -465,19 +467,21 @@ package ca_model_pkg;
 
     // The output frame ends when its last row starts to leave, or later when the last camera that is
     // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending,
-    // else the frame it had started when made absent, else its first frame that opened before the end.
-    // Its later frames wait for the next output frame.
+    // else the frame it had started when made absent, else its first frame that opened before the end
+    // and before the last row with a line had left. Its later frames wait for the next output frame.
     function void finish_frame();
       realtime frame_end = row_start_time;
+      realtime drain_until;
       foreach (slots[i]) begin
         int c = slots[i];
         if (!absent[c] && source[c] != null && source[c].closed > frame_end) frame_end = source[c].closed;
       end
+      drain_until = (line_row_time < frame_end) ? line_row_time : frame_end;
       foreach (slots[i]) begin
         int c = slots[i];
         if (absent[c] && source[c] == null && parsers[c].frames.size() > 0) begin
           camera_frame next = parsers[c].frames[0];
-          if (next.started < absent_time[c] || (next.is_open && next.open_time < frame_end))
+          if (next.started < absent_time[c] || (next.is_open && next.open_time < drain_until))
             void'(parsers[c].take_frame());
         end
       end
@@ -556,6 +560,7 @@ package ca_model_pkg;
             row_complete = 1;
             row_last = 1;
             last_row_time = $realtime;
+            foreach (slots[i]) if (row_line[slots[i]] >= 0) line_row_time = $realtime;
             rows_sent++;
           end
         end
