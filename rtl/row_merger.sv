@@ -157,11 +157,12 @@ module row_merger (
         claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c] & !owed[c];
       end
       // An absent camera drains one frame for the output frame, and later ones wait for the
-      // next, as does an enabled camera's frame while idle. One that had started no frame drains
-      // only a frame that opens while lines are left to send. A frame that opens after the last
-      // line has gone is the camera's next, since it leads the others, so it waits as well.
+      // next, as does an enabled camera's frame while idle. A frame of a camera that had started
+      // none, opened once the last line has gone, is held until it holds its own line 0 or ends.
+      // It then lags too far to be the next frame of a leading camera, so it is drained.
       drain_begin[c] = fresh[c] & !claim[c]
-                       & ((busy & (!cameras[c] | (!had[c] & lined))) | (!busy & !cfg_cam_en[c]) | owed[c]);
+                       & ((busy & (!cameras[c] | (!had[c] & (lined | lines_q[c] != 11'd0 | ended_q[c]))))
+                          | (!busy & !cfg_cam_en[c]) | owed[c]);
       taken[c]       = claim[c] | drain_begin[c];
     end
   end
