@@ -14,7 +14,8 @@
            name == "absent_camera_drain" ||
            name == "empty_frame_timeout" ||
            name == "absent_camera_early_start" ||
-           name == "absent_camera_reenable";
+           name == "absent_camera_reenable" ||
+           name == "lead_camera_lost_start";
   endfunction
 
   // all resets, models included
@@ -340,6 +341,7 @@
       "empty_frame_timeout": test_empty_frame_timeout();
       "absent_camera_early_start": test_absent_camera_early_start();
       "absent_camera_reenable": test_absent_camera_reenable();
+      "lead_camera_lost_start": test_lead_camera_lost_start();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -355,6 +357,7 @@
       "store_parity": names = '{"parity_count", "store_count_clear"};
       "enables": names = '{"enable_in_row", "run_stopped_hold"};
       "reset_each": names = '{"absent_camera_early_start"};
+      "reset_all": names = '{"lead_camera_lost_start"};
       "reset_mode_b": names = '{"test_mode_fifo"};
       "servo": names = '{"absent_camera_reenable"};
       "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame"};

@@ -1998,6 +1998,93 @@
         fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
   endtask
 
+  // Every camera sends frames of two lines every 8 line times at the sensor rate under a frame height of
+  // 3, so each frame ends at the camera's next start of frame, and camera 2 starts its frames 1.5 line
+  // times before the others. Camera 2 loses the start of frame n + 1: frame n takes that embedded line as
+  // its line 2 and ends there, and the two lines after it are dropped. Camera 2 then has no frame for
+  // output frame 1 and times out in it, and it starts frame n + 2 while output frame 1 is in progress.
+  // Frame n + 2 and the later ones must leave with the others' frames, not be drained. The last frames
+  // have three lines, so they end without a next start of frame.
+  task automatic test_lead_camera_lost_start();
+    string what = "lead_camera_lost_start";
+    localparam int CAMERA = 2;
+    localparam int FRAMES = 5;
+    frame_spec spec;
+    realtime first;
+    realtime lead;
+    realtime give_up;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit [31:0] status;
+    run_limit = $realtime + 450000;
+    merger_setup(what, 3, 16'h0000, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) serial[c] = egress.parsers[c].serial;
+    lead = 16500 * core_period;
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = sensor_frame(c, first + 8 * k * line_time() + ((c == CAMERA) ? 0.0 : lead), (k == FRAMES - 1) ? 3 : 2);
+        if (k == 1 && c == CAMERA) spec.drop_tuser = 1;
+      end
+
+    // frame n + k of each camera in output frame k, none of camera 2 in output frame 1
+    for (int k = 0; k < FRAMES; k++) begin
+      if (k == 2) begin
+        give_up = $realtime + 8 * line_time();
+        while (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 && $realtime < give_up) @(negedge rx_clk);
+        read_reg(REG_STATUS, status);
+        if (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 || !status[2])
+          fail($sformatf("bench: %s: STATUS.merger_busy was 0 when camera %0d started frame n + 2, so the case is not reached", what, CAMERA));
+      end
+
+      // polled every cycle, because a wrong frame also fails in the model from the first beat on
+      give_up = $realtime + 10 * line_time();
+      while (!(egress.in_frame && egress.output_frames == frames_before + k) && $realtime < give_up) @(posedge isp_clk);
+      if (!egress.in_frame || egress.output_frames != frames_before + k) begin
+        fail($sformatf("%s: output frame %0d never started", what, k));
+        break;
+      end
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int expected = (c == CAMERA && k == 1) ? -1 : k;
+        int carried = -1;
+        if (egress.source[c] != null) begin
+          carried = egress.source[c].serial - serial[c] - 1;
+          // camera 2's frame n + 1 has no serial, its start being lost
+          if (c == CAMERA && carried > 0) carried++;
+        end
+        if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries %s of camera %0d, expected %s", what, k,
+                         (carried < 0) ? "no frame" : $sformatf("frame n + %0d", carried), c,
+                         (expected < 0) ? "no frame" : $sformatf("frame n + %0d", expected)));
+      end
+
+      // camera 2 may time out only in output frame 1
+      if (k == 0) begin
+        give_up = $realtime + 10 * line_time();
+        while (!(egress.output_frames > frames_before || egress.row == 2) && $realtime < give_up) #100;
+        if (egress.output_frames == frames_before && egress.row != 2) fail($sformatf("%s: output frame 0 never reached row 2", what));
+        egress.allow_timeout = 8'(1 << CAMERA);
+      end
+      if (k == 1) begin
+        if (egress.timeouts[CAMERA] != 1)
+          fail($sformatf("%s: camera %0d timed out %0d times in output frame 1, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+        egress.allow_timeout = '0;
+      end
+    end
+    wait_sources_idle(6 * line_time(), what);
+    wait_frames_out(frames_before + FRAMES, 2 * line_time(), what);
+    merger_finish(what);
+    if (frames_out() != frames_before + FRAMES)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+    expect_reg(timeout_cnt_reg(CAMERA), 32'd1, $sformatf("%s: TIMEOUT_CNT[%0d]", what, CAMERA));
+    expect_reg(height_err_reg(CAMERA), 32'd2, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
+  endtask
+
   // one process per run keeps each compiled body small
   initial begin
     #1;
