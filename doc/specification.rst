@@ -773,8 +773,11 @@ Reach groups                 14     on the registers farthest from every group
 ===================  ======  =====  ==================================================================
 
 The placement stage places the groups after the scan stitch, on the globally placed design.
-A unit's groups go to the centres that k-means finds among the unit's registers, found by
-their names. Each reach group then goes to the register farthest from every group. The clock
+A unit's groups start at the centres that k-means finds among the unit's registers, found by
+their names. In eight rounds, each of these 44 centres then moves to the point that is
+nearest to the farthest of the registers nearest to it, all units' registers counted, which
+closes the holes that k-means leaves between units. Each reach group then goes to the
+register farthest from every group placed. The clock
 switch's registers count as standing at the southwest core corner, where the clock stage
 packs them after the placement. Each
 group stands in one row at the legal place nearest its centre, fixed, outside every macro's
@@ -1000,7 +1003,9 @@ Run                             What it exercises
                                 frames that end at their next start of frame, and a camera that stops after
                                 line 0 and whose next frame starts before the output frame ends.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
-                                including during a transfer between clocks.
+                                including during a transfer between clocks. Then ``lead_camera_lost_start``:
+                                at the sensor rate, frames that end at their next start of frame, and a camera
+                                that leads the others by 1.5 lines and loses one start of frame.
 ``reset_mode_b``                A reset in mode B, a mode switch requested during a switch, a reset during a
                                 switch. Then ``test_mode_fifo``: a core reset that ends in test mode with a
                                 camera's FIFO pointers at 5, under ``scan_clk`` edges.

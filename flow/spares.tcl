@@ -321,15 +321,59 @@ proc place_group {group centre unit} {
   }
 }
 
+set all_points {}
+foreach register $registers {
+  lappend all_points [lindex $register 1]
+}
+
+# Every unit's centre then moves to the point whose farthest register, among all the
+# registers nearest to that centre, is nearest, for a few rounds. The k-means centres can
+# leave a hole between units wider than the reach groups close.
+for {set round 0} {$round < $spare_spread_rounds} {incr round} {
+  set bounds [lrepeat [llength $centres] {}]
+  foreach point $all_points {
+    lassign $point x y
+    set nearest 0
+    set nearest_distance inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set u [expr {$x + $y}]
+    set v [expr {$x - $y}]
+    set bound [lindex $bounds $nearest]
+    if {$bound eq ""} {
+      set bound [list $u $u $v $v]
+    } else {
+      lassign $bound u0 u1 v0 v1
+      set bound [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+    }
+    lset bounds $nearest $bound
+  }
+  set moved {}
+  foreach centre $centres bound $bounds {
+    if {$bound eq ""} {
+      lappend moved $centre
+      continue
+    }
+    lassign $bound u0 u1 v0 v1
+    set u [expr {($u0 + $u1) / 2.0}]
+    set v [expr {($v0 + $v1) / 2.0}]
+    lappend moved [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
+  }
+  set centres $moved
+}
+
 # the units' groups, then each reach group on the register farthest from the groups placed
 set group 0
 foreach centre $centres unit $group_units {
   place_group $group $centre $unit
   incr group
-}
-set all_points {}
-foreach register $registers {
-  lappend all_points [lindex $register 1]
 }
 for {set reach 0} {$reach < $spare_reach_groups} {incr reach} {
   place_group $group [farthest $all_points $placed_centres] reach

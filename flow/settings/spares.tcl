@@ -44,3 +44,6 @@ set spare_root_clearance 20.0
 
 # rounds of the clustering
 set spare_rounds 15
+
+# rounds that move every centre to the middle of its nearest registers
+set spare_spread_rounds 8
