@@ -15,7 +15,8 @@
            name == "empty_frame_timeout" ||
            name == "absent_camera_early_start" ||
            name == "absent_camera_reenable" ||
-           name == "lead_camera_lost_start";
+           name == "lead_camera_lost_start" ||
+           name == "late_camera_drain";
   endfunction
 
   // all resets, models included
@@ -342,6 +343,7 @@
       "absent_camera_early_start": test_absent_camera_early_start();
       "absent_camera_reenable": test_absent_camera_reenable();
       "lead_camera_lost_start": test_lead_camera_lost_start();
+      "late_camera_drain": test_late_camera_drain();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -358,7 +360,7 @@
       "enables": names = '{"enable_in_row", "run_stopped_hold"};
       "reset_each": names = '{"absent_camera_early_start"};
       "reset_all": names = '{"lead_camera_lost_start"};
-      "reset_mode_b": names = '{"test_mode_fifo"};
+      "reset_mode_b": names = '{"test_mode_fifo", "late_camera_drain"};
       "servo": names = '{"absent_camera_reenable"};
       "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame"};
       default: ;

@@ -2085,6 +2085,108 @@
     expect_reg(height_err_reg(CAMERA), 32'd2, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
   endtask
 
+  // Every camera sends frames of two lines every 8 line times at the sensor rate under a frame height of
+  // 3, so each frame ends at the camera's next start of frame, and camera 6 starts its frames 4.5 line
+  // times after the others. It is made absent in row 0 of each output frame before it has started a
+  // frame, and that frame opens once the others' last row with a line has left. It stores its line 0
+  // while the output frame still waits for the others' frames to end, so it is the frame drained there,
+  // and camera 6 is blank in every output frame while the others never time out. The last frames have
+  // three lines and end at the frame height, so output frame 3 ends before camera 6's last frame opens.
+  // That frame is held and goes out alone in output frame 4, where the others, with no frame, time out.
+  task automatic test_late_camera_drain();
+    string what = "late_camera_drain";
+    localparam int CAMERA = 6;
+    localparam int FRAMES = 4;
+    camera_frame late;
+    realtime first;
+    realtime lag;
+    realtime give_up;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit others_ended;
+    bit [31:0] status;
+    run_limit = $realtime + 500000;
+    merger_setup(what, 3, 16'h0000, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'(1 << CAMERA);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) serial[c] = egress.parsers[c].serial;
+    lag = 4.5 * line_time();
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++)
+        void'(sensor_frame(c, first + 8 * k * line_time() + ((c == CAMERA) ? lag : 0.0), (k == FRAMES - 1) ? 3 : 2));
+
+    // frame n + k of the others in output frame k, then camera 6's frame n + 3 alone
+    for (int k = 0; k <= FRAMES; k++) begin
+      give_up = $realtime + 10 * line_time();
+      while (!(egress.in_frame && egress.output_frames == frames_before + k) && $realtime < give_up) @(posedge isp_clk);
+      if (!egress.in_frame || egress.output_frames != frames_before + k) begin
+        fail($sformatf("%s: output frame %0d never started", what, k));
+        break;
+      end
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int expected = (c == CAMERA) ? -1 : k;
+        int carried = (egress.source[c] == null) ? -1 : egress.source[c].serial - serial[c] - 1;
+        if (k == FRAMES) expected = (c == CAMERA) ? FRAMES - 1 : -1;
+        if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries %s of camera %0d, expected %s", what, k,
+                         (carried < 0) ? "no frame" : $sformatf("frame n + %0d", carried), c,
+                         (expected < 0) ? "no frame" : $sformatf("frame n + %0d", expected)));
+      end
+      if (k == FRAMES) break;
+      if (egress.parsers[CAMERA].serial > serial[CAMERA] + k)
+        fail($sformatf("bench: %s: camera %0d started frame n + %0d before row 0 of output frame %0d left, so the case is not reached",
+                       what, CAMERA, k, k));
+
+      // line 0 of camera 6's frame stored before the output frame ends
+      if (k < FRAMES - 1) begin
+        give_up = $realtime + 8 * line_time();
+        late = egress.parsers[CAMERA].current;
+        while (!(late != null && late.serial == serial[CAMERA] + k + 1 && late.lines > 0) && $realtime < give_up) begin
+          @(negedge rx_clk);
+          late = egress.parsers[CAMERA].current;
+        end
+        read_reg(REG_STATUS, status);
+        others_ended = 0;
+        for (int c = 0; c < NUM_CAMERAS; c++)
+          if (c != CAMERA && (egress.parsers[c].serial != serial[c] + k + 1 || egress.parsers[c].current.ended))
+            others_ended = 1;
+        if (late == null || late.serial != serial[CAMERA] + k + 1 || late.lines == 0)
+          fail($sformatf("bench: %s: camera %0d never stored line 0 of frame n + %0d", what, CAMERA, k));
+        else if (egress.output_frames != frames_before + k || egress.line_row_time == 0 || late.open_time <= egress.line_row_time)
+          fail($sformatf("bench: %s: camera %0d opened frame n + %0d at %0.0f ns, before output frame %0d's last row with a line had left, so the case is not reached",
+                         what, CAMERA, k, late.open_time, k));
+        else if (!status[2] || others_ended)
+          fail($sformatf("bench: %s: output frame %0d had ended when camera %0d stored line 0 of frame n + %0d, so the case is not reached",
+                         what, k, CAMERA, k));
+      end
+
+      // output frame 3 takes its last row before camera 6's frame n + 3 opens
+      if (k == FRAMES - 1) begin
+        give_up = $realtime + 4 * line_time();
+        while (egress.row < 2 && $realtime < give_up) @(posedge isp_clk);
+        late = egress.parsers[CAMERA].current;
+        if (egress.row != 2 || late == null || late.serial != serial[CAMERA] + FRAMES || late.is_open)
+          fail($sformatf("bench: %s: camera %0d's frame n + %0d had opened or not started when output frame %0d's last row began, so the case is not reached",
+                         what, CAMERA, FRAMES - 1, k));
+        expect_reg(REG_STATUS, 32'h0, {what, ": STATUS.merger_busy once output frame 3's last row has begun"}, 32'h4);
+        for (int c = 0; c < NUM_CAMERAS; c++)
+          expect_reg(timeout_cnt_reg(c), (c == CAMERA) ? FRAMES : 0, $sformatf("%s: TIMEOUT_CNT[%0d] after output frame 3", what, c));
+        egress.allow_timeout = 8'hFF;
+      end
+    end
+    wait_sources_idle(4 * line_time(), what);
+    wait_frames_out(frames_before + FRAMES + 1, 4 * line_time(), what);
+    merger_finish(what);
+    if (frames_out() != frames_before + FRAMES + 1)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES + 1));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? FRAMES : 1))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+    expect_reg(timeout_cnt_reg(CAMERA), FRAMES, $sformatf("%s: TIMEOUT_CNT[%0d]", what, CAMERA));
+  endtask
+
   // one process per run keeps each compiled body small
   initial begin
     #1;
