@@ -509,7 +509,10 @@ no part in the repair. The review worked cases through the text and the RTL and 
 directed simulations of its own on the RTL of the first form of the repair, which drained every
 frame that an absent camera had started before its output frame ended. It also bounded the
 merger's count of frames started and not yet taken at six (the bank's open frame, two entries
-of its write queue, and three in the packer and the parser), against a 3-bit counter. The
+of its write queue, and three in the packer and the parser), against a 3-bit counter. It left
+N6 open. N6 was then mended in the same release, and its first form (commit 5a1f2ba) was
+reviewed in the same way, by a reader with no part in it, with directed simulations at the
+sensor rate against the RTL and model from before the mend. That review found N7 to N10. The
 findings are below.
 
 .. list-table::
@@ -554,7 +557,31 @@ findings are below.
      - Text corrected
    * - N6
      - A camera that has lost its start of frame, leads the others by more than its embedded line, and has frames that end at their next start of frame opens its next frame before each output frame ends. Having started no frame when it was made absent, it drains that one, and it is absent in every output frame until the lead or the frame height changes.
+     - high
+     - A frame that a camera with no frame started opens after the output frame's last row with a line is held until it stores its line 0 or ends. If the output frame ends first, the frame leaves in the next one (interface, *Output frames*).
+     - ``lead_camera_lost_start`` (after ``reset_all``)
+     - Passes; failed on the RTL of run 46
+   * - N7
+     - The first form of the N6 mend held every frame opened after the last row with a line. A camera that lags the others by 4.5 lines, with frames that end at their next start of frame, then had its late frame held. That frame started the next output frame alone and joined the others' next frames, and the seven others timed out in every later output frame (``TIMEOUT_CNT`` 5 on seven cameras).
+     - high
+     - The frame is held only until it stores its line 0 or ends, which a late frame does before the output frame ends, so it is drained as before the mend.
+     - ``late_camera_drain`` (after ``reset_mode_b``)
+     - Passes; failed on the first form
+   * - N8
+     - On the first form, the model and the RTL disagreed in the held path: one more timeout of the other cameras in the 4.5-line lag, and of camera 0 with a 3.5-line lead and a lost start of frame.
+     - medium
+     - The cause was not found. On the second form the lag no longer reaches the held path, and both cases run with the model in agreement.
+     - The review's directed runs, not in the testbench
+     - Passes on the second form
+   * - N9
+     - The first text said "its last row", which reads as the absent camera's own row, and said that a camera loses only the lost frame unless it leads by more than about the vertical blanking. A lead of 3.5 lines times the others out in every output frame with or without a lost start of frame.
      - low
-     - None in this repair: the first frame that such a camera opens before the output frame ends is the only one it can be given. A matching ``FRAME_HEIGHT`` ends each frame at its last line, and the vertical blanking then keeps the next frame after the output frame's end.
-     - Not covered by a test
-     - Open
+     - The text names the output frame's last row with a line and bounds the lead by the arrival window.
+     - Not covered by a test of its own
+     - Text corrected
+   * - N10
+     - A camera that lags by 6.5 lines in a period of 8 cannot be told from one that leads by 1.5. Its frames leave one output frame late beside the others' next frames, with no timeout after the first, where the rule before the mend made it absent in every output frame.
+     - low
+     - None: the merger sees no frame number. The interface states that such a camera is taken as leading.
+     - The review's directed run, not in the testbench
+     - Open, stated

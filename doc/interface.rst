@@ -243,17 +243,27 @@ reset or a re-enable. ``STATUS.merger_busy`` is 1 while an output frame is in
 progress. An output frame in which no camera has a row leaves nothing on
 ``isp_*``.
 
-An absent camera drains exactly one frame for the output frame, which is
+An absent camera drains at most one frame for the output frame, which is
 released when it ends. It is the frame that the camera was sending when it was
 made absent. If none of its frames had been taken in the output frame, it is the
 frame that the camera had started by then (its TUSER beat taken from the FIFO),
 drained when it opens, also after the output frame has ended. A camera that
 stops after its embedded line therefore has that frame drained when it ends at
-its next start of frame. If the camera had started no frame, it is the first
-frame that the camera opens before the output frame ends, so a camera that
-loses one start of frame can lose the next frame as well. The vertical blanking
-(64 lines in mode A, 45 in mode B) keeps this from happening in normal
-operation. The camera's later frames are held for the next output frame, as a
+its next start of frame. If the camera had started no frame when it was made
+absent, it is the first frame that the camera opens before the output frame
+ends, if there is one, with one exception.
+A frame that opens after the output frame's last row that carries a line has
+been sent, while the output frame waits only for the other frames to end, is
+drained once it has stored its line 0 or has ended. If the output frame ends
+before that, the frame belongs to a camera that leads the others by less than
+its embedded line and line 0 (about two line times at the sensor rate), and it
+is held for the next output frame, in which the others can join it within the
+row timeout. A camera that loses one start of frame
+therefore loses only that frame, also when frames end at their next start of
+frame, as long as it stays within the arrival window (specification, *Arrival
+window*). A camera that lags the others by nearly a frame period is taken as
+leading them, and its frames leave one output frame late beside the others'
+next frames. The camera's later frames are held for the next output frame, as a
 frame opened while no output frame is in progress is.
 
 Row order

@@ -1008,7 +1008,10 @@ Run                             What it exercises
                                 that leads the others by 1.5 lines and loses one start of frame.
 ``reset_mode_b``                A reset in mode B, a mode switch requested during a switch, a reset during a
                                 switch. Then ``test_mode_fifo``: a core reset that ends in test mode with a
-                                camera's FIFO pointers at 5, under ``scan_clk`` edges.
+                                camera's FIFO pointers at 5, under ``scan_clk`` edges. Then
+                                ``late_camera_drain``: at the sensor rate, frames that end at their next start
+                                of frame, and a camera that lags the others by 4.5 lines, whose late frames are
+                                drained.
 ``servo``                       Servo and FSYNC against the model over many frames with a short period, the
                                 fractional schedule, an arm with a past start, and ``ts_rst_n`` late in
                                 operation. A re-arm moved against a camera timestamp by one axi_clk cycle a
