@@ -43,6 +43,7 @@ module row_merger (
   logic [7:0][10:0] lines_q;
   logic [7:0]       open_q;
   logic [7:0]       ended_q;
+  logic [7:0]       begun_q;   // the open frame holds its line 0 or has ended
 
   logic             busy;
   logic [7:0]       cameras;
@@ -111,10 +112,14 @@ module row_merger (
       lines_q <= '0;
       open_q  <= '0;
       ended_q <= '0;
+      begun_q <= '0;
     end else begin
       lines_q <= lines_stored;
       open_q  <= frame_open;
       ended_q <= frame_ended;
+      for (int c = 0; c < 8; c++) begin
+        begun_q[c] <= lines_stored[c] != 11'd0 || frame_ended[c];
+      end
     end
   end
 
@@ -161,7 +166,7 @@ module row_merger (
       // none, opened once the last line has gone, is held until it holds its own line 0 or ends.
       // It then lags too far to be the next frame of a leading camera, so it is drained.
       drain_begin[c] = fresh[c] & !claim[c]
-                       & ((busy & (!cameras[c] | (!had[c] & (lined | lines_q[c] != 11'd0 | ended_q[c]))))
+                       & ((busy & (!cameras[c] | (!had[c] & (lined | begun_q[c]))))
                           | (!busy & !cfg_cam_en[c]) | owed[c]);
       taken[c]       = claim[c] | drain_begin[c];
     end
