@@ -51,7 +51,9 @@ back end run 42      GDS (ECO)   +51.9 ps    0          +5.4 ps      n/a       0
 back end run 43      GDS (ECO)   +59.6 ps    0          +5.9 ps      n/a       0      59,512     8,973.2     release_1_3
 back end run 44      GDS (ECO)   +137.9 ps   0          +5.6 ps      n/a       0      60,349     9,119.6     release_1_4_layout
 back end run 45      GDS (ECO)   +144.8 ps   0          +5.7 ps      n/a       0      60,357     9,120.1     release_1_4
-back end run 46      GDS (ECO)   +139.8 ps   0          +5.8 ps      n/a       0      60,730     9,162.3     release_1_5
+back end run 46      GDS (ECO)   +139.8 ps   0          +5.8 ps      n/a       0      60,730     9,162.3     release_1_5_layout
+back end run 48      GDS (ECO)   +82.8 ps    0          +4.4 ps      n/a       0      n/a        9,232.1     release_1_5_layout
+back end run 49      GDS (ECO)   +84.9 ps    0          +5.8 ps      n/a       0      60,982     9,183.1     release_1_5
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -90,8 +92,12 @@ figures and is not a row. Their cells count logic cells without taps, decaps and
 Runs 34 to 43 carry release 1.3's spare cells, and their cells count the 832 or 928 spares.
 Runs 44 and 45 carry release 1.4's repaired RTL with the same 928 spares; both give sign-off's
 setup and hold, run 44 from ``--only`` runs in the working tree and run 45 from its recording
-run in a clean checkout (release_1_4). Run 46 carries release 1.5's repaired merger; its
-setup and hold are sign-off's from its recording run in a clean checkout (release_1_5).
+run in a clean checkout (release_1_4). Run 46 carries release 1.5's first repair of the
+merger; its setup and hold are sign-off's from its recording run in a clean checkout
+(release_1_5_layout). Runs 48 and 49 carry the mend of the absent camera's drain rule, run 49
+in its final form; both give sign-off's figures from recording runs in the working tree, and
+run 48's cells were not counted. Run 47, on the mend's first form, reached GDS and was not
+examined.
 Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
 flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
 Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply
