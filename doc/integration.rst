@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.3 (back-end run 43),
+pin. The table gives the rising edge on the final layout of release 1.5 (back-end run 49),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      312.1 ps     373.6 ps     +61.5 ps     383.9 ps    437.9 ps         +53.9 ps
-A     TT      234.6 ps     278.5 ps     +43.9 ps     286.2 ps    323.0 ps         +36.8 ps
-A     FF      193.2 ps     227.3 ps     +34.1 ps     231.9 ps    258.4 ps         +26.4 ps
-B     SS      312.7 ps     374.2 ps     +61.5 ps     384.5 ps    438.5 ps         +53.9 ps
-B     TT      235.3 ps     279.2 ps     +43.9 ps     286.9 ps    323.7 ps         +36.8 ps
-B     FF      193.8 ps     227.9 ps     +34.1 ps     232.5 ps    259.0 ps         +26.4 ps
+A     SS      321.0 ps     392.3 ps     +71.3 ps     402.8 ps    462.5 ps         +59.6 ps
+A     TT      242.8 ps     292.1 ps     +49.3 ps     298.0 ps    338.8 ps         +40.8 ps
+A     FF      200.7 ps     237.6 ps     +36.9 ps     239.0 ps    268.7 ps         +29.7 ps
+B     SS      321.8 ps     393.1 ps     +71.3 ps     403.6 ps    463.2 ps         +59.6 ps
+B     TT      243.6 ps     293.0 ps     +49.3 ps     298.9 ps    339.7 ps         +40.8 ps
+B     FF      201.5 ps     238.5 ps     +36.9 ps     239.8 ps    269.5 ps         +29.7 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -67,10 +67,10 @@ arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On release 1.3 the shortest low phase at SS is
-457.9 ps of ``isp_clk`` in mode A (657.9 ps in mode B) and 926.3 ps of
-``axi_clk_out`` in mode A (1,326.3 ps in mode B); release 1.2 read 460.1, 659.9, 926.8 and
-1,326.8 ps. The neighbours' minimum pulse widths must allow it.
+which stretches the high phase. On release 1.5 the shortest low phase at SS is
+458.5 ps of ``isp_clk`` in mode A (658.8 ps in mode B) and 926.9 ps of
+``axi_clk_out`` in mode A (1,326.9 ps in mode B); release 1.3 read 457.9, 657.9, 926.3 and
+1,326.3 ps. The neighbours' minimum pulse widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
 every data port is timed against ``scan_clk``. The phase is taken against
@@ -81,14 +81,15 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      387.0 ps         447.3 ps     +60.3 ps     433.2 ps         +46.2 ps
-TT      292.0 ps         335.3 ps     +43.2 ps     327.7 ps         +35.6 ps
-FF      240.1 ps         274.1 ps     +34.0 ps     268.6 ps         +28.5 ps
+SS      427.7 ps         490.0 ps     +62.3 ps     511.0 ps         +83.3 ps
+TT      325.5 ps         368.9 ps     +43.4 ps     385.3 ps         +59.8 ps
+FF      269.7 ps         302.5 ps     +32.9 ps     314.8 ps         +45.1 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
-Against release 1.2 (back-end run 33), ``isp_clk`` leaves its port 3.1 ps earlier in mode A at
-SS and ``axi_clk_out`` 13.8 ps earlier, since run 43's slvt pin buffer and switch gate are
-faster, and its lvt leaf buffers stand only where the insertion has room.
+Against release 1.3 (back-end run 43), ``isp_clk`` leaves its port 18.7 ps later in mode A at
+SS and ``axi_clk_out`` 24.6 ps later, with the tree that the clock stage built on run 49's
+placement (axi_clk's latest sink at 411.6 ps against 389.8 ps). The figures come from ``make
+forwarded-clocks`` on run 49; release 1.4's layout was not measured.
 
 Pins and budgets
 ================
@@ -275,25 +276,28 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the layout of
-release 1.3 (back-end run 43) sign-off measured it with ideal supplies at the M9 pin shapes, at
-TT with the activity of ``workload_a`` (35.08 mW), in the release run. Release 1.2 read 1.90%
-and 2.23% at 35.10 mW, and release 1.1 2.56% and 2.67% at 46.46 mW.
+release 1.5 (back-end run 49) sign-off measured it with ideal supplies at the M9 pin shapes, at
+TT with the activity of ``workload_a`` (35.55 mW), in the release run. Release 1.3 read 1.92%
+and 2.18% at 35.08 mW, release 1.2 1.90% and 2.23% at 35.10 mW, and release 1.1 2.56% and
+2.67% at 46.46 mW.
 
 =====  ===============  ================  ============================================
 Rail   Block's drop     Left to the chip  Worst point
 =====  ===============  ================  ============================================
-VDD    1.92% (13.5 mV)  1.08% (7.6 mV)    281.29, 216.27 um (a filler in the top row)
-VSS    2.18% (15.3 mV)  0.82% (5.7 mV)    281.80, 216.54 um (an ``isp_tdata`` register)
+VDD    1.86% (13.0 mV)  1.14% (8.0 mV)    117.88, 173.07 um (a core_clk leaf buffer)
+VSS    1.94% (13.6 mV)  1.06% (7.4 mV)    117.88, 173.34 um (the same buffer)
 =====  ===============  ================  ============================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
 figures of the third column from its supply to the block's pins, at this power.
 The drop is an estimate, because each macro's power is its Liberty power plus
 the specification's 3.0 mW per line bank and 1.0 mW per store bank.
-The worst points lie in the top row at the north-east, among the egress pipeline's
-``isp_tdata`` registers, 28 um north of the last M8 strap. Centring the M8 straps to bring
-them nearer (back-end run 34) moved the worst point to a clock buffer in the west region at
-3.02% and moved every M8 supply pin, so release 1.3 keeps release 1.2's grid.
+On release 1.3 the worst points lay in the top row at the north-east, among the egress
+pipeline's ``isp_tdata`` registers, 28 um north of the last M8 strap. Centring the M8 straps to
+bring them nearer (back-end run 34) moved the worst point to a clock buffer in the west region
+at 3.02% and moved every M8 supply pin, so releases 1.3 to 1.5 keep release 1.2's grid. On
+release 1.5 the worst point is a leaf buffer of core_clk's tree in the west region, whose tree
+draws more than release 1.3's (layout record of release 1.5).
 
 Neighbours
 ==========
@@ -344,16 +348,15 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.3, back-end run 43: release 1.2's function, die, core and pins
-in a new base layout with spare cells. ``make handoff`` builds the views of the block from that
+The block ships as release 1.5, back-end run 49: release 1.4 with the merger's repairs, on
+release 1.3's die, core, pins, grid and spare plan. ``make handoff`` builds the views of the block from that
 layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
 abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
-them with the ones just built. The views of releases 1.0, 1.1 and 1.2 are at their release
-commits, and ``make release-1.0``, ``make release-1.1`` and ``make release-1.2`` build them
-again.
+them with the ones just built. The views of releases 1.0 to 1.4 are at their release
+commits, and ``make release-1.0`` to ``make release-1.4`` build them again.
 
-Release 1.3 drops in for release 1.2. The hand-off checks compare its abstract with release
-1.2's from the history (``scripts/dropin_check.py``): the size, class and site, every pin with
+Release 1.5 drops in for releases 1.4, 1.3 and 1.2, whose abstracts are equal. The hand-off
+checks compare its abstract with release 1.2's from the history (``scripts/dropin_check.py``): the size, class and site, every pin with
 its direction and use, and every signal and supply pin shape, exactly. The obstructions are not
 compared, since they follow the new routing inside the die. The pin tables are unchanged, and
 every final layout is checked against them. Release 1.2 had moved every pin along its edge
@@ -363,7 +366,7 @@ pin tables.
 Spare cells
 ===========
 
-Release 1.3 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
+Release 1.5 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
 group stands in one row and holds two NAND2x1, two NOR2x1, two INVx2, a BUFx4f, an AOI21x1, an
 OAI21x1, an AO22x1 (a 2:1 mux with an inverter on its select), an XOR2x1, two SDFHx1 flops, a
 DFFASRHQNx1 flop with asynchronous set and reset, and a TIELOx1 and a TIEHIx1, all RVT. Each
@@ -371,7 +374,7 @@ group's tie cells hold its inputs (the reset flop's set and reset high, every ot
 its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
 or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
 the unit that the group serves, its kind, master, origin and orientation, written by ``make
-spare-map`` (``scripts/spare_map.py``) from run 43's final layout.
+spare-map`` (``scripts/spare_map.py``) from run 49's final layout.
 
 ====================  ======  ==============================================================
 Unit                  Groups  Where
@@ -387,8 +390,10 @@ Clock and reset       1       west region, outside the 20 um square at the south
 Reach groups          14      on the registers that were farthest from the other groups
 ====================  ======  ==============================================================
 
-Every register lies within 30 um (Manhattan) of a spare of each kind (28.3 um at most on run
-43), which the spare check holds on every final layout. A fix inside the clock switch is not a
+Every register lies within 30 um (Manhattan) of a spare of each kind (26.5 um at most on run
+49), which the spare check holds on every final layout. The units' groups stand near their
+units' registers, moved from their k-means centres towards the gaps between units
+(specification, *Placement* of the spare groups). A fix inside the clock switch is not a
 metal-only change, because a spare clocked from a pll net moves the root phase; the
 specification says how a change uses the spares, their clocks and the scan chains.
 
