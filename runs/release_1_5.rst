@@ -82,13 +82,23 @@ DEF differs from run 49's in a few wire segments that the eco stage routed again
           fail final/test=store_parity: ... not run, since test=reset_all,seed=7.seed1 had timed out
           fail final/test=lost_frame: ... not run, since test=reset_all,seed=7.seed1 had timed out
 
-The other checks that had finished by then (size, placement, structure, design, grid,
-electrical, parasitics, corners, macros, constrained, clocks, exceptions, sdc, routing) passed.
-IR drop was 1.86% on VDD and 1.94% on VSS, the worst point a core_clk leaf buffer at 117.88,
-173.07 um (the ir check's logs). The mutant check, the goals and record checks, and the make's
-own checks, hand-off checks, simulations and lockstep runs had not finished when this record
-was written, about 2.5 hours after the start, and their results are not known here; the sign-off
-verdict is a failure whatever they give.
+::
+
+  PASS  mutants      2 of 2 items passed, 8324 s
+        note: survivor 17 (all): rtl/sync_bits.sv:13: u_ts_bridge.u_status_req_sync.stages is never reset
+        note: survivor 19 (all): rtl/reset_sync.sv:12: g_cam[5].u_lane.u_ingress_fifo.u_write_far_catch.stages is never reset
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... cell_area_um2=9183.1 wire_length_um=4.5852e+05 power_mw=35.547 ...
+  setup_slack_ns=0.084936 hold_slack_ns=0.005797 ...
+  SIGNOFF FAIL capture_aligner (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults
+
+The figures equal the recording run's. IR drop was 1.86% on VDD and 1.94% on VSS, the worst
+point a core_clk leaf buffer at 117.88, 173.07 um (the ir check's logs). In the same make the
+own checks of the layout passed their 15 runs and those of the views their 8 runs, each spoiled
+case failing as it must. The shared-edge runs, the switching, scan shift, four-state and FIFO
+depth simulations and the lockstep runs had not finished when this record was written, about
+2 h 45 min after the start, and their results are not known here.
 
 The gate-level runs take the testbench's runs on the final netlist, each within 20 minutes.
 ``reset_all`` now carries ``lead_camera_lost_start``, which sends five frames of 8 line times

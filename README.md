@@ -109,12 +109,14 @@ sign-off failed, so release 1.5 is not signed off.** The gate-level simulation c
 passed 20 of 24 items: the run of `reset_all` on the final netlist, which now carries the
 follow-up `lead_camera_lost_start` (about 410 us at the sensor rate, five frames of
 8 line times), gave no verdict within sign-off's 20 minutes, and the three runs after it were
-therefore not run. Every other check that had finished when this was written passed: lock,
+therefore not run. The verdict was SIGNOFF FAIL with 29 checks passed and gatesim failed: lock,
 rebuilt views, design, size, placement, structure, grid, equiv, LVS, DRC, IR, electrical,
 parasitics, corners, slack, macros, crossings, bench, constrained, clocks, exceptions, sdc,
-coverage, power, routing and rtl. The mutant check, the goals and record checks, and the make's
-own checks, simulations and lockstep runs were still running, and their results are not known
-here ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4 (commit 0c299ab) stays the
+coverage, power, routing, rtl, mutants (the same five survivors), goals 4 of 4 (35.547 mW and
+9,183.1 um2) and the record's 16 figures passed. In the same make the own checks of the layout
+(15 runs) and of its views (8 runs) passed with their spoiled cases failing as they must; the
+simulations and lockstep runs after them had not finished when this was written
+([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4 (commit 0c299ab) stays the
 last signed-off release. To sign off release 1.5 the new follow-ups must fit sign-off's gate-level
 time (on the RTL, `reset_all` grew from 13 s to about 36 s, and `reset_mode_b`, at 26 s, passed
 at gate level), and the release run must be repeated.
