@@ -43,7 +43,7 @@ module row_merger (
   logic [7:0][10:0] lines_q;
   logic [7:0]       open_q;
   logic [7:0]       ended_q;
-  logic [7:0]       begun_q;   // the open frame holds its line 0 or has ended
+  logic [7:0]       begun_q;   // the open frame holds its line 1 or has ended
 
   logic             busy;
   logic [7:0]       cameras;
@@ -81,7 +81,6 @@ module row_merger (
   logic [7:0]       taken;
   logic [7:0]       timed_out;
   logic [7:0]       in_flight;
-  logic             lined;
   logic             checks_valid;
   logic             end_frame;
   logic             release_row;
@@ -118,7 +117,7 @@ module row_merger (
       open_q  <= frame_open;
       ended_q <= frame_ended;
       for (int c = 0; c < 8; c++) begin
-        begun_q[c] <= lines_stored[c] != 11'd0 || frame_ended[c];
+        begun_q[c] <= lines_stored[c] > 11'd1 || frame_ended[c];
       end
     end
   end
@@ -144,14 +143,6 @@ module row_merger (
     end
   end
 
-  // a present camera still holds a line for the output frame, or a row of lines is in flight
-  always_comb begin
-    lined = 1'b0;
-    for (int c = 0; c < 8; c++) begin
-      lined |= (cameras[c] & !absent[c] & state[c] == USED & line_ahead[c]) | in_flight[c];
-    end
-  end
-
   assign start = !busy & cfg_run & ((cfg_cam_en & fresh & ~owed) != 8'd0);
 
   always_comb begin
@@ -163,10 +154,11 @@ module row_merger (
       end
       // An absent camera drains one frame for the output frame, and later ones wait for the
       // next, as does an enabled camera's frame while idle. A frame of a camera that had started
-      // none, opened once the last line has gone, is held until it holds its own line 0 or ends.
-      // It then lags too far to be the next frame of a leading camera, so it is drained.
+      // none is held until it holds its own line 1 or ends, about three line times after its
+      // start of frame, more than a lead inside the arrival window. It then lags the others, so
+      // it is drained; a frame that does neither before the output frame ends leads, and waits.
       drain_begin[c] = fresh[c] & !claim[c]
-                       & ((busy & (!cameras[c] | (!had[c] & (lined | begun_q[c]))))
+                       & ((busy & (!cameras[c] | (!had[c] & begun_q[c])))
                           | (!busy & !cfg_cam_en[c]) | owed[c]);
       taken[c]       = claim[c] | drain_begin[c];
     end
