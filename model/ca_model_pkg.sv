@@ -36,7 +36,7 @@ package ca_model_pkg;
     int serial;
     realtime started;
     realtime open_time;
-    realtime line_time;
+    realtime line1_time;
     realtime closed;
     bit [35:0] words [$];
     int lines;
@@ -48,7 +48,7 @@ package ca_model_pkg;
       this.serial = serial;
       started = $realtime;
       open_time = 0;
-      line_time = 0;
+      line1_time = 0;
       closed = 0;
       lines = 0;
       is_open = 0;
@@ -226,7 +226,7 @@ package ca_model_pkg;
         beat_count++;
       end
       current.lines++;
-      if (current.lines == 1) current.line_time = $realtime;
+      if (current.lines == 2) current.line1_time = $realtime;
       current.open();
       beat_count = 0;
       if (current.lines == height) begin
@@ -470,9 +470,8 @@ package ca_model_pkg;
 
     // The output frame ends when its last row starts to leave, or later when the last camera that is
     // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending,
-    // else the frame it had started when made absent, else its first frame that opened before the end.
-    // A frame opened after the last row with a line had left is drained only if it stored its line 0
-    // or ended before the end. Its later frames wait for the next output frame.
+    // else the frame it had started when made absent, else its first frame that stored its line 1 or
+    // ended before the end. Its later frames wait for the next output frame.
     function void finish_frame();
       realtime frame_end = row_start_time;
       foreach (slots[i]) begin
@@ -483,12 +482,9 @@ package ca_model_pkg;
         int c = slots[i];
         if (absent[c] && source[c] == null && parsers[c].frames.size() > 0) begin
           camera_frame next = parsers[c].frames[0];
-          realtime due = next.open_time;
-          if (due >= line_row_time) begin
-            due = frame_end;
-            if (next.lines > 0 && next.line_time < due) due = next.line_time;
-            if (next.ended && next.closed < due) due = next.closed;
-          end
+          realtime due = frame_end;
+          if (next.lines > 1 && next.line1_time < due) due = next.line1_time;
+          if (next.ended && next.closed < due) due = next.closed;
           if (next.started < absent_time[c] || (next.is_open && due < frame_end))
             void'(parsers[c].take_frame());
         end
