@@ -250,20 +250,22 @@ frame that the camera had started by then (its TUSER beat taken from the FIFO),
 drained when it opens, also after the output frame has ended. A camera that
 stops after its embedded line therefore has that frame drained when it ends at
 its next start of frame. If the camera had started no frame when it was made
-absent, it is the first frame that the camera opens before the output frame
-ends, if there is one, with one exception.
-A frame that opens after the output frame's last row that carries a line has
-been sent, while the output frame waits only for the other frames to end, is
-drained once it has stored its line 0 or has ended. If the output frame ends
-before that, the frame belongs to a camera that leads the others by less than
-its embedded line and line 0 (about two line times at the sensor rate), and it
-is held for the next output frame, in which the others can join it within the
-row timeout. A camera that loses one start of frame
-therefore loses only that frame, also when frames end at their next start of
-frame, as long as it stays within the arrival window (specification, *Arrival
-window*). A camera that lags the others by nearly a frame period is taken as
-leading them, and its frames leave one output frame late beside the others'
-next frames. The camera's later frames are held for the next output frame, as a
+absent, it is the first frame that the camera opens and that stores its line 1
+or ends before the output frame ends. Line 1 is stored about three line times
+after the start of frame (31,600 cycles at the sensor rate), later than any lead
+inside the arrival window (specification, *Arrival window*). A frame that has
+done neither when the output frame ends belongs to a camera that leads the
+others, and it is held for the next output frame, in which the others can join
+it within the row timeout. A camera that loses one start of frame therefore
+loses only that frame, also when frames end at their next start of frame, as
+long as it stays within the arrival window. A camera that lags the others
+by more than the row timeout has its late frames drained, as long as the output
+frame lasts until their line 1. One that lags by more than its frame period less
+about three line times is taken as leading them, and its frames leave one output
+frame late beside the others' next frames. With a ``FRAME_HEIGHT`` of 1 a frame
+ends at its line 0, about two line times after its start of frame, so a camera
+that leads by more than that after losing a start of frame is taken as lagging.
+The camera's later frames are held for the next output frame, as a
 frame opened while no output frame is in progress is.
 
 Row order
