@@ -258,7 +258,8 @@ done neither when the output frame ends belongs to a camera that leads the
 others, and it is held for the next output frame, in which the others can join
 it within the row timeout. A camera that loses one start of frame therefore
 loses only that frame, also when frames end at their next start of frame, as
-long as it stays within the arrival window. A camera that lags the others
+long as it stays within the arrival window and its frame period is longer than
+``ROW_TIMEOUT`` plus its lead and two line times. A camera that lags the others
 by more than the row timeout has its late frames drained, as long as the output
 frame lasts until their line 1. One that lags by more than its frame period less
 about three line times is taken as leading them, and its frames leave one output
