@@ -43,7 +43,6 @@ module row_merger (
   logic [7:0][10:0] lines_q;
   logic [7:0]       open_q;
   logic [7:0]       ended_q;
-  logic [7:0]       begun_q;   // the open frame holds its line 1 or has ended
 
   logic             busy;
   logic [7:0]       cameras;
@@ -61,6 +60,10 @@ module row_merger (
   logic [7:0][2:0]  pending;
   logic [7:0]       owed;
   logic [7:0]       had;
+  logic [7:0]       hold_start;
+  logic [7:0]       holding;
+  logic [23:0]      hold_timer;
+  logic             hold_expired;
   logic             slot_valid;
   logic [7:0]       slot_stored;
 
@@ -111,14 +114,10 @@ module row_merger (
       lines_q <= '0;
       open_q  <= '0;
       ended_q <= '0;
-      begun_q <= '0;
     end else begin
       lines_q <= lines_stored;
       open_q  <= frame_open;
       ended_q <= frame_ended;
-      for (int c = 0; c < 8; c++) begin
-        begun_q[c] <= lines_stored[c] > 11'd1 || frame_ended[c];
-      end
     end
   end
 
@@ -153,12 +152,12 @@ module row_merger (
         claim[c] = fresh[c] & busy & cameras[c] & !absent[c] & !timed_out[c] & !owed[c];
       end
       // An absent camera drains one frame for the output frame, and later ones wait for the
-      // next, as does an enabled camera's frame while idle. A frame of a camera that had started
-      // none is held until it holds its own line 1 or ends, about three line times after its
-      // start of frame, more than a lead inside the arrival window. It then lags the others, so
-      // it is drained; a frame that does neither before the output frame ends leads, and waits.
+      // next, as does an enabled camera's frame while idle. A frame that a camera with none
+      // started begins while absent is held for ROW_TIMEOUT cycles from its start of frame.
+      // If the output frame lasts that long, the camera lags the others and the frame is
+      // drained; if not, it leads them by less than a row timeout and joins the next one.
       drain_begin[c] = fresh[c] & !claim[c]
-                       & ((busy & (!cameras[c] | (!had[c] & begun_q[c])))
+                       & ((busy & (!cameras[c] | (!had[c] & holding[c] & hold_expired)))
                           | (!busy & !cfg_cam_en[c]) | owed[c]);
       taken[c]       = claim[c] | drain_begin[c];
     end
@@ -360,6 +359,33 @@ module row_merger (
         end else if (taken[c]) begin
           owed[c] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // One count serves every held frame, from the first start of frame among them.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      hold_start[c] = busy & frame_started[c] & cameras[c] & (absent[c] | timed_out[c]) & !had[c]
+                      & !owed[c] & pending[c] == 3'(taken[c]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      holding      <= '0;
+      hold_timer   <= '0;
+      hold_expired <= 1'b0;
+    end else begin
+      holding <= busy ? (holding | hold_start) & ~taken : '0;
+
+      // a timeout of 0 expires after the first counted cycle, as 1 does
+      if (!busy || (holding == 8'd0 && hold_start == 8'd0)) begin
+        hold_timer   <= cfg_row_timeout;
+        hold_expired <= 1'b0;
+      end else if (!hold_expired) begin
+        hold_timer   <= hold_timer - 24'd1;
+        hold_expired <= hold_timer[23:1] == 23'd0;
       end
     end
   end
