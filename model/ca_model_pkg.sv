@@ -36,7 +36,6 @@ package ca_model_pkg;
     int serial;
     realtime started;
     realtime open_time;
-    realtime line1_time;
     realtime closed;
     bit [35:0] words [$];
     int lines;
@@ -48,7 +47,6 @@ package ca_model_pkg;
       this.serial = serial;
       started = $realtime;
       open_time = 0;
-      line1_time = 0;
       closed = 0;
       lines = 0;
       is_open = 0;
@@ -226,7 +224,6 @@ package ca_model_pkg;
         beat_count++;
       end
       current.lines++;
-      if (current.lines == 2) current.line1_time = $realtime;
       current.open();
       beat_count = 0;
       if (current.lines == height) begin
@@ -342,6 +339,8 @@ package ca_model_pkg;
     realtime row_start_time;
     realtime last_row_time;
     realtime line_row_time;
+    int row_timeout = 22000;
+    realtime core_period = 0.947;
     bit [15:0] timeouts [NUM_CAMERAS];
     bit [15:0] parity_errors [NUM_CAMERAS];
     int timeout_events;
@@ -359,6 +358,7 @@ package ca_model_pkg;
     endfunction
 
     function void core_reset();
+      row_timeout = 22000;
       for (int c = 0; c < NUM_CAMERAS; c++) begin
         parsers[c].core_reset();
         config_delay[c] = 0;
@@ -470,8 +470,8 @@ package ca_model_pkg;
 
     // The output frame ends when its last row starts to leave, or later when the last camera that is
     // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending,
-    // else the frame it had started when made absent, else its first frame that stored its line 1 or
-    // ended before the end. Its later frames wait for the next output frame.
+    // else the frame it had started when made absent, else its first frame that started ROW_TIMEOUT
+    // cycles or more before the end. Its later frames wait for the next output frame.
     function void finish_frame();
       realtime frame_end = row_start_time;
       foreach (slots[i]) begin
@@ -482,10 +482,8 @@ package ca_model_pkg;
         int c = slots[i];
         if (absent[c] && source[c] == null && parsers[c].frames.size() > 0) begin
           camera_frame next = parsers[c].frames[0];
-          realtime due = frame_end;
-          if (next.lines > 1 && next.line1_time < due) due = next.line1_time;
-          if (next.ended && next.closed < due) due = next.closed;
-          if (next.started < absent_time[c] || (next.is_open && due < frame_end))
+          realtime due = next.started + ((row_timeout < 1) ? 1 : row_timeout) * core_period;
+          if (next.started < absent_time[c] || (next.is_open && due <= frame_end))
             void'(parsers[c].take_frame());
         end
       end

@@ -332,6 +332,9 @@ module capture_aligner_tb;
 
   always @(negedge ts_clk) if (servo != null) time_base_step();
 
+  // the model times a held frame in core_clk cycles
+  always @(core_period) egress.core_period = core_period;
+
   function automatic void time_base_step();
     longint observed = ts_cycle + 1;
 
@@ -657,6 +660,7 @@ module capture_aligner_tb;
 
   task automatic set_row_timeout(input int cycles);
     write_reg(REG_ROW_TIMEOUT, 32'(cycles));
+    egress.row_timeout = cycles;
   endtask
 
   task automatic set_period(input bit [31:0] whole, input bit [31:0] fraction);
