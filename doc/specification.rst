@@ -979,10 +979,14 @@ Run                             What it exercises
 ==============================  ===============================================================================
 ``workload_a``                  Sustained traffic in mode A at real line timing with ``isp_tready`` high. Prints
                                 ``FIGURE row_cycles N`` and gives the activity for power.
-``workload_b``                  The same in mode B after a switch to B. Prints ``FIGURE row_cycles N``.
+``workload_b``                  The same in mode B after a switch to B. Prints ``FIGURE row_cycles N``. Then
+                                ``long_lead_lost_start``: at the sensor rate, frames that end at their next
+                                start of frame, and a camera that leads the others by 1.95 lines and loses one
+                                start of frame.
 ``backpressure`` (seed 1)       Random ``isp_tready`` against a skid buffer model that fails on a ninth beat,
-                                with mixed line delays. Then ``absent_camera_drain``: a camera that sends only
-                                its embedded line is made absent, and its next frames leave with the others'.
+                                with mixed line delays. Then ``lead_camera_lost_start``: at the sensor rate,
+                                frames that end at their next start of frame, and a camera that leads the
+                                others by 1.5 lines and loses one start of frame.
 ``delays_window``               Unequal schedule offsets inside the arrival window (lines aligned, no stall) and
                                 beyond it (the stall stated above), and delay 2 with a camera offset near the
                                 window. Then ``delayed_camera_alone``: camera 0 at delay 2 alone, the others
@@ -1007,9 +1011,9 @@ Run                             What it exercises
                                 frames that end at their next start of frame, and a camera that stops after
                                 line 0 and whose next frame starts before the output frame ends.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
-                                including during a transfer between clocks. Then ``lead_camera_lost_start``:
-                                at the sensor rate, frames that end at their next start of frame, and a camera
-                                that leads the others by 1.5 lines and loses one start of frame.
+                                including during a transfer between clocks. Then ``absent_camera_drain``: a
+                                camera that sends only its embedded line is made absent, and its next frames
+                                leave with the others'.
 ``reset_mode_b``                A reset in mode B, a mode switch requested during a switch, a reset during a
                                 switch. Then ``test_mode_fifo``: a core reset that ends in test mode with a
                                 camera's FIFO pointers at 5, under ``scan_clk`` edges. Then

@@ -16,7 +16,8 @@
            name == "absent_camera_early_start" ||
            name == "absent_camera_reenable" ||
            name == "lead_camera_lost_start" ||
-           name == "late_camera_drain";
+           name == "late_camera_drain" ||
+           name == "long_lead_lost_start";
   endfunction
 
   // all resets, models included
@@ -344,6 +345,7 @@
       "absent_camera_reenable": test_absent_camera_reenable();
       "lead_camera_lost_start": test_lead_camera_lost_start();
       "late_camera_drain": test_late_camera_drain();
+      "long_lead_lost_start": test_long_lead_lost_start();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -353,13 +355,14 @@
   task automatic run_follow_ups();
     string names [$];
     case (test_name)
-      "backpressure": names = '{"absent_camera_drain"};
+      "workload_b": names = '{"long_lead_lost_start"};
+      "backpressure": names = '{"lead_camera_lost_start"};
       "delays_window": names = '{"delayed_camera_alone", "empty_frame_timeout"};
       "frame_errors": names = '{"store_backlog", "empty_frames"};
       "store_parity": names = '{"parity_count", "store_count_clear"};
       "enables": names = '{"enable_in_row", "run_stopped_hold"};
       "reset_each": names = '{"absent_camera_early_start"};
-      "reset_all": names = '{"lead_camera_lost_start"};
+      "reset_all": names = '{"absent_camera_drain"};
       "reset_mode_b": names = '{"test_mode_fifo", "late_camera_drain"};
       "servo": names = '{"absent_camera_reenable"};
       "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame"};

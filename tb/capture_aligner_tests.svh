@@ -2187,6 +2187,116 @@
     expect_reg(timeout_cnt_reg(CAMERA), FRAMES, $sformatf("%s: TIMEOUT_CNT[%0d]", what, CAMERA));
   endtask
 
+  // Every camera sends frames of two lines every 8 line times at the sensor rate under a frame height of
+  // 3, so each frame ends at the camera's next start of frame, and camera 4 starts its frames 21,450
+  // cycles (1.95 line times) before the others, more than its embedded line and line 0 take. Camera 4
+  // loses the start of frame n + 1, so frame n ends at its line 2 and camera 4 times out in output frame
+  // 1. It starts frame n + 2 and stores that frame's line 0 while output frame 1 still waits for the
+  // others' frames to end. Frame n + 2 must be held for output frame 2 and leave with the others' frames,
+  // not be drained. Four frames keep the run short, the last with three lines.
+  task automatic test_long_lead_lost_start();
+    string what = "long_lead_lost_start";
+    localparam int CAMERA = 4;
+    localparam int FRAMES = 4;
+    frame_spec spec;
+    camera_frame early;
+    realtime first;
+    realtime lead;
+    realtime give_up;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit others_ended;
+    bit [31:0] status;
+    run_limit = $realtime + 400000;
+
+    // the reset brings the core clock back to pll_a, also after a run in mode B
+    core_period = pll_a_period;
+    merger_setup(what, 3, 16'h0000, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) serial[c] = egress.parsers[c].serial;
+    lead = 21450 * core_period;
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = sensor_frame(c, first + 8 * k * line_time() + ((c == CAMERA) ? 0.0 : lead), (k == FRAMES - 1) ? 3 : 2);
+        if (k == 1 && c == CAMERA) spec.drop_tuser = 1;
+      end
+
+    // frame n + k of each camera in output frame k, none of camera 4 in output frame 1
+    for (int k = 0; k < FRAMES; k++) begin
+      if (k == 2) begin
+        give_up = $realtime + 8 * line_time();
+        while (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 && $realtime < give_up) @(negedge rx_clk);
+        read_reg(REG_STATUS, status);
+        if (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 || !status[2])
+          fail($sformatf("bench: %s: STATUS.merger_busy was 0 when camera %0d started frame n + 2, so the case is not reached", what, CAMERA));
+
+        // line 0 of frame n + 2 stored before output frame 1 ends
+        give_up = $realtime + 3 * line_time();
+        early = egress.parsers[CAMERA].current;
+        while (!(early != null && early.serial == serial[CAMERA] + 2 && early.lines > 0) && $realtime < give_up) begin
+          @(negedge rx_clk);
+          early = egress.parsers[CAMERA].current;
+        end
+        read_reg(REG_STATUS, status);
+        others_ended = 0;
+        for (int c = 0; c < NUM_CAMERAS; c++)
+          if (c != CAMERA && (egress.parsers[c].serial != serial[c] + 2 || egress.parsers[c].current.ended))
+            others_ended = 1;
+        if (early == null || early.serial != serial[CAMERA] + 2 || early.lines == 0)
+          fail($sformatf("bench: %s: camera %0d never stored line 0 of frame n + 2", what, CAMERA));
+        else if (!status[2] || others_ended || egress.output_frames != frames_before + 1)
+          fail($sformatf("bench: %s: output frame 1 had ended when camera %0d stored line 0 of frame n + 2, so the case is not reached",
+                         what, CAMERA));
+      end
+
+      // polled every cycle, because a wrong frame also fails in the model from the first beat on
+      give_up = $realtime + 10 * line_time();
+      while (!(egress.in_frame && egress.output_frames == frames_before + k) && $realtime < give_up) @(posedge isp_clk);
+      if (!egress.in_frame || egress.output_frames != frames_before + k) begin
+        fail($sformatf("%s: output frame %0d never started", what, k));
+        break;
+      end
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int expected = (c == CAMERA && k == 1) ? -1 : k;
+        int carried = -1;
+        if (egress.source[c] != null) begin
+          carried = egress.source[c].serial - serial[c] - 1;
+          // camera 4's frame n + 1 has no serial, its start being lost
+          if (c == CAMERA && carried > 0) carried++;
+        end
+        if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries %s of camera %0d, expected %s", what, k,
+                         (carried < 0) ? "no frame" : $sformatf("frame n + %0d", carried), c,
+                         (expected < 0) ? "no frame" : $sformatf("frame n + %0d", expected)));
+      end
+
+      // camera 4 may time out only in output frame 1
+      if (k == 0) begin
+        give_up = $realtime + 10 * line_time();
+        while (!(egress.output_frames > frames_before || egress.row == 2) && $realtime < give_up) #100;
+        if (egress.output_frames == frames_before && egress.row != 2) fail($sformatf("%s: output frame 0 never reached row 2", what));
+        egress.allow_timeout = 8'(1 << CAMERA);
+      end
+      if (k == 1) begin
+        if (egress.timeouts[CAMERA] != 1)
+          fail($sformatf("%s: camera %0d timed out %0d times in output frame 1, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+        egress.allow_timeout = '0;
+      end
+    end
+    wait_sources_idle(6 * line_time(), what);
+    wait_frames_out(frames_before + FRAMES, 2 * line_time(), what);
+    merger_finish(what);
+    if (frames_out() != frames_before + FRAMES)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+    expect_reg(timeout_cnt_reg(CAMERA), 32'd1, $sformatf("%s: TIMEOUT_CNT[%0d]", what, CAMERA));
+    expect_reg(height_err_reg(CAMERA), 32'd2, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
+  endtask
+
   // one process per run keeps each compiled body small
   initial begin
     #1;
