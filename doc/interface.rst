@@ -250,22 +250,23 @@ frame that the camera had started by then (its TUSER beat taken from the FIFO),
 drained when it opens, also after the output frame has ended. A camera that
 stops after its embedded line therefore has that frame drained when it ends at
 its next start of frame. If the camera had started no frame when it was made
-absent, it is the first frame that the camera opens and that stores its line 1
-or ends before the output frame ends. Line 1 is stored about three line times
-after the start of frame (31,600 cycles at the sensor rate), later than any lead
-inside the arrival window (specification, *Arrival window*). A frame that has
-done neither when the output frame ends belongs to a camera that leads the
-others, and it is held for the next output frame, in which the others can join
-it within the row timeout. A camera that loses one start of frame therefore
-loses only that frame, also when frames end at their next start of frame, as
-long as it stays within the arrival window and its frame period is longer than
-``ROW_TIMEOUT`` plus its lead and two line times. A camera that lags the others
-by more than the row timeout has its late frames drained, as long as the output
-frame lasts until their line 1. One that lags by more than its frame period less
-about three line times is taken as leading them, and its frames leave one output
-frame late beside the others' next frames. With a ``FRAME_HEIGHT`` of 1 a frame
-ends at its line 0, about two line times after its start of frame, so a camera
-that leads by more than that after losing a start of frame is taken as lagging.
+absent, it is the first frame that the camera starts after that, drained once
+it has opened and ``ROW_TIMEOUT`` cycles have passed since its start of frame,
+while the output frame is in progress. If the output frame ends before that, the
+frame belongs to a camera that leads the others by less than the row timeout,
+and it is held for
+the next output frame, in which the others join it within the row timeout. One
+count serves all such frames of the output frame, from the first start of frame
+among them, so a frame that starts while the count runs is drained with the
+first. A camera that loses one start of frame therefore loses only that frame,
+also when frames end at their next start of frame, as long as it stays within
+the arrival window and its frame period is longer than ``ROW_TIMEOUT`` plus its
+lead and two line times. With equal line delays, a lead of more than
+``ROW_TIMEOUT`` times the other cameras out in row 0 of every output frame in
+any case (specification, *Arrival window*). A camera that lags the others by more than the row timeout has its
+late frames drained, as long as it lags by less than its frame period less
+``ROW_TIMEOUT``. One that lags by more is taken as leading them, and its frames
+leave one output frame late beside the others' next frames.
 The camera's later frames are held for the next output frame, as a
 frame opened while no output frame is in progress is.
 
