@@ -513,7 +513,10 @@ of its write queue, and three in the packer and the parser), against a 3-bit cou
 N6 open. N6 was then mended in the same release, and its first form (commit 5a1f2ba) was
 reviewed in the same way, by a reader with no part in it, with directed simulations at the
 sensor rate against the RTL and model from before the mend. That review found N7 to N10. The
-findings are below.
+second form (commit de48c8c) still drained the next frame of a camera leading by more than its
+embedded line and line 0 (N11). Its third form, which held the frame until its line 1, was
+reviewed in the same way and showed N12 to N15; N16 was found by reasoning. The findings are
+below.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +544,7 @@ findings are below.
      - Camera k sends only its start of frame and embedded line (frame n) beside two-line frames at full rate, and every camera's frame n+1 starts 20 us after the others' last beat. Camera k's frame n+1 opens 1.5 us before output frame 0 has taken its last row, and the rule of release 1.4 drained every frame that an absent camera opened before the output frame ended, so camera k lost frame n+1 as well and timed out again in output frame 2.
      - medium
      - As N1: only one frame is drained, and frame n+1 is held and leaves with the others'.
-     - ``absent_camera_drain`` part 2 (after ``backpressure``)
+     - ``absent_camera_drain`` part 2 (after ``reset_all``)
      - Passes
    * - N4
      - A frame that ends at an rx reset inside line 0 stores no line, and the merger treats it as a frame of 0 lines, but the interface defined a frame of 0 lines only as one that ends before the first word of line 0.
@@ -558,13 +561,13 @@ findings are below.
    * - N6
      - A camera that has lost its start of frame, leads the others by more than its embedded line, and has frames that end at their next start of frame opens its next frame before each output frame ends. Having started no frame when it was made absent, it drains that one, and it is absent in every output frame until the lead or the frame height changes.
      - high
-     - A frame that a camera with no frame started opens after the output frame's last row with a line is held until it stores its line 0 or ends. If the output frame ends first, the frame leaves in the next one (interface, *Output frames*).
-     - ``lead_camera_lost_start`` (after ``reset_all``)
+     - A frame that a camera with no frame started starts while absent is held for ``ROW_TIMEOUT`` cycles from its start of frame. If the output frame ends first, the frame leaves in the next one (interface, *Output frames*).
+     - ``lead_camera_lost_start`` (after ``backpressure``)
      - Passes; failed on the RTL of run 46
    * - N7
      - The first form of the N6 mend held every frame opened after the last row with a line. A camera that lags the others by 4.5 lines, with frames that end at their next start of frame, then had its late frame held. That frame started the next output frame alone and joined the others' next frames, and the seven others timed out in every later output frame (``TIMEOUT_CNT`` 5 on seven cameras).
      - high
-     - The frame is held only until it stores its line 0 or ends, which a late frame does before the output frame ends, so it is drained as before the mend.
+     - The frame is held only for ``ROW_TIMEOUT`` cycles from its start of frame, which end before the output frame does for a lag of less than the frame period less ``ROW_TIMEOUT``, so a late frame is drained as before the mend.
      - ``late_camera_drain`` (after ``reset_mode_b``)
      - Passes; failed on the first form
    * - N8
@@ -582,6 +585,42 @@ findings are below.
    * - N10
      - A camera that lags by 6.5 lines in a period of 8 cannot be told from one that leads by 1.5. Its frames leave one output frame late beside the others' next frames, with no timeout after the first, where the rule before the mend made it absent in every output frame.
      - low
-     - None: the merger sees no frame number. The interface states that such a camera is taken as leading.
+     - None: the merger sees no frame number. The interface states that a camera lagging by more than its frame period less ``ROW_TIMEOUT`` is taken as leading.
      - The review's directed run, not in the testbench
      - Open, stated
+   * - N11
+     - The second form of the N6 mend drained a frame opened after the last row with a line once it stored its line 0. A camera that loses one start of frame while it leads by 1.95 line times (21,450 cycles), with frames of two lines every 8 line times that end at their next start of frame, stores line 0 of its next frame about 880 cycles before the others' start of frame ends the output frame, so that frame was drained, and the camera was blank in every later output frame (``TIMEOUT_CNT`` 4 after five frames). Any lead above its embedded line and line 0 (about 20,600 cycles) did the same, inside an arrival window of about 25,200 cycles.
+     - high
+     - Every frame that an absent camera with no frame started starts while absent is held for ``ROW_TIMEOUT`` cycles from its start of frame, whether or not rows with lines are left to send (interface, *Output frames*).
+     - ``long_lead_lost_start`` (after ``workload_b``)
+     - Passes; failed on the RTL of run 49
+   * - N12
+     - The third form held the frame until it stored its line 1 or ended, about 31,600 cycles after its start of frame. A camera lagging by 57,000 to 60,000 cycles with a frame every 8 line times (88,000 cycles) then had its late frame held, which started the next output frame as a lead of more than ``ROW_TIMEOUT``, and the seven others timed out in row 0 of every later output frame. At lags of 62,000 to 66,000 the others timed out at the end of each output frame instead. The second form drained these frames.
+     - high
+     - The hold lasts ``ROW_TIMEOUT`` cycles from the start of frame, so a lag of less than the frame period less ``ROW_TIMEOUT`` (66,000 cycles here) is drained, and a held lead is one that the others can join within the row timeout.
+     - The review's directed runs at lags of 33,000 to 68,000 cycles, not in the testbench; ``late_camera_drain``
+     - Passes; failed on the third form
+   * - N13
+     - In N12's runs at lags of 62,000 to 66,000 the model counted one timeout of the other cameras where the RTL counted four. The model infers a timeout only from the next output beat, and misses one at the end of an output frame whose frames then end.
+     - low
+     - None in this release. The testbench's own tests allow such timeouts only where they expect them.
+     - Not covered by a test of its own
+     - Open
+   * - N14
+     - The text of the third form said that with a ``FRAME_HEIGHT`` of 1 a camera leading by more than two line times after a lost start of frame is taken as lagging. The runs at leads of 21,450 and 25,200 cycles showed it blank only in the output frame it missed.
+     - low
+     - The sentence is gone with the line-1 rule.
+     - The review's directed runs, not in the testbench
+     - Text corrected
+   * - N15
+     - The promise to lose only the lost frame did not name the row timeout: with equal delays, a lead of more than ``ROW_TIMEOUT`` times the other cameras out in row 0 of every output frame (24,000 and 25,200 cycles at ``ROW_TIMEOUT`` 22000), lost start of frame or not.
+     - low
+     - The interface states it beside the promise.
+     - The review's directed runs, not in the testbench
+     - Text corrected
+   * - N16
+     - A leading camera with a smaller line delay than the others can lead by up to ``ROW_TIMEOUT`` plus the difference in lines, since the rows before the others' first line are sent without them. After a lost start of frame such a camera with a lead above ``ROW_TIMEOUT`` has its next frame drained, and is blank in every later output frame. Found by reasoning, not simulated.
+     - medium
+     - None in this release. Software that sets larger schedule offset differences raises ``ROW_TIMEOUT`` (specification, *Arrival window*), which keeps the lead under the hold.
+     - Not covered
+     - Open
