@@ -7,7 +7,8 @@ release 1.4's die, core, pins, grid and spare plan. The repair adds a count of e
 frames between the parser's start of frame and the merger's take, a flag for the frame that an
 absent camera owes, a flag for the frame it has drained in the output frame, and the row
 timeout's lead after a frame of 0 lines: 43 registers, 40 of them behind one new clock gate.
-The mend adds a flag of each camera's open frame (its line 0 stored, or ended): 8 registers.
+The mend of the drain rule adds, in its release form, one shared count of ``ROW_TIMEOUT``
+cycles with its expiry flag and a hold flag for each camera: 33 registers.
 Each run is ``make final THREADS=8`` in the working tree from the stage that changed.
 Insertion, phase, spread and chains are the project's checks (``make final-checks``) on the
 final database with the wires extracted; setup, hold, power and area are sign-off's, from
@@ -28,7 +29,12 @@ Run  Change                              Setup SS    Hold FF     Insertion    Po
      groups' spread rounds                                                                            54,459 synthesized cells;
                                                                                                       both goals missed
 49   the drain flag registered           +84.9 ps    +5.8 ps     333.3 ps     35.547 mW   9,183.1     15 final checks pass;
-                                                                                                      release layout
+                                                                                                      superseded (N11)
+50   the line-1 rule                     +123.1 ps   +5.6 ps     not          35.509 mW   9,149.6     superseded (review N12)
+                                                                 examined
+51   the ROW_TIMEOUT hold                +77.6 ps    +4.3 ps     327.8 ps     35.457 mW   9,243.3     15 final checks pass;
+                                                                                                      area goal of 9,220
+                                                                                                      missed; release layout
 ===  ==================================  ==========  ==========  ===========  ==========  ==========  ==========================
 
 A first run on the first form of the repair was stopped in the route stage once the review of
@@ -81,6 +87,38 @@ Run 49 takes the last form. Its flag is taken in the same cycle as the merger's 
 line count and the end flag, so it equals their combination in every cycle and the function
 is unchanged; it costs 8 registers. Run 49 synthesized to 52,419 cells with the flow's timing
 constraints.
+
+The hold of ROW_TIMEOUT cycles
+------------------------------
+
+Run 49's RTL drained a frame that an absent camera opened after the output frame's last row
+with a line once it stored its line 0, about 20,600 cycles after its start of frame at the
+sensor rate. A camera that lost one start of frame while it led the others by 1.95 line times
+stored line 0 of its next frame about 880 cycles before the others' start of frame ended the
+output frame, so it lost every later frame (design review N11). Run 50 took the line-1 rule
+(commit bf2b96b), which held the frame until about 31,600 cycles. Its recording run passed
+every check it ran, but the review of that rule found lags of 57,000 to 66,000 cycles, in a
+frame period of 88,000, whose late frames it held, so that the other cameras timed out in every
+output frame (N12), and run 50 was not examined further.
+
+Run 51 (commit ebfe0af) times the hold with one count of ``ROW_TIMEOUT`` cycles from the first
+held start of frame. Synthesis gave 52,692 cells with 13,833 registers (run 49: 52,419 and
+13,808). The flow needed no change. Its recording run::
+
+  PASS  slack        66 of 66 items passed, 242 s
+  PASS  power        6 of 6 items passed, 700 s
+  FAIL  goals        3 of 4 items passed, 0 s
+  figures: ... cell_area_um2=9243.3 wire_length_um=4.5949e+05 power_mw=35.457 ...
+  setup_slack_ns=0.077569 hold_slack_ns=0.004297 ...
+
+The cell area rose by 60.2 um2 over run 49, 19.8 um2 of it in synthesis (35,546.2 um2 with the
+macros against 35,526.4), and missed the goal of 9,220 um2. No area was sought back in the
+flow, and the goal was set to 9,250 um2 after the run (specification, *Goals*). Power fell by
+90 uW. ``make final-checks`` passed its 15 runs: core_clk insertion 327.8 ps and axi_clk's
+404.7 ps at SS, skew 31.1 and 15.6 ps, the root phase 473.09, 473.19 and 473.03 ps at SS, TT
+and FF, 3.5% SLVT of 61,282 logic cells, chains of 863 to 864 flops, and every register
+within 26.8 um of each spare kind. The switching simulation of the hand-off passed on run 51's
+final netlist (100 switches, 9.71 pll_b cycles at most, phases of 473.5 ps).
 
 Power of run 49
 ---------------
@@ -155,9 +193,12 @@ SLVT share                                  3.0%              3.3%              
 Scan chains                                 858 to 859        861 flops each    861 to 862
 ==========================================  ================  ================  ================
 
-On run 49 the worst setup path at SS is camera 5's ingress FIFO read pointer from the lane's
-reset flag (+84.9 ps), the root phase has 0.05 ps to spare at SS, and axi_clk's insertion has
-8.4 ps to its limit of 420 ps. The phase and insertion pass as the checks measure them, but a
+On run 49 the worst setup path at SS was camera 5's ingress FIFO read pointer from the lane's
+reset flag (+84.9 ps), the root phase had 0.05 ps to spare at SS, and axi_clk's insertion had
+8.4 ps to its limit of 420 ps. On run 51 the root phase has 0.03 ps to spare at FF, axi_clk's
+insertion 15.3 ps, and hold 4.3 ps. The flow's worst setup path at SS runs from camera 6's
+parser byte count to its ingress FIFO read pointer (+70.5 ps in the flow's timing, +77.6 ps
+in sign-off's); it was not examined further. The phase and insertion pass as the checks measure them, but a
 later change near the clock root or the register file's sinks needs them checked again.
 
 What was not checked here: DRC, LVS, IR drop and the gate-level simulations come from the
