@@ -53,7 +53,9 @@ back end run 44      GDS (ECO)   +137.9 ps   0          +5.6 ps      n/a       0
 back end run 45      GDS (ECO)   +144.8 ps   0          +5.7 ps      n/a       0      60,357     9,120.1     release_1_4
 back end run 46      GDS (ECO)   +139.8 ps   0          +5.8 ps      n/a       0      60,730     9,162.3     release_1_5_layout
 back end run 48      GDS (ECO)   +82.8 ps    0          +4.4 ps      n/a       0      n/a        9,232.1     release_1_5_layout
-back end run 49      GDS (ECO)   +84.9 ps    0          +5.8 ps      n/a       0      60,982     9,183.1     release_1_5
+back end run 49      GDS (ECO)   +84.9 ps    0          +5.8 ps      n/a       0      60,982     9,183.1     release_1_5_layout
+back end run 50      GDS (ECO)   +123.1 ps   0          +5.6 ps      n/a       0      n/a        9,149.6     release_1_5_layout
+back end run 51      GDS (ECO)   +77.6 ps    0          +4.3 ps      n/a       0      61,282     9,243.3     release_1_5
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -97,7 +99,9 @@ merger; its setup and hold are sign-off's from its recording run in a clean chec
 (release_1_5_layout). Runs 48 and 49 carry the mend of the absent camera's drain rule, run 49
 in its final form; both give sign-off's figures from recording runs in the working tree, and
 run 48's cells were not counted. Run 47, on the mend's first form, reached GDS and was not
-examined.
+examined. Run 50 carries the line-1 rule and run 51 the release form of the mend, the hold of
+ROW_TIMEOUT cycles, both with sign-off's figures from recording runs in the working tree; run
+50's cells were not counted.
 Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
 flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
 Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply
