@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.5 (back-end run 49),
+pin. The table gives the rising edge on the final layout of release 1.5 (back-end run 51),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      321.0 ps     392.3 ps     +71.3 ps     402.8 ps    462.5 ps         +59.6 ps
-A     TT      242.8 ps     292.1 ps     +49.3 ps     298.0 ps    338.8 ps         +40.8 ps
-A     FF      200.7 ps     237.6 ps     +36.9 ps     239.0 ps    268.7 ps         +29.7 ps
-B     SS      321.8 ps     393.1 ps     +71.3 ps     403.6 ps    463.2 ps         +59.6 ps
-B     TT      243.6 ps     293.0 ps     +49.3 ps     298.9 ps    339.7 ps         +40.8 ps
-B     FF      201.5 ps     238.5 ps     +36.9 ps     239.8 ps    269.5 ps         +29.7 ps
+A     SS      315.4 ps     387.6 ps     +72.2 ps     400.1 ps    457.3 ps         +57.2 ps
+A     TT      237.0 ps     288.1 ps     +51.1 ps     295.8 ps    334.6 ps         +38.7 ps
+A     FF      195.0 ps     234.0 ps     +39.0 ps     237.3 ps    264.7 ps         +27.4 ps
+B     SS      315.0 ps     387.2 ps     +72.2 ps     399.7 ps    456.8 ps         +57.2 ps
+B     TT      237.0 ps     288.0 ps     +51.1 ps     295.8 ps    334.5 ps         +38.7 ps
+B     FF      195.1 ps     234.0 ps     +39.0 ps     237.3 ps    264.7 ps         +27.4 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -68,8 +68,8 @@ full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
 which stretches the high phase. On release 1.5 the shortest low phase at SS is
-458.5 ps of ``isp_clk`` in mode A (658.8 ps in mode B) and 926.9 ps of
-``axi_clk_out`` in mode A (1,326.9 ps in mode B); release 1.3 read 457.9, 657.9, 926.3 and
+458.9 ps of ``isp_clk`` in mode A (659.3 ps in mode B) and 927.1 ps of
+``axi_clk_out`` in mode A (1,327.1 ps in mode B); release 1.3 read 457.9, 657.9, 926.3 and
 1,326.3 ps. The neighbours' minimum pulse widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
@@ -81,15 +81,19 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      427.7 ps         490.0 ps     +62.3 ps     511.0 ps         +83.3 ps
-TT      325.5 ps         368.9 ps     +43.4 ps     385.3 ps         +59.8 ps
-FF      269.7 ps         302.5 ps     +32.9 ps     314.8 ps         +45.1 ps
+SS      395.3 ps         461.4 ps     +66.1 ps     456.8 ps         +61.5 ps
+TT      298.3 ps         344.7 ps     +46.4 ps     341.9 ps         +43.7 ps
+FF      246.3 ps         281.7 ps     +35.4 ps     277.9 ps         +31.6 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
-Against release 1.3 (back-end run 43), ``isp_clk`` leaves its port 18.7 ps later in mode A at
-SS and ``axi_clk_out`` 24.6 ps later, with the tree that the clock stage built on run 49's
-placement (axi_clk's latest sink at 411.6 ps against 389.8 ps). The figures come from ``make
-forwarded-clocks`` on run 49; release 1.4's layout was not measured.
+Against release 1.3 (back-end run 43), ``isp_clk`` leaves its port 14.0 ps later in mode A at
+SS and ``axi_clk_out`` 19.4 ps later, with the tree that the clock stage built on run 51's
+placement (axi_clk's latest sink at 404.7 ps against 389.8 ps). The figures come from ``make
+forwarded-clocks`` on run 51; release 1.4's layout was not measured. Against run 49, the first
+layout of release 1.5, the scan shift table moved by up to 54 ps (``axi_clk_out`` at SS 456.8
+ps against 511.0 ps, the mean over the 2,328 registers that the script counts on scan_clk
+395.3 ps against 427.7 ps), far more than the functional tables (under 6 ps); the cause was not
+examined.
 
 Pins and budgets
 ================
@@ -348,7 +352,7 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.5, back-end run 49: release 1.4 with the merger's repairs, on
+The block ships as release 1.5, back-end run 51: release 1.4 with the merger's repairs, on
 release 1.3's die, core, pins, grid and spare plan. ``make handoff`` builds the views of the block from that
 layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
 abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
@@ -374,7 +378,7 @@ group's tie cells hold its inputs (the reset flop's set and reset high, every ot
 its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
 or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
 the unit that the group serves, its kind, master, origin and orientation, written by ``make
-spare-map`` (``scripts/spare_map.py``) from run 49's final layout.
+spare-map`` (``scripts/spare_map.py``) from run 51's final layout.
 
 ====================  ======  ==============================================================
 Unit                  Groups  Where
@@ -390,8 +394,8 @@ Clock and reset       1       west region, outside the 20 um square at the south
 Reach groups          14      on the registers that were farthest from the other groups
 ====================  ======  ==============================================================
 
-Every register lies within 30 um (Manhattan) of a spare of each kind (26.5 um at most on run
-49), which the spare check holds on every final layout. The units' groups stand near their
+Every register lies within 30 um (Manhattan) of a spare of each kind (26.8 um at most on run
+51), which the spare check holds on every final layout. The units' groups stand near their
 units' registers, moved from their k-means centres towards the gaps between units
 (specification, *Placement* of the spare groups). A fix inside the clock switch is not a
 metal-only change, because a spare clocked from a pll net moves the root phase; the
