@@ -2089,8 +2089,9 @@
   // 3, so each frame ends at the camera's next start of frame, and camera 6 starts its frames 4.5 line
   // times after the others. It is made absent in row 0 of each output frame before it has started a
   // frame, and that frame opens once the others' last row with a line has left. It stores its line 0
-  // while the output frame still waits for the others' frames to end, so it is the frame drained there,
-  // and camera 6 is blank in every output frame while the others never time out. The last frames have
+  // while the output frame still waits for the others' frames to end, more than a row timeout after its
+  // start of frame, so it is the frame drained there, and camera 6 is blank in every output frame while
+  // the others never time out. The last frames have
   // three lines and end at the frame height, so output frame 3 ends before camera 6's last frame opens.
   // That frame is held and goes out alone in output frame 4, where the others, with no frame, time out.
   task automatic test_late_camera_drain();
