@@ -280,16 +280,19 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the layout of
-release 1.5 (back-end run 49) sign-off measured it with ideal supplies at the M9 pin shapes, at
-TT with the activity of ``workload_a`` (35.55 mW), in the release run. Release 1.3 read 1.92%
+release 1.5 (back-end run 51) sign-off measured it with ideal supplies at the M9 pin shapes, at
+TT with the activity of ``workload_a`` (35.5 mW), in the release run. **VDD's drop is over the
+limit**: its worst point is a core_clk leaf buffer at the east end of a short row between the
+store banks and line bank 0, which the rail feeds from its west end only. Run 49 read 1.86% and
+1.94%. Release 1.3 read 1.92%
 and 2.18% at 35.08 mW, release 1.2 1.90% and 2.23% at 35.10 mW, and release 1.1 2.56% and
 2.67% at 46.46 mW.
 
 =====  ===============  ================  ============================================
 Rail   Block's drop     Left to the chip  Worst point
 =====  ===============  ================  ============================================
-VDD    1.86% (13.0 mV)  1.14% (8.0 mV)    117.88, 173.07 um (a core_clk leaf buffer)
-VSS    1.94% (13.6 mV)  1.06% (7.4 mV)    117.88, 173.34 um (the same buffer)
+VDD    4.18% (29.3 mV)  none              83.54, 130.41 um (``clkbuf_leaf_8__014319_``)
+VSS    1.83% (12.8 mV)  1.17% (8.2 mV)    226.80, 215.46 um (an egress register)
 =====  ===============  ================  ============================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
