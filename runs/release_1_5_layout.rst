@@ -120,6 +120,13 @@ and FF, 3.5% SLVT of 61,282 logic cells, chains of 863 to 864 flops, and every r
 within 26.8 um of each spare kind. The switching simulation of the hand-off passed on run 51's
 final netlist (100 switches, 9.71 pll_b cycles at most, phases of 473.5 ps).
 
+The release run of run 51 (release record) then measured VDD's static IR drop at 4.18%, over
+the 3% limit, at the core_clk leaf buffer ``clkbuf_leaf_8__014319_`` at the east end of a row of
+the channel between the store banks and line bank 0 (83.54, 130.41 um), where the rail falls
+from its west end towards the macro. The clock stage put that buffer there; no check before the
+release run measures IR drop. The next layout has to keep such buffers off those row ends, or
+feed the rows from both sides, and its ir check has to run before its release run.
+
 Power of run 49
 ---------------
 
