@@ -33,7 +33,7 @@ layout:
   and 25,200 (``ROW_TIMEOUT`` 27000), blank only in the output frame it missed; lags of 33,000
   to 66,000 cycles drained with no timeout of the others; at 68,000 the camera taken as leading,
   as the interface states; the model in agreement in each;
-- the issue case's variant with ``ROW_TIMEOUT`` 25000, a lead of 22,000 cycles and a frame every
+- a lost start of frame with ``ROW_TIMEOUT`` 25000, a lead of 22,000 cycles and a frame every
   12 line times, passed once as a directed run on the line-1 form; it was not repeated on the
   release form and is not in the testbench.
 
@@ -73,9 +73,9 @@ A clean checkout of commit e24774b under the project's tree, with an empty build
 
   make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"
 
-It started at 17:38 and had not finished when this record was written, about two hours later,
-so its verdict, the mutant, DRC and goal and record checks, and the own checks after the
-sign-off are not known here. Its results so far::
+It started at 17:38 and had not finished when this record was written, about two and a half
+hours later, so its verdict, the mutant, goal and record checks, and the own checks after the
+sign-off are not known here. Its results so far (gatesim at 7,577 s)::
 
   FAIL  rebuilt      1 of 7 items passed, 2 s
           fail handoff/capture_aligner.func_a.SS.lib: 1 entries differ from build/flow/handoff/capture_aligner.func_a.SS.lib: (its groups)
@@ -90,6 +90,9 @@ sign-off are not known here. Its results so far::
   PASS  rtl          7 of 7 items passed, 2453 s
   FAIL  ir           1 of 2 items passed, 3608 s
           fail drop/VDD: 4.1791 % (at most 3), 29.3 mV at clkbuf_leaf_8__014319_ (83.538, 130.41)
+  PASS  drc          3 of 3 items passed, 7139 s
+          note: the deck ran on 143 of the die's 713 windows; --seed draws others
+  PASS  gatesim      24 of 24 items passed, 7577 s
 
 and lock, placement, size, structure, grid, design, crossings, electrical, parasitics, corners,
 exceptions, constrained, clocks, sdc and macros passed.
@@ -111,14 +114,14 @@ not run on it before the release run, since the recording run leaves it out. Run
 point was a leaf buffer in the west region at 1.86%. A new layout that keeps large clock buffers
 off such row ends, or adds supply to those rows, and its whole sign-off are needed.
 
-**Gate-level runs.** Every run on the final netlist that had finished passed within sign-off's
-20 minutes, the longest ``backpressure`` with ``lead_camera_lost_start`` (1,047 to 1,080 s of
+**Gate-level runs.** The gatesim check passed, 24 of 24 items: every bench run on the
+synthesized and the final netlist, from three random starts and from all ones, within
+sign-off's 20 minutes. On the final netlist the longest were ``backpressure`` with ``lead_camera_lost_start`` (1,047 to 1,080 s of
 wall time from the four starts), ``reset_mode_b`` (1,005 to 1,020 s), ``delays_window`` (996
 to 1,019 s), ``workload_b`` with ``long_lead_lost_start`` (934 to 947 s) and ``reset_all`` with
 ``absent_camera_drain`` (935 to 939 s). The synthesized netlist's runs took 108 to 144 s.
-When this was written, 42 of the 48 runs on the final netlist (12 bench runs from four starts
-each) had passed and the rest, of ``store_parity`` and ``lost_frame``, were running; the gatesim
-check's verdict is not known here.
+The longest takes 90% of the limit, so a longer follow-up on any of these runs needs a run
+of its own or a shorter case.
 
 ``.ci/run`` on a fresh clone of commit e24774b, without HOME, at the lowest priority beside the
 release run, passed in about 36 minutes: coverage 99.37% of lines and 98.35% of branches,

@@ -58,7 +58,7 @@ view are estimates.
 | Scan chains | 16, within 5% | 16 chains of 863 to 864 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
 | Static IR drop | at most 3% per rail | **missed**: 4.18% (VDD), at a core_clk leaf buffer at a channel row's end; 1.83% (VSS) | sign-off ir, release run of e24774b |
-| DRC and LVS | no error beyond a stock block's | LVS passes; DRC not known when this was written | sign-off drc and lvs, release run of e24774b |
+| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run of e24774b |
 | Line and branch coverage | at least 90% | 99.37% and 98.35% of the RTL (CI of commit e24774b); the release run's coverage check passed | sign-off coverage, CI and release run |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (CI of commit e24774b); of the five survivors 21 and 98 change the ports and the lockstep bench catches them, `read_word_idle` (110) leaves them unchanged, and 17 and 19 stay (open items) | sign-off mutants, CI; `make lockstep-mutants` |
 
@@ -113,10 +113,10 @@ folder. **Its sign-off failed two checks, so release 1.5 is not signed off**
   channel row between the store banks and line bank 0, which run 51's placement and tree put
   there; VSS drops 1.83%.
 
-Every gate-level run that had finished on the final netlist passed within sign-off's 20 minutes,
-the longest in 1,080 s, and the checks of bench, coverage, equivalence, LVS, slack, power and
-the rtl passed; the run had not finished when this was written, so its verdict, the mutant, DRC,
-goal and record checks and the own checks after it are not known here. Commit e24774b is the
+The gate-level check passed (24 of 24 items, every bench run on both netlists within sign-off's
+20 minutes, the longest in 1,080 s on the final netlist), and the checks of bench, coverage,
+equivalence, LVS, DRC, slack, power and the rtl passed; the run had not finished when this was written, so its verdict, the
+mutant, goal and record checks and the own checks after it are not known here. Commit e24774b is the
 last finished layout of release 1.5 (back-end run 51), and release 1.4 (commit 0c299ab) stays
 the last signed-off release. The commits after e24774b change only documents, comments and tool
 notes. A new layout that removes the IR drop at that row end, views committed from the layout
@@ -374,7 +374,7 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   the first, whatever its own lead (interface, *Output frames*).
 - The new follow-ups fit the gate-level time by their placement: every bench run simulates at
   most the 491 us of `reset_mode_b`, which passed at gate level. The margin to sign-off's 20
-  minutes on the final netlist was not measured. The issue's case with `ROW_TIMEOUT` 25000, a
+  minutes on the final netlist is small: the longest run took 1,080 s of 1,200 in the release run. The case with `ROW_TIMEOUT` 25000, a
   lead of 22,000 cycles and a frame every 12 line times passed once as a directed run and is
   not in the testbench.
 - A frame that an absent camera holds for the next output frame, and its later frames, keep
