@@ -140,7 +140,8 @@ check-case: $(PLACE)/done
 
 # the flow must stop on each of these spoiled inputs, with its own message
 FLOW_CASES := flow_unmatched:match.nothing flow_open_output:unconstrained.endpoint \
-  flow_macro_overlap:illegal.macro flow_open_supply:unconnected.supply
+  flow_macro_overlap:illegal.macro flow_open_supply:unconnected.supply \
+  flow_unfed_rail:from.a.strap.via
 FLOW_CASE_TARGETS := $(foreach entry,$(FLOW_CASES),flow-case-$(firstword $(subst :, ,$(entry))))
 .PHONY: $(FLOW_CASE_TARGETS)
 

@@ -110,6 +110,69 @@ proc check_supplies {} {
   }
 }
 
+# Each stretch of a followpin rail on the strap-via layer must reach a via up to the straps
+# within max_um of each of its ends. A rail that a macro's keep-out cuts off from the straps
+# above it is fed only along the thin rail, and the cells at its far end see the drop of the
+# whole stretch.
+proc check_rail_feeds {rail_layer max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set faults {}
+  set worst 0.0
+  set rail_count 0
+  foreach net_name [list $::supply_power $::supply_ground] {
+    set net [$block findNet $net_name]
+    set rails {}
+    set feeds [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq $rail_layer} {
+            lassign [$box getViaXY] x y
+            dict lappend feeds $y $x
+          }
+        } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq $rail_layer} {
+          lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    foreach rail $rails {
+      lassign $rail y x_min x_max
+      incr rail_count
+      set xs {}
+      if {[dict exists $feeds $y]} {
+        foreach x [dict get $feeds $y] {
+          if {$x >= $x_min && $x <= $x_max} {
+            lappend xs $x
+          }
+        }
+      }
+      if {[llength $xs] == 0} {
+        set reach [expr {double($x_max - $x_min) / $dbu}]
+      } else {
+        set xs [lsort -integer $xs]
+        set reach [expr {double(max([lindex $xs 0] - $x_min, $x_max - [lindex $xs end])) / $dbu}]
+      }
+      set worst [expr {max($worst, $reach)}]
+      if {$reach > $max_um} {
+        lappend faults [format "%s at y = %.3f um: %.1f um" $net_name [expr {double($y) / $dbu}] $reach]
+      }
+    }
+  }
+  if {$rail_count == 0} {
+    error "no followpin rails on $rail_layer"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] rail end(s) farther than $max_um um from a strap via, such as [lrange $faults 0 2]"
+  }
+  puts [format "rail feeds: %d rails on %s, each end within %.1f um of a strap via (at most %.1f)" \
+    $rail_count $rail_layer $worst $max_um]
+}
+
 proc macro_instances {{master_name *}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -90,6 +90,7 @@ if {[info exists ::env(FLOW_CASE)] && $::env(FLOW_CASE) ne ""} {
 }
 check_macros
 check_supplies
+check_rail_feeds M2 $rail_feed_max
 check_endpoints
 
 write_stage floorplan

@@ -18,6 +18,13 @@ set slvt_share_max 0.25
 # macros
 set bank_channel 14.0
 set macro_halo 2.0
+# The supply grid keeps its core straps 1 um from the macros, inside the rows' 2 um halo, so
+# that a strap reaches past the top rail of each row beside a macro and gives that rail its
+# via stack: a keep-out equal to the rows' halo leaves out a stack that would reach a few nm
+# into it, and the rail is then fed along itself from the next strap beyond the macro. The
+# floorplan stage stops if a rail end lies farther than one strap pitch from a strap via.
+set grid_macro_halo 1.0
+set rail_feed_max 10.8
 set macro_pin_layer M4
 
 # pins, by edge and in order along the edge

@@ -444,8 +444,9 @@ following, the function checks beside the flow:
 - `signoff run signoff/capture_aligner.toml --only lock,design,bench,coverage,mutants`
   on the RTL and testbench
 - synthesis, floorplan and placement with the checks that stop the flow on a
-  constraint that matches nothing, an unconstrained endpoint, an illegal macro or
-  an unconnected supply (`make flow-cases` shows each one stopping it)
+  constraint that matches nothing, an unconstrained endpoint, an illegal macro,
+  an unconnected supply or a supply rail end farther than one strap pitch from a strap
+  via (`make flow-cases` shows each one stopping it)
 - the slow-corner timing of each mode, the floorplan and scan check and its spoiled
   case
 - the equivalence of the placed netlist with the RTL, in two chained proofs
