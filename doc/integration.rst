@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.5 (back-end run 51),
+pin. The table gives the rising edge on the final layout of release 1.5 (back-end run 52),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      315.4 ps     387.6 ps     +72.2 ps     400.1 ps    457.3 ps         +57.2 ps
-A     TT      237.0 ps     288.1 ps     +51.1 ps     295.8 ps    334.6 ps         +38.7 ps
-A     FF      195.0 ps     234.0 ps     +39.0 ps     237.3 ps    264.7 ps         +27.4 ps
-B     SS      315.0 ps     387.2 ps     +72.2 ps     399.7 ps    456.8 ps         +57.2 ps
-B     TT      237.0 ps     288.0 ps     +51.1 ps     295.8 ps    334.5 ps         +38.7 ps
-B     FF      195.1 ps     234.0 ps     +39.0 ps     237.3 ps    264.7 ps         +27.4 ps
+A     SS      314.7 ps     385.9 ps     +71.2 ps     404.5 ps    461.1 ps         +56.6 ps
+A     TT      236.4 ps     286.5 ps     +50.1 ps     299.3 ps    337.7 ps         +38.3 ps
+A     FF      194.5 ps     232.6 ps     +38.1 ps     240.1 ps    267.2 ps         +27.2 ps
+B     SS      314.2 ps     385.4 ps     +71.2 ps     404.0 ps    460.6 ps         +56.6 ps
+B     TT      236.3 ps     286.4 ps     +50.1 ps     299.2 ps    337.5 ps         +38.3 ps
+B     FF      194.5 ps     232.6 ps     +38.1 ps     240.0 ps    267.2 ps         +27.2 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -68,8 +68,8 @@ full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
 which stretches the high phase. On release 1.5 the shortest low phase at SS is
-458.9 ps of ``isp_clk`` in mode A (659.3 ps in mode B) and 927.1 ps of
-``axi_clk_out`` in mode A (1,327.1 ps in mode B); release 1.3 read 457.9, 657.9, 926.3 and
+459.2 ps of ``isp_clk`` in mode A (659.5 ps in mode B) and 927.2 ps of
+``axi_clk_out`` in mode A (1,327.2 ps in mode B); release 1.3 read 457.9, 657.9, 926.3 and
 1,326.3 ps. The neighbours' minimum pulse widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
@@ -81,19 +81,19 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      395.3 ps         461.4 ps     +66.1 ps     456.8 ps         +61.5 ps
-TT      298.3 ps         344.7 ps     +46.4 ps     341.9 ps         +43.7 ps
-FF      246.3 ps         281.7 ps     +35.4 ps     277.9 ps         +31.6 ps
+SS      396.5 ps         462.4 ps     +65.8 ps     463.0 ps         +66.5 ps
+TT      299.4 ps         345.5 ps     +46.1 ps     347.2 ps         +47.8 ps
+FF      247.5 ps         282.5 ps     +35.0 ps     282.5 ps         +35.0 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
-Against release 1.3 (back-end run 43), ``isp_clk`` leaves its port 14.0 ps later in mode A at
-SS and ``axi_clk_out`` 19.4 ps later, with the tree that the clock stage built on run 51's
-placement (axi_clk's latest sink at 404.7 ps against 389.8 ps). The figures come from ``make
-forwarded-clocks`` on run 51; release 1.4's layout was not measured. Against run 49, the first
-layout of release 1.5, the scan shift table moved by up to 54 ps (``axi_clk_out`` at SS 456.8
-ps against 511.0 ps, the mean over the 2,328 registers that the script counts on scan_clk
-395.3 ps against 427.7 ps), far more than the functional tables (under 6 ps); the cause was not
-examined.
+Against release 1.3 (back-end run 43), ``isp_clk`` leaves its port 12.3 ps later in mode A at
+SS and ``axi_clk_out`` 23.2 ps later, with the tree that the clock stage built on run 51's
+placement, which run 52 shares (axi_clk's latest sink at 409.2 ps against 389.8 ps). The
+figures come from ``make forwarded-clocks`` on run 52; release 1.4's layout was not measured.
+Against run 49, the first layout of release 1.5, the scan shift table moved by up to 48 ps
+(``axi_clk_out`` at SS 463.0 ps against 511.0 ps, the mean over the 2,328 registers that the
+script counts on scan_clk 396.5 ps against 427.7 ps), far more than the functional tables; the
+cause was not examined.
 
 Pins and budgets
 ================
@@ -280,31 +280,27 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the layout of
-release 1.5 (back-end run 51) sign-off measured it with ideal supplies at the M9 pin shapes, at
-TT with the activity of ``workload_a`` (35.5 mW), in the release run. **VDD's drop is over the
-limit**: its worst point is a core_clk leaf buffer at the east end of a short row between the
-store banks and line bank 0, which the rail feeds from its west end only. Run 49 read 1.86% and
-1.94%. Release 1.3 read 1.92%
-and 2.18% at 35.08 mW, release 1.2 1.90% and 2.23% at 35.10 mW, and release 1.1 2.56% and
-2.67% at 46.46 mW.
+release 1.5 (back-end run 52) sign-off measured it with ideal supplies at the M9 pin shapes, at
+TT with the activity of ``workload_a`` (35.457 mW), in the recording run of run 52. Run 49
+read 1.86% and 1.94%, release 1.3 1.92% and 2.18% at 35.08 mW, release 1.2 1.90% and 2.23% at
+35.10 mW, and release 1.1 2.56% and 2.67% at 46.46 mW.
 
 =====  ===============  ================  ============================================
 Rail   Block's drop     Left to the chip  Worst point
 =====  ===============  ================  ============================================
-VDD    4.18% (29.3 mV)  none              83.54, 130.41 um (``clkbuf_leaf_8__014319_``)
-VSS    1.83% (12.8 mV)  1.17% (8.2 mV)    226.80, 215.46 um (an egress register)
+VDD    1.56% (10.9 mV)  1.44% (10.1 mV)   226.80, 215.73 um (an egress register)
+VSS    1.72% (12.1 mV)  1.28% (8.9 mV)    226.80, 215.46 um (the same register)
 =====  ===============  ================  ============================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
 figures of the third column from its supply to the block's pins, at this power.
 The drop is an estimate, because each macro's power is its Liberty power plus
 the specification's 3.0 mW per line bank and 1.0 mW per store bank.
-On release 1.3 the worst points lay in the top row at the north-east, among the egress
-pipeline's ``isp_tdata`` registers, 28 um north of the last M8 strap. Centring the M8 straps to
-bring them nearer (back-end run 34) moved the worst point to a clock buffer in the west region
-at 3.02% and moved every M8 supply pin, so releases 1.3 to 1.5 keep release 1.2's grid. On
-release 1.5 the worst point is a leaf buffer of core_clk's tree in the west region, whose tree
-draws more than release 1.3's (layout record of release 1.5).
+The worst points lie in the top rows at the north-east, among the egress pipeline's
+registers, the rows farthest from an M8 pair. Centring the M8 straps to bring them nearer
+moves every M8 supply pin, so releases 1.3 to 1.5 keep release 1.2's M8 and M9 straps. The
+core straps end 1 um from the macros, so that every standard cell rail reaches a via up to the
+straps within one M5 pitch (10.8 um) of each end (specification, *Power grid and routing*).
 
 Neighbours
 ==========
@@ -355,8 +351,9 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.5, back-end run 51: release 1.4 with the merger's repairs, on
-release 1.3's die, core, pins, grid and spare plan. ``make handoff`` builds the views of the block from that
+The block ships as release 1.5, back-end run 52: release 1.4 with the merger's repairs, on
+release 1.3's die, core, pins, supply straps and spare plan; its core M5 straps end 1 um from
+the macros, inside the rows' halo, where release 1.4's ended 2 um from them. ``make handoff`` builds the views of the block from that
 layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
 abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
 them with the ones just built. The views of releases 1.0 to 1.4 are at their release
@@ -381,7 +378,7 @@ group's tie cells hold its inputs (the reset flop's set and reset high, every ot
 its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
 or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
 the unit that the group serves, its kind, master, origin and orientation, written by ``make
-spare-map`` (``scripts/spare_map.py``) from run 51's final layout.
+spare-map`` (``scripts/spare_map.py``) from run 52's final layout.
 
 ====================  ======  ==============================================================
 Unit                  Groups  Where

@@ -573,6 +573,13 @@ The grid is sized for a static drop of at most 3% per rail, 18.9 mV at 0.63 V,
 with 3.0 mW for each line bank and 1.0 mW for each store bank added to their
 Liberty power.
 
+The core straps stop 1 um from each macro, inside the rows' 2 um halo. A rail of a row beside
+a macro then gets its via stack up to the M5 straps like any other rail; with a keep-out as
+wide as the halo, the stack to the top rail of the row under the lower store bank would reach
+22 nm into it and is left out, and that rail is fed along itself over 25 um. The floorplan
+stage stops if the end of any rail on M2 lies farther than one M5 strap pitch (10.8 um) from
+a via up to the straps.
+
 Cells and scan
 --------------
 
@@ -877,9 +884,9 @@ channel, 28 um north of the last M8 pair. The M8 pairs stand at a 43.2 um pitch 
 above the core's bottom, which leaves the top rows 30 um from a pair, against 21.6 um at
 most in the middle of a pitch. Back-end run 34 centred M8 on the core (offset 19.6 um), which
 put the top and bottom rows 20.4 um from their pair. Its sign-off then measured 3.02% on VDD,
-over the limit, at a clock buffer in the west region that the move left 22 um from its pair
-(83.4, 130.4 um), because the drop follows where the large currents are as much as the rows'
-distance. The hand-off abstract also makes every M8 strap a supply pin, so the move shifted
+over the limit, at a clock buffer at the east end of the top row under the lower store bank
+(83.4, 130.4 um), a rail with no via up to the straps within 25 um of that end (Power grid
+and routing says how the grid now feeds it). The hand-off abstract also makes every M8 strap a supply pin, so the move shifted
 all ten M8 pin shapes by 8.8 um and release 1.3 would not have dropped in (design review R1).
 Release 1.3 therefore keeps release 1.2's grid. A denser grid in the top rows would take M7
 tracks that the channels' read buses use, and release 1.2 leaves 0.77% to the chip on VSS.
@@ -896,9 +903,11 @@ gate's clock pin load the ungated core_clk. Synthesis gave 30.1 um2 more cells t
 growth of 1.29 is 39 um2, so the area goal was 9,220 um2, which back-end run 49 met with
 9,183.1 um2. The mend of the drain rule then replaced run 49's 8 line-0 flags with a shared
 count of ROW_TIMEOUT cycles, 8 hold flags and an expiry flag, 25 registers more. Synthesis gave
-52,692 cells and 35,546.2 um2 with the macros (run 49: 52,419 and 35,526.4), and the release
-layout, back-end run 51, has 9,243.3 um2. The area goal was set to 9,250 um2 after run 51, so
-it bounds that layout rather than predicts it. Run 51 drew 35.457 mW, under the power goal.
+52,692 cells and 35,546.2 um2 with the macros (run 49: 52,419 and 35,526.4), and back-end
+run 51 had 9,243.3 um2. The area goal was set to 9,250 um2 after run 51, so it bounds that
+layout rather than predicts it. The release layout, back-end run 52 (run 51's netlist on the
+grid whose core straps end 1 um from the macros), has 9,207.9 um2 and drew 35.457 mW, under
+both goals.
 
 The power goal was first priced from synthesis, before the layout was run, at run 44's 1.28 uW
 for each of the four clock pins and 1.88 uW for one more tree cell, 7 uW in all (35.37 mW).

@@ -9,7 +9,8 @@ absent camera owes, a flag for the frame it has drained in the output frame, and
 timeout's lead after a frame of 0 lines: 43 registers, 40 of them behind one new clock gate.
 The mend of the drain rule adds, in its release form, one shared count of ``ROW_TIMEOUT``
 cycles with its expiry flag and a hold flag for each camera: 33 registers.
-Each run is ``make final THREADS=8`` in the working tree from the stage that changed.
+Each run is ``make final THREADS=8`` in the working tree from the stage that changed; run 52
+started from an empty build folder.
 Insertion, phase, spread and chains are the project's checks (``make final-checks``) on the
 final database with the wires extracted; setup, hold, power and area are sign-off's, from
 recording runs (``signoff run ... --only ... --record``).
@@ -34,7 +35,11 @@ Run  Change                              Setup SS    Hold FF     Insertion    Po
                                                                  examined
 51   the ROW_TIMEOUT hold                +77.6 ps    +4.3 ps     327.8 ps     35.457 mW   9,243.3     15 final checks pass;
                                                                                                       area goal of 9,220
-                                                                                                      missed; release layout
+                                                                                                      missed; IR drop of VDD
+                                                                                                      4.18% (release run)
+52   the grid's macro keep-out of 1 um   +118.1 ps   +5.7 ps     327.1 ps     35.457 mW   9,207.9     15 final checks pass;
+                                                                                                      IR drop 1.56% and
+                                                                                                      1.72%; release layout
 ===  ==================================  ==========  ==========  ===========  ==========  ==========  ==========================
 
 A first run on the first form of the repair was stopped in the route stage once the review of
@@ -120,12 +125,57 @@ and FF, 3.5% SLVT of 61,282 logic cells, chains of 863 to 864 flops, and every r
 within 26.8 um of each spare kind. The switching simulation of the hand-off passed on run 51's
 final netlist (100 switches, 9.71 pll_b cycles at most, phases of 473.5 ps).
 
-The release run of run 51 (release record) then measured VDD's static IR drop at 4.18%, over
-the 3% limit, at the core_clk leaf buffer ``clkbuf_leaf_8__014319_`` at the east end of a row of
-the channel between the store banks and line bank 0 (83.54, 130.41 um), where the rail falls
-from its west end towards the macro. The clock stage put that buffer there; no check before the
-release run measures IR drop. The next layout has to keep such buffers off those row ends, or
-feed the rows from both sides, and its ir check has to run before its release run.
+The release run of run 51 (release record) measured VDD's static IR drop at 4.18% (29.3 mV),
+over the 3% limit, at the core_clk leaf buffer ``clkbuf_leaf_8__014319_`` (83.54, 130.41 um).
+The recording run does not run ir, so nothing measured it before the release run.
+
+The supply grid at the macros
+-----------------------------
+
+The buffer stands at the east end of the top row of the pocket under the lower store bank and
+west of line bank 0, whose VDD rail lies at y = 130.41 um. A rebuild of run 51 on this machine
+read the same drop at the same cell (4.1777%). In its VDD voltages (``ir/VDD.voltage.csv``)
+the twelve lowest points all lie on that rail, falling from 0.6720 V at x = 82.1 um to
+0.6708 V at the buffer and the fillers beside it, while every point off the pocket's rail
+stays within 1.57%. The rail had no via
+up to the straps between x = 59 um and its end at 84.29 um. The core grid kept its straps out
+of a band as wide as the rows' 2 um halo around each macro (132.43 - 2 = 130.43 um under the
+store bank), so the M5 straps at x = 69.85 and 80.65 um ended above the rail at 129.87 um: the
+via stack to the rail at 130.41 um would have reached 22 nm into that band and was left out.
+Every other rail end of both nets lies within 8.7 um of a strap via.
+
+Run 52 keeps the core straps 1 um from the macros (``grid_macro_halo``), inside the rows'
+halo, and the floorplan stage now stops if a rail end on M2 lies farther than one M5 strap
+pitch (10.8 um) from a via up to the straps (``check_rail_feeds``; the flow case
+``flow_unfed_rail`` shows it stopping). On the old grid that check stopped the floorplan at
+the rail of 130.41 um (25.2 um); on the new one every end lies within 8.7 um. The placed
+design is run 51's (equal components), and so is the tree stage's layout; the global route and
+its repair differ, since the straps' new ends in the macros' halos change the routing
+resources. Run 52 was built from an empty build folder, and a second build of the same commit
+in another folder routed with the same violation counts in each detailed-route iteration and
+522 lines of its routed DEF differing; its timing views differ at the second decimal, and
+sign-off's rebuilt check passed them against the first (``--only rebuilt``). Its recording
+run, with ir this time::
+
+  PASS  slack        66 of 66 items passed, 291 s
+  PASS  ir           2 of 2 items passed, 1228 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... cell_area_um2=9207.9 wire_length_um=4.544e+05 power_mw=35.457 period_ns=0.947
+  setup_slack_ns=0.11813 hold_slack_ns=0.00574 ...
+
+and its ir items::
+
+  drop/VDD: 1.5629 % (at most 3), 10.9 mV at u_row_merger.u_egress_pipeline.select_data[18]$_SDFF_PP0_ (226.8, 215.73)
+  drop/VSS: 1.7237 % (at most 3), 12.1 mV at u_row_merger.u_egress_pipeline.select_data[18]$_SDFF_PP0_ (226.8, 215.46)
+
+The repair at global route left 60,996 logic cells against 61,282 and 35.4 um2 less cell area
+(9,207.9 um2), and setup rose to +118.1 ps. ``make final-checks`` passed its 15 runs: core_clk
+insertion 327.1 ps and axi_clk's 409.2 ps at SS, skew 31.3 and 16.3 ps, the root phase
+473.05, 473.21 and 473.08 ps at SS, TT and FF, 3.5% SLVT of 60,996 logic cells, chains of 863
+to 864 flops, and every register within 26.8 um of each spare kind. The hand-off's switching
+simulation passed on run 52's final netlist (100 switches, 9.71 pll_b cycles at most, phases of
+473.5 ps). The layout of the same commit built in another folder passed sign-off's drc (3 of 3
+items), lvs, grid and routing checks (``--only drc,routing,grid,lvs``).
 
 Power of run 49
 ---------------
@@ -203,10 +253,11 @@ Scan chains                                 858 to 859        861 flops each    
 On run 49 the worst setup path at SS was camera 5's ingress FIFO read pointer from the lane's
 reset flag (+84.9 ps), the root phase had 0.05 ps to spare at SS, and axi_clk's insertion had
 8.4 ps to its limit of 420 ps. On run 51 the root phase has 0.03 ps to spare at FF, axi_clk's
-insertion 15.3 ps, and hold 4.3 ps. The flow's worst setup path at SS runs from camera 6's
+insertion 15.3 ps, and hold 4.3 ps. On run 52 the root phase has 0.05 ps to spare at SS,
+axi_clk's insertion 10.8 ps, and hold 5.7 ps. The flow's worst setup path at SS runs from camera 6's
 parser byte count to its ingress FIFO read pointer (+70.5 ps in the flow's timing, +77.6 ps
 in sign-off's); it was not examined further. The phase and insertion pass as the checks measure them, but a
 later change near the clock root or the register file's sinks needs them checked again.
 
-What was not checked here: DRC, LVS, IR drop and the gate-level simulations come from the
-release run (runs/release_1_5.rst).
+What was not checked here: DRC and LVS of run 52's own build, and the gate-level simulations,
+come from the release run (runs/release_1_5.rst).

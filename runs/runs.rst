@@ -55,7 +55,8 @@ back end run 46      GDS (ECO)   +139.8 ps   0          +5.8 ps      n/a       0
 back end run 48      GDS (ECO)   +82.8 ps    0          +4.4 ps      n/a       0      n/a        9,232.1     release_1_5_layout
 back end run 49      GDS (ECO)   +84.9 ps    0          +5.8 ps      n/a       0      60,982     9,183.1     release_1_5_layout
 back end run 50      GDS (ECO)   +123.1 ps   0          +5.6 ps      n/a       0      n/a        9,149.6     release_1_5_layout
-back end run 51      GDS (ECO)   +77.6 ps    0          +4.3 ps      n/a       0      61,282     9,243.3     release_1_5
+back end run 51      GDS (ECO)   +77.6 ps    0          +4.3 ps      n/a       0      61,282     9,243.3     release_1_5_layout
+back end run 52      GDS (ECO)   +118.1 ps   0          +5.7 ps      n/a       0      60,996     9,207.9     release_1_5
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -101,7 +102,9 @@ in its final form; both give sign-off's figures from recording runs in the worki
 run 48's cells were not counted. Run 47, on the mend's first form, reached GDS and was not
 examined. Run 50 carries the line-1 rule and run 51 the release form of the mend, the hold of
 ROW_TIMEOUT cycles, both with sign-off's figures from recording runs in the working tree; run
-50's cells were not counted.
+50's cells were not counted. Run 52 is run 51's netlist on the grid whose core straps stop
+1 um from the macros, built from an empty build folder in the working tree, with sign-off's
+figures from its recording run there.
 Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
 flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
 Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply
