@@ -2,15 +2,15 @@ Release 1.5
 ===========
 
 Release 1.5 is release 1.4 with the repair of the row merger's handling of frames of 0 lines
-and the mend of which frame an absent camera drains, laid out again as back-end run 51
-(*Layout of release 1.5*), with its recorded sign-off figures and hand-off views at commit
-e24774b. The release run of that commit from a clean checkout failed the rebuilt-views check
-and the IR drop check, so release 1.5 is not signed off; release 1.4 (commit 0c299ab) stays the
-last signed-off release.
+and the mend of which frame an absent camera drains, laid out as back-end run 52 (*Layout of
+release 1.5*): run 51's netlist on the grid whose core straps end 1 um from the macros. Its
+recorded sign-off figures and hand-off views are at commit 49a1aa9. The release run of commit
+0e89546 from a clean checkout gave SIGNOFF PASS, so release 1.5 is signed off.
 
-A first release run, of run 49 at commit c3b7293, failed the gate-level simulation check, and
-the second form of the mend that run 49 carried still lost a camera leading by 1.95 line times
-after a lost start of frame (design review N11). Both are below.
+Two earlier release runs failed. The one of run 51 at commit e24774b failed the rebuilt-views
+check and the IR drop check; the one of run 49 at commit c3b7293 failed the gate-level
+simulation check, and the second form of the mend that run 49 carried still lost a camera
+leading by 1.95 line times after a lost start of frame (design review N11). All three are below.
 
 Checks before layout
 --------------------
@@ -66,8 +66,64 @@ runs on that layout, and ``make handoff-commit`` its hand-off checks with every 
 failing and the switching simulation passing; the abstract came out unchanged. Commit 17629a9
 adds the record and e24774b the views.
 
-Release run
------------
+Release run of run 52
+---------------------
+
+A clean checkout of commit 49a1aa9 under the project's tree, with an empty build folder, ran::
+
+  make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"
+
+from 03:30 to 06:23 (about 2 h 52 min), with ``.ci/run`` on another clone beside it at the
+lowest priority for its first 42 minutes. Its routed and final DEFs and its six timing views
+are identical to the working tree's build of run 52, whose views are committed. The sign-off::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      7 of 7 items passed, 2 s
+  PASS  lvs          7 of 7 items passed, 254 s
+  PASS  slack        66 of 66 items passed, 308 s
+  PASS  coverage     3 of 3 items passed, 2044 s
+  PASS  equiv        6 of 6 items passed, 2272 s
+  PASS  power        6 of 6 items passed, 2644 s
+  PASS  rtl          7 of 7 items passed, 3464 s
+  PASS  ir           2 of 2 items passed, 3715 s
+  PASS  bench        19 of 19 items passed, 3851 s
+  PASS  drc          3 of 3 items passed, 7016 s
+        note: the deck ran on 143 of the die's 713 windows; --seed draws others
+  PASS  gatesim      24 of 24 items passed, 7816 s
+  PASS  mutants      2 of 2 items passed, 9106 s
+        note: survivor 17 (all): rtl/sync_bits.sv:13: u_ts_bridge.u_status_req_sync.stages is never reset
+        note: survivor 19 (all): rtl/reset_sync.sv:12: g_cam[5].u_lane.u_ingress_fifo.u_write_far_catch.stages is never reset
+        note: survivor 21 (all): rtl/clock_root_mux.sv:23: u_clock_reset.u_core_mux.clk1_n stuck at 0 at pin B of u_clock_reset.u_core_mux.u_ao
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_row_cycles=5120 synth_cells=52692 die_area_um2=67743 core_area_um2=65482
+  cell_area_um2=9207.9 wire_length_um=4.544e+05 power_mw=35.457 period_ns=0.947
+  setup_slack_ns=0.11813 hold_slack_ns=0.00574 timed_endpoints=85543 exceptions=26
+  excepted_endpoints=2318 max_delays_ns=2.294
+  SIGNOFF PASS capture_aligner: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and placement, size, structure, grid, design, crossings, parasitics, electrical, corners,
+routing, macros, sdc, exceptions, constrained and clocks passed. The figures equal the recording
+run's. In the same make the own checks of the layout passed their 15 runs and those of the views
+their 8 runs, each spoiled case failing as it must; the shared-edge runs passed; the switching
+simulations passed (7 runs and 140 switches on the RTL, 5 runs and 100 switches on the final
+netlist, 9.71 pll_b cycles at most, phases of 473.5 ps), and so did the scan shift, four-state
+and FIFO depth simulations with their spoiled cases; the lockstep bench passed 3 seeds with 0
+mismatches (50,416,051, 52,652,805 and 51,662,858 compares) and killed both of its mutants. The
+make printed no error; its exit status was not captured.
+
+The longest gate-level runs on the final netlist were ``reset_mode_b`` (1,030 to 1,057 s of
+simulator wall time from the four starts) and ``backpressure`` with
+``lead_camera_lost_start`` (1,028 to 1,052 s), 88% of sign-off's 20 minutes; on the
+synthesized netlist the longest took 155 s.
+
+``.ci/run`` on a fresh clone of commit 0e89546 (a commit that changes only documents against
+49a1aa9), without HOME, passed in about 42 minutes: coverage 99.37% of lines and 98.35% of
+branches, mutants 27 of 30 and 18 of 20, and every flow case stopping the floorplan, the new
+``flow_unfed_rail`` among them.
+
+Release run of run 51
+---------------------
 
 A clean checkout of commit e24774b under the project's tree, with an empty build folder, ran::
 
@@ -101,18 +157,16 @@ exceptions, constrained, clocks, sdc and macros passed.
 tree, and so does its repaired DEF before the detailed route, but the router's first iteration
 found 4,321 violations against the working tree's 4,360, and the routed DEFs then differ in
 358,380 lines of ``diff``. The timing views written from the two layouts differ in their table
-indices at the third decimal, so the committed views did not equal the ones that the run built.
-On run 49 and release 1.4 the routed DEFs were equal and only the eco stage's wires moved
-(tool notes, *Routing*).
+indices at the third decimal, so the committed views did not equal the ones that the run built
+(tool notes, *Routing*). Run 52's views are committed from a build that started from an empty
+build folder.
 
 **IR drop.** VSS drops 1.83%, its worst point an egress register in the north-east. VDD drops
-4.18%, over the 3% limit: its worst point is a core_clk leaf buffer at the east end of a row of
-the channel between the store banks and line bank 0 (83.54, 130.41 um), where the voltage falls
-along the row from its west end towards the macro's edge. The placed and tree DEFs are the
-working tree's, so run 51's own layout has the same buffer in the same place; the ir check was
-not run on it before the release run, since the recording run leaves it out. Run 49's worst
-point was a leaf buffer in the west region at 1.86%. A new layout that keeps large clock buffers
-off such row ends, or adds supply to those rows, and its whole sign-off are needed.
+4.18%, over the 3% limit, at a core_clk leaf buffer (83.54, 130.41 um) at the east end of the
+top rail of the pocket under the lower store bank, which had no via up to the straps within
+25.2 um of that end (layout record, *The supply grid at the macros*). The placed and tree DEFs
+are the working tree's, so run 51's own layout has the same drop; the recording run of run 51
+left the ir check out. Run 49's worst point was a leaf buffer in the west region at 1.86%.
 
 **Gate-level runs.** The gatesim check passed, 24 of 24 items: every bench run on the
 synthesized and the final netlist, from three random starts and from all ones, within

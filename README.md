@@ -12,7 +12,7 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of release 1.5, back-end run 51 (`make doc-picture`, which
+The picture is the final layout of release 1.5, back-end run 52 (`make doc-picture`, which
 renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and above, no
 rails). The eight line banks stand in the northeast as four back-to-back pairs, the store
 banks against the array's west side, the camera lanes in the west region, and the bank
@@ -28,99 +28,88 @@ and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/
 
 ## Targets and results
 
-Release 1.5 is the candidate that replaces release 1.4, not yet signed off (Status). Its figures come from back-end run 51, the
-mainline flow to GDS on the repaired RTL. The figures that sign-off records (power, area, slack,
-wire length) come from a recording run of those checks (`--record`) on run 51 in the working
-tree at commit 0fed13e; the own checks from `make final-checks` on the same layout; and DRC,
-LVS, IR drop, coverage and mutants from the release run in a clean checkout
-([runs/release_1_5.rst](runs/release_1_5.rst)). Figures that rest on the SRAMs' typical-only
+Release 1.5 replaces release 1.4 (Status). Its figures come from back-end run 52, the
+mainline flow to GDS on the repaired RTL, built from an empty build folder in the working tree
+at commit 67f4f2a. The figures that sign-off records (power, area, slack, wire length) and the
+IR drop come from a recording run of those checks (`--record`) on run 52; the own checks from
+`make final-checks` on the same layout; and DRC, LVS, coverage and mutants from the release run
+in a clean checkout ([runs/release_1_5.rst](runs/release_1_5.rst)). Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +77.6 ps worst (func_a, SS) | sign-off slack, recording run of run 51 |
-| Hold, every mode and corner | met | +4.3 ps worst (FF) | same |
+| Setup, every mode and corner | met | +118.1 ps worst (func_a, SS) | sign-off slack, recording run of run 52 |
+| Hold, every mode and corner | met | +5.7 ps worst (FF) | same |
 | Slew and capacitance | Liberty's limits | met | sign-off electrical, same |
-| core_clk insertion from pll_a | at most 350 ps | 327.8 ps at SS (func_a) | `make final-checks`, run 51 |
-| axi_clk insertion | at most 420 ps | 404.7 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 31.1 ps, axi_clk 15.6 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.09 ps from pll_a at SS, 473.19 at TT, 473.03 at FF | same |
-| Clock switch completion and phase | within 16 pll_b cycles, 473 ps | 9.71 pll_b cycles at most over 100 switches on run 51's final netlist; shortest core_clk phase 473.5 ps there | switching simulation (`make handoff`), release run |
+| core_clk insertion from pll_a | at most 350 ps | 327.1 ps at SS (func_a) | `make final-checks`, run 52 |
+| axi_clk insertion | at most 420 ps | 409.2 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 31.3 ps, axi_clk 16.3 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 473.05 ps from pll_a at SS, 473.21 at TT, 473.08 at FF | same |
+| Clock switch completion and phase | within 16 pll_b cycles, 473 ps | 9.71 pll_b cycles at most over 100 switches on run 52's final netlist; shortest core_clk phase 473.5 ps there | switching simulation (`make handoff`), release run |
 | Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2, release 1.2's | sign-off goals |
 | Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1), release 1.2's, 58.0% final | `make check`, `make final-checks` |
 | Drop-in for release 1.4 | the same die, core and pins | the abstract equal to release 1.4's, the pin tables unchanged | `make handoff` (drop-in check), `make final-checks` (pin check) |
 | Power (goal) | at most 35.55 mW, with the workload's activity | 35.457 mW (`workload_a`, func_a, TT) | sign-off power and goals, recording run and release run |
-| Cell area (goal) | at most 9,250 um2 | 9,243.3 um2, the spares' 134.5 um2 among it | sign-off placement and goals, same |
-| Spare cells | 58 groups of 16, every register within 30 um of each kind | 928 cells, 26.8 um at most | spare check on the placed design in CI and on run 51 |
-| SLVT share | at most 25% | 3.5% of 61,282 logic cells, the 928 spares among them (RVT) | `make final-checks` |
+| Cell area (goal) | at most 9,250 um2 | 9,207.9 um2, the spares' 134.5 um2 among it | sign-off placement and goals, same |
+| Spare cells | 58 groups of 16, every register within 30 um of each kind | 928 cells, 26.8 um at most | spare check on the placed design in CI and on run 52 |
+| SLVT share | at most 25% | 3.5% of 60,996 logic cells, the 928 spares among them (RVT) | `make final-checks` |
 | Scan chains | 16, within 5% | 16 chains of 863 to 864 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
-| Static IR drop | at most 3% per rail | **missed**: 4.18% (VDD), at a core_clk leaf buffer at a channel row's end; 1.83% (VSS) | sign-off ir, release run of e24774b |
-| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run of e24774b |
-| Line and branch coverage | at least 90% | 99.37% and 98.35% of the RTL (CI of commit e24774b); the release run's coverage check passed | sign-off coverage, CI and release run |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (CI of commit e24774b); of the five survivors 21 and 98 change the ports and the lockstep bench catches them, `read_word_idle` (110) leaves them unchanged, and 17 and 19 stay (open items) | sign-off mutants, CI; `make lockstep-mutants` |
+| Static IR drop | at most 3% per rail | 1.56% (VDD), 1.72% (VSS), at an egress register in the north-east | sign-off ir, recording run of run 52 |
+| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run of 49a1aa9 |
+| Line and branch coverage | at least 90% | 99.37% and 98.35% of the RTL (CI of commit 0e89546); the release run's coverage check passed | sign-off coverage, CI and release run |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (CI of commit 0e89546); of the five survivors 21 and 98 change the ports and the lockstep bench catches them, `read_word_idle` (110) leaves them unchanged, and 17 and 19 stay (open items) | sign-off mutants, CI; `make lockstep-mutants` |
 
 | Stage | Cells |
 |---|---|
 | Synthesized | 52,692 (13,833 registers) |
-| Final, after the eco stage | 61,282 (928 spares, 1,857 hold cells) |
+| Final, after the eco stage | 60,996 (928 spares, 1,738 hold cells) |
 
 ## Release 1.5 against release 1.4
 
-Release 1.4's figures are run 45's, release 1.5's run 51's. Power is sign-off's at TT with the
+Release 1.4's figures are run 45's, release 1.5's run 52's. Power is sign-off's at TT with the
 activity of `workload_a`, split by `make power-groups`, not a sign-off figure.
 
-| Figure | Release 1.4 (run 45) | Release 1.5 (run 51) | Run |
+| Figure | Release 1.4 (run 45) | Release 1.5 (run 52) | Run |
 |---|---|---|---|
 | Power, total | 35.331 mW | 35.457 mW | sign-off power |
-| Clock tree | 2.615 mW | 2.667 mW | `make power-groups` |
-| Register clock pins | 3.026 mW | 3.069 mW | same |
-| Other register power | 0.249 mW | 0.264 mW | same |
-| Logic | 0.394 mW | 0.409 mW | same |
+| Clock tree | 2.615 mW | 2.670 mW | `make power-groups` |
+| Register clock pins | 3.026 mW | 3.081 mW | same |
+| Other register power | 0.249 mW | 0.260 mW | same |
+| Logic | 0.394 mW | 0.397 mW | same |
 | Leakage, cells and macros | 1.362 mW | 1.366 mW | same |
 | Registers | 13,757 | 13,833 | synthesis |
-| Cell area | 9,120.1 um2 | 9,243.3 um2 | sign-off placement |
-| Wire length | 452,821 um | 459,485 um | sign-off routing |
-| Setup, worst | +144.8 ps | +77.6 ps | sign-off slack |
-| Hold, worst | +5.7 ps | +4.3 ps | sign-off slack |
-| core_clk insertion at SS | 330.9 ps | 327.8 ps | `make final-checks` |
-| axi_clk insertion at SS | 382.6 ps | 404.7 ps | same |
-| Root phase at SS, TT, FF | 473.33, 473.32, 473.33 ps | 473.09, 473.19, 473.03 ps | same |
-| Static IR drop, VDD and VSS | 1.58% and 1.70% | 1.83% (VSS); VDD 4.18%, over the limit | sign-off ir, release runs |
+| Cell area | 9,120.1 um2 | 9,207.9 um2 | sign-off placement |
+| Wire length | 452,821 um | 454,397 um | sign-off routing |
+| Setup, worst | +144.8 ps | +118.1 ps | sign-off slack |
+| Hold, worst | +5.7 ps | +5.7 ps | sign-off slack |
+| core_clk insertion at SS | 330.9 ps | 327.1 ps | `make final-checks` |
+| axi_clk insertion at SS | 382.6 ps | 409.2 ps | same |
+| Root phase at SS, TT, FF | 473.33, 473.32, 473.33 ps | 473.05, 473.21, 473.08 ps | same |
+| Static IR drop, VDD and VSS | 1.58% and 1.70% | 1.56% and 1.72% | sign-off ir, release run of release 1.4 and recording run of run 52 |
 | Die, core and pins | 307.1 x 220.6 um | equal, abstract equal | drop-in and pin checks |
 
-The repair's 76 registers draw most of the 126 uW more, 43 uW on their clock pins, and the
-clock tree 52 uW. The cell area grew by 123 um2, 60 um2 of it from run 49 to run 51 with the
-hold count of the mend (layout record). The flow's worst setup path runs from camera 6's
-parser byte count to its ingress FIFO read pointer; it was not examined further at +77.6 ps.
+The repair's 76 registers draw most of the 126 uW more, 55 uW on their clock pins, and the
+clock tree 55 uW. The cell area grew by 87.8 um2 (layout record). The flow's worst setup path
+at SS runs from camera 3's lane flush flag to its ingress FIFO read pointer (+108.4 ps in the
+flow's timing); it was not examined further.
 
 ## Status
 
 Release 1.5 is release 1.4 with the repair of the merger's handling of frames of 0 lines and
-the mend of which frame an absent camera drains, laid out again (back-end run 51) on release
-1.4's die, core, pins, grid and spare plan, so that it drops in for release 1.4. Commit e24774b
-holds its recorded figures and hand-off views. A clean checkout of commit e24774b under the
-project's tree ran `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"` from an empty build
-folder. **Its sign-off failed two checks, so release 1.5 is not signed off**
-([runs/release_1_5.rst](runs/release_1_5.rst)):
-
-- rebuilt: the router's detailed route gave the clean checkout a layout other than the working
-  tree's from equal placed, tree and globally routed layouts, and the timing views built from it
-  differ from the committed ones at the third decimal (tool notes, *Routing*);
-- ir: VDD drops 4.18% against the limit of 3%, at a core_clk leaf buffer at the east end of a
-  channel row between the store banks and line bank 0, which run 51's placement and tree put
-  there; VSS drops 1.83%.
-
-The gate-level check passed (24 of 24 items, every bench run on both netlists within sign-off's
-20 minutes, the longest in 1,080 s on the final netlist), and the checks of bench, coverage,
-equivalence, LVS, DRC, slack, power and the rtl passed; the run had not finished when this was written, so its verdict, the
-mutant, goal and record checks and the own checks after it are not known here. Commit e24774b is the
-last finished layout of release 1.5 (back-end run 51), and release 1.4 (commit 0c299ab) stays
-the last signed-off release. The commits after e24774b change only documents, comments and tool
-notes. A new layout that removes the IR drop at that row end, views committed from the layout
-that the release run builds, and a new release run are needed.
+the mend of which frame an absent camera drains, laid out again (back-end run 52) on release
+1.4's die, core, pins, supply straps and spare plan, so that it drops in for release 1.4. Its
+core M5 straps end 1 um from the macros, so that every standard cell rail has a strap via within
+one strap pitch of its ends, and the floorplan stage stops otherwise. Commit 49a1aa9 holds its
+recorded figures and hand-off views. A clean checkout of commit 49a1aa9 under the project's
+tree ran `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"` from an empty build folder and gave
+**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not applicable), with the
+own checks, the simulations and the lockstep bench passing in the same make
+([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5 is signed off. Its static IR drop is
+1.56% on VDD and 1.72% on VSS; its rebuilt views equal the committed ones. The commits after
+49a1aa9 change only documents and tool notes.
 
 Release 1.4 (commit 0c299ab), release 1.3 (commit 602b690), release 1.2 (commit dc88254),
 release 1.1 (commit 877506b) and release 1.0 (commit ed9327c) stay buildable: `make
@@ -186,7 +175,9 @@ datapaths with 2,100 more cells on one form of the drain condition. The release 
 shared hold count, synthesizes to 52,692 cells. Release 1.5's power goal of 35.55 mW was set
 after run 49 and its area goal of 9,250 um2 after run 51 (specification, *Goals*); the area
 goal of 9,220 um2 was missed by run 51, and the power goals set after run 46 (35.38 mW) and
-from synthesis before it (35.37 mW) by run 49.
+from synthesis before it (35.37 mW) by run 49. The release layout, run 52, is run 51's netlist
+on the grid whose core straps end 1 um from the macros, so that every standard cell rail is fed
+from a strap within 10.8 um of its ends; it has 9,207.9 um2 and draws 35.457 mW.
 
 ## Release 1.4
 
@@ -347,17 +338,11 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
 
 ## Open items and weaknesses
 
-- **Release 1.5 is not signed off.** The release run of commit e24774b failed its rebuilt check
-  (the router did not repeat the layout in a clean checkout) and its IR check (VDD 4.18% at a
-  core_clk leaf buffer at a channel row's end). The IR check was not run on run 51 before the
-  release run. A new layout and a new release run are needed (Status).
-- The router's detailed route is not repeatable between the working tree and a clean checkout
-  on run 51, though placement, tree and global route were; the cause (load, threads or the
-  checkout) was not found.
 - Release 1.5's goals were set after its layouts: power (35.55 mW) after run 49 and cell area
   (9,250 um2) after run 51, so they bound the repair's cost with those layouts rather than predict
   it. The area goal of 9,220 um2 was missed by run 51 (9,243.3 um2), and the power goals priced
-  from synthesis (35.37 mW) and set after run 46 (35.38 mW) by run 49. Run 51 draws 35.457 mW.
+  from synthesis (35.37 mW) and set after run 46 (35.38 mW) by run 49. Run 52, the release
+  layout, has 9,207.9 um2 and draws 35.457 mW; the area goal was left at 9,250 um2.
 - Design review M1: an output frame in which every present camera stops sending (all disabled,
   or every link down) waits with no row timeout and no interrupt until one of them ends its
   frame. M8: `ts_rst_n` inside `rst_n` is not specified. N10: a camera that lags the others by
@@ -402,26 +387,30 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   race of either kind.
 - After a core reset the ingress FIFO takes up to 3 beats before `cam_tready` falls, and the
   reset clears them; if rx_clk stopped during `rst_n`, `cam_tready` would stay high until it ran.
-- Thin margins on run 51: the root phase has 0.03 ps to spare at FF and 0.09 ps at SS, axi_clk's
-  insertion at SS is 404.7 ps against 420, and hold is +4.3 ps at FF at the repair's margins (10 ps on global
+- Thin margins on run 52: the root phase has 0.05 ps to spare at SS and 0.08 ps at FF, axi_clk's
+  insertion at SS is 409.2 ps against 420, and hold is +5.7 ps at FF at the repair's margins (10 ps on global
   routes, 8 ps on the extracted layout). Any change to the root cells, their wires, the buffers
   on their held inputs or the flops beside them needs the phase search
   (`scripts/root_phase_search.tcl`) again, and a change that moves the wires needs the eco stage
   again.
-- Static IR drop on VDD is 4.18% on run 51 as the release run laid it out (run 49: 1.86%), its
-  worst point a core_clk leaf buffer at the east end of a channel row by line bank 0. Release 1.2's grid is kept, because the fix that the top-row
-  cause of release 1.2 justified moved the supply pins (design review R1).
+- Static IR drop is 1.56% on VDD and 1.72% on VSS on run 52, both at an egress register in the
+  top rows at the north-east (226.8, 215.7 um). Release 1.2's M8 and M9 straps are
+  kept, because moving them moves the supply pins (design review R1); the chip's grid may drop
+  1.28% at most on VSS at this power (integration notes).
 - The spares are untried by a change (design review R6 and R7).
-- The eco stage was not repeatable across checkouts on release 1.4 and run 49 (a final DEF that
-  differs in a few wire segments, 63 lines of `diff`), and on run 51 the detailed route was not
-  either (above). The cause was not found.
+- The router's detailed route does not always repeat between builds of one commit. The working
+  tree's build of run 52 and the release run's clean checkout, both from empty build folders,
+  gave identical layouts and views; a third build, in a folder that had run the floorplan before
+  and beside another flow, differed in 522 lines of its routed DEF and in its views at the
+  second decimal, which sign-off's rebuilt check allows (tool notes, *Routing*). The cause was
+  not found.
 - Two tables of the specification's spare cell section (the kinds and the units) are malformed
   reStructuredText, a cell being wider than its column, and render as plain text.
 - Unchanged from earlier releases: `read_word_idle` leaves the ports unchanged and its proof gave
   no answer; no run cuts the first embedded line after a core reset; the model fills a short
   line's zeros at once while the RTL takes up to 32 cycles; the router drops the trunk's
   double-width rule; the rtl check rests 774 of 42,124 compare points on random simulation.
-- CI: `.ci/run` on a fresh clone of commit e24774b, without HOME, passed in about 36 minutes, beside the release run and at the lowest priority, so that time says nothing of the 20-minute aim; alone it was not run.
+- CI: `.ci/run` on a fresh clone of commit 0e89546, without HOME, passed in about 42 minutes, beside the release run and at the lowest priority, so that time says nothing of the 20-minute aim; alone it was not run.
 
 ## Ingress FIFO depth
 
@@ -455,7 +444,7 @@ following, the function checks beside the flow:
 The function checks of release 1.1's configuration belong to its rebuild (`make
 release-1.1`), not to CI. The function checks run with 14 jobs (`FUNCTION_JOBS`), since the
 flow beside them ends within a few minutes and the mutant run, which sets the time, waits for
-free jobs. On a fresh clone of commit e24774b without HOME, beside the release run and at the lowest priority, `.ci/run` passed in about 36 minutes. Release 1.3's commit f419da6 had taken 19 min 48 s alone. No check,
+free jobs. On a fresh clone of commit 0e89546 without HOME, beside the release run and at the lowest priority, `.ci/run` passed in about 42 minutes. Release 1.3's commit f419da6 had taken 19 min 48 s alone. No check,
 mutant or testbench run was dropped. The lockstep bench, which takes release 1.1's RTL from the
 history, runs in `make signoff`.
 
