@@ -62,8 +62,15 @@ module row_merger (
   logic [7:0]       had;
   logic [7:0]       hold_start;
   logic [7:0]       holding;
-  logic [23:0]      hold_timer;
-  logic             hold_expired;
+  logic [7:0][24:0] hold_left;
+  logic [7:0][2:0]  hold_step;
+  logic [7:0]       hold_expired;
+  logic [7:0]       present;
+  logic [1:0]       delay_present;
+  logic [7:0][2:0]  step_start;
+  logic [7:0]       hold_end;
+  logic             hold_load;
+  logic             hold_clk;
   logic             slot_valid;
   logic [7:0]       slot_stored;
 
@@ -153,11 +160,9 @@ module row_merger (
       end
       // An absent camera drains one frame for the output frame, and later ones wait for the
       // next, as does an enabled camera's frame while idle. A frame that a camera with none
-      // started begins while absent is held for ROW_TIMEOUT cycles from its start of frame.
-      // If the output frame lasts that long, the camera lags the others and the frame is
-      // drained; if not, it leads them by less than a row timeout and joins the next one.
+      // started begins while absent is held, and drained if its hold ends in the output frame.
       drain_begin[c] = fresh[c] & !claim[c]
-                       & ((busy & (!cameras[c] | (!had[c] & holding[c] & hold_expired)))
+                       & ((busy & (!cameras[c] | (!had[c] & holding[c] & hold_expired[c])))
                           | (!busy & !cfg_cam_en[c]) | owed[c]);
       taken[c]       = claim[c] | drain_begin[c];
     end
@@ -363,7 +368,11 @@ module row_merger (
     end
   end
 
-  // One count serves every held frame, from the first start of frame among them.
+  // Hold of such a frame, counted for each camera. It ends ROW_TIMEOUT + m x t cycles after
+  // the start of frame, t being the time until the frame opens and m the largest line delay
+  // of the present cameras less the camera's own. So the count steps by 1 - m until the frame
+  // opens and by 1 after, which lines the held camera's rows up with the others' before the
+  // row timeout is applied.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       hold_start[c] = busy & frame_started[c] & cameras[c] & (absent[c] | timed_out[c]) & !had[c]
@@ -371,21 +380,66 @@ module row_merger (
     end
   end
 
+  assign present = cameras & ~absent & ~timed_out;
+
+  always_comb begin
+    delay_present = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (present[c] && delay_cfg[c] > delay_present) begin
+        delay_present = delay_cfg[c];
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      step_start[c] = present == 8'd0 ? 3'd1 : 3'd1 - 3'(delay_present) + 3'(delay_cfg[c]);
+    end
+  end
+
+  assign hold_load = !core_rst_n | (hold_start != 8'd0) | ((holding & ~hold_expired) != 8'd0);
+
+  clock_gate u_hold_clock_gate (
+    .clk         (core_clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      holding      <= '0;
-      hold_timer   <= '0;
-      hold_expired <= 1'b0;
+      holding <= '0;
     end else begin
       holding <= busy ? (holding | hold_start) & ~taken : '0;
+    end
+  end
 
-      // a timeout of 0 expires after the first counted cycle, as 1 does
-      if (!busy || (holding == 8'd0 && hold_start == 8'd0)) begin
-        hold_timer   <= cfg_row_timeout;
-        hold_expired <= 1'b0;
-      end else if (!hold_expired) begin
-        hold_timer   <= hold_timer - 24'd1;
-        hold_expired <= hold_timer[23:1] == 23'd0;
+  // a step of 7 counts up, and a timeout of 0 expires after the first counted cycle, as 1 does
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      hold_end[c] = hold_step[c] != 3'd0 && !hold_step[c][2] && hold_left[c][24:2] == 23'd0
+                    && hold_left[c][1:0] <= hold_step[c][1:0];
+    end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    if (!core_rst_n) begin
+      hold_left    <= '0;
+      hold_step    <= '0;
+      hold_expired <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (hold_start[c]) begin
+          hold_step[c]    <= step_start[c];
+          hold_left[c]    <= 25'(cfg_row_timeout);
+          hold_expired[c] <= 1'b0;
+        end else if (holding[c] && !hold_expired[c]) begin
+          if (fresh[c]) begin
+            hold_step[c] <= 3'd1;
+          end
+          if (hold_end[c]) begin
+            hold_expired[c] <= 1'b1;
+          end else if (!(hold_step[c][2] && hold_left[c] == '1)) begin
+            hold_left[c] <= hold_left[c] - {{22{hold_step[c][2]}}, hold_step[c]};
+          end
+        end
       end
     end
   end
