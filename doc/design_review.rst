@@ -515,8 +515,8 @@ reviewed in the same way, by a reader with no part in it, with directed simulati
 sensor rate against the RTL and model from before the mend. That review found N7 to N10. The
 second form (commit de48c8c) still drained the next frame of a camera leading by more than its
 embedded line and line 0 (N11). Its third form, which held the frame until its line 1, was
-reviewed in the same way and showed N12 to N15; N16 was found by reasoning. The findings are
-below.
+reviewed in the same way and showed N12 to N15. N16 was found by reasoning and mended in
+release 1.6. The findings are below.
 
 .. list-table::
    :header-rows: 1
@@ -619,8 +619,8 @@ below.
      - The review's directed runs, not in the testbench
      - Text corrected
    * - N16
-     - A leading camera with a smaller line delay than the others can lead by up to ``ROW_TIMEOUT`` plus the difference in lines, since the rows before the others' first line are sent without them. After a lost start of frame such a camera with a lead above ``ROW_TIMEOUT`` has its next frame drained, and is blank in every later output frame. Found by reasoning, not simulated.
-     - medium
-     - None in this release. Software that sets larger schedule offset differences raises ``ROW_TIMEOUT`` (specification, *Arrival window*), which keeps the lead under the hold.
-     - Not covered
-     - Open
+     - A leading camera with a smaller line delay than the others can lead by up to ``ROW_TIMEOUT`` plus the difference in lines, since the rows before the others' first line are sent without them. With the others at delay 2, camera k at 0 and leading by 3 line times in frames of 7.5 line times, camera k lost one start of frame, and the hold of ``ROW_TIMEOUT`` cycles from each of its next starts of frame ended before the output frame did, so it was blank in output frames 1 to 4 (``TIMEOUT_CNT`` 4). The one count that served every held frame of an output frame, from the first start of frame among them, did the same to a camera leading by 1.5 lines whose held frame started while a lagging camera's count ran.
+     - high
+     - Each camera's hold is counted on its own and ends ``ROW_TIMEOUT`` + m x t cycles after its start of frame, where t is the time until the frame opens and m the largest line delay of the present cameras less the camera's own (interface, *Output frames*).
+     - ``lead_delay_lost_start`` and ``shared_hold_lost_start``, bench runs of their own
+     - Passes; failed on the RTL of release 1.5

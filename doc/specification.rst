@@ -645,6 +645,10 @@ each gate is still while it is off, which the estimate leaves out. Synthesis of 
 gives 51,230 cells and 6,854 um2 against 60,391 cells and 7,634 um2 (the feedback muxes, less
 the gates' 89 um2).
 
+The row merger's hold counts form one more group, 232 registers (a 25-bit count, a 3-bit step
+and an expiry flag for each camera) behind one gate that opens only while a held frame starts
+or is counted, which no frame of the workload does.
+
 Gates in the tree
 -----------------
 
@@ -990,21 +994,21 @@ the netlists.
 ==============================  ===============================================================================
 Run                             What it exercises
 ==============================  ===============================================================================
-``workload_a``                  Sustained traffic in mode A at real line timing with ``isp_tready`` high. Prints
-                                ``FIGURE row_cycles N`` and gives the activity for power.
+``workload_a``                  Sustained traffic in mode A at real line timing with ``isp_tready`` high.
+                                Prints ``FIGURE row_cycles N`` and gives the activity for power.
 ``workload_b``                  The same in mode B after a switch to B. Prints ``FIGURE row_cycles N``. Then
-                                ``long_lead_lost_start``: at the sensor rate, frames that end at their next
-                                start of frame, and a camera that leads the others by 1.95 lines and loses one
-                                start of frame.
+                                ``lead_delay_lost_start``: in mode A at the sensor rate, frames of six lines
+                                every 7.5 line times, cameras at line delay 2 and camera 1 at 0 leading them by
+                                3 line times, and camera 1 loses one start of frame.
 ``backpressure`` (seed 1)       Random ``isp_tready`` against a skid buffer model that fails on a ninth beat,
                                 with mixed line delays. Then ``lead_camera_lost_start``: at the sensor rate,
                                 frames that end at their next start of frame, and a camera that leads the
                                 others by 1.5 lines and loses one start of frame.
-``delays_window``               Unequal schedule offsets inside the arrival window (lines aligned, no stall) and
-                                beyond it (the stall stated above), and delay 2 with a camera offset near the
-                                window. Then ``delayed_camera_alone``: camera 0 at delay 2 alone, the others
-                                stopped, three frames 30 us apart. Then ``empty_frame_timeout``: at the sensor
-                                rate a frame of 0 lines beside cameras that start 1.3 lines later, and a
+``delays_window``               Unequal schedule offsets inside the arrival window (lines aligned, no stall)
+                                and beyond it (the stall stated above), and delay 2 with a camera offset near
+                                the window. Then ``delayed_camera_alone``: camera 0 at delay 2 alone, the
+                                others stopped, three frames 30 us apart. Then ``empty_frame_timeout``: at the
+                                sensor rate a frame of 0 lines beside cameras that start 1.3 lines later, and a
                                 camera that stops beside such a frame.
 ``frame_errors``                Dropped TUSER, short and long lines, short and long frames, TUSER in mid-line.
                                 Then ``store_backlog``: camera 5 pads a short line while its next frame waits
@@ -1014,15 +1018,17 @@ Run                             What it exercises
 ``enables``                     Reset with a camera disabled, then enabled in mid-traffic. A disabled camera
                                 that streams keeps ``cam_tready`` high and leaves nothing stale. A camera
                                 disabled and enabled again while the merger sends its stored lines, with its
-                                next frame at once, and with its frame still open, which then ends short.
-                                Then ``enable_in_row``: camera 0 disabled and enabled again early in the last
-                                row of an output frame, which still goes out whole with no row timeout.
-                                Then ``run_stopped_hold``: frames sent while ``CTRL.run`` is 0 are held and
-                                leave once it is set, and two frames queued while stopped stall the cameras.
+                                next frame at once, and with its frame still open, which then ends short. Then
+                                ``enable_in_row``: camera 0 disabled and enabled again early in the last row of
+                                an output frame, which still goes out whole with no row timeout. Then
+                                ``run_stopped_hold``: frames sent while ``CTRL.run`` is 0 are held and leave
+                                once it is set, and two frames queued while stopped stall the cameras. Then
+                                ``parity_count``: 16,640 parity errors on camera 2, past bit 14 of its counter.
 ``reset_each``                  Each reset alone in mid-traffic, then timestamps, trims, FSYNC, and the first
-                                AXI access and first beat after each reset. Then ``absent_camera_early_start``:
-                                frames that end at their next start of frame, and a camera that stops after
-                                line 0 and whose next frame starts before the output frame ends.
+                                AXI access and first beat after each reset. Then ``shared_hold_lost_start``: at
+                                the sensor rate, frames that end at their next start of frame, camera 5 leading
+                                the others by 1.5 lines and losing one start of frame, and camera 2 lagging
+                                them by 5 lines, whose held frames start while camera 5's frame is held.
 ``reset_all`` (seed 7)          All resets together at their minimum lengths from a random point in traffic,
                                 including during a transfer between clocks. Then ``absent_camera_drain``: a
                                 camera that sends only its embedded line is made absent, and its next frames
@@ -1038,20 +1044,25 @@ Run                             What it exercises
                                 operation. A re-arm moved against a camera timestamp by one axi_clk cycle a
                                 step, so that some steps bring both into one ts_clk cycle. Then
                                 ``absent_camera_reenable``: a camera's owed frame kept through an output frame
-                                without it and drained at its re-enable.
+                                without it and drained at its re-enable. Then ``store_count_clear``:
+                                ``FRAME_CNT[3]`` cleared while ``STORE_STATUS`` bit 3 names bank 1, and later
+                                an rx reset between frames, each with the next embedded line read from the bank
+                                not named before it.
 ``store_parity``                Embedded store read over AXI4-Lite, counters, interrupts, and parity errors
-                                injected through the SRAM model. Embedded lines cut after word 0, word 15
-                                and word 30, by an rx reset on cameras 0, 3 and 6 and by a disable on
-                                cameras 1, 4 and 7, each followed by a complete frame through which software
-                                reads the bank that ``STORE_STATUS`` names, every word against the model.
-                                Then ``parity_count``: 16,640 parity errors on camera 2, past bit 14 of its
-                                counter. Then ``store_count_clear``: ``FRAME_CNT[3]`` cleared while
-                                ``STORE_STATUS`` bit 3 names bank 1, and later an rx reset between frames,
-                                each with the next embedded line read from the bank not named before it.
+                                injected through the SRAM model. Embedded lines cut after word 0, word 15 and
+                                word 30, by an rx reset on cameras 0, 3 and 6 and by a disable on cameras 1, 4
+                                and 7, each followed by a complete frame through which software reads the bank
+                                that ``STORE_STATUS`` names, every word against the model. Then
+                                ``long_lead_lost_start``: at the sensor rate, frames that end at their next
+                                start of frame, and a camera that leads the others by 1.95 lines and loses one
+                                start of frame.
 ``lost_frame``                  Camera 0 loses one start of frame, a camera that stops, and a frame height that
                                 is not a multiple of 16 with a lagging camera. Then ``row_timeout_zero``
                                 (``ROW_TIMEOUT`` 0) and ``absent_camera_next_frame`` (a frame that an absent
-                                camera opens after its output frame has ended).
+                                camera opens after its output frame has ended). Then
+                                ``absent_camera_early_start``: frames that end at their next start of frame,
+                                and a camera that stops after line 0 and whose next frame starts before the
+                                output frame ends.
 ==============================  ===============================================================================
 
 Sign-off checks the testbench on RTL and netlists, with coverage and mutants,

@@ -41,6 +41,8 @@ package ca_model_pkg;
     int lines;
     bit is_open;
     bit ended;
+    // LINE_DELAY at its start of frame
+    bit [15:0] line_delay;
     bit [38:0] corruption [int];
 
     function new(int serial);
@@ -89,6 +91,7 @@ package ca_model_pkg;
     camera_frame current;
     camera_frame frames [$];
     int serial;
+    bit [15:0] line_delay;
 
     bit [15:0] len_errors;
     bit [15:0] height_errors;
@@ -123,6 +126,7 @@ package ca_model_pkg;
       pending_count = 0;
       current = null;
       frames.delete();
+      line_delay = '0;
       len_errors = '0;
       height_errors = '0;
       frame_count = '0;
@@ -172,6 +176,7 @@ package ca_model_pkg;
       line_bank = !store_bank;
       serial++;
       current = new(serial);
+      current.line_delay = line_delay;
       frames.push_back(current);
       height = (frame_height == 0) ? 1 : frame_height;
       state = EMBEDDED;
@@ -387,8 +392,14 @@ package ca_model_pkg;
     endfunction
 
     function void set_line_delay(bit [15:0] value);
-      for (int c = 0; c < NUM_CAMERAS; c++)
-        config_delay[c] = (value[2*c +: 2] == 2'd3) ? 2 : int'(value[2*c +: 2]);
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        config_delay[c] = delay_field(value, c);
+        parsers[c].line_delay = value;
+      end
+    endfunction
+
+    function int delay_field(bit [15:0] value, int c);
+      return (value[2*c +: 2] == 2'd3) ? 2 : int'(value[2*c +: 2]);
     endfunction
 
     function void set_frame_height(int value);
@@ -410,6 +421,8 @@ package ca_model_pkg;
         int line = row - frame_delay[c];
         row_line[c] = -1;
         if (absent[c] || line < 0) continue;
+        // a camera with a line delay can start its frame after the output frame has started
+        if (source[c] == null) source[c] = parsers[c].take_frame();
         if (source[c] == null) begin
           if (!allow_timeout[c]) return $sformatf("row %0d released while camera %0d has no frame", row, c);
           mark_absent(c);
@@ -468,10 +481,27 @@ package ca_model_pkg;
       return result;
     endfunction
 
+    // end of the hold of a frame that absent camera c started: ROW_TIMEOUT + m x t cycles after its start
+    // of frame, t being the time until it opened and m the largest line delay among the cameras present
+    // then, less camera c's own
+    function realtime hold_end(int c, camera_frame next);
+      int largest = -1;
+      int lead;
+      realtime hold;
+      foreach (slots[i]) begin
+        int k = slots[i];
+        if (!(absent[k] && absent_time[k] <= next.started) && delay_field(next.line_delay, k) > largest)
+          largest = delay_field(next.line_delay, k);
+      end
+      lead = (largest < 0) ? 0 : largest - delay_field(next.line_delay, c);
+      hold = ((row_timeout < 1) ? 1 : row_timeout) * core_period + lead * (next.open_time - next.started);
+      return next.started + ((hold > 0) ? hold : 0);
+    endfunction
+
     // The output frame ends when its last row starts to leave, or later when the last camera that is
     // not absent ends its frame. An absent camera drains one frame for it: the frame it was sending,
-    // else the frame it had started when made absent, else its first frame that started ROW_TIMEOUT
-    // cycles or more before the end. Its later frames wait for the next output frame.
+    // else the frame it had started when made absent, else its first frame that opened and whose own
+    // hold ended before the end. Its later frames wait for the next output frame.
     function void finish_frame();
       realtime frame_end = row_start_time;
       foreach (slots[i]) begin
@@ -482,8 +512,7 @@ package ca_model_pkg;
         int c = slots[i];
         if (absent[c] && source[c] == null && parsers[c].frames.size() > 0) begin
           camera_frame next = parsers[c].frames[0];
-          realtime due = next.started + ((row_timeout < 1) ? 1 : row_timeout) * core_period;
-          if (next.started < absent_time[c] || (next.is_open && due <= frame_end))
+          if (next.started < absent_time[c] || (next.is_open && next.open_time <= frame_end && hold_end(c, next) <= frame_end))
             void'(parsers[c].take_frame());
         end
       end

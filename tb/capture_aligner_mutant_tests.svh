@@ -17,7 +17,9 @@
            name == "absent_camera_reenable" ||
            name == "lead_camera_lost_start" ||
            name == "late_camera_drain" ||
-           name == "long_lead_lost_start";
+           name == "long_lead_lost_start" ||
+           name == "lead_delay_lost_start" ||
+           name == "shared_hold_lost_start";
   endfunction
 
   // all resets, models included
@@ -346,6 +348,8 @@
       "lead_camera_lost_start": test_lead_camera_lost_start();
       "late_camera_drain": test_late_camera_drain();
       "long_lead_lost_start": test_long_lead_lost_start();
+      "lead_delay_lost_start": test_lead_delay_lost_start();
+      "shared_hold_lost_start": test_shared_hold_lost_start();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -355,17 +359,17 @@
   task automatic run_follow_ups();
     string names [$];
     case (test_name)
-      "workload_b": names = '{"long_lead_lost_start"};
+      "workload_b": names = '{"lead_delay_lost_start"};
       "backpressure": names = '{"lead_camera_lost_start"};
       "delays_window": names = '{"delayed_camera_alone", "empty_frame_timeout"};
       "frame_errors": names = '{"store_backlog", "empty_frames"};
-      "store_parity": names = '{"parity_count", "store_count_clear"};
-      "enables": names = '{"enable_in_row", "run_stopped_hold"};
-      "reset_each": names = '{"absent_camera_early_start"};
+      "store_parity": names = '{"long_lead_lost_start"};
+      "enables": names = '{"enable_in_row", "run_stopped_hold", "parity_count"};
+      "reset_each": names = '{"shared_hold_lost_start"};
       "reset_all": names = '{"absent_camera_drain"};
       "reset_mode_b": names = '{"test_mode_fifo", "late_camera_drain"};
-      "servo": names = '{"absent_camera_reenable"};
-      "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame"};
+      "servo": names = '{"absent_camera_reenable", "store_count_clear"};
+      "lost_frame": names = '{"row_timeout_zero", "absent_camera_next_frame", "absent_camera_early_start"};
       default: ;
     endcase
     foreach (names[i]) run_directed(names[i]);

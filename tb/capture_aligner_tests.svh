@@ -2298,6 +2298,251 @@
     expect_reg(height_err_reg(CAMERA), 32'd2, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
   endtask
 
+  // camera c's first word of row 0 in each output frame, 0 where the line is blank; the tests that
+  // watch it hold isp_tready high, so every beat seen is taken
+  bit row_words_watch = 0;
+  bit [35:0] row_words [NUM_CAMERAS][$];
+
+  always @(negedge isp_clk)
+    if (row_words_watch && isp_tvalid === 1'b1 && isp_tuser === 1'b1 && !$isunknown(isp_tdest))
+      row_words[isp_tdest].push_back(isp_tdata);
+
+  function automatic bit [35:0] first_word(frame_spec spec);
+    bit [23:0] beat0 = spec.active_beat(0, 0);
+    bit [23:0] beat1 = spec.active_beat(0, 1);
+    return pack_pixels(beat0[11:0], beat0[23:12], beat1[11:0]);
+  endfunction
+
+  // every camera outside skip is in its frame serial[c] + offset and has not ended it
+  function automatic bit frames_running(bit [7:0] skip, int serial [NUM_CAMERAS], int offset);
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (!skip[c] && (egress.parsers[c].serial != serial[c] + offset || egress.parsers[c].current.ended)) return 0;
+    return 1;
+  endfunction
+
+  // output frame k carries camera c's frame expected[k], or a blank row 0 where it is null
+  task automatic expect_row_words(input string what, input int c, input frame_spec expected [$]);
+    if (row_words[c].size() != expected.size())
+      fail($sformatf("%s: camera %0d sent row 0 in %0d output frames, expected %0d", what, c, row_words[c].size(), expected.size()));
+    foreach (expected[k]) begin
+      bit [35:0] word = (expected[k] == null) ? 36'd0 : first_word(expected[k]);
+      if (k < row_words[c].size() && row_words[c][k] != word)
+        fail($sformatf("%s: output frame %0d starts camera %0d's row 0 with %09h, expected %09h (%s)", what, k, c,
+                       row_words[c][k], word, (expected[k] == null) ? "blank" : "line 0 of its frame"));
+    end
+  endtask
+
+  // Every camera sends frames of six lines every 7.5 line times at the sensor rate under a frame height
+  // of 6, so each frame ends at the frame height. Camera 1 has line delay 0, the others 2, and camera 1
+  // starts its frames 3 line times before the others. It loses the start of frame n + 1, whose seven
+  // lines are dropped, so it times out in output frame 1 and starts frame n + 2 while that output frame
+  // is in progress. Frame n + 2 opens about one line time after its start of frame and is held for
+  // ROW_TIMEOUT plus two line times from it, which outlasts output frame 1. It and frame n + 3 must
+  // leave with the others' frames.
+  task automatic test_lead_delay_lost_start();
+    string what = "lead_delay_lost_start";
+    localparam int CAMERA = 1;
+    localparam int FRAMES = 4;
+    frame_spec spec;
+    frame_spec sent [$];
+    camera_frame early;
+    realtime first;
+    realtime lead;
+    realtime give_up;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit [31:0] status;
+    run_limit = $realtime + 450000;
+
+    // the reset brings the core clock back to pll_a, also after a run in mode B
+    core_period = pll_a_period;
+    merger_setup(what, 6, 16'hAAA2, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      serial[c] = egress.parsers[c].serial;
+      row_words[c].delete();
+    end
+    row_words_watch = 1;
+    lead = 33000 * core_period;
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = sensor_frame(c, first + 82500 * k * core_period + ((c == CAMERA) ? 0.0 : lead), 6);
+        if (c != CAMERA) continue;
+        if (k == 1) spec.drop_tuser = 1;
+        sent.push_back((k == 1) ? null : spec);
+      end
+
+    for (int k = 0; k < FRAMES; k++) begin
+      // frame n + 2 is open ROW_TIMEOUT cycles after its start of frame, while the others' frames
+      // n + 1 keep output frame 1 in progress
+      if (k == 2) begin
+        give_up = $realtime + 8 * line_time();
+        while (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 && $realtime < give_up) @(negedge rx_clk);
+        early = egress.parsers[CAMERA].current;
+        wait_until(early.started + 23000 * core_period);
+        read_reg(REG_STATUS, status);
+        if (!early.is_open || !status[2] || !frames_running(8'(1 << CAMERA), serial, 2))
+          fail($sformatf("bench: %s: output frame 1 had ended or camera %0d's frame n + 2 was not open 23,000 cycles after its start of frame, so the case is not reached",
+                         what, CAMERA));
+      end
+
+      // the cameras with line delay 2 join at row 2
+      give_up = $realtime + 10 * line_time();
+      while (!(egress.in_frame && egress.output_frames == frames_before + k && egress.row >= 2) && $realtime < give_up) #100;
+      if (!egress.in_frame || egress.output_frames != frames_before + k) begin
+        fail($sformatf("%s: output frame %0d never reached row 2", what, k));
+        break;
+      end
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int expected = (c == CAMERA && k == 1) ? -1 : k;
+        int carried = -1;
+        if (egress.source[c] != null) begin
+          carried = egress.source[c].serial - serial[c] - 1;
+          // camera 1's frame n + 1 has no serial, its start being lost
+          if (c == CAMERA && carried > 0) carried++;
+        end
+        if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries %s of camera %0d, expected %s", what, k,
+                         (carried < 0) ? "no frame" : $sformatf("frame n + %0d", carried), c,
+                         (expected < 0) ? "no frame" : $sformatf("frame n + %0d", expected)));
+      end
+
+      // camera 1 may time out only in row 0 of output frame 1
+      if (k == 0) egress.allow_timeout = 8'(1 << CAMERA);
+      if (k == 1) begin
+        if (egress.timeouts[CAMERA] != 1)
+          fail($sformatf("%s: camera %0d timed out %0d times in output frame 1, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+        egress.allow_timeout = '0;
+      end
+    end
+    wait_sources_idle(8 * line_time(), what);
+    wait_frames_out(frames_before + FRAMES, 2 * line_time(), what);
+    merger_finish(what);
+    row_words_watch = 0;
+    if (frames_out() != frames_before + FRAMES)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+    expect_row_words(what, CAMERA, sent);
+    expect_reg(timeout_cnt_reg(CAMERA), 32'd1, $sformatf("%s: TIMEOUT_CNT[%0d]", what, CAMERA));
+    expect_reg(height_err_reg(CAMERA), 32'd7, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
+  endtask
+
+  // Every camera sends frames of two lines every 8 line times at the sensor rate under a frame height
+  // of 3 and line delay 0, so each frame ends at the camera's next start of frame. Camera 5 starts its
+  // frames 1.5 line times before the others and camera 2 five line times after them. Camera 2 times out
+  // in every output frame, and each of its frames, started while it is absent, is held ROW_TIMEOUT
+  // cycles and drained. Camera 5 loses the start of frame n + 1 and times out in output frame 1, and its
+  // frame n + 2 starts there 16,500 cycles after camera 2's frame n + 1, inside that frame's hold, and
+  // opens before the output frame ends. Its own hold outlasts output frame 1, so frames n + 2 and n + 3
+  // of camera 5 must leave with the others' frames. The last frames have three lines and end at the
+  // frame height, and camera 2 sends one frame fewer, so nothing is left for an output frame of its own.
+  task automatic test_shared_hold_lost_start();
+    string what = "shared_hold_lost_start";
+    localparam int CAMERA = 5;
+    localparam int LATE = 2;
+    localparam int FRAMES = 4;
+    frame_spec spec;
+    frame_spec sent [$];
+    frame_spec blank [$];
+    camera_frame held;
+    camera_frame early;
+    realtime first;
+    realtime give_up;
+    realtime offset;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit [31:0] status;
+    run_limit = $realtime + 400000;
+
+    // the reset brings the core clock back to pll_a, also after a run in mode B
+    core_period = pll_a_period;
+    merger_setup(what, 3, 16'h0000, 22000);
+    set_ctrl(1, 0, 8'hFF);
+    egress.allow_timeout = 8'(1 << LATE);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      serial[c] = egress.parsers[c].serial;
+      row_words[c].delete();
+    end
+    row_words_watch = 1;
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int last = (c == LATE) ? FRAMES - 2 : FRAMES - 1;
+        if (k > last) continue;
+        offset = (c == CAMERA) ? 0.0 : (c == LATE) ? 71500 * core_period : 16500 * core_period;
+        spec = sensor_frame(c, first + 8 * k * line_time() + offset, (k == last) ? 3 : 2);
+        if (c == CAMERA) begin
+          if (k == 1) spec.drop_tuser = 1;
+          sent.push_back((k == 1) ? null : spec);
+          blank.push_back(null);
+        end
+      end
+
+    for (int k = 0; k < FRAMES; k++) begin
+      // camera 5's frame n + 2 starts inside camera 2's hold and opens before output frame 1 ends
+      if (k == 2) begin
+        give_up = $realtime + 8 * line_time();
+        while (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 && $realtime < give_up) @(negedge rx_clk);
+        early = egress.parsers[CAMERA].current;
+        held = egress.parsers[LATE].current;
+        if (held.serial != serial[LATE] + 2 || early.started - held.started >= 22000 * core_period)
+          fail($sformatf("bench: %s: camera %0d started frame n + 2 outside the hold of camera %0d's frame n + 1, so the case is not reached",
+                         what, CAMERA, LATE));
+        while (!early.is_open && $realtime < give_up) @(negedge rx_clk);
+        read_reg(REG_STATUS, status);
+        if (!early.is_open || !status[2] || !frames_running(8'(1 << CAMERA | 1 << LATE), serial, 2))
+          fail($sformatf("bench: %s: output frame 1 had ended when camera %0d opened frame n + 2, so the case is not reached", what, CAMERA));
+      end
+
+      give_up = $realtime + 10 * line_time();
+      while (!(egress.in_frame && egress.output_frames == frames_before + k && egress.row >= 1) && $realtime < give_up) #100;
+      if (!egress.in_frame || egress.output_frames != frames_before + k) begin
+        fail($sformatf("%s: output frame %0d never reached row 1", what, k));
+        break;
+      end
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int expected = (c == LATE || (c == CAMERA && k == 1)) ? -1 : k;
+        int carried = -1;
+        if (egress.source[c] != null) begin
+          carried = egress.source[c].serial - serial[c] - 1;
+          // camera 5's frame n + 1 has no serial, its start being lost
+          if (c == CAMERA && carried > 0) carried++;
+        end
+        if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries %s of camera %0d, expected %s", what, k,
+                         (carried < 0) ? "no frame" : $sformatf("frame n + %0d", carried), c,
+                         (expected < 0) ? "no frame" : $sformatf("frame n + %0d", expected)));
+      end
+
+      // camera 5 may time out only in row 0 of output frame 1
+      if (k == 0) egress.allow_timeout = 8'(1 << LATE | 1 << CAMERA);
+      if (k == 1) begin
+        if (egress.timeouts[CAMERA] != 1)
+          fail($sformatf("%s: camera %0d timed out %0d times in output frame 1, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+        egress.allow_timeout = 8'(1 << LATE);
+      end
+    end
+    wait_sources_idle(6 * line_time(), what);
+    wait_frames_out(frames_before + FRAMES, 2 * line_time(), what);
+    merger_finish(what);
+    row_words_watch = 0;
+    if (frames_out() != frames_before + FRAMES)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : (c == LATE) ? FRAMES : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+    expect_row_words(what, CAMERA, sent);
+    expect_row_words(what, LATE, blank);
+    expect_reg(timeout_cnt_reg(CAMERA), 32'd1, $sformatf("%s: TIMEOUT_CNT[%0d]", what, CAMERA));
+    expect_reg(timeout_cnt_reg(LATE), FRAMES, $sformatf("%s: TIMEOUT_CNT[%0d]", what, LATE));
+    expect_reg(height_err_reg(CAMERA), 32'd2, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
+  endtask
+
   // one process per run keeps each compiled body small
   initial begin
     #1;
