@@ -516,7 +516,9 @@ sensor rate against the RTL and model from before the mend. That review found N7
 second form (commit de48c8c) still drained the next frame of a camera leading by more than its
 embedded line and line 0 (N11). Its third form, which held the frame until its line 1, was
 reviewed in the same way and showed N12 to N15. N16 was found by reasoning and mended in
-release 1.6. The findings are below.
+release 1.6. The first form of that mend (commit e4dee24), which took m from the largest line
+delay present, was reviewed in the same way, with about 60 directed simulations at the sensor
+rate, and showed N17 to N25. The findings are below.
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +623,60 @@ release 1.6. The findings are below.
    * - N16
      - A leading camera with a smaller line delay than the others can lead by up to ``ROW_TIMEOUT`` plus the difference in lines, since the rows before the others' first line are sent without them. With the others at delay 2, camera k at 0 and leading by 3 line times in frames of 7.5 line times, camera k lost one start of frame, and the hold of ``ROW_TIMEOUT`` cycles from each of its next starts of frame ended before the output frame did, so it was blank in output frames 1 to 4 (``TIMEOUT_CNT`` 4). The one count that served every held frame of an output frame, from the first start of frame among them, did the same to a camera leading by 1.5 lines whose held frame started while a lagging camera's count ran.
      - high
-     - Each camera's hold is counted on its own and ends ``ROW_TIMEOUT`` + m x t cycles after its start of frame, where t is the time until the frame opens and m the largest line delay of the present cameras less the camera's own (interface, *Output frames*).
+     - Each camera's hold is counted on its own and ends ``ROW_TIMEOUT`` + m x t cycles after its start of frame, where t is the time until the frame opens and m the amount by which the smallest line delay of the present cameras exceeds the camera's own (interface, *Output frames*).
      - ``lead_delay_lost_start`` and ``shared_hold_lost_start``, bench runs of their own
      - Passes; failed on the RTL of release 1.5
+   * - N17
+     - With mixed line delays among the other cameras (cameras 0 and 6 at delay 0, the rest at 2, frames of six lines that end at ``FRAME_HEIGHT``), camera 6 lagging by 50,000 cycles had its late frame held on the first form, since m came from the largest delay, and camera 0 timed out in row 0 of every later output frame (``TIMEOUT_CNT[0]`` 5).
+     - high
+     - m comes from the smallest line delay of the present cameras, which bounds the lead.
+     - The review's directed run, repeated on the mended RTL: camera 6 is drained in every output frame and no other camera times out, as on release 1.5 (the scratch test's end check fails on both, since camera 6's last frame has no output frame left to drain it). Not in the testbench
+     - Passes; failed on the first form
+   * - N18
+     - On the first form a camera with a larger line delay than the others got a negative m and a shorter hold. Camera 2 at delay 1 leading the others at 0 by 14,000 cycles (inside its window), frames every 78,000 cycles, lost one start of frame and was then blank in every later output frame.
+     - medium
+     - m is never below 0. Row 0's count starts at a camera's line 0 even while its row is blank, so a camera with a larger delay can lead by ``ROW_TIMEOUT`` at most.
+     - The review's directed run, repeated on the mended RTL: camera 2 loses only its one frame. Not in the testbench
+     - Passes; failed on the first form
+   * - N19
+     - The first text bounded a camera's lead by ``ROW_TIMEOUT`` plus the others' line delay over its own, which for a camera with a larger delay than the others is less than ``ROW_TIMEOUT``. Camera 2 at delay 1 leading by 14,000 cycles timed no camera out.
+     - low
+     - The text bounds the lead by ``ROW_TIMEOUT`` plus m line times.
+     - Not covered by a test of its own
+     - Text corrected
+   * - N20
+     - The first text said that a held frame is drained once it opens, but the RTL drains it only while the output frame is in progress. With ``ROW_TIMEOUT`` 5,000, shorter than t, a camera lagging by 80,000 cycles in frames of 8 line times opened its frame after the output frame had ended, so the frame was held and the seven others timed out in every later output frame. Release 1.5 does the same.
+     - medium
+     - None in the RTL. The text states that the frame must open and its hold end while the output frame is in progress, and bounds the lag by that.
+     - The review's directed run, not in the testbench
+     - Open, stated
+   * - N21
+     - The lag bound of release 1.5's text, a frame period less ``ROW_TIMEOUT``, assumes that the output frame lasts until the others' next start of frame. With frames that end at ``FRAME_HEIGHT`` a camera lagging by 60,000 cycles in frames of 8 line times had its late frame held, and the seven others timed out in every later output frame. Release 1.5 does the same.
+     - high
+     - None in this release. The text bounds the lag by the end of the output frame, earlier by the vertical blanking where frames end at ``FRAME_HEIGHT``, and states that the others time out beyond it.
+     - The review's directed run, not in the testbench
+     - Open, stated
+   * - N22
+     - t stands for a line time only when line 0 follows the embedded line at the line rate. With a 100-beat embedded line and line 0 9,000 cycles early, t was about 2,000 cycles, and a camera at delay 0 leading the others at delay 2 by 33,000 cycles was drained in every output frame after a lost start of frame.
+     - low
+     - None. The text states when t is one line time.
+     - The review's directed run, not in the testbench
+     - Open, stated
+   * - N23
+     - m uses ``LINE_DELAY`` as it stands at the held frame's start of frame, while the output frame keeps the value that it took at its start. A write of 0 during output frame 1 of the ``lead_delay_lost_start`` case made m 0 and drained the frame.
+     - low
+     - None. The text states which value m uses.
+     - The review's directed run, not in the testbench
+     - Open, stated
+   * - N24
+     - The model takes ``LINE_DELAY`` at the output frame's first beat rather than at its start. A write between the two made the bench fail against an RTL that behaved as the interface says.
+     - low
+     - None in this release.
+     - The review's directed run, not in the testbench
+     - Open
+   * - N25
+     - With unequal line delays and frames that end at their next start of frame, the camera with the smaller delay times out at the end of every output frame (camera 1 at delay 0 beside cameras at 2, two-line frames, ``TIMEOUT_CNT[1]`` 3 in four output frames), with every line sent. Release 1.5 does the same.
+     - low
+     - None in this release.
+     - The review's directed run, not in the testbench
+     - Open

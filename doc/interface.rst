@@ -250,29 +250,32 @@ frame that the camera had started by then (its TUSER beat taken from the FIFO),
 drained when it opens, also after the output frame has ended. A camera that
 stops after its embedded line therefore has that frame drained when it ends at
 its next start of frame. If the camera had started no frame when it was made
-absent, it is the first frame that the camera starts after that, if the
-camera's hold of that frame ends while the output frame is in progress. The
-frame is then drained once it has opened. The hold ends ``ROW_TIMEOUT`` + m x t
-cycles after the frame's start of frame, or at once if that is not positive.
-Here t is the time from the start of frame until the frame opens in the
-camera's line bank with the first word of its line 0 (one line time, or until
-it ends for a frame of 0 lines). For camera c, m is the largest d among the
-output frame's cameras that are present at the start of frame, less d(c), and 0
-if none is present. Each camera's hold is counted on its own.
-If the output frame ends before the hold does, the camera leads the others by
-less than the row timeout once its rows are lined up with theirs, and the frame
-is held for the next output frame, in which the others join it within the row
-timeout. A camera that loses one start of frame therefore loses only that frame,
-also when frames end at their next start of frame, as long as it stays within
-the arrival window and its frame period is longer than ``ROW_TIMEOUT`` plus its
-lead and two line times. A camera whose lines for each row come more than
-``ROW_TIMEOUT`` before the other cameras' (a lead of more than ``ROW_TIMEOUT``
-plus the line times of their line delay over its own) times them out in every
-output frame in any case (specification, *Arrival window*). A camera that lags
-the others by more than the row timeout has its late frames drained, as long as
-it lags by less than its frame period less ``ROW_TIMEOUT`` and m line times. One
-that lags by more is taken as leading them, and its frames leave one output
-frame late beside the others' next frames.
+absent, it is the first frame that the camera starts after that, if the frame
+has opened and the camera's hold of it has ended while the output frame is in
+progress. The frame is then drained. The hold ends ``ROW_TIMEOUT`` + m x t
+cycles after the frame's start of frame. Here t is the time from the start of
+frame until the frame opens in the camera's line bank with the first word of its
+line 0, which is one line time when line 0 follows the embedded line at the line
+rate, and until it ends for a frame of 0 lines. For camera c, m is the amount by
+which the smallest d among the output frame's cameras that are present at the
+start of frame exceeds d(c), with ``LINE_DELAY`` as it stands then, and 0 if it
+does not or if none is present. Each camera's hold is counted on its own. If
+the output frame ends first, the camera leads the others by less than the row
+timeout once its rows are lined up with theirs, and the frame is held for the
+next output frame, in which the others join it within the row timeout. A camera
+that loses one start of frame therefore loses only that frame, also when frames
+end at their next start of frame, as long as it stays within the arrival window
+and its frame period is longer than ``ROW_TIMEOUT`` plus its lead and two line
+times. A camera that leads the others by more than ``ROW_TIMEOUT`` plus m line
+times times them out in every output frame in any case (specification, *Arrival
+window*). A camera that lags the others by more than the row timeout has its
+late frames drained as long as each of them opens, and its hold ends, before
+the output frame ends. With frames that end at their next start of frame that is
+a lag of less than the frame period less the hold, and with frames that end at
+``FRAME_HEIGHT`` the output frame ends earlier, by the vertical blanking. A camera
+that lags by more is taken as leading them, its frames leave one output frame
+late beside the others' next frames, and the others time out in every output
+frame if that lead is more than the row timeout.
 The camera's later frames are held for the next output frame, as a
 frame opened while no output frame is in progress is.
 

@@ -482,18 +482,20 @@ package ca_model_pkg;
     endfunction
 
     // end of the hold of a frame that absent camera c started: ROW_TIMEOUT + m x t cycles after its start
-    // of frame, t being the time until it opened and m the largest line delay among the cameras present
-    // then, less camera c's own
+    // of frame, t being the time until it opened and m how far the smallest line delay among the cameras
+    // present then exceeds camera c's own, or 0
     function realtime hold_end(int c, camera_frame next);
-      int largest = -1;
+      int smallest = -1;
       int lead;
       realtime hold;
       foreach (slots[i]) begin
         int k = slots[i];
-        if (!(absent[k] && absent_time[k] <= next.started) && delay_field(next.line_delay, k) > largest)
-          largest = delay_field(next.line_delay, k);
+        if (!(absent[k] && absent_time[k] <= next.started)
+            && (smallest < 0 || delay_field(next.line_delay, k) < smallest))
+          smallest = delay_field(next.line_delay, k);
       end
-      lead = (largest < 0) ? 0 : largest - delay_field(next.line_delay, c);
+      lead = (smallest < 0) ? 0 : smallest - delay_field(next.line_delay, c);
+      if (lead < 0) lead = 0;
       hold = ((row_timeout < 1) ? 1 : row_timeout) * core_period + lead * (next.open_time - next.started);
       return next.started + ((hold > 0) ? hold : 0);
     endfunction

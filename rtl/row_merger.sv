@@ -63,11 +63,11 @@ module row_merger (
   logic [7:0]       hold_start;
   logic [7:0]       holding;
   logic [7:0][24:0] hold_left;
-  logic [7:0][2:0]  hold_step;
+  logic [7:0][1:0]  hold_step;
   logic [7:0]       hold_expired;
   logic [7:0]       present;
   logic [1:0]       delay_present;
-  logic [7:0][2:0]  step_start;
+  logic [7:0][1:0]  step_start;
   logic [7:0]       hold_end;
   logic             hold_load;
   logic             hold_clk;
@@ -369,10 +369,10 @@ module row_merger (
   end
 
   // Hold of such a frame, counted for each camera. It ends ROW_TIMEOUT + m x t cycles after
-  // the start of frame, t being the time until the frame opens and m the largest line delay
-  // of the present cameras less the camera's own. So the count steps by 1 - m until the frame
-  // opens and by 1 after, which lines the held camera's rows up with the others' before the
-  // row timeout is applied.
+  // the start of frame, t being the time until the frame opens and m how far the smallest
+  // line delay of the present cameras exceeds the camera's own. So the count stands still for
+  // m = 1 and counts up for m = 2 until the frame opens, and counts down after, which lines the
+  // held camera's rows up with the others' before the row timeout is applied.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       hold_start[c] = busy & frame_started[c] & cameras[c] & (absent[c] | timed_out[c]) & !had[c]
@@ -383,14 +383,20 @@ module row_merger (
   assign present = cameras & ~absent & ~timed_out;
 
   always_comb begin
-    delay_present = '0;
+    delay_present = 2'd2;
     for (int c = 0; c < 8; c++) begin
-      if (present[c] && delay_cfg[c] > delay_present) begin
+      if (present[c] && delay_cfg[c] < delay_present) begin
         delay_present = delay_cfg[c];
       end
     end
     for (int c = 0; c < 8; c++) begin
-      step_start[c] = present == 8'd0 ? 3'd1 : 3'd1 - 3'(delay_present) + 3'(delay_cfg[c]);
+      if (present == 8'd0 || delay_cfg[c] >= delay_present) begin
+        step_start[c] = 2'b01;
+      end else if (delay_present - delay_cfg[c] == 2'd1) begin
+        step_start[c] = 2'b00;
+      end else begin
+        step_start[c] = 2'b11;
+      end
     end
   end
 
@@ -411,11 +417,10 @@ module row_merger (
     end
   end
 
-  // a step of 7 counts up, and a timeout of 0 expires after the first counted cycle, as 1 does
+  // a step of 3 counts up, and a timeout of 0 expires after the first counted cycle, as 1 does
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      hold_end[c] = hold_step[c] != 3'd0 && !hold_step[c][2] && hold_left[c][24:2] == 23'd0
-                    && hold_left[c][1:0] <= hold_step[c][1:0];
+      hold_end[c] = hold_step[c] == 2'b01 && hold_left[c][24:1] == 24'd0;
     end
   end
 
@@ -432,12 +437,12 @@ module row_merger (
           hold_expired[c] <= 1'b0;
         end else if (holding[c] && !hold_expired[c]) begin
           if (fresh[c]) begin
-            hold_step[c] <= 3'd1;
+            hold_step[c] <= 2'b01;
           end
           if (hold_end[c]) begin
             hold_expired[c] <= 1'b1;
-          end else if (!(hold_step[c][2] && hold_left[c] == '1)) begin
-            hold_left[c] <= hold_left[c] - {{22{hold_step[c][2]}}, hold_step[c]};
+          end else if (!(hold_step[c][1] && hold_left[c] == '1)) begin
+            hold_left[c] <= hold_left[c] - {{23{hold_step[c][1]}}, hold_step[c]};
           end
         end
       end
