@@ -17,17 +17,14 @@ committed = "handoff/*.lib"
 built = "build/flow/handoff/*.lib"
 
 
-# release 1.5's goals (specification, Goals): release 1.4's 35.36 mW and 9,180 um2 with the cost
-# of its merger repair. The area and a first power goal of 35.37 mW were priced from synthesis
-# before its layout. Run 46 drew 35.377 mW and the power goal was set to 35.38 mW after it. Run
-# 49, the release layout, drew 35.547 mW, 164 uW of it more in the clock tree's slvt buffers on
-# the ungated core_clk, and the power goal was set to 35.55 mW after that run. The area goal of
-# 9,220 um2 was set to 9,250 um2 after run 51, the release layout of the mended drain rule,
-# which has 9,243.3 um2
+# release 1.6's goals (specification, Goals): release 1.5's with the cost of the per-camera hold
+# counts, priced from synthesis before the layout. The power goal stays at 35.55 mW, set after
+# run 49, since the counts sit behind one clock gate that no workload frame opens. The area goal
+# is release 1.5's 9,207.9 um2 with 162.1 um2 more synthesized cells at the layout growth of 1.29
 [[goal]]
 figure = "power_mw"
 max = 35.55
 
 [[goal]]
 figure = "cell_area_um2"
-max = 9250
+max = 9420
