@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.5 (back-end run 52),
+pin. The table gives the rising edge on the final layout of release 1.6 (back-end run 57),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      314.7 ps     385.9 ps     +71.2 ps     404.5 ps    461.1 ps         +56.6 ps
-A     TT      236.4 ps     286.5 ps     +50.1 ps     299.3 ps    337.7 ps         +38.3 ps
-A     FF      194.5 ps     232.6 ps     +38.1 ps     240.1 ps    267.2 ps         +27.2 ps
-B     SS      314.2 ps     385.4 ps     +71.2 ps     404.0 ps    460.6 ps         +56.6 ps
-B     TT      236.3 ps     286.4 ps     +50.1 ps     299.2 ps    337.5 ps         +38.3 ps
-B     FF      194.5 ps     232.6 ps     +38.1 ps     240.0 ps    267.2 ps         +27.2 ps
+A     SS      335.4 ps     410.4 ps     +75.0 ps     360.6 ps    422.5 ps         +61.8 ps
+A     TT      249.7 ps     304.3 ps     +54.6 ps     268.4 ps    310.9 ps         +42.4 ps
+A     FF      203.5 ps     246.6 ps     +43.2 ps     217.2 ps    247.9 ps         +30.7 ps
+B     SS      336.5 ps     411.6 ps     +75.0 ps     361.8 ps    423.7 ps         +61.8 ps
+B     TT      250.7 ps     305.3 ps     +54.6 ps     269.4 ps    311.9 ps         +42.4 ps
+B     FF      204.2 ps     247.4 ps     +43.2 ps     218.0 ps    248.7 ps         +30.7 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -67,10 +67,10 @@ arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On release 1.5 the shortest low phase at SS is
-459.2 ps of ``isp_clk`` in mode A (659.5 ps in mode B) and 927.2 ps of
-``axi_clk_out`` in mode A (1,327.2 ps in mode B); release 1.3 read 457.9, 657.9, 926.3 and
-1,326.3 ps. The neighbours' minimum pulse widths must allow it.
+which stretches the high phase. On release 1.6 the shortest low phase at SS is
+456.6 ps of ``isp_clk`` in mode A (656.8 ps in mode B) and 927.9 ps of
+``axi_clk_out`` in mode A (1,327.9 ps in mode B); release 1.5 read 459.2, 659.5, 927.2 and
+1,327.2 ps. The neighbours' minimum pulse widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
 every data port is timed against ``scan_clk``. The phase is taken against
@@ -81,19 +81,18 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      396.5 ps         462.4 ps     +65.8 ps     463.0 ps         +66.5 ps
-TT      299.4 ps         345.5 ps     +46.1 ps     347.2 ps         +47.8 ps
-FF      247.5 ps         282.5 ps     +35.0 ps     282.5 ps         +35.0 ps
+SS      406.2 ps         476.9 ps     +70.7 ps     472.1 ps         +65.9 ps
+TT      303.2 ps         353.8 ps     +50.6 ps     354.0 ps         +50.8 ps
+FF      247.0 ps         286.5 ps     +39.5 ps     288.0 ps         +41.0 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
-Against release 1.3 (back-end run 43), ``isp_clk`` leaves its port 12.3 ps later in mode A at
-SS and ``axi_clk_out`` 23.2 ps later, with the tree that the clock stage built on run 51's
-placement, which run 52 shares (axi_clk's latest sink at 409.2 ps against 389.8 ps). The
-figures come from ``make forwarded-clocks`` on run 52; release 1.4's layout was not measured.
-Against run 49, the first layout of release 1.5, the scan shift table moved by up to 48 ps
-(``axi_clk_out`` at SS 463.0 ps against 511.0 ps, the mean over the 2,328 registers that the
-script counts on scan_clk 396.5 ps against 427.7 ps), far more than the functional tables; the
-cause was not examined.
+Against release 1.5 (back-end run 52), ``isp_clk`` leaves its port 24.5 ps later in mode A at
+SS and ``axi_clk_out`` 38.6 ps earlier, with the tree that the clock stage built on the new
+placement: core_clk's registers are clocked 20.7 ps later on the mean and axi_clk's 43.9 ps
+earlier (axi_clk's latest sink at 366.2 ps against 409.2 ps). The figures come from ``make
+forwarded-clocks`` on run 57. The scan shift table, which moved by up to 48 ps between runs 49
+and 52 of release 1.5, moved again (``axi_clk_out`` at SS 472.1 ps against 463.0 ps); the cause
+was not examined.
 
 Pins and budgets
 ================
@@ -280,16 +279,17 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the layout of
-release 1.5 (back-end run 52) sign-off measured it with ideal supplies at the M9 pin shapes, at
-TT with the activity of ``workload_a`` (35.457 mW), in the recording run of run 52. Run 49
-read 1.86% and 1.94%, release 1.3 1.92% and 2.18% at 35.08 mW, release 1.2 1.90% and 2.23% at
-35.10 mW, and release 1.1 2.56% and 2.67% at 46.46 mW.
+release 1.6 (back-end run 57) sign-off measured it with ideal supplies at the M9 pin shapes, at
+TT with the activity of ``workload_a`` (35.652 mW), in the recording run of run 57. Release 1.5
+(run 52) read 1.56% and 1.72% at 35.457 mW, run 49 1.86% and 1.94%, release 1.3 1.92% and 2.18%
+at 35.08 mW, release 1.2 1.90% and 2.23% at 35.10 mW, and release 1.1 2.56% and 2.67% at
+46.46 mW.
 
 =====  ===============  ================  ============================================
 Rail   Block's drop     Left to the chip  Worst point
 =====  ===============  ================  ============================================
-VDD    1.56% (10.9 mV)  1.44% (10.1 mV)   226.80, 215.73 um (an egress register)
-VSS    1.72% (12.1 mV)  1.28% (8.9 mV)    226.80, 215.46 um (the same register)
+VDD    1.56% (10.9 mV)  1.44% (10.1 mV)   227.61, 215.19 um (a logic cell)
+VSS    1.71% (12.0 mV)  1.29% (9.0 mV)    227.50, 214.92 um (a filler beside it)
 =====  ===============  ================  ============================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
@@ -298,7 +298,7 @@ The drop is an estimate, because each macro's power is its Liberty power plus
 the specification's 3.0 mW per line bank and 1.0 mW per store bank.
 The worst points lie in the top rows at the north-east, among the egress pipeline's
 registers, the rows farthest from an M8 pair. Centring the M8 straps to bring them nearer
-moves every M8 supply pin, so releases 1.3 to 1.5 keep release 1.2's M8 and M9 straps. The
+moves every M8 supply pin, so releases 1.3 to 1.6 keep release 1.2's M8 and M9 straps. The
 core straps end 1 um from the macros, so that every standard cell rail reaches a via up to the
 straps within one M5 pitch (10.8 um) of each end (specification, *Power grid and routing*).
 
@@ -351,15 +351,15 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.5, back-end run 52: release 1.4 with the merger's repairs, on
-release 1.3's die, core, pins, supply straps and spare plan; its core M5 straps end 1 um from
-the macros, inside the rows' halo, where release 1.4's ended 2 um from them. ``make handoff`` builds the views of the block from that
+The block ships as release 1.6, back-end run 57: release 1.5 with the merger's per-camera hold
+counts, on release 1.3's die, core, pins, supply straps and spare plan; its core M5 straps end
+1 um from the macros, inside the rows' halo, as release 1.5's do. ``make handoff`` builds the views of the block from that
 layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
 abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
-them with the ones just built. The views of releases 1.0 to 1.4 are at their release
-commits, and ``make release-1.0`` to ``make release-1.4`` build them again.
+them with the ones just built. The views of releases 1.0 to 1.5 are at their release
+commits, and ``make release-1.0`` to ``make release-1.4`` build releases 1.0 to 1.4 again.
 
-Release 1.5 drops in for releases 1.4, 1.3 and 1.2, whose abstracts are equal. The hand-off
+Release 1.6 drops in for releases 1.5, 1.4, 1.3 and 1.2, whose abstracts are equal. The hand-off
 checks compare its abstract with release 1.2's from the history (``scripts/dropin_check.py``): the size, class and site, every pin with
 its direction and use, and every signal and supply pin shape, exactly. The obstructions are not
 compared, since they follow the new routing inside the die. The pin tables are unchanged, and
@@ -370,7 +370,7 @@ pin tables.
 Spare cells
 ===========
 
-Release 1.5 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
+Release 1.6 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
 group stands in one row and holds two NAND2x1, two NOR2x1, two INVx2, a BUFx4f, an AOI21x1, an
 OAI21x1, an AO22x1 (a 2:1 mux with an inverter on its select), an XOR2x1, two SDFHx1 flops, a
 DFFASRHQNx1 flop with asynchronous set and reset, and a TIELOx1 and a TIEHIx1, all RVT. Each
@@ -378,7 +378,7 @@ group's tie cells hold its inputs (the reset flop's set and reset high, every ot
 its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
 or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
 the unit that the group serves, its kind, master, origin and orientation, written by ``make
-spare-map`` (``scripts/spare_map.py``) from run 52's final layout.
+spare-map`` (``scripts/spare_map.py``) from run 57's final layout.
 
 ====================  ======  ==============================================================
 Unit                  Groups  Where

@@ -57,6 +57,11 @@ back end run 49      GDS (ECO)   +84.9 ps    0          +5.8 ps      n/a       0
 back end run 50      GDS (ECO)   +123.1 ps   0          +5.6 ps      n/a       0      n/a        9,149.6     release_1_5_layout
 back end run 51      GDS (ECO)   +77.6 ps    0          +4.3 ps      n/a       0      61,282     9,243.3     release_1_5_layout
 back end run 52      GDS (ECO)   +118.1 ps   0          +5.7 ps      n/a       0      60,996     9,207.9     release_1_5
+back end run 53      GDS (ECO)   +52.3 ps f  0          +6.9 ps f    n/a       0      n/a        n/a         release_1_6
+back end run 54      GDS (ECO)   +109.8 f    0          +7.9 ps f    n/a       0      n/a        n/a         release_1_6
+back end run 55      GDS (ECO)   +48.6 ps f  0          +8.0 ps f    n/a       0      n/a        n/a         release_1_6
+back end run 56      GDS (ECO)   +48.7 ps f  0          +7.9 ps f    n/a       0      n/a        n/a         release_1_6
+back end run 57      GDS (ECO)   +61.1 ps    0          +6.1 ps      n/a       0      62,034     9,327.0     release_1_6
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -104,7 +109,11 @@ examined. Run 50 carries the line-1 rule and run 51 the release form of the mend
 ROW_TIMEOUT cycles, both with sign-off's figures from recording runs in the working tree; run
 50's cells were not counted. Run 52 is run 51's netlist on the grid whose core straps stop
 1 um from the macros, built from an empty build folder in the working tree, with sign-off's
-figures from its recording run there.
+figures from its recording run there. Runs 53 to 57 carry release 1.6's per-camera hold counts:
+runs 53 and 54 the first form of the mend, runs 55 to 57 its release form. Runs 53 to 55 were
+built from an empty build folder in the working tree and give the flow's final extracted figures
+(marked f); runs 56 and 57 redid the eco stage on run 55's routed layout, and run 57 gives
+sign-off's figures from its recording run there.
 Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
 flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
 Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply
