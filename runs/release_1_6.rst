@@ -150,10 +150,18 @@ goals checks cannot pass on run 57. When this record was written its sign-off ha
   PASS  ir           2 of 2 items passed, 4302 s
   PASS  rtl          7 of 7 items passed, 5248 s
   PASS  sdc          33 of 33 items passed, 5720 s
+  PASS  drc          3 of 3 items passed, 9191 s
+        note: the deck ran on 143 of the die's 713 windows; --seed draws others
+  PASS  gatesim      24 of 24 items passed, 9428 s
 
 and placement, size, structure, design, grid, crossings, parasitics, electrical, corners,
 routing, macros, constrained, clocks and exceptions passed too. Its flow rebuilt run 57 from
 an empty folder, and the rebuilt check found its views equal to the committed ones. The
 switching simulation in its hand-off step passed (5 runs, 100 switches, 9.71 pll_b cycles at
-most, phases of 473.5 ps). drc, gatesim, mutants, goals and record, and the own checks,
-simulations and lockstep runs that the make runs after the sign-off command, had not finished.
+most, phases of 473.5 ps). The gate-level runs on the final netlist took at most 1,000.6 s of
+simulator time of sign-off's 1,200 s (``lost_frame``, one start); those with the new tests took
+937 to 965 s (``workload_b`` with ``lead_delay_lost_start``) and 948 to 968 s (``reset_each``
+with ``shared_hold_lost_start``), and ``store_parity`` with ``long_lead_lost_start`` 942 to 973 s.
+mutants, goals and record, and the own checks, simulations and lockstep runs that the make runs
+after the sign-off command, had not finished when this record was written, about 3 h 10 min
+after the start.

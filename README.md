@@ -58,7 +58,7 @@ Figures that rest on the SRAMs' typical-only view are estimates.
 | Scan chains | 16, within 5% | 16 chains of 875 to 876 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
 | Static IR drop | at most 3% per rail | 1.56% (VDD), 1.71% (VSS), in the top rows at the north-east | sign-off ir, recording run of run 57 |
-| DRC and LVS | no error beyond a stock block's | LVS passes; DRC see Status | sign-off lvs, release run of 5058397 |
+| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run of 5058397 |
 | Line and branch coverage | at least 90% | passed, 13 points unreached, two of them in the hold counts (CI of commit 5058397 and the release run) | sign-off coverage, CI and release run |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (CI of commit 5058397); of the five survivors 21 and 99 (`embedded_beat_after_done`, renumbered) change the ports and the lockstep bench catches them, `read_word_idle` (111) leaves them unchanged, and 17 and 19 stay (open items) | sign-off mutants, CI; `make lockstep-mutants` |
 
@@ -98,7 +98,7 @@ hand-off views and pictures, and commit 29b777d its recorded figures and the pow
 after run 57. **Release 1.6 is not signed off.** A clean checkout of commit 5058397 ran `make -j 4
 signoff SIGNOFF_FLAGS="-j 8 --release"` from an empty build folder; that commit still held
 release 1.5's recorded figures and the 35.55 mW power goal, which run 57's 35.652 mW misses, so
-its goals and record checks cannot pass, and it cannot give SIGNOFF PASS. When this was written its sign-off had passed lock, rebuilt (the views equal the committed ones), placement, size, structure, design, grid, crossings, lvs, parasitics, electrical, slack, corners, power, bench, routing, equiv, coverage, ir, macros, rtl, constrained, clocks, exceptions and sdc, and drc, gatesim, mutants, goals and record were still running ([runs/release_1_6.rst](runs/release_1_6.rst)). A release run
+its goals and record checks cannot pass, and it cannot give SIGNOFF PASS. When this was written its sign-off had passed lock, rebuilt (the views equal the committed ones), placement, size, structure, design, grid, crossings, lvs, parasitics, electrical, slack, corners, power, bench, routing, equiv, coverage, ir, macros, rtl, constrained, clocks, exceptions, sdc, drc (143 of 713 windows) and gatesim (24 of 24, the longest final-netlist run 1,000.6 s of 1,200), and mutants, goals and record were still running ([runs/release_1_6.rst](runs/release_1_6.rst)). A release run
 of commit 29b777d or later has not been run. Release 1.5 (commit 49a1aa9, signed off) is the last
 signed-off release, and run 52 at that commit its layout.
 
