@@ -518,7 +518,9 @@ embedded line and line 0 (N11). Its third form, which held the frame until its l
 reviewed in the same way and showed N12 to N15. N16 was found by reasoning and mended in
 release 1.6. The first form of that mend (commit e4dee24), which took m from the largest line
 delay present, was reviewed in the same way, with about 60 directed simulations at the sensor
-rate, and showed N17 to N25. The findings are below.
+rate, and showed N17 to N25. A second form of the N22 mend, which measured the line times in
+the held camera's line bank, was reviewed in the same way with 43 directed simulations against
+the RTL of commit b188897, and showed N26. The findings are below.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +625,7 @@ rate, and showed N17 to N25. The findings are below.
    * - N16
      - A leading camera with a smaller line delay than the others can lead by up to ``ROW_TIMEOUT`` plus the difference in lines, since the rows before the others' first line are sent without them. With the others at delay 2, camera k at 0 and leading by 3 line times in frames of 7.5 line times, camera k lost one start of frame, and the hold of ``ROW_TIMEOUT`` cycles from each of its next starts of frame ended before the output frame did, so it was blank in output frames 1 to 4 (``TIMEOUT_CNT`` 4). The one count that served every held frame of an output frame, from the first start of frame among them, did the same to a camera leading by 1.5 lines whose held frame started while a lagging camera's count ran.
      - high
-     - Each camera's hold is counted on its own and ends ``ROW_TIMEOUT`` + m x t cycles after its start of frame, where t is the time until the frame opens and m the amount by which the smallest line delay of the present cameras exceeds the camera's own (interface, *Output frames*).
+     - Each camera's hold is counted on its own and lasts ``ROW_TIMEOUT`` cycles from its start of frame plus m line times, m being the amount by which the smallest line delay of the present cameras exceeds the camera's own (interface, *Output frames*; the line time as N22 gives it).
      - ``lead_delay_lost_start`` and ``shared_hold_lost_start``, bench runs of their own
      - Passes; failed on the RTL of release 1.5
    * - N17
@@ -657,11 +659,11 @@ rate, and showed N17 to N25. The findings are below.
      - The review's directed run, not in the testbench
      - Open, stated
    * - N22
-     - t stands for a line time only when line 0 follows the embedded line at the line rate. With a 100-beat embedded line and line 0 9,000 cycles early, t was about 2,000 cycles, and a camera at delay 0 leading the others at delay 2 by 33,000 cycles was drained in every output frame after a lost start of frame.
-     - low
-     - None. The text states when t is one line time.
-     - The review's directed run, not in the testbench
-     - Open, stated
+     - t stood for a line time only when line 0 follows the embedded line at the line rate. With a 100-beat embedded line and line 0 9,000 cycles early, t was about 2,000 cycles, and a camera at delay 0 leading the others at delay 2 by 33,000 cycles was drained in every output frame after a lost start of frame. The same held with an 86-beat embedded line and line 0 2,260 cycles after the start of frame, in frames every 88,000 cycles that end at their next start of frame.
+     - high
+     - The hold ends ``ROW_TIMEOUT`` + 11,000 x m cycles after the start of frame, m line times at the sensor timing, whatever the time from the start of frame to line 0 (interface, *Output frames*).
+     - ``short_embedded_lost_start`` (after ``workload_a``)
+     - Passes; failed on the RTL of commit b188897
    * - N23
      - m uses ``LINE_DELAY`` as it stands at the held frame's start of frame, while the output frame keeps the value that it took at its start. A write of 0 during output frame 1 of the ``lead_delay_lost_start`` case made m 0 and drained the frame.
      - low
@@ -680,3 +682,9 @@ rate, and showed N17 to N25. The findings are below.
      - None in this release.
      - The review's directed run, not in the testbench
      - Open
+   * - N26
+     - A second form of the N22 mend counted the m line times in the camera's own line bank, from the end of the held frame's line 0 to the end of its line m, and did not end the hold before line m had ended. With ``ROW_TIMEOUT`` 5,000, shorter than the time from the start of frame to the end of line 0, camera 6 at delay 0 lagging the others at delay 2 by 46,500 to 60,000 cycles then had its late frame held until the end of its line 2, which led the others' next frames by more than the row timeout once lined up, and the seven others timed out in every output frame. The same form drained late frames only up to a lag of about 44,000 cycles at the default ``ROW_TIMEOUT`` with line 0 soon after the start of frame, where release 1.5 drained them up to about 61,000.
+     - medium
+     - The hold counts a fixed 11,000 cycles for each of the m line times, which the specification gives for both modes (*Line timing*).
+     - The review's directed runs, not in the testbench
+     - Fixed in the release form; the runs were not repeated on it

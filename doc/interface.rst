@@ -252,14 +252,13 @@ stops after its embedded line therefore has that frame drained when it ends at
 its next start of frame. If the camera had started no frame when it was made
 absent, it is the first frame that the camera starts after that, if the frame
 has opened and the camera's hold of it has ended while the output frame is in
-progress. The frame is then drained. The hold ends ``ROW_TIMEOUT`` + m x t
-cycles after the frame's start of frame. Here t is the time from the start of
-frame until the frame opens in the camera's line bank with the first word of its
-line 0, which is one line time when line 0 follows the embedded line at the line
-rate, and until it ends for a frame of 0 lines. For camera c, m is the amount by
-which the smallest d among the output frame's cameras that are present at the
-start of frame exceeds d(c), with ``LINE_DELAY`` as it stands then, and 0 if it
-does not or if none is present. Each camera's hold is counted on its own. If
+progress. The frame is then drained. For camera c, m is the amount by which the
+smallest d among the output frame's cameras that are present at the start of
+frame exceeds d(c), with ``LINE_DELAY`` as it stands then, and 0 if it does not
+or if none is present. The hold ends ``ROW_TIMEOUT`` + 11,000 x m core_clk
+cycles after the frame's start of frame, which is ``ROW_TIMEOUT`` plus m line
+times at the sensor timing (specification, *Line timing*), whatever the time from
+the start of frame to line 0. Each camera's hold is counted on its own. If
 the output frame ends first, the camera leads the others by less than the row
 timeout once its rows are lined up with theirs, and the frame is held for the
 next output frame, in which the others join it within the row timeout. A camera

@@ -645,8 +645,8 @@ each gate is still while it is off, which the estimate leaves out. Synthesis of 
 gives 51,230 cells and 6,854 um2 against 60,391 cells and 7,634 um2 (the feedback muxes, less
 the gates' 89 um2).
 
-The row merger's hold counts form one more group, 232 registers (a 25-bit count, a 3-bit step
-and an expiry flag for each camera) behind one gate that opens only while a held frame starts
+The row merger's hold counts form one more group, 208 registers (a 25-bit count and an expiry
+flag for each camera) behind one gate that opens only while a held frame starts
 or is counted, which no frame of the workload does.
 
 Gates in the tree

@@ -481,13 +481,12 @@ package ca_model_pkg;
       return result;
     endfunction
 
-    // end of the hold of a frame that absent camera c started: ROW_TIMEOUT + m x t cycles after its start
-    // of frame, t being the time until it opened and m how far the smallest line delay among the cameras
-    // present then exceeds camera c's own, or 0
+    // end of the hold of a frame that absent camera c started: ROW_TIMEOUT cycles after its start of
+    // frame plus m line times of 11,000 cycles, m being how far the smallest line delay among the
+    // cameras present then exceeds camera c's own, or 0
     function realtime hold_end(int c, camera_frame next);
       int smallest = -1;
       int lead;
-      realtime hold;
       foreach (slots[i]) begin
         int k = slots[i];
         if (!(absent[k] && absent_time[k] <= next.started)
@@ -496,8 +495,7 @@ package ca_model_pkg;
       end
       lead = (smallest < 0) ? 0 : smallest - delay_field(next.line_delay, c);
       if (lead < 0) lead = 0;
-      hold = ((row_timeout < 1) ? 1 : row_timeout) * core_period + lead * (next.open_time - next.started);
-      return next.started + ((hold > 0) ? hold : 0);
+      return next.started + (((row_timeout < 1) ? 1 : row_timeout) + lead * 11000) * core_period;
     endfunction
 
     // The output frame ends when its last row starts to leave, or later when the last camera that is

@@ -3,6 +3,9 @@ package ca_pkg;
   localparam int FIFO_DEPTH  = 8;  // 8, 16 or 32
   localparam int NUM_CAMERAS = 8;
 
+  // core_clk cycles of a sensor line, in both modes
+  localparam int LINE_CYCLES = 11000;
+
   // register offsets (byte addresses)
   localparam logic [12:0] REG_ID           = 13'h000;
   localparam logic [12:0] REG_CTRL         = 13'h004;

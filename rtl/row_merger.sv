@@ -63,11 +63,12 @@ module row_merger (
   logic [7:0]       hold_start;
   logic [7:0]       holding;
   logic [7:0][24:0] hold_left;
-  logic [7:0][1:0]  hold_step;
   logic [7:0]       hold_expired;
   logic [7:0]       present;
   logic [1:0]       delay_present;
-  logic [7:0][1:0]  step_start;
+  logic [7:0][1:0]  lead_start;
+  logic [24:0]      hold_one_line;
+  logic [24:0]      hold_two_lines;
   logic [7:0]       hold_end;
   logic             hold_load;
   logic             hold_clk;
@@ -368,11 +369,10 @@ module row_merger (
     end
   end
 
-  // Hold of such a frame, counted for each camera. It ends ROW_TIMEOUT + m x t cycles after
-  // the start of frame, t being the time until the frame opens and m how far the smallest
-  // line delay of the present cameras exceeds the camera's own. So the count stands still for
-  // m = 1 and counts up for m = 2 until the frame opens, and counts down after, which lines the
-  // held camera's rows up with the others' before the row timeout is applied.
+  // Hold of such a frame, counted for each camera. It lasts ROW_TIMEOUT cycles from the start
+  // of frame plus m line times, m being how far the smallest line delay of the
+  // present cameras exceeds the camera's own, so that the held camera's rows, lined up with the
+  // others', lead them by less than the row timeout.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       hold_start[c] = busy & frame_started[c] & cameras[c] & (absent[c] | timed_out[c]) & !had[c]
@@ -391,14 +391,16 @@ module row_merger (
     end
     for (int c = 0; c < 8; c++) begin
       if (present == 8'd0 || delay_cfg[c] >= delay_present) begin
-        step_start[c] = 2'b01;
-      end else if (delay_present - delay_cfg[c] == 2'd1) begin
-        step_start[c] = 2'b00;
+        lead_start[c] = 2'd0;
       end else begin
-        step_start[c] = 2'b11;
+        lead_start[c] = delay_present - delay_cfg[c];
       end
     end
   end
+
+  // sums of the register alone, which keeps the adders out of the start's path
+  assign hold_one_line  = 25'(cfg_row_timeout) + 25'(ca_pkg::LINE_CYCLES);
+  assign hold_two_lines = 25'(cfg_row_timeout) + 25'(2 * ca_pkg::LINE_CYCLES);
 
   assign hold_load = !core_rst_n | (hold_start != 8'd0) | ((holding & ~hold_expired) != 8'd0);
 
@@ -417,32 +419,31 @@ module row_merger (
     end
   end
 
-  // a step of 3 counts up, and a timeout of 0 expires after the first counted cycle, as 1 does
+  // a timeout of 0 expires after the first counted cycle, as 1 does
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      hold_end[c] = hold_step[c] == 2'b01 && hold_left[c][24:1] == 24'd0;
+      hold_end[c] = hold_left[c][24:1] == 24'd0;
     end
   end
 
   always_ff @(posedge hold_clk) begin
     if (!core_rst_n) begin
       hold_left    <= '0;
-      hold_step    <= '0;
       hold_expired <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         if (hold_start[c]) begin
-          hold_step[c]    <= step_start[c];
-          hold_left[c]    <= 25'(cfg_row_timeout);
+          case (lead_start[c])
+            2'd1:    hold_left[c] <= hold_one_line;
+            2'd2:    hold_left[c] <= hold_two_lines;
+            default: hold_left[c] <= 25'(cfg_row_timeout);
+          endcase
           hold_expired[c] <= 1'b0;
         end else if (holding[c] && !hold_expired[c]) begin
-          if (fresh[c]) begin
-            hold_step[c] <= 2'b01;
-          end
           if (hold_end[c]) begin
             hold_expired[c] <= 1'b1;
-          end else if (!(hold_step[c][1] && hold_left[c] == '1)) begin
-            hold_left[c] <= hold_left[c] - {{23{hold_step[c][1]}}, hold_step[c]};
+          end else begin
+            hold_left[c] <= hold_left[c] - 25'd1;
           end
         end
       end
