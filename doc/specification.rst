@@ -1006,7 +1006,12 @@ the netlists.
 Run                             What it exercises
 ==============================  ===============================================================================
 ``workload_a``                  Sustained traffic in mode A at real line timing with ``isp_tready`` high.
-                                Prints ``FIGURE row_cycles N`` and gives the activity for power.
+                                Prints ``FIGURE row_cycles N``, and ``FIGURE workload_end_ns N`` at its end,
+                                which bounds the activity for power. Then ``short_embedded_lost_start``: at
+                                the sensor rate, 86-beat embedded lines with line 0 2,260 cycles after the
+                                start of frame, frames that end at their next start of frame, cameras at line
+                                delay 2 and camera 6 at 0 leading them by 3 line times, and camera 6 loses
+                                one start of frame.
 ``workload_b``                  The same in mode B after a switch to B. Prints ``FIGURE row_cycles N``. Then
                                 ``lead_delay_lost_start``: in mode A at the sensor rate, frames of six lines
                                 every 7.5 line times, cameras at line delay 2 and camera 1 at 0 leading them by

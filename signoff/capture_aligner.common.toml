@@ -114,5 +114,7 @@ to = ["u_ts_bridge.u_core_far_catch.stages", "u_ts_bridge.u_axi_far_catch.stages
 modes = ["func_a", "func_b"]
 reason = "a far domain's reset reaches only synchronizer flops: the clears of the catch stages at each end of the time base link and at each side of every ingress FIFO, which two more stages take onto that end's or side's clock for both edges, and the input of the register file's time base state synchronizer"
 
+# the workload's own activity, up to its end, ahead of the directed test that follows it
 [power]
 workload = "test=workload_a"
+to_ns = "workload_end_ns"

@@ -59,6 +59,8 @@ package ca_tb_pkg;
     int camera;
     realtime start;
     realtime line_time;
+    // start of line 0 after the start of frame, one line_time when 0
+    realtime line_zero_start;
     realtime beat_time;
     int embedded_beats;
     bit [63:0] embedded [EMBEDDED_WORDS];
@@ -76,6 +78,7 @@ package ca_tb_pkg;
       this.start = start;
       this.line_time = line_time;
       this.active_lines = active_lines;
+      line_zero_start = 0;
       beat_time = 0;
       embedded_beats = LINE_BEATS;
       drop_tuser = 0;

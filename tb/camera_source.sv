@@ -48,6 +48,7 @@ module camera_source (
     for (int line = -1; line < spec.active_lines && !stop; line++) begin
       if (spec.line_time > 0) begin
         realtime due = spec.start + (line + 1) * spec.line_time;
+        if (line >= 0 && spec.line_zero_start > 0) due = spec.start + spec.line_zero_start + line * spec.line_time;
         if ($realtime < due) begin
           #(due - $realtime);
           @(negedge clk);

@@ -19,7 +19,8 @@
            name == "late_camera_drain" ||
            name == "long_lead_lost_start" ||
            name == "lead_delay_lost_start" ||
-           name == "shared_hold_lost_start";
+           name == "shared_hold_lost_start" ||
+           name == "short_embedded_lost_start";
   endfunction
 
   // all resets, models included
@@ -350,6 +351,7 @@
       "long_lead_lost_start": test_long_lead_lost_start();
       "lead_delay_lost_start": test_lead_delay_lost_start();
       "shared_hold_lost_start": test_shared_hold_lost_start();
+      "short_embedded_lost_start": test_short_embedded_lost_start();
       default: fail($sformatf("unknown directed test %s", name));
     endcase
   endtask
@@ -359,6 +361,7 @@
   task automatic run_follow_ups();
     string names [$];
     case (test_name)
+      "workload_a": names = '{"short_embedded_lost_start"};
       "workload_b": names = '{"lead_delay_lost_start"};
       "backpressure": names = '{"lead_camera_lost_start"};
       "delays_window": names = '{"delayed_camera_alone", "empty_frame_timeout"};

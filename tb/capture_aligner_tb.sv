@@ -1131,6 +1131,9 @@ module capture_aligner_tb;
     if (!known_test(test_name) && !directed_test(test_name)) fail($sformatf("unknown test %s", test_name));
     else begin
       while (!test_finished) @(test_done_event);
+
+      // end of the power window, before the follow-ups
+      if (test_name == "workload_a") $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
       run_follow_ups();
     end
     begin

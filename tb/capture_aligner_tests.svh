@@ -2543,6 +2543,120 @@
     expect_reg(height_err_reg(CAMERA), 32'd2, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
   endtask
 
+  // Every camera starts a frame every 88,000 cycles under a frame height of 8. The embedded line has 86
+  // beats and line 0 starts 1,400 cycles after it, so each frame of six lines ends at the next start of
+  // frame. Camera 6 has line delay 0, the others 2, and camera 6 starts its frames 3 line times before
+  // the others. It loses the start of frame n + 1, whose embedded line and line 0 end frame n at the
+  // frame height, so it times out in output frame 1 and starts frame n + 2 while that output frame is in
+  // progress. Frame n + 2 opens about 2,300 cycles after its start of frame, far sooner than a line
+  // time, and must still be held for output frame 2 and leave with the others' frames. The last frames
+  // have eight lines.
+  task automatic test_short_embedded_lost_start();
+    string what = "short_embedded_lost_start";
+    localparam int CAMERA = 6;
+    localparam int FRAMES = 3;
+    localparam int TIMEOUT = 22000;
+    frame_spec spec;
+    frame_spec sent [$];
+    camera_frame early;
+    realtime first;
+    realtime lead;
+    realtime opening;
+    realtime give_up;
+    int frames_before;
+    int serial [NUM_CAMERAS];
+    bit [31:0] status;
+    run_limit = $realtime + 400000;
+
+    // the reset brings the core clock back to pll_a, also after a run in mode B
+    core_period = pll_a_period;
+    merger_setup(what, 8, 16'h8AAA, TIMEOUT);
+    set_ctrl(1, 0, 8'hFF);
+    frames_before = frames_out();
+    for (int c = 0; c < NUM_CAMERAS; c++) begin
+      serial[c] = egress.parsers[c].serial;
+      row_words[c].delete();
+    end
+    row_words_watch = 1;
+    lead = 33000 * core_period;
+    first = $realtime + 500;
+    for (int k = 0; k < FRAMES; k++)
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        spec = sensor_frame(c, first + 88000 * k * core_period + ((c == CAMERA) ? 0.0 : lead), (k == FRAMES - 1) ? 8 : 6);
+        spec.embedded_beats = EMBEDDED_BEATS;
+        spec.line_zero_start = 2260 * core_period;
+        if (c != CAMERA) continue;
+        if (k == 1) spec.drop_tuser = 1;
+        sent.push_back((k == 1) ? null : spec);
+      end
+
+    for (int k = 0; k < FRAMES; k++) begin
+      // Frame n + 2 opens within a line time of its start of frame, and output frame 1 must still be in
+      // progress once ROW_TIMEOUT plus twice that opening time have passed since the start of frame. It
+      // is checked 1,000 cycles later to cover the ingress latency.
+      if (k == 2) begin
+        give_up = $realtime + 8 * line_time();
+        while (egress.parsers[CAMERA].serial < serial[CAMERA] + 2 && $realtime < give_up) @(negedge rx_clk);
+        early = egress.parsers[CAMERA].current;
+        while (!early.is_open && $realtime < give_up) @(negedge rx_clk);
+        opening = early.open_time - early.started;
+        if (early.serial != serial[CAMERA] + 2 || !early.is_open || opening >= line_time()) begin
+          fail($sformatf("bench: %s: camera %0d's frame n + 2 did not open within a line time of its start of frame, so the case is not reached",
+                         what, CAMERA));
+        end else begin
+          wait_until(early.started + (TIMEOUT + 1000) * core_period + 2 * opening);
+          read_reg(REG_STATUS, status);
+          if (!status[2] || !frames_running(8'(1 << CAMERA), serial, 2))
+            fail($sformatf("bench: %s: output frame 1 had ended %0.0f ns after camera %0d's frame n + 2 started, so the case is not reached",
+                           what, $realtime - early.started, CAMERA));
+        end
+      end
+
+      // the cameras with line delay 2 join at row 2
+      give_up = $realtime + 16 * line_time();
+      while (!(egress.in_frame && egress.output_frames == frames_before + k && egress.row >= 2) && $realtime < give_up) #100;
+      if (!egress.in_frame || egress.output_frames != frames_before + k) begin
+        fail($sformatf("%s: output frame %0d never reached row 2", what, k));
+        break;
+      end
+      for (int c = 0; c < NUM_CAMERAS; c++) begin
+        int expected = (c == CAMERA && k == 1) ? -1 : k;
+        int carried = -1;
+        if (egress.source[c] != null) begin
+          carried = egress.source[c].serial - serial[c] - 1;
+          // camera 6's frame n + 1 has no serial, its start being lost
+          if (c == CAMERA && carried > 0) carried++;
+        end
+        if (carried != expected)
+          fail($sformatf("%s: output frame %0d carries %s of camera %0d, expected %s", what, k,
+                         (carried < 0) ? "no frame" : $sformatf("frame n + %0d", carried), c,
+                         (expected < 0) ? "no frame" : $sformatf("frame n + %0d", expected)));
+      end
+
+      // Camera 6 may time out in row 0 of output frame 1. It stays allowed to, so that a second timeout
+      // is counted and reported below rather than stopping the model at row 0 of output frame 2.
+      if (k == 0) egress.allow_timeout = 8'(1 << CAMERA);
+      if (k == 1 && egress.timeouts[CAMERA] != 1)
+        fail($sformatf("%s: camera %0d timed out %0d times in output frame 1, expected once", what, CAMERA, egress.timeouts[CAMERA]));
+    end
+    wait_sources_idle(10 * line_time(), what);
+    wait_frames_out(frames_before + FRAMES, 2 * line_time(), what);
+    merger_finish(what);
+    row_words_watch = 0;
+    if (frames_out() != frames_before + FRAMES)
+      fail($sformatf("%s: %0d output frames, expected %0d", what, frames_out() - frames_before, FRAMES));
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      if (egress.timeouts[c] != ((c == CAMERA) ? 1 : 0))
+        fail($sformatf("%s: camera %0d timed out %0d times", what, c, egress.timeouts[c]));
+    expect_row_words(what, CAMERA, sent);
+    for (int c = 0; c < NUM_CAMERAS; c++)
+      expect_reg(timeout_cnt_reg(c), (c == CAMERA) ? 1 : 0, $sformatf("%s: TIMEOUT_CNT[%0d]", what, c));
+
+    // the lost embedded line is line 6 of frame n, short, and lines 1 to 5 of frame n + 1 are dropped
+    expect_reg(len_err_reg(CAMERA), 32'd1, $sformatf("%s: LEN_ERR[%0d]", what, CAMERA));
+    expect_reg(height_err_reg(CAMERA), 32'd5, $sformatf("%s: HEIGHT_ERR[%0d]", what, CAMERA));
+  endtask
+
   // one process per run keeps each compiled body small
   initial begin
     #1;
