@@ -160,6 +160,31 @@ foreach {name master_name} $eco_masters {
   puts "eco: [$inst getName] [$old getName] -> $master_name[expr {$resized ? ", placed and routed again" : ""}]"
 }
 
+# Cells moved beside another on the routed layout, as in eco_moves: placed at that cell's
+# origin, legalized with the hold cells, and their nets routed again.
+foreach {name beside} $eco_moves {
+  if {$name eq "switch_test_mode_buffer"} {
+    set inst [test_mode_buffer $block]
+  } else {
+    set inst [$block findInst $name]
+  }
+  set target [$block findInst $beside]
+  if {$inst eq "NULL" || $target eq "NULL"} {
+    error "eco: no instance $name or $beside to move"
+  }
+  set from [$inst getLocation]
+  set to [$target getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [lindex $to 0] [lindex $to 1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set swapped_nets [$net getName] $net
+    }
+  }
+  puts "eco: [$inst getName] moved from $from to beside $beside at $to, placed and routed again"
+}
+
 # Leaf buffers of the tree in lvt, of the same footprint, so that their wires stay. They
 # draw less than the slvt ones, but each adds up to eco_leaf_delay_added to the sinks below
 # it. A leaf that drives no other buffer takes lvt only where the latest late arrival at SS

@@ -26,10 +26,7 @@ set eco_port_hold_margin 8
 # switch gate that the clock stage gives, and release 1.2's NOR3x2, NOR2x1 and BUFx10 root
 # buffer (release 1.3 layout record). The timer gives the switch NOR3's output the
 # slowest slew of all its arcs, held test_mode's among them, so the buffer that the repair puts
-# on test_mode there moves the phase too, and it keeps release 1.2's BUFx4f. Release 1.6's tree
-# clocked camera 0's line bank SRAM last, at 351.0 ps in func_b at SS against the 350 ps limit,
-# through the slvt BUFx6f leaf that drives the bank's clock gate; that leaf in BUFx12f takes it
-# under the limit (back-end run 57).
+# on test_mode there moves the phase too, and it keeps release 1.2's BUFx4f.
 set eco_masters {
   clkbuf_0_pll_a                  BUFx16f_ASAP7_75t_SL
   u_clock_reset.u_gate_a.u_icg    ICGx2_ASAP7_75t_SL
@@ -37,5 +34,13 @@ set eco_masters {
   u_clock_reset.u_core_mux.u_ao   NOR2x1_ASAP7_75t_SL
   core_root_buffer                BUFx10_ASAP7_75t_R
   switch_test_mode_buffer         BUFx4f_ASAP7_75t_R
-  clkbuf_leaf_62__014518_         BUFx12f_ASAP7_75t_SL
+}
+
+# Cells placed beside another on the routed layout, instance and the cell beside which it goes.
+# The buffer repair left the switch's test_mode buffer 75 um from the NOR3 whose pin A it
+# drives, and that wire's 89 ps slew at pin A, which the timer carries to the NOR3's output,
+# took the late fall 1.3 ps past the rise at the root test mux and the low phase at SS to
+# 472.19 ps (back-end run 59).
+set eco_moves {
+  switch_test_mode_buffer         u_clock_reset.u_switch_or.u_or
 }
