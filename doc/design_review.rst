@@ -520,7 +520,7 @@ release 1.6. The first form of that mend (commit e4dee24), which took m from the
 delay present, was reviewed in the same way, with about 60 directed simulations at the sensor
 rate, and showed N17 to N25. A second form of the N22 mend, which measured the line times in
 the held camera's line bank, was reviewed in the same way with 43 directed simulations against
-the RTL of commit b188897, and showed N26. The findings are below.
+the RTL of commit b188897, and showed N26. N22 is mended in release 1.7. The findings are below.
 
 .. list-table::
    :header-rows: 1

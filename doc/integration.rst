@@ -39,7 +39,7 @@ Each forwarded clock leaves its port later than the clock that it follows
 reaches the block's registers, because it is taken from a leaf near the port
 and passes one more buffer. The port budgets count from the mean arrival at the
 registers, so this phase is what a neighbour adds to its own insertion from the
-pin. The table gives the rising edge on the final layout of release 1.6 (back-end run 57),
+pin. The table gives the rising edge on the final layout of release 1.7 (back-end run 60),
 measured by ``make forwarded-clocks`` (``scripts/forwarded_clocks.tcl``) in OpenROAD with the
 constraints of each mode and the parasitics extracted
 from the routed wires. Each time is counted from the PLL pin that core_clk runs
@@ -51,12 +51,12 @@ Mode  Corner  core_clk at  ``isp_clk``  Phase of     axi_clk at  ``axi_clk_out``
               registers,   at its port  ``isp_clk``  registers,  at its port      ``axi_clk_out``
               mean                                   mean
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
-A     SS      335.4 ps     410.4 ps     +75.0 ps     360.6 ps    422.5 ps         +61.8 ps
-A     TT      249.7 ps     304.3 ps     +54.6 ps     268.4 ps    310.9 ps         +42.4 ps
-A     FF      203.5 ps     246.6 ps     +43.2 ps     217.2 ps    247.9 ps         +30.7 ps
-B     SS      336.5 ps     411.6 ps     +75.0 ps     361.8 ps    423.7 ps         +61.8 ps
-B     TT      250.7 ps     305.3 ps     +54.6 ps     269.4 ps    311.9 ps         +42.4 ps
-B     FF      204.2 ps     247.4 ps     +43.2 ps     218.0 ps    248.7 ps         +30.7 ps
+A     SS      321.2 ps     398.4 ps     +77.2 ps     371.0 ps    433.9 ps         +62.9 ps
+A     TT      240.2 ps     296.3 ps     +56.1 ps     276.8 ps    320.4 ps         +43.7 ps
+A     FF      196.2 ps     240.4 ps     +44.2 ps     224.4 ps    256.5 ps         +32.0 ps
+B     SS      323.4 ps     400.6 ps     +77.2 ps     373.2 ps    436.1 ps         +62.9 ps
+B     TT      241.9 ps     298.0 ps     +56.1 ps     278.5 ps    322.2 ps         +43.7 ps
+B     FF      197.5 ps     241.7 ps     +44.2 ps     225.7 ps    257.8 ps         +32.0 ps
 ====  ======  ===========  ===========  ===========  ==========  ===============  ===============
 
 The two modes share the tree below the root test mux, so the phases are equal in
@@ -67,10 +67,10 @@ arc from the PLL pin (see Timing views), so the top can time these paths in
 full.
 
 The falling edge is delayed more than the rising edge on the way to the ports,
-which stretches the high phase. On release 1.6 the shortest low phase at SS is
-456.6 ps of ``isp_clk`` in mode A (656.8 ps in mode B) and 927.9 ps of
-``axi_clk_out`` in mode A (1,327.9 ps in mode B); release 1.5 read 459.2, 659.5, 927.2 and
-1,327.2 ps. The neighbours' minimum pulse widths must allow it.
+which stretches the high phase. On release 1.7 the shortest low phase at SS is
+456.8 ps of ``isp_clk`` in mode A (657.0 ps in mode B) and 927.2 ps of
+``axi_clk_out`` in mode A (1,327.2 ps in mode B); release 1.6 read 456.6, 656.8, 927.9 and
+1,327.9 ps. The neighbours' minimum pulse widths must allow it.
 
 In scan shift both ports carry ``scan_clk``, passed by the root test muxes, and
 every data port is timed against ``scan_clk``. The phase is taken against
@@ -81,18 +81,17 @@ reference of the shift budgets.
 Corner  ``scan_clk`` at  ``isp_clk``  Phase of     ``axi_clk_out``  Phase of
         registers, mean  at its port  ``isp_clk``  at its port      ``axi_clk_out``
 ======  ===============  ===========  ===========  ===============  ===============
-SS      406.2 ps         476.9 ps     +70.7 ps     472.1 ps         +65.9 ps
-TT      303.2 ps         353.8 ps     +50.6 ps     354.0 ps         +50.8 ps
-FF      247.0 ps         286.5 ps     +39.5 ps     288.0 ps         +41.0 ps
+SS      422.4 ps         494.5 ps     +72.1 ps     479.5 ps         +57.1 ps
+TT      318.6 ps         370.7 ps     +52.2 ps     363.7 ps         +45.1 ps
+FF      261.6 ps         302.6 ps     +41.0 ps     299.1 ps         +37.5 ps
 ======  ===============  ===========  ===========  ===============  ===============
 
-Against release 1.5 (back-end run 52), ``isp_clk`` leaves its port 24.5 ps later in mode A at
-SS and ``axi_clk_out`` 38.6 ps earlier, with the tree that the clock stage built on the new
-placement: core_clk's registers are clocked 20.7 ps later on the mean and axi_clk's 43.9 ps
-earlier (axi_clk's latest sink at 366.2 ps against 409.2 ps). The figures come from ``make
-forwarded-clocks`` on run 57. The scan shift table, which moved by up to 48 ps between runs 49
-and 52 of release 1.5, moved again (``axi_clk_out`` at SS 472.1 ps against 463.0 ps); the cause
-was not examined.
+Against release 1.6 (back-end run 57), ``isp_clk`` leaves its port 12.0 ps earlier in mode A at
+SS and ``axi_clk_out`` 11.4 ps later, with the tree that the clock stage built on the new
+placement: core_clk's registers are clocked 14.2 ps earlier on the mean and axi_clk's 10.4 ps
+later. The figures come from ``make forwarded-clocks`` on run 60. The scan shift table moves
+between layouts (``axi_clk_out`` at SS 479.5 ps against 472.1 ps on run 57); the cause was not
+examined.
 
 Pins and budgets
 ================
@@ -279,17 +278,17 @@ VSS    M8     5       east-west    1.600 um  43.2 um   12.96 to 185.76 um
 The specification allows a static IR drop of 3% per rail. The drops of the
 chip's grid and of the block's grid add, so the limit is shared between the two
 levels. The block's share is its drop from its supply pins to its cells. On the layout of
-release 1.6 (back-end run 57) sign-off measured it with ideal supplies at the M9 pin shapes, at
-TT with the activity of ``workload_a`` (35.652 mW), in the recording run of run 57. Release 1.5
-(run 52) read 1.56% and 1.72% at 35.457 mW, run 49 1.86% and 1.94%, release 1.3 1.92% and 2.18%
+release 1.7 (back-end run 60) sign-off measured it with ideal supplies at the M9 pin shapes, at
+TT with the activity of ``workload_a`` (35.534 mW), in the recording run of run 60. Release 1.6
+(run 57) read 1.56% and 1.71% at 35.652 mW, release 1.5 (run 52) 1.56% and 1.72% at 35.457 mW, run 49 1.86% and 1.94%, release 1.3 1.92% and 2.18%
 at 35.08 mW, release 1.2 1.90% and 2.23% at 35.10 mW, and release 1.1 2.56% and 2.67% at
 46.46 mW.
 
 =====  ===============  ================  ============================================
 Rail   Block's drop     Left to the chip  Worst point
 =====  ===============  ================  ============================================
-VDD    1.56% (10.9 mV)  1.44% (10.1 mV)   227.61, 215.19 um (a logic cell)
-VSS    1.71% (12.0 mV)  1.29% (9.0 mV)    227.50, 214.92 um (a filler beside it)
+VDD    1.56% (10.9 mV)  1.44% (10.1 mV)   225.18, 213.03 um (a clock tree leaf buffer)
+VSS    1.67% (11.7 mV)  1.33% (9.3 mV)    227.12, 217.62 um (an egress pipeline register)
 =====  ===============  ================  ============================================
 
 The millivolts are of the 0.7 V TT supply. The chip's grid may drop at most the
@@ -298,7 +297,7 @@ The drop is an estimate, because each macro's power is its Liberty power plus
 the specification's 3.0 mW per line bank and 1.0 mW per store bank.
 The worst points lie in the top rows at the north-east, among the egress pipeline's
 registers, the rows farthest from an M8 pair. Centring the M8 straps to bring them nearer
-moves every M8 supply pin, so releases 1.3 to 1.6 keep release 1.2's M8 and M9 straps. The
+moves every M8 supply pin, so releases 1.3 to 1.7 keep release 1.2's M8 and M9 straps. The
 core straps end 1 um from the macros, so that every standard cell rail reaches a via up to the
 straps within one M5 pitch (10.8 um) of each end (specification, *Power grid and routing*).
 
@@ -351,15 +350,15 @@ the pin tables. The list below adds what the block expects of each beyond them.
 Hand-off
 ========
 
-The block ships as release 1.6, back-end run 57: release 1.5 with the merger's per-camera hold
-counts, on release 1.3's die, core, pins, supply straps and spare plan; its core M5 straps end
+The block ships as release 1.7, back-end run 60: release 1.5 with the merger's per-camera hold
+counts in line times of the sensor timing, on release 1.3's die, core, pins, supply straps and spare plan; its core M5 straps end
 1 um from the macros, inside the rows' halo, as release 1.5's do. ``make handoff`` builds the views of the block from that
 layout into ``build/flow/handoff/`` and checks them, and ``make handoff-commit`` copies the
 abstract and the timing views into the committed folder ``handoff/``, where sign-off compares
 them with the ones just built. The views of releases 1.0 to 1.5 are at their release
-commits, and ``make release-1.0`` to ``make release-1.4`` build releases 1.0 to 1.4 again.
+commits, and those of release 1.6, which was not signed off, at commit 5058397, and ``make release-1.0`` to ``make release-1.4`` build releases 1.0 to 1.4 again.
 
-Release 1.6 drops in for releases 1.5, 1.4, 1.3 and 1.2, whose abstracts are equal. The hand-off
+Release 1.7 drops in for releases 1.6, 1.5, 1.4, 1.3 and 1.2, whose abstracts are equal. The hand-off
 checks compare its abstract with release 1.2's from the history (``scripts/dropin_check.py``): the size, class and site, every pin with
 its direction and use, and every signal and supply pin shape, exactly. The obstructions are not
 compared, since they follow the new routing inside the die. The pin tables are unchanged, and
@@ -370,7 +369,7 @@ pin tables.
 Spare cells
 ===========
 
-Release 1.6 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
+Release 1.7 carries 58 spare groups for metal-only changes, 928 cells in all (134.5 um2). Every
 group stands in one row and holds two NAND2x1, two NOR2x1, two INVx2, a BUFx4f, an AOI21x1, an
 OAI21x1, an AO22x1 (a 2:1 mux with an inverter on its select), an XOR2x1, two SDFHx1 flops, a
 DFFASRHQNx1 flop with asynchronous set and reset, and a TIELOx1 and a TIEHIx1, all RVT. Each
@@ -378,7 +377,7 @@ group's tie cells hold its inputs (the reset flop's set and reset high, every ot
 its outputs are open, and its flops have their clocks tied low, so no spare switches, is timed
 or is on a scan chain. ``doc/spares.csv`` is the spare map: one line per cell with its group,
 the unit that the group serves, its kind, master, origin and orientation, written by ``make
-spare-map`` (``scripts/spare_map.py``) from run 57's final layout.
+spare-map`` (``scripts/spare_map.py``) from run 60's final layout.
 
 ====================  ======  ==============================================================
 Unit                  Groups  Where

@@ -898,17 +898,18 @@ tracks that the channels' read buses use, and release 1.2 leaves 0.77% to the ch
 Goals
 -----
 
-``signoff/capture_aligner.toml`` holds release 1.6's goals, ``power_mw`` at most 35.66 mW and
-``cell_area_um2`` at most 9,420 um2. They are release 1.5's with the cost of release 1.6's hold
-counts, the area priced from synthesis before the layout. The counts add 232 registers behind
-one clock gate that no frame of the workload opens, so the power goal was first left at release
-1.5's.
-Synthesis gives 54,119 cells and 35,708.3 um2 with the macros, 162.1 um2 more than release
+``signoff/capture_aligner.toml`` holds release 1.7's goals, ``power_mw`` at most 35.66 mW and
+``cell_area_um2`` at most 9,420 um2, which are release 1.6's. Release 1.6's were release 1.5's
+with the cost of its per-camera hold counts, the area priced from synthesis before the layout:
+synthesis gave 54,119 cells and 35,708.3 um2 with the macros, 162.1 um2 more than release
 1.5's 35,546.2 um2, which at release 1.3's layout growth of 1.29 is 209 um2 over release 1.5's
-layout (9,207.9 um2). The release layout, back-end run 57, has 9,327.0 um2, under the area
-goal, and drew 35.652 mW, 195 uW over release 1.5's layout and over the 35.55 mW that the power
-goal then held, so the power goal was set to 35.66 mW after that run. It bounds the layout's
-power rather than predicts it; where the 195 uW went was not analysed.
+layout (9,207.9 um2). The counts sit behind one clock gate that no frame of the workload opens,
+so the power goal was first left at release 1.5's; release 1.6's layout, back-end run 57, drew
+35.652 mW, 195 uW over release 1.5's layout and over that goal, and the power goal was set after
+that run, so it bounds the layout's power rather than predicts it; where the 195 uW went was not
+analysed. Release 1.7's hold counts are 208 registers behind the same gate, and synthesis gives
+35,708.7 um2 with the macros, so the goals stay. Its layout, back-end run 60, has 9,395.0 um2 and
+draws 35.534 mW.
 
 Release 1.5's goals were ``power_mw`` at most 35.55 mW and ``cell_area_um2`` at most 9,250 um2,
 release 1.4's with the cost of release 1.5's merger repair added. The repair adds 51 registers, of which 40 sit behind a clock gate that opens only

@@ -62,6 +62,9 @@ back end run 54      GDS (ECO)   +109.8 f    0          +7.9 ps f    n/a       0
 back end run 55      GDS (ECO)   +48.6 ps f  0          +8.0 ps f    n/a       0      n/a        n/a         release_1_6
 back end run 56      GDS (ECO)   +48.7 ps f  0          +7.9 ps f    n/a       0      n/a        n/a         release_1_6
 back end run 57      GDS (ECO)   +61.1 ps    0          +6.1 ps      n/a       0      62,034     9,327.0     release_1_6
+back end run 58      GDS (ECO)   +85.5 ps f  0          +7.5 ps f    n/a       0      n/a        n/a         release_1_7
+back end run 59      GDS (ECO)   +58.5 ps f  0          +8.1 ps f    n/a       0      n/a        n/a         release_1_7
+back end run 60      GDS (ECO)   +69.4 ps    0          +3.2 ps      n/a       0      62,818     9,395.0     release_1_7
 ===================  ==========  ==========  =========  ===========  ========  =====  =========  ==========  ==================
 
 Cells are placed cells without taps, or synthesized cells where marked s. Area is
@@ -113,7 +116,10 @@ figures from its recording run there. Runs 53 to 57 carry release 1.6's per-came
 runs 53 and 54 the first form of the mend, runs 55 to 57 its release form. Runs 53 to 55 were
 built from an empty build folder in the working tree and give the flow's final extracted figures
 (marked f); runs 56 and 57 redid the eco stage on run 55's routed layout, and run 57 gives
-sign-off's figures from its recording run there.
+sign-off's figures from its recording run there. Runs 58 to 60 carry release 1.7's hold in line
+times of the sensor timing: run 58 its second form, runs 59 and 60 its release form, all in the
+working tree, run 60 from an empty build folder. Runs 58 and 59 give the flow's final extracted
+figures (marked f), and run 60 sign-off's from its recording run there.
 Runs 34, 37, 41, 42 and 43 give sign-off's setup and hold (``--only slack``), and run 36 the
 flow's final extracted figures (marked f); the area column is sign-off's ``cell_area_um2``.
 Run 35 was stopped in the route stage after the review found that its M8 grid moved the supply

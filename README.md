@@ -12,7 +12,7 @@ on one layout.
 
 ![Final layout](doc/images/layout_final.png)
 
-The picture is the final layout of release 1.6, back-end run 57 (`make doc-picture`, which
+The picture is the final layout of release 1.7, back-end run 60 (`make doc-picture`, which
 renders `build/flow/final.def` with `flow/picture.tcl`; signal routing on M3 and above, no
 rails). The eight line banks stand in the northeast as four back-to-back pairs, the store
 banks against the array's west side, the camera lanes in the west region, and the bank
@@ -28,79 +28,79 @@ and the hand-off views in [handoff/](handoff/). Run records are in [runs/](runs/
 
 ## Targets and results
 
-Release 1.6 replaces release 1.5 (Status). Its figures come from back-end run 57, the
-mainline flow on the mended RTL: run 55 built from an empty build folder in the working tree,
-with the eco stage redone on its routed layout as committed at commit 5058397. The figures that
-sign-off records (power, area, slack, wire length) and the IR drop come from a recording run of
-those checks (`--record`) on run 57; the own checks from `make final-checks` on the same layout;
-and coverage and mutants from the CI run of commit 5058397 ([runs/release_1_6.rst](runs/release_1_6.rst)).
-Figures that rest on the SRAMs' typical-only view are estimates.
+Release 1.7 replaces release 1.6 (Status). Its figures come from back-end run 60, the mainline
+flow on the RTL of commit 14960a6 with the eco stage of commit cad58ca, built from an empty
+build folder in the working tree. The figures that sign-off records (power, area, slack, wire
+length) and the IR drop come from a recording run of those checks (`--record`) on run 60; the
+own checks from `make final-checks` and `make handoff` on the same layout; coverage and mutants
+from `signoff run --only coverage` and `--only mutants` on the release RTL in the working tree
+([runs/release_1_7.rst](runs/release_1_7.rst)). Figures that rest on the SRAMs' typical-only
+view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Egress row of 5,120 beats | at most 5,499 cycles | 5,120 cycles in mode A and mode B | testbench `workload_a`, `workload_b` under sign-off |
 | TREADY low to last beat | at most 8 beats | 6 | testbench `backpressure` |
-| Setup, every mode and corner | met | +61.1 ps worst (func_a, SS) | sign-off slack, recording run of run 57 |
-| Hold, every mode and corner | met | +6.1 ps worst (FF) | same |
+| Setup, every mode and corner | met | +69.4 ps worst (func_a, SS) | sign-off slack, recording run of run 60 |
+| Hold, every mode and corner | met | +3.2 ps worst (FF) | same |
 | Slew and capacitance | Liberty's limits | met | sign-off electrical, same |
-| core_clk insertion from pll_a | at most 350 ps | 348.6 ps at SS (func_a), 349.8 ps in func_b | `make final-checks`, run 57 |
-| axi_clk insertion | at most 420 ps | 366.2 ps at SS | same |
-| Clock skew per domain | at most 80 ps | core_clk 37.4 ps, axi_clk 14.5 ps at SS | same |
-| core_clk phase at the root test mux | at least 473 ps | 473.03 ps from pll_a at SS, 473.40 at TT, 473.37 at FF | same |
-| Clock switch completion and phase | within 16 pll_b cycles, 473 ps | 9.71 pll_b cycles at most over 100 switches on run 57's final netlist; shortest core_clk phase 473.5 ps there | switching simulation (`make handoff`), release run |
+| core_clk insertion from pll_a | at most 350 ps | 333.3 ps at SS (func_a), 335.5 ps in func_b | `make final-checks`, run 60 |
+| axi_clk insertion | at most 420 ps | 377.3 ps at SS | same |
+| Clock skew per domain | at most 80 ps | core_clk 29.6 ps, axi_clk 14.4 ps at SS | same |
+| core_clk phase at the root test mux | at least 473 ps | 473.20 ps from pll_a at SS, 473.38 at TT, 473.37 at FF | same |
+| Clock switch completion and phase | within 16 pll_b cycles, 473 ps | 9.71 pll_b cycles at most over 100 switches on run 60's final netlist; shortest core_clk phase 473.5 ps there | switching simulation, `make handoff` on run 60 |
 | Outline (goal) | die at most 70,000 um2 | 307.1 x 220.6 um, 67,743 um2, release 1.2's | sign-off goals |
-| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1), release 1.2's, 58.1% final | `make check`, `make final-checks` |
+| Outline and utilization | about 1.4:1, 54% at start | core 302.8 x 216.3 um (1.40:1), release 1.2's, 58.2% final | `make check`, `make final-checks` |
 | Drop-in for release 1.5 | the same die, core and pins | the abstract equal to release 1.5's, the pin tables unchanged | `make handoff` (drop-in check), `make final-checks` (pin check) |
-| Power (goal) | at most 35.66 mW (set after run 57), with the workload's activity | 35.652 mW (`workload_a`, func_a, TT) | sign-off power and goals, recording run of run 57 |
-| Cell area (goal) | at most 9,420 um2 | 9,327.0 um2, the spares' 134.5 um2 among it | sign-off placement and goals, same |
-| Spare cells | 58 groups of 16, every register within 30 um of each kind | 928 cells, 28.4 um at most | spare check on the placed design in CI and on run 57 |
-| SLVT share | at most 25% | 4.1% of 62,034 logic cells, the 928 spares among them (RVT) | `make final-checks` |
-| Scan chains | 16, within 5% | 16 chains of 875 to 876 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
+| Power (goal) | at most 35.66 mW (set after run 57), with the workload's activity | 35.534 mW (`workload_a`, func_a, TT) | sign-off power and goals, recording run of run 60 |
+| Cell area (goal) | at most 9,420 um2 | 9,395.0 um2, the spares' 134.5 um2 among it | sign-off placement and goals, same |
+| Spare cells | 58 groups of 16, every register within 30 um of each kind | 928 cells, 25.9 um at most | spare check on the placed design in CI and on run 60 |
+| SLVT share | at most 25% | 4.3% of 62,818 logic cells, the 928 spares among them (RVT) | `make final-checks` |
+| Scan chains | 16, within 5% | 16 chains of 874 to 875 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
-| Static IR drop | at most 3% per rail | 1.56% (VDD), 1.71% (VSS), in the top rows at the north-east | sign-off ir, recording run of run 57 |
-| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run of 5058397 |
-| Line and branch coverage | at least 90% | passed, 13 points unreached, two of them in the hold counts (CI of commit 5058397 and the release run) | sign-off coverage, CI and release run |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 (CI of commit 5058397); of the five survivors 21 and 99 (`embedded_beat_after_done`, renumbered) change the ports and the lockstep bench catches them, `read_word_idle` (111) leaves them unchanged, and 17 and 19 stay (open items) | sign-off mutants, CI; `make lockstep-mutants` |
+| Static IR drop | at most 3% per rail | 1.56% (VDD), 1.67% (VSS), in the top rows at the north-east (225.2, 213.0 um and 227.1, 217.6 um) | sign-off ir, recording run of run 60 |
+| DRC and LVS | no error beyond a stock block's | not yet run on run 60 (Status) | sign-off drc and lvs, release run |
+| Line and branch coverage | at least 90% | lines 99.3% (11 of 1,612 unreached), branches 98.2% (12 of 679 unreached), one of them the hold count's load for m = 1 | `signoff run --only coverage`, working tree |
+| Mutants caught | 85% of 30, 70% of 20 | not yet known on release 1.7's RTL: the runs in the working tree and in the release run had not ended when this was written | sign-off mutants; `make lockstep-mutants` |
 
 | Stage | Cells |
 |---|---|
-| Synthesized | 54,109 (14,032 registers) |
-| Final, after the eco stage | 62,034 logic cells (928 spares) |
+| Synthesized | 54,386 (14,016 registers) |
+| Final, after the eco stage | 62,818 logic cells (928 spares) |
 
-## Release 1.6 against release 1.5
+## Release 1.7 against releases 1.6 and 1.5
 
-Release 1.5's figures are run 52's, release 1.6's run 57's. `make power-groups` was not run on
-run 57, so the 195 uW of power more is not split.
+Release 1.5's figures are run 52's, release 1.6's run 57's and release 1.7's run 60's.
+`make power-groups` was not run on runs 57 or 60, so the power above run 52 is not split.
 
-| Figure | Release 1.5 (run 52) | Release 1.6 (run 57) | Run |
-|---|---|---|---|
-| Power, total | 35.457 mW | 35.652 mW | sign-off power |
-| Synthesized cells | 52,692 | 54,109 | synthesis |
-| Cell area | 9,207.9 um2 | 9,327.0 um2 | sign-off placement |
-| Wire length | 454,397 um | 468,130 um | sign-off routing |
-| Setup, worst | +118.1 ps | +61.1 ps | sign-off slack |
-| Hold, worst | +5.7 ps | +6.1 ps | sign-off slack |
-| core_clk insertion at SS | 327.1 ps | 348.6 ps (349.8 in func_b) | `make final-checks` |
-| axi_clk insertion at SS | 409.2 ps | 366.2 ps | same |
-| Root phase at SS, TT, FF | 473.05, 473.21, 473.08 ps | 473.03, 473.40, 473.37 ps | same |
-| Static IR drop, VDD and VSS | 1.56% and 1.72% | 1.56% and 1.71% | sign-off ir, recording runs |
-| Die, core and pins | 307.1 x 220.6 um | equal, abstract equal | drop-in and pin checks |
-
-The cell area grew by 119.1 um2, under the 209 um2 that synthesis predicted. The flow's worst
-setup path at SS is the hold count's own 25-bit increment chain (+48.6 ps in the flow's timing).
+| Figure | Release 1.5 (run 52) | Release 1.6 (run 57) | Release 1.7 (run 60) | Run |
+|---|---|---|---|---|
+| Power, total | 35.457 mW | 35.652 mW | 35.534 mW | sign-off power |
+| Synthesized cells | 52,692 | 54,109 | 54,386 | sign-off size |
+| Cell area | 9,207.9 um2 | 9,327.0 um2 | 9,395.0 um2 | sign-off placement |
+| Wire length | 454,397 um | 468,130 um | 465,881 um | sign-off routing |
+| Setup, worst | +118.1 ps | +61.1 ps | +69.4 ps | sign-off slack |
+| Hold, worst | +5.7 ps | +6.1 ps | +3.2 ps | sign-off slack |
+| core_clk insertion at SS | 327.1 ps | 348.6 ps (349.8 in func_b) | 333.3 ps (335.5 in func_b) | `make final-checks` |
+| axi_clk insertion at SS | 409.2 ps | 366.2 ps | 377.3 ps | same |
+| Root phase at SS, TT, FF | 473.05, 473.21, 473.08 ps | 473.03, 473.40, 473.37 ps | 473.20, 473.38, 473.37 ps | same |
+| Static IR drop, VDD and VSS | 1.56% and 1.72% | 1.56% and 1.71% | 1.56% and 1.67% | sign-off ir, recording runs |
+| Die, core and pins | 307.1 x 220.6 um | equal, abstract equal | equal, abstract equal | drop-in and pin checks |
 
 ## Status
 
-Release 1.6 is release 1.5 with the row merger's hold counted for each camera and lengthened by
-the line delay difference, laid out again (back-end run 57) on release 1.5's die, core, pins,
-supply straps and spare plan, so that it drops in for release 1.5. Commit 5058397 holds its
-hand-off views and pictures, and commit 29b777d its recorded figures and the power goal set
-after run 57. **Release 1.6 is not signed off.** A clean checkout of commit 5058397 ran `make -j 4
-signoff SIGNOFF_FLAGS="-j 8 --release"` from an empty build folder; that commit still held
-release 1.5's recorded figures and the 35.55 mW power goal, which run 57's 35.652 mW misses, so
-its goals and record checks cannot pass, and it cannot give SIGNOFF PASS. When this was written its sign-off had passed lock, rebuilt (the views equal the committed ones), placement, size, structure, design, grid, crossings, lvs, parasitics, electrical, slack, corners, power, bench, routing, equiv, coverage, ir, macros, rtl, constrained, clocks, exceptions, sdc, drc (143 of 713 windows) and gatesim (24 of 24, the longest final-netlist run 1,000.6 s of 1,200), and mutants, goals and record were still running ([runs/release_1_6.rst](runs/release_1_6.rst)). A release run
-of commit 29b777d or later has not been run. Release 1.5 (commit 49a1aa9, signed off) is the last
-signed-off release, and run 52 at that commit its layout.
+Release 1.7 is release 1.6 with the row merger's hold counted in line times of the sensor
+timing (Release 1.7), laid out again (back-end run 60) on release 1.5's die, core, pins, supply
+straps and spare plan, so that it drops in for release 1.5. Commit a244e47 holds its hand-off views
+and pictures, and commit 3df6654 its recorded figures. **Release 1.7 is not yet signed off:** a
+clean checkout of commit 3df6654 runs `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"` from
+an empty build folder, and had not ended when this was written
+([runs/release_1_7.rst](runs/release_1_7.rst)).
+
+Release 1.6 (back-end run 57, hand-off views at commit 5058397, recorded figures at commit
+29b777d) was never signed off, and its RTL has the fault that release 1.7 mends (design review
+N22). Release 1.5 (commit 49a1aa9, signed off) is the last signed-off release before release
+1.7, and run 52 at that commit its layout.
 
 Release 1.4 (commit 0c299ab), release 1.3 (commit 602b690), release 1.2 (commit dc88254),
 release 1.1 (commit 877506b) and release 1.0 (commit ed9327c) stay buildable: `make
@@ -113,24 +113,59 @@ commit's files. Release 1.4 was signed off by a release run from a clean checkou
 ([runs/release_1_3.rst](runs/release_1_3.rst)), release 1.2 by two
 ([runs/release_1_2.rst](runs/release_1_2.rst)), and `make release-1.1` gave SIGNOFF PASS for
 release 1.1 from a clean checkout of commit 810eaa6. `make release-1.4`, `make release-1.3`,
-`make release-1.2` and `make release-1.0` have not been run. [runs/signoff.csv](runs/signoff.csv)
-holds the recorded figures of release 1.6. No ECO script or patch of an earlier release is
-needed by release 1.6's layout; release 1.1's store bank ECO stays at its commit 877506b.
+`make release-1.2` and `make release-1.0` have not been run; there is no `make release-1.5`.
+[runs/signoff.csv](runs/signoff.csv) holds the recorded figures of release 1.7. No ECO script
+or patch of an earlier release is needed by release 1.7's layout. Release 1.6's leaf swap
+above camera 0's line bank (`eco_masters` in `flow/settings/eco.tcl`) is in the tree at commit 4b91b93,
+and release 1.1's store bank ECO at its commit 877506b.
 
 Earlier history: run 19's root phase fix (runs/clock_insertion.rst), the hold repair at its
 causes (runs/hold_repair.rst), and RTL freeze at commit 20f7f48 with the three RTL changes
 after it (the design review).
 
+## Release 1.7
+
+Release 1.7 mends the row merger's hold of the frame that an absent camera starts after a lost
+start of frame when line 0 follows the start of frame in less than a line time, and lays the
+block out again ([runs/release_1_7.rst](runs/release_1_7.rst)). The interface (*Output
+frames*), the reference model and the lockstep bench's reference state the rule as it now
+stands.
+
+| Fault of release 1.6 | Rule now (interface, *Output frames*) | Test |
+|---|---|---|
+| The hold of a camera's held frame ended `ROW_TIMEOUT` + m x t cycles after its start of frame, t being the time until the frame opened, which is one line time only when line 0 follows the embedded line at the line rate; with an 86-beat embedded line and line 0 2,260 cycles after the start of frame, a camera at line delay 0 leading cameras at delay 2 by 33,000 cycles lost one start of frame and was then blank in every later output frame (design review N22) | the hold ends `ROW_TIMEOUT` + 11,000 x m core_clk cycles after the frame's start of frame, m being the amount by which the smallest line delay of the present cameras exceeds the camera's own, whatever the time from the start of frame to line 0 | `short_embedded_lost_start` (after `workload_a`) |
+
+The test fails on release 1.6's merger (no frame of camera 6 in output frame 2, `TIMEOUT_CNT`
+2) and passes now. The twelve bench runs that sign-off allows are all taken, so it follows
+`workload_a`, whose run now simulates 441 us, within the 491 us of `reset_mode_b`; power is
+counted over `workload_a` alone (`to_ns = "workload_end_ns"` in the sign-off configuration),
+to 150,002 ns. Each camera's hold is a 25-bit count loaded at the held frame's start of frame
+and counted down, and an expiry flag: 208 registers behind one clock gate that no frame of the
+workload opens. Synthesis gives 54,396 cells and 35,708.7 um2 with the macros, against 54,119
+cells and 35,708.3 um2 for release 1.6.
+
+**Layout.** The eco stage places the buffer that the repair puts on `test_mode` ahead of the
+switch NOR3 beside that NOR3 (`eco_moves`): the first layout of the release RTL, run 59, left it
+75 um from its loads, and that wire's slew at the held pin took the root phase to 472.19 ps at
+SS. Release 1.6's BUFx12f leaf above camera 0's line bank is not needed: the new tree clocks core_clk
+at 335.5 ps at SS in func_b without it.
+
+**Review.** A reviewer who had no part in the mend ran 43 directed simulations at the sensor
+rate against release 1.6's RTL and the mend's second form, which counted the line times in the
+held camera's own line bank; that form held a lagging camera's late frame with `ROW_TIMEOUT`
+5,000, and the others then timed out in every output frame (design review N26, medium). The
+release form counts a fixed 11,000 cycles a line time instead; the review's runs were not
+repeated on it.
+
 ## Release 1.6
 
-Release 1.6 mends the row merger's hold of the frame that an absent camera starts after a lost
-start of frame, and lays the block out again on release 1.5's die, core, pins, grid and spare
-plan ([runs/release_1_6.rst](runs/release_1_6.rst)). The interface (*Output frames*), the
-reference model and the lockstep bench's reference state the rule as it now stands.
+Release 1.6 (back-end run 57, not signed off) counted the row merger's hold for each camera
+and lengthened it by the line delay difference, on release 1.5's die, core, pins, grid and
+spare plan ([runs/release_1_6.rst](runs/release_1_6.rst)).
 
 | Fault of release 1.5 | Rule now (interface, *Output frames*) | Test |
 |---|---|---|
-| A camera at line delay 0 beside cameras at delay 2, leading them by 3 line times inside its arrival window, lost one start of frame and was then blank in every later output frame, because its next frame's hold of `ROW_TIMEOUT` cycles ended before the output frame (design review N16) | the hold ends `ROW_TIMEOUT` + m x t cycles after the start of frame, t being the time until the frame opens (one line time) and m the amount by which the smallest line delay of the present cameras exceeds the camera's own | `lead_delay_lost_start` (after `workload_b`) |
+| A camera at line delay 0 beside cameras at delay 2, leading them by 3 line times inside its arrival window, lost one start of frame and was then blank in every later output frame, because its next frame's hold of `ROW_TIMEOUT` cycles ended before the output frame (design review N16) | the hold lasts m line times longer, m being the amount by which the smallest line delay of the present cameras exceeds the camera's own | `lead_delay_lost_start` (after `workload_b`) |
 | One count served every held frame of an output frame, so a leading camera's held frame that started while a lagging camera's count ran was drained with it, and the camera was blank in every later output frame (N16) | each camera's hold is counted on its own | `shared_hold_lost_start` (after `reset_each`) |
 
 Both tests fail on release 1.5's merger (the camera blank from output frame 2 on,
@@ -150,10 +185,6 @@ and lost after a lost start of frame), both mended by taking m from the smallest
 below 0, and both cases pass on the release RTL in the review's directed runs, which are not in
 the testbench. The other findings are text corrections (N19) and open items that the interface
 now states (N20 to N23), a model fault (N24) and an observation on unequal delays (N25).
-
-**Cost.** The counts are 232 registers behind one clock gate that no frame of the workload
-opens. Synthesis gives 54,119 cells and 35,708.3 um2 with the macros, against 52,692 and
-35,546.2 um2 for release 1.5.
 
 ## Release 1.5
 
@@ -364,9 +395,9 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
 
 ## Open items and weaknesses
 
-- Release 1.6's area goal of 9,420 um2 was priced from synthesis before its layout (release 1.5's
-  9,207.9 um2 with 162.1 um2 more synthesized cells at a layout growth of 1.29); its power goal
-  stays at 35.55 mW, set after run 49 of release 1.5.
+- The area goal of 9,420 um2 was priced from synthesis before release 1.6's layout (release
+  1.5's 9,207.9 um2 with 162.1 um2 more synthesized cells at a layout growth of 1.29), and
+  release 1.7 keeps it; run 60 meets it with 25.0 um2 to spare.
 - Design review M1: an output frame in which every present camera stops sending (all disabled,
   or every link down) waits with no row timeout and no interrupt until one of them ends its
   frame. M8: `ts_rst_n` inside `rst_n` is not specified. N10: a camera that lags the others by
@@ -375,32 +406,41 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   N8's cause (the model and the first form of the mend apart in the held path) was not found.
   N13: the model misses a timeout of the other cameras at the end of an output frame whose
   frames then end, so a test that allows every camera to time out can count fewer than the RTL.
-  N20 to N23 (from the review of the hold mend, stated in the interface): a held frame is drained
-  only if it opens while the output frame is in progress, so a `ROW_TIMEOUT` shorter than a line
-  time lets a late frame be held; a camera lagging by less than the frame period less its hold is
-  still held where frames end at `FRAME_HEIGHT` and the output frame ends earlier, and the others
-  then time out in every output frame; t is one line time only when line 0 follows the embedded
-  line at the line rate; and m takes `LINE_DELAY` as it stands at the held frame's start of frame.
+  N20, N21 and N23 (from the review of the hold mend, stated in the interface): a held frame is
+  drained only if it opens while the output frame is in progress, so a `ROW_TIMEOUT` shorter than
+  a line time lets a late frame be held; a camera lagging by less than the frame period less its
+  hold is still held where frames end at `FRAME_HEIGHT` and the output frame ends earlier, and
+  the others then time out in every output frame; and m takes `LINE_DELAY` as it stands at the
+  held frame's start of frame.
   N24: the model takes `LINE_DELAY` at an output frame's first beat, not at its start. N25: with
   unequal line delays and frames that end at their next start of frame, the camera with the
   smaller delay times out at the end of every output frame, with every line sent.
 - The review's cases of N17 (a camera lagging beside mixed line delays) and N18 (a camera with a
-  larger line delay that loses one start of frame) pass on the release RTL in the review's
-  directed runs only; no bench run has the gate-level time left for them. The review also
+  larger line delay that loses one start of frame) passed on release 1.6's RTL in the review's
+  directed runs only, and were not run on release 1.7's; no bench run has the gate-level time
+  left for them. The review of release 1.7's mend (N26) ran on its second form, not on the
+  release form. It did not run writes of `LINE_DELAY` or `CTRL.run` during a hold, frames of 0
+  lines under a hold, `ROW_TIMEOUT` 0 or 1 with a lead, lags beside frames that end at
+  `FRAME_HEIGHT`, or mode B. With `ROW_TIMEOUT` 5,000 and unequal line delays it saw the model and
+  the RTL count timeouts differently at the end of the last output frame, on release 1.6's RTL
+  as on the second form; the cause was not examined. The review also
   noted, by reasoning only, that the model learns of a timeout at the next output beat, so for
   that time it can count a timed-out camera as present when it takes m.
 - The new follow-ups fit the gate-level time by their placement: every bench run simulates at
   most the 491 us of `reset_mode_b`, which passed at gate level. The margin to sign-off's 20
-  minutes on the final netlist is small: the longest run took 1,080 s of 1,200 in the release run. The case with `ROW_TIMEOUT` 25000, a
+  minutes on the final netlist is small: `workload_a` with `short_embedded_lost_start` took 950 s
+  of 1,200 on run 58's final netlist beside other runs, and release 1.6's release run took
+  1,000.6 s at most. The case with `ROW_TIMEOUT` 25000, a
   lead of 22,000 cycles and a frame every 12 line times passed once as a directed run and is
   not in the testbench.
 - A frame that an absent camera holds for the next output frame, and its later frames, keep
   their lines in the camera's ring, so the camera stalls (`cam_tready` low) until the output
   frame ends once the ring is full.
 - The lockstep bench's random stimulus reaches the per-camera hold counts: against release 1.5's
-  reference (one shared count) the release RTL mismatches on `cam_tready` on seeds 1 and 3, and
-  against the reference with the new rule all three seeds pass, with release 1.5's compare
-  counts. Its three seeds gave the same compare counts before and after the earlier drain rules. It does
+  reference (one shared count) release 1.6's RTL mismatched on `cam_tready` on seeds 1 and 3.
+  On release 1.7's RTL, against the reference with its rule, seed 1 passes with release 1.5's
+  compare count (50,416,051) in the working tree. Its three seeds gave the same compare counts
+  before and after the earlier drain rules. It does
   not reach three parts of release 1.4's repairs either (ROW_TIMEOUT 0, a short embedded line cut by
   a start of frame, the status word's clear on the far reset only). The directed tests do.
 - Under the timer rule a stopped camera is made absent again in every output frame, so with
@@ -420,22 +460,23 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   race of either kind.
 - After a core reset the ingress FIFO takes up to 3 beats before `cam_tready` falls, and the
   reset clears them; if rx_clk stopped during `rst_n`, `cam_tready` would stay high until it ran.
-- Thin margins on run 57: core_clk's insertion at SS is 349.8 ps in func_b against 350 ps, after
-  the eco stage's BUFx12f leaf above camera 0's line bank gate; the root phase has 0.03 ps to
-  spare at SS; hold is +6.1 ps at FF at the repair's margins (10 ps on global routes, 8 ps on the
-  extracted layout). Any change to the root cells, their wires, the buffers on their held inputs
+- Thin margins on run 60: the root phase has 0.20 ps to spare at SS; hold is +3.2 ps at FF, at
+  camera 6's line bank SRAM data input, under the repair's margins (10 ps on global routes, 8 ps
+  on the extracted layout, where the flow read +8.1 ps); the cell area has 25.0 um2 to its goal.
+  Any change to the root cells, their wires, the buffers on their held inputs
   or the flops beside them needs the phase search (`scripts/root_phase_search.tcl`) again, and a
   change that moves the wires needs the eco stage again.
-- Release 1.6's power goal (35.66 mW) was set after run 57, which drew 35.652 mW, 195 uW more
-  than run 52; the goal left from release 1.5 (35.55 mW) was missed, and the 195 uW were not
-  split by `make power-groups`.
-- Static IR drop is 1.56% on VDD and 1.71% on VSS on run 57, in the top rows at the north-east
-  (227.6, 215.2 um). Release 1.2's M8 and M9 straps are
+- The power goal was set after release 1.6's run 57, which drew 35.652 mW, 195 uW more than run
+  52; the goal left from release 1.5 (35.55 mW) was missed, and release 1.7 keeps the goal set
+  after run 57. Run 60 draws 35.534 mW over `workload_a`'s own 150,002 ns, 118 uW less than run
+  57 over its whole `workload_a` run, which then had no follow-up. Neither difference was split
+  by `make power-groups`.
+- Static IR drop is 1.56% on VDD and 1.67% on VSS on run 60, in the top rows at the north-east
+  (225.2, 213.0 um and 227.1, 217.6 um). Release 1.2's M8 and M9 straps are
   kept, because moving them moves the supply pins (design review R1); the chip's grid may drop
-  1.29% at most on VSS at this power (integration notes).
-- Coverage does not reach two branches of the hold counts: a camera one line delay below the
-  smallest present (the count standing still until the frame opens), and the count's
-  saturation when counting up.
+  1.33% at most on VSS at this power (integration notes).
+- Coverage does not reach the hold count's load for m = 1, a camera exactly one line delay below
+  the smallest present; every test of the hold has m = 0 or 2.
 - The spares are untried by a change (design review R6 and R7).
 - The router's detailed route does not always repeat between builds of one commit. The working
   tree's build of run 52 and the release run's clean checkout, both from empty build folders,
@@ -487,7 +528,7 @@ free jobs. On a fresh clone of commit 0e89546 without HOME, beside the release r
 mutant or testbench run was dropped. The lockstep bench, which takes release 1.1's RTL from the
 history, runs in `make signoff`.
 
-`make signoff` (outside CI, about two and a half hours on 8 threads) signs off release 1.5. It runs the
+`make signoff` (outside CI, about three hours on 8 threads) signs off release 1.7. It runs the
 back end to GDS (synthesis, floorplan, placement, clock tree, route, the eco stage and the
 final database), the hand-off views, the whole sign-off with `signoff/capture_aligner.toml`,
 the project's own checks of the layout (the spare check among them) and of its views (the
@@ -509,7 +550,7 @@ the analysis tables of a sign-off folder and a final layout (`ANALYSIS_*` variab
 The machine's `signoff` command is the project's sign-off and is required. It is configured
 in `signoff/capture_aligner.toml`, which includes the specification's locked limits in
 `signoff/capture_aligner.limits.toml` and the modes, macros, ports and crossings in
-`signoff/capture_aligner.common.toml`, and holds release 1.5's goals. The synthesis, layout,
+`signoff/capture_aligner.common.toml`, and holds release 1.7's goals. The synthesis, layout,
 equivalence and simulation tools, their versions and the step each one runs are in
 [tools/README.rst](tools/README.rst); OpenROAD draws the pictures and runs the project's own
 checks, and KLayout merges the GDS. Verilator runs the testbench under sign-off.
@@ -528,5 +569,5 @@ checks, and KLayout merges the GDS. Verilator runs the testbench under sign-off.
 | signoff/ | sign-off configuration and locked limits; a pending list when something is open |
 | tools/ | tool command lines, synthesis script, layout hooks, mutant proofs and tool notes |
 | doc/ | specification, interface, design review, integration notes, pin tables and the spare map |
-| handoff/ | the block's abstract and timing views of release 1.5, written by `make handoff` and copied by `make handoff-commit` |
+| handoff/ | the block's abstract and timing views of release 1.7, written by `make handoff` and copied by `make handoff-commit` |
 | runs/ | runs table, run records and the recorded sign-off figures (signoff.csv) |
