@@ -130,3 +130,9 @@ coverage -j 4`` passed: lines 99.3% (1,601 of 1,612), branches 98.2% (667 of 679
 unreached point of the hold count is its load for m = 1 (``rtl/row_merger.sv``, a camera exactly
 one line delay below the smallest present); the others lie in the register file and the frame
 parser.
+
+``signoff run signoff/capture_aligner.toml --only mutants -j 6`` passed, beside the release run:
+27 of 30 and 18 of 20 caught, 4 control mutants proved equivalent and 1 set aside by rule. The
+survivors are release 1.6's: 17 (the status request synchronizer unreset), 19 (camera 5's FIFO
+write-side catch flops unreset) and 21 (the core root mux's inverted select stuck at 0), and
+control mutants 99 (``embedded_beat_after_done``) and 111 (``read_word_idle``).

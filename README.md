@@ -61,7 +61,7 @@ view are estimates.
 | Static IR drop | at most 3% per rail | 1.56% (VDD), 1.67% (VSS), in the top rows at the north-east (225.2, 213.0 um and 227.1, 217.6 um) | sign-off ir, recording run of run 60 |
 | DRC and LVS | no error beyond a stock block's | not yet run on run 60 (Status) | sign-off drc and lvs, release run |
 | Line and branch coverage | at least 90% | lines 99.3% (11 of 1,612 unreached), branches 98.2% (12 of 679 unreached), one of them the hold count's load for m = 1 | `signoff run --only coverage`, working tree |
-| Mutants caught | 85% of 30, 70% of 20 | not yet known on release 1.7's RTL: the runs in the working tree and in the release run had not ended when this was written | sign-off mutants; `make lockstep-mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20; of the five survivors 21 and 99 (`embedded_beat_after_done`) change the ports, and `make lockstep-mutants` requires the lockstep bench to catch them, `read_word_idle` (111) leaves them unchanged, and 17 and 19 stay (open items) | `signoff run --only mutants`, working tree; `make lockstep-mutants` in the release run |
 
 | Stage | Cells |
 |---|---|
