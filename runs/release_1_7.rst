@@ -3,7 +3,8 @@ Release 1.7
 
 Release 1.7 is release 1.6 with the row merger's hold of an absent camera's next frame counted
 in line times of the sensor timing (design review N22), laid out as back-end run 60 on release
-1.5's die, core, pins, grid and spare plan.
+1.5's die, core, pins, grid and spare plan. Its hand-off views are at commit a244e47 and its
+recorded figures at commit 3df6654, whose release run gave SIGNOFF PASS.
 
 The mend
 --------
@@ -136,3 +137,50 @@ parser.
 survivors are release 1.6's: 17 (the status request synchronizer unreset), 19 (camera 5's FIFO
 write-side catch flops unreset) and 21 (the core root mux's inverted select stuck at 0), and
 control mutants 99 (``embedded_beat_after_done``) and 111 (``read_word_idle``).
+
+Release run of commit 3df6654
+-----------------------------
+
+A clean checkout of commit 3df6654 beside the working tree, with an empty build folder, ran::
+
+  make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"
+
+from 07:57 to 11:14 (3 h 17 min), beside the mutant run above for its first 40 minutes. Its
+flow rebuilt run 60: the final DEF and netlist are byte for byte those of the working tree's
+build. The sign-off gave::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      7 of 7 items passed, 2 s
+  PASS  lvs          7 of 7 items passed, 236 s
+  PASS  slack        66 of 66 items passed, 274 s
+  PASS  bench        19 of 19 items passed, 603 s
+  PASS  coverage     3 of 3 items passed, 2415 s
+  PASS  equiv        6 of 6 items passed, 3468 s
+  PASS  rtl          7 of 7 items passed, 3921 s
+  PASS  power        6 of 6 items passed, 4326 s
+  PASS  ir           2 of 2 items passed, 5358 s
+  PASS  drc          3 of 3 items passed, 7703 s
+        note: the deck ran on 143 of the die's 713 windows; --seed draws others
+  PASS  gatesim      24 of 24 items passed, 8134 s
+  PASS  mutants      2 of 2 items passed, 10741 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS capture_aligner: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and placement, size, structure, design, grid, crossings, parasitics, electrical, corners,
+routing, macros, constrained, clocks, exceptions and sdc passed too. The figures equal the
+recording run's. Coverage and mutants equal the working tree's runs above. The gate-level runs
+on the final netlist took at most 999.8 s of simulator time of sign-off's 1,200 s
+(``backpressure``, all-ones start); ``workload_a`` with ``short_embedded_lost_start`` took 868 to
+875 s, ``lost_frame`` 914 to 924 s, ``reset_each`` with ``shared_hold_lost_start`` 919 to 927 s.
+
+After the sign-off the make ran the own checks: ``make final-checks`` 15 of 15 (the figures of
+run 60 above) and the hand-off checks 8 of 8, each spoiled case failing as it must; the
+switching simulations (7 RTL runs with 140 switches and 5 netlist runs with 100, 9.71 pll_b
+cycles at most, phases of 473.5 ps), the scan shift simulation (16 chains intact), the four-state
+runs, the FIFO depth bench (8, 16 and 32 pass, 12 refused) and the shared-edge runs of the twelve
+bench runs, with the spoiled cases of the four-state, scan and switching runs failing as they
+must; and the lockstep bench against
+release 1.1 with the repairs: seeds 1 to 3 with 0 mismatches in 50,416,051, 52,652,805 and
+51,662,858 compares, and both lockstep mutants (``embedded_beat_after_done``,
+``root_mux_scan_stuck``) caught.

@@ -32,9 +32,9 @@ Release 1.7 replaces release 1.6 (Status). Its figures come from back-end run 60
 flow on the RTL of commit 14960a6 with the eco stage of commit cad58ca, built from an empty
 build folder in the working tree. The figures that sign-off records (power, area, slack, wire
 length) and the IR drop come from a recording run of those checks (`--record`) on run 60; the
-own checks from `make final-checks` and `make handoff` on the same layout; coverage and mutants
-from `signoff run --only coverage` and `--only mutants` on the release RTL in the working tree
-([runs/release_1_7.rst](runs/release_1_7.rst)). Figures that rest on the SRAMs' typical-only
+own checks from `make final-checks` and `make handoff` on the same layout; DRC, LVS, coverage,
+mutants and the gate-level runs from the release run of commit 3df6654, which rebuilt run 60
+and gave the recording run's figures ([runs/release_1_7.rst](runs/release_1_7.rst)). Figures that rest on the SRAMs' typical-only
 view are estimates.
 
 | Target | Limit | Result | Run |
@@ -59,9 +59,9 @@ view are estimates.
 | Scan chains | 16, within 5% | 16 chains of 874 to 875 flops (0.1%), the 174 spare flops on none | same; scan shift simulation |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations | eco stage, `make check` |
 | Static IR drop | at most 3% per rail | 1.56% (VDD), 1.67% (VSS), in the top rows at the north-east (225.2, 213.0 um and 227.1, 217.6 um) | sign-off ir, recording run of run 60 |
-| DRC and LVS | no error beyond a stock block's | not yet run on run 60 (Status) | sign-off drc and lvs, release run |
-| Line and branch coverage | at least 90% | lines 99.3% (11 of 1,612 unreached), branches 98.2% (12 of 679 unreached), one of them the hold count's load for m = 1 | `signoff run --only coverage`, working tree |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20; of the five survivors 21 and 99 (`embedded_beat_after_done`) change the ports, and `make lockstep-mutants` requires the lockstep bench to catch them, `read_word_idle` (111) leaves them unchanged, and 17 and 19 stay (open items) | `signoff run --only mutants`, working tree; `make lockstep-mutants` in the release run |
+| DRC and LVS | no error beyond a stock block's | DRC passes (143 of the die's 713 windows); LVS passes | sign-off drc and lvs, release run of 3df6654 |
+| Line and branch coverage | at least 90% | lines 99.3% (11 of 1,612 unreached), branches 98.2% (12 of 679 unreached), one of them the hold count's load for m = 1 | sign-off coverage, release run of 3df6654 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20; of the five survivors 21 and 99 (`embedded_beat_after_done`) change the ports, and `make lockstep-mutants` requires the lockstep bench to catch them, which it does, `read_word_idle` (111) leaves them unchanged, and 17 and 19 stay (open items) | sign-off mutants and `make lockstep-mutants`, release run of 3df6654 |
 
 | Stage | Cells |
 |---|---|
@@ -92,10 +92,13 @@ Release 1.5's figures are run 52's, release 1.6's run 57's and release 1.7's run
 Release 1.7 is release 1.6 with the row merger's hold counted in line times of the sensor
 timing (Release 1.7), laid out again (back-end run 60) on release 1.5's die, core, pins, supply
 straps and spare plan, so that it drops in for release 1.5. Commit a244e47 holds its hand-off views
-and pictures, and commit 3df6654 its recorded figures. **Release 1.7 is not yet signed off:** a
-clean checkout of commit 3df6654 runs `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"` from
-an empty build folder, and had not ended when this was written
-([runs/release_1_7.rst](runs/release_1_7.rst)).
+and pictures, and commit 3df6654 its recorded figures. **Release 1.7 is signed off:** a clean
+checkout of commit 3df6654 ran `make -j 4 signoff SIGNOFF_FLAGS="-j 8 --release"` from an empty
+build folder and gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and faults not
+applicable), gatesim 24 of 24 and record 17 of 17 among them. Its flow rebuilt run 60 to the same
+final DEF and netlist, and the own checks with their spoiled cases, the simulations and the
+lockstep runs that the make runs after the sign-off passed, in 3 h 17 min
+([runs/release_1_7.rst](runs/release_1_7.rst)). The commits after 3df6654 change only documents.
 
 Release 1.6 (back-end run 57, hand-off views at commit 5058397, recorded figures at commit
 29b777d) was never signed off, and its RTL has the fault that release 1.7 mends (design review
@@ -428,9 +431,9 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   that time it can count a timed-out camera as present when it takes m.
 - The new follow-ups fit the gate-level time by their placement: every bench run simulates at
   most the 491 us of `reset_mode_b`, which passed at gate level. The margin to sign-off's 20
-  minutes on the final netlist is small: `workload_a` with `short_embedded_lost_start` took 950 s
-  of 1,200 on run 58's final netlist beside other runs, and release 1.6's release run took
-  1,000.6 s at most. The case with `ROW_TIMEOUT` 25000, a
+  minutes on the final netlist is small: in release 1.7's release run the longest took 999.8 s
+  of 1,200 (`backpressure`, all-ones start), and `workload_a` with `short_embedded_lost_start`
+  868 to 875 s. The case with `ROW_TIMEOUT` 25000, a
   lead of 22,000 cycles and a frame every 12 line times passed once as a directed run and is
   not in the testbench.
 - A frame that an absent camera holds for the next output frame, and its later frames, keep
@@ -438,8 +441,8 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   frame ends once the ring is full.
 - The lockstep bench's random stimulus reaches the per-camera hold counts: against release 1.5's
   reference (one shared count) release 1.6's RTL mismatched on `cam_tready` on seeds 1 and 3.
-  On release 1.7's RTL, against the reference with its rule, seed 1 passes with release 1.5's
-  compare count (50,416,051) in the working tree. Its three seeds gave the same compare counts
+  On release 1.7's RTL, against the reference with its rule, the release run's three seeds pass
+  with release 1.5's compare counts (50,416,051, 52,652,805 and 51,662,858). Its three seeds gave the same compare counts
   before and after the earlier drain rules. It does
   not reach three parts of release 1.4's repairs either (ROW_TIMEOUT 0, a short embedded line cut by
   a start of frame, the status word's clear on the far reset only). The directed tests do.
@@ -528,7 +531,7 @@ free jobs. On a fresh clone of commit 0e89546 without HOME, beside the release r
 mutant or testbench run was dropped. The lockstep bench, which takes release 1.1's RTL from the
 history, runs in `make signoff`.
 
-`make signoff` (outside CI, about three hours on 8 threads) signs off release 1.7. It runs the
+`make signoff` (outside CI, 3 h 17 min on 8 threads in release 1.7's release run) signs off release 1.7. It runs the
 back end to GDS (synthesis, floorplan, placement, clock tree, route, the eco stage and the
 final database), the hand-off views, the whole sign-off with `signoff/capture_aligner.toml`,
 the project's own checks of the layout (the spare check among them) and of its views (the
