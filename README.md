@@ -493,7 +493,7 @@ hand-off views in that commit's `handoff/`. `make release-1.0` rebuilds it with 
   no answer; no run cuts the first embedded line after a core reset; the model fills a short
   line's zeros at once while the RTL takes up to 32 cycles; the router drops the trunk's
   double-width rule; the rtl check rests 774 of 42,124 compare points on random simulation.
-- CI: `.ci/run` on a fresh clone of commit 0e89546, without HOME, passed in about 42 minutes, beside the release run and at the lowest priority, so that time says nothing of the 20-minute aim; alone it was not run.
+- CI: `.ci/run` on a fresh clone of commit e88b73b, without HOME and at the lowest priority, passed in 2,932 s (49 minutes), beside the release run for its first ten minutes and beside nothing after, so it misses the 20-minute aim; its mutant run took 2,928 s of it.
 
 ## Ingress FIFO depth
 
@@ -527,7 +527,7 @@ following, the function checks beside the flow:
 The function checks of release 1.1's configuration belong to its rebuild (`make
 release-1.1`), not to CI. The function checks run with 14 jobs (`FUNCTION_JOBS`), since the
 flow beside them ends within a few minutes and the mutant run, which sets the time, waits for
-free jobs. On a fresh clone of commit 0e89546 without HOME, beside the release run and at the lowest priority, `.ci/run` passed in about 42 minutes. Release 1.3's commit f419da6 had taken 19 min 48 s alone. No check,
+free jobs. On a fresh clone of commit e88b73b without HOME, at the lowest priority, `.ci/run` passed in 2,932 s. Release 1.3's commit f419da6 had taken 19 min 48 s alone. No check,
 mutant or testbench run was dropped. The lockstep bench, which takes release 1.1's RTL from the
 history, runs in `make signoff`.
 
